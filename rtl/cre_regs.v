@@ -1,0 +1,297 @@
+module cre_regs #(
+  parameter NUM_TAGS = 256
+) (
+  input  wire         clk_fab,
+  input  wire         fab_rst,
+  input  wire         ahb_hsel,
+  input  wire [11:0]  ahb_haddr,
+  input  wire [1:0]   ahb_htrans,
+  input  wire         ahb_hwrite,
+  input  wire [2:0]   ahb_hsize,
+  input  wire [31:0]  ahb_hwdata,
+  input  wire         ahb_hready,
+  output reg  [31:0]  ahb_hrdata,
+  output wire         ahb_hreadyout,
+  output wire         ahb_hresp,
+
+  input  wire         clk_eng,
+  input  wire         rst,
+  input  wire         ev_unexpected,
+  input  wire         ev_malformed,
+  input  wire         ev_errstatus,
+  input  wire         ev_timeout,
+  input  wire [8:0]   stat_outstanding,
+  input  wire [8:0]   stat_retired,
+  output reg          cfg_valid,
+  output reg  [15:0]  cfg_stream_en,
+  output reg  [143:0] cfg_stream_quota,
+  output reg  [8:0]   cfg_tag_limit,
+  output reg  [15:0]  cfg_timeout_tick
+);
+
+  localparam [8:0] TAGS = NUM_TAGS;
+
+  integer s;
+  integer k;
+
+  // ahb address phase
+  wire access;
+
+  reg       dp_read_q;
+  reg       dp_write_q;
+  reg [9:0] dp_word_q;
+
+  assign access = ahb_hsel & ahb_hready & ahb_htrans[1];
+
+  always @(posedge clk_fab) begin
+    if (fab_rst) begin
+      dp_read_q <= 1'b0;
+      dp_write_q <= 1'b0;
+      dp_word_q <= 10'd0;
+    end else if (ahb_hready) begin
+      dp_read_q <= access & ~ahb_hwrite;
+      dp_write_q <= access & ahb_hwrite;
+      if (access) begin
+        dp_word_q <= ahb_haddr[11:2];
+      end
+    end
+  end
+
+  // decode of the data phase address
+  wire        sel_tag_limit;
+  wire        sel_timeout;
+  wire        sel_counter;
+  wire        sel_stream;
+  wire        wr_tag_limit;
+  wire        wr_timeout;
+  wire [15:0] wr_stream;
+  wire [3:0]  wr_clear;
+  wire        wr_config;
+
+  assign sel_tag_limit = dp_word_q == 10'h001;
+  assign sel_timeout = dp_word_q == 10'h002;
+  assign sel_counter = dp_word_q[9:2] == 8'h01;
+  assign sel_stream = dp_word_q[9:4] == 6'h01;
+  assign wr_tag_limit = dp_write_q & sel_tag_limit;
+  assign wr_timeout = dp_write_q & sel_timeout;
+
+  genvar g;
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_wr_stream
+      assign wr_stream[g] = dp_write_q & sel_stream & (dp_word_q[3:0] == g);
+    end
+    for (g = 0; g < 4; g = g + 1) begin : g_wr_clear
+      assign wr_clear[g] = dp_write_q & sel_counter & (dp_word_q[1:0] == g);
+    end
+  endgenerate
+
+  assign wr_config = wr_tag_limit | wr_timeout | (|wr_stream);
+
+  // fab side configuration registers
+  reg [8:0]   tag_limit_q;
+  reg [15:0]  timeout_q;
+  reg [15:0]  stream_en_q;
+  reg [143:0] stream_quota_q;
+
+  always @(posedge clk_fab) begin
+    if (fab_rst) begin
+      tag_limit_q <= TAGS;
+      timeout_q <= 16'hffff;
+      stream_en_q <= 16'hffff;
+      stream_quota_q <= {16{TAGS}};
+    end else begin
+      if (wr_tag_limit) begin
+        tag_limit_q <= ahb_hwdata[8:0];
+      end
+      if (wr_timeout) begin
+        timeout_q <= ahb_hwdata[15:0];
+      end
+      for (s = 0; s < 16; s = s + 1) begin
+        if (wr_stream[s]) begin
+          stream_en_q[s] <= ahb_hwdata[0];
+          stream_quota_q[9*s +: 9] <= ahb_hwdata[16:8];
+        end
+      end
+    end
+  end
+
+  // four-phase handshake, fab side: rounds run back to back
+  wire ack_sync;
+  wire launch;
+  wire done;
+
+  reg       req_q;
+  reg       ack_q;
+  reg       send_pend_q;
+  reg [3:0] clear_pend_q;
+
+  assign launch = ~req_q & ~ack_sync;
+  assign done = req_q & ack_sync;
+
+  cre_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_ack_sync (
+    .clk (clk_fab),
+    .d   (ack_q),
+    .q   (ack_sync)
+  );
+
+  always @(posedge clk_fab) begin
+    if (fab_rst) begin
+      req_q <= 1'b0;
+      send_pend_q <= 1'b0;
+      clear_pend_q <= 4'd0;
+    end else begin
+      req_q <= launch | (req_q & ~done);
+      send_pend_q <= (send_pend_q & ~launch) | wr_config;
+      clear_pend_q <= (clear_pend_q & ~{4{launch}}) | wr_clear;
+    end
+  end
+
+  // held data: no reset, so that a fab reset never changes it under a capture
+  reg         hold_apply_q;
+  reg [3:0]   hold_clear_q;
+  reg [8:0]   hold_tag_limit_q;
+  reg [15:0]  hold_timeout_q;
+  reg [15:0]  hold_stream_en_q;
+  reg [143:0] hold_stream_quota_q;
+
+  always @(posedge clk_fab) begin
+    if (launch) begin
+      hold_apply_q <= send_pend_q;
+      hold_clear_q <= clear_pend_q;
+      hold_tag_limit_q <= tag_limit_q;
+      hold_timeout_q <= timeout_q;
+      hold_stream_en_q <= stream_en_q;
+      hold_stream_quota_q <= stream_quota_q;
+    end
+  end
+
+  // four-phase handshake, engine side
+  wire req_sync;
+  wire capture;
+  wire apply;
+
+  cre_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_req_sync (
+    .clk (clk_eng),
+    .d   (req_q),
+    .q   (req_sync)
+  );
+
+  assign capture = req_sync & ~ack_q & ~rst;
+  assign apply = capture & (hold_apply_q | ~cfg_valid);
+
+  always @(posedge clk_eng) begin
+    ack_q <= req_sync & ~rst;
+  end
+
+  // engine configuration, taken from the held data
+  always @(posedge clk_eng) begin
+    if (rst) begin
+      cfg_valid <= 1'b0;
+      cfg_tag_limit <= TAGS;
+      cfg_timeout_tick <= 16'hffff;
+      cfg_stream_en <= 16'hffff;
+      cfg_stream_quota <= {16{TAGS}};
+    end else if (apply) begin
+      cfg_valid <= 1'b1;
+      cfg_tag_limit <= hold_tag_limit_q;
+      cfg_timeout_tick <= hold_timeout_q;
+      cfg_stream_en <= hold_stream_en_q;
+      cfg_stream_quota <= hold_stream_quota_q;
+    end
+  end
+
+  // event counters, saturating
+  wire [3:0] event_in;
+  wire [3:0] counter_clear;
+
+  reg [63:0] count_q;
+
+  assign event_in = {ev_timeout, ev_errstatus, ev_malformed, ev_unexpected};
+  assign counter_clear = hold_clear_q & {4{capture}};
+
+  always @(posedge clk_eng) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      if (rst | counter_clear[k]) begin
+        count_q[16*k +: 16] <= 16'd0;
+      end else if (event_in[k] & (count_q[16*k +: 16] != 16'hffff)) begin
+        count_q[16*k +: 16] <= count_q[16*k +: 16] + 16'd1;
+      end
+    end
+  end
+
+  // snapshot returned with the acknowledge, held until the next capture
+  reg [63:0] snap_count_q;
+  reg [8:0]  snap_outstanding_q;
+  reg [8:0]  snap_retired_q;
+
+  always @(posedge clk_eng) begin
+    if (capture) begin
+      for (k = 0; k < 4; k = k + 1) begin
+        snap_count_q[16*k +: 16] <= counter_clear[k] ? 16'd0 : count_q[16*k +: 16];
+      end
+      snap_outstanding_q <= stat_outstanding;
+      snap_retired_q <= stat_retired;
+    end
+  end
+
+  // fab copies of the counters and status
+  reg [63:0] copy_count_q;
+  reg [8:0]  copy_outstanding_q;
+  reg [8:0]  copy_retired_q;
+
+  // a snapshot taken before a pending clear reached the engine is not used
+  always @(posedge clk_fab) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      if (fab_rst | wr_clear[k]) begin
+        copy_count_q[16*k +: 16] <= 16'd0;
+      end else if (done & ~clear_pend_q[k]) begin
+        copy_count_q[16*k +: 16] <= snap_count_q[16*k +: 16];
+      end
+    end
+    if (fab_rst) begin
+      copy_outstanding_q <= 9'd0;
+      copy_retired_q <= 9'd0;
+    end else if (done) begin
+      copy_outstanding_q <= snap_outstanding_q;
+      copy_retired_q <= snap_retired_q;
+    end
+  end
+
+  // read data, data phase
+  always @(*) begin
+    ahb_hrdata = 32'd0;
+    if (dp_read_q) begin
+      if (dp_word_q == 10'h000) begin
+        ahb_hrdata[8:0] = TAGS;
+      end
+      if (sel_tag_limit) begin
+        ahb_hrdata[8:0] = tag_limit_q;
+      end
+      if (sel_timeout) begin
+        ahb_hrdata[15:0] = timeout_q;
+      end
+      if (dp_word_q == 10'h003) begin
+        ahb_hrdata[8:0] = copy_outstanding_q;
+        ahb_hrdata[24:16] = copy_retired_q;
+      end
+      if (sel_counter) begin
+        ahb_hrdata[15:0] = copy_count_q[16*dp_word_q[1:0] +: 16];
+      end
+      if (sel_stream) begin
+        ahb_hrdata[0] = stream_en_q[dp_word_q[3:0]];
+        ahb_hrdata[16:8] = stream_quota_q[9*dp_word_q[3:0] +: 9];
+      end
+    end
+  end
+
+  assign ahb_hreadyout = 1'b1;
+  assign ahb_hresp = 1'b0;
+
+endmodule
