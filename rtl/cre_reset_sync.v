@@ -6,10 +6,10 @@ module cre_reset_sync #(
   output wire rst
 );
 
-  // no flop has an asynchronous reset, so assertion is sampled too. The
-  // input must stay low for 16 cycles of the slowest eng_clk: two open the
-  // root gates and reset behind them, the rest let a configuration round
-  // that the fab side had started settle before the engine takes a new one.
+  // no flop has an asynchronous reset, so assertion is sampled too. The input
+  // must stay low for 16 eng_clk cycles: two open the root gates and reset
+  // behind them, the rest let a configuration round that the fab side had
+  // started settle before the engine takes a new one.
   reg [STAGES-1:0] stage_q;
 
   always @(posedge clk) begin
