@@ -104,8 +104,9 @@ testbench run or sign-off check that covers it.
        through a two-flop synchronizer, a write in the first cycle after it
        is lost.
      - serious
-     - The engine asks for the whole configuration when it leaves reset and
-       holds ``req_ready`` at 0 until it has one. The fabric side uses
+     - The whole configuration crosses in every round of a handshake that
+       never stops, and after its reset the engine applies the next round and
+       holds ``req_ready`` at 0 until then. The fabric side uses
        ``ahb_hresetn`` directly, timed as an AHB-Lite input.
      - resets (access in the first cycle after each reset), regs
        (configuration in force after an engine reset)

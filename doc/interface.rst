@@ -66,7 +66,7 @@ Ports
      - west
      - none
      - async
-     - 1 selects ``lnk5_clk`` (full), 0 selects ``lnk4_clk`` (half)
+     - 0 selects ``lnk5_clk`` (full), 1 selects ``lnk4_clk`` (half)
    * - ``eng_rst_n``
      - 1
      - in
@@ -620,14 +620,15 @@ accepted are released as usual.
 Configuration transfer
 ----------------------
 
-Each write to TAG_LIMIT, TIMEOUT, a STREAM_CFG or a counter sends the whole
-configuration (LIMIT, INTERVAL, every ENABLE and QUOTA, and the pending counter
-clears) to the engine, which takes every field in one cycle. Writes that come
-while a transfer is in flight are sent together, with their latest values, in
-the next transfer. A write is in force in the engine within the time that the
-cre Specification, section Configuration handshake, gives. Until then the
-engine uses the values it held before. Reads of read/write registers return the
-fabric side's values at once.
+The fabric side sends the whole configuration (LIMIT, INTERVAL, every ENABLE
+and QUOTA) and the pending counter clears to the engine in rounds that follow
+one another without pause. After a write to TAG_LIMIT, TIMEOUT or a
+STREAM_CFG, the next round that starts is applied, and the engine takes every
+field in one cycle. Writes that come while a round is in flight are applied
+together, with their latest values, by the next round. A write is in force in
+the engine within the time that the cre Specification, section Configuration
+handshake, gives. Until then the engine uses the values it held before. Reads
+of read/write registers return the fabric side's values at once.
 
 Counters and status
 -------------------
@@ -635,10 +636,11 @@ Counters and status
 The counters and STATUS live in the engine and are copied to the fabric side
 without pause. A read returns the last copy, whose age the cre Specification,
 section Configuration handshake, bounds. Each counter counts its events and
-stops at 0xFFFF. A write to a counter, whatever its data, clears it in the
-engine when the configuration transfer that carries the clear is taken. An
-event in that same engine cycle counts after the clear. Until the cleared value
-is copied back, a read may return the value before the clear.
+stops at 0xFFFF. A write to a counter, whatever its data, sets its fabric
+copy to 0 at once and clears it in the engine when the next round takes the
+clear. An event in the engine cycle that takes the clear is not counted. Until
+a copy made after the clear arrives, reads return 0, and they never return the
+value from before the clear.
 
 Pause and rate switch
 =====================
@@ -699,14 +701,14 @@ hub learn of the reset from the controller.
 On the fabric side nothing changes. AHB-Lite transfers complete without wait
 states during the engine reset, the registers keep their values, and counter
 and STATUS reads return the last copy until the engine's cleared values are
-copied across. A configuration transfer in flight when the engine enters reset
-is discarded by the engine.
+copied across. A round in flight when the engine enters reset is not applied.
 
-When the reset ends, the engine asks the fabric side for the configuration
-and keeps ``req_ready`` at 0 until it holds one. It then uses the registers'
-current values, including any write made during the reset. The first request
-after that is taken as usual, and a completion in the first cycle after the
-reset is unexpected, because every tag is free.
+When the reset ends, the engine holds no configuration and keeps
+``req_ready`` at 0 until the next round applies one, within the time that the
+cre Specification, section Configuration handshake, gives. It then uses the
+registers' current values, including any write made during the reset. The
+first request after that is taken as usual, and a completion in the first
+cycle after the reset is unexpected, because every tag is free.
 
 Fabric reset
 ------------
@@ -720,12 +722,12 @@ as usual, and a write there takes effect and is sent to the engine.
 The engine keeps running on the configuration it last took, and it keeps
 counting. The counter and STATUS copies read 0 until the next copy arrives and
 then return the engine's values, so a fabric reset does not clear the
-counters. A configuration transfer in flight at the fabric reset is taken by
-the engine whole or not at all, never as a mix of old and new fields and never
-as the reset values. The next configuration write sends the whole register
-set, the reset values of registers not written since included. If the engine
-asks for the configuration during or after a fabric reset, it receives the
-fabric side's current values.
+counters. A round in flight at the fabric reset is taken by the engine whole
+or not at all, never as a mix of old and new fields and never as the reset
+values. The next configuration write applies the whole register set, the
+reset values of registers not written since included. An engine that holds no
+configuration during or after a fabric reset takes the fabric side's current
+values from the next round.
 
 Both resets together
 --------------------
@@ -789,7 +791,7 @@ Requests that meet
    * - A counter at 0xFFFF and a further event
      - The counter stays at 0xFFFF. A clear restarts it from 0.
    * - A counter clear and an event in one engine cycle
-     - The counter holds 1 after that cycle.
+     - The counter holds 0 after that cycle, and the event is not counted.
    * - Events of different counters in one cycle
      - Each counter counts its own.
    * - An AHB-Lite write followed by a read of the same register
@@ -799,7 +801,7 @@ Requests that meet
        after the pause.
    * - An engine reset during a transfer on any port
      - As in Engine reset. The fabric side is not affected.
-   * - A fabric reset during an AHB-Lite transfer or a configuration transfer
+   * - A fabric reset during an AHB-Lite transfer or a configuration round
      - As in Fabric reset. The engine is not affected.
    * - An access in the first cycle after a reset
      - Taken as usual on the AHB-Lite port. After an engine reset the tag port

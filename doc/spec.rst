@@ -81,11 +81,6 @@ consecutive modulo 16. The rotation spreads the granule that both beats of an
 unaligned read need over all sixteen banks, as the section on bank load
 shows.
 
-Banks b and b+8 are never both read for one beat, and they share one 128-bit
-read lane. The bank array drives zero on the read data of a bank that
-was not read, and the release ORs the two banks of each lane. This halves the
-read bus that crosses the core.
-
 Metadata
 --------
 
@@ -262,12 +257,13 @@ Bus demand
 ----------
 
 The write bus carries five granule lanes (640 bits) from the ingress to every
-channel, and each bank picks its lane. The read bus returns 128 bits per bank
-from the channels, and the lane sharing of banks b and b+8 brings the 2,048
-read bits down to 1,024 before they run east. In the band the horizontal
-layers M4 and M6 offer 146 / 0.048 = 3,040 and 146 / 0.064 = 2,280 tracks.
-The long buses (640 write bits and 1,024 read bits) then take about a third of
-them, where 2,048 unshared read bits would have taken half.
+channel, and each bank picks its lane. The read bus returns 128 bits from each
+bank, 2,048 in all, to the release. In the band the horizontal layers M4 and M6
+offer 146 / 0.048 = 3,040 and 146 / 0.064 = 2,280 tracks, and the two long
+buses take half of them at the east end of the band. Should that congest,
+banks b and b+8 can share one read lane, because one beat never reads both of
+them. The bank array would then drive zero from a bank not read and the
+release would OR each pair, which brings the read bus down to 1,024 bits.
 
 Over a pair of banks the vertical layers M5 and M7 offer 41.44 / 0.048 = 863
 and 41.44 / 0.064 = 647 tracks, which the macros do not block. The 640 write
@@ -379,7 +375,7 @@ Stage  Cycle  Work
 6      c+7    Arbiter picks a stream head and its next beat
 7      c+8    Bank reads, up to five banks
 8      c+9    Read data registers in the channels
-9      c+10   Lane OR and repacking rotate
+9      c+10   Repacking rotate
 10     c+11   Output register at the east edge, first beat on the pins
 =====  =====  =================================================================
 
@@ -529,6 +525,35 @@ which also bounds its start at power-up.
 Resets
 ======
 
+Configuration handshake
+-----------------------
+
+The fabric side sends the whole configuration to the engine in rounds of a
+four-phase handshake with held data, one round after another without pause. A
+round starts when the fabric side loads its held data register and raises its
+request. The engine takes the held data when it sees the request and raises
+its acknowledge, the fabric side then lowers its request, and the engine lowers
+its acknowledge. The engine applies the data when a configuration write is
+pending in that round or when it holds no configuration. Each round also
+carries the counter clears and brings back a copy of the counters and STATUS.
+The held data register and the engine's held copy of the counters load only at
+the start of a round and are cleared by no reset, so a reset on one side never
+changes data that the other side may be sampling.
+
+With S synchronizer stages each way, a crossing of the request or the
+acknowledge takes at most S + 2 cycles of the receiving clock, counting the
+asynchronous sampling and the register that acts on it. At S = 2:
+
+* A round takes at most R = 2 x (S + 2) x (T_eng + T_fab), which is 28 ns in
+  full and 36 ns in half.
+* A configuration write is in force in the engine at most T_fab + R + (S + 2)
+  x T_eng after its data phase, the R being that of a round already in flight,
+  which is 34.5 ns in full and 46.5 ns in half.
+* After an engine reset ``req_ready`` can rise at most R + (S + 3) x T_eng
+  after the synchronized reset falls, 33 ns in full and 46 ns in half.
+* A counter or ``STATUS`` read returns a value that the engine held at most
+  R + (S + 2) x T_fab before the read, 38 ns in full and 46 ns in half.
+
 Engine reset
 ------------
 
@@ -540,8 +565,8 @@ because the ASAP7 scan flops have no asynchronous reset. ``rst`` is ORed into
 every root-gate enable ahead of its flop, and a reset reaches every register
 even from idle.
 
-The reset must last long enough for three things in turn, counted in cycles of
-the slowest eng_clk, which is 2.0 ns in half:
+The reset must last long enough for the engine's own logic, counted in cycles
+of the slowest eng_clk, which is 2.0 ns in half:
 
 #. The reset synchronizer passes the low level in S = 2 cycles, which also
    cover the cycle that the first stage can miss when the pulse begins.
@@ -552,13 +577,24 @@ F = 1 holds because ``rst`` is wired to every state and valid register
 directly, and registers without reset are qualified by a valid register that
 has one. A register stage added in the reset fan-out adds one cycle to F. The
 engine's synchronizers need no reset, because the S cycles of the first step
-also flush them. The rule is therefore
+also flush them. These steps take (S + 1 + F) x 2.0 = 8 ns.
 
-   eng_rst_n low for at least (S + 1 + F) x 2.0 ns = 8 ns,
+The reset must also outlast the configuration round in flight. The engine
+lowers its acknowledge at the first edge of the reset. Before the reset ends,
+the fabric side must have seen that, ended its round and started the next, and
+the new request must have reached the engine, because a request still in the
+engine's synchronizer when the reset ends would be taken while the fabric side
+reloads the held data. This takes at most (S + 3) x T_fab + (S + 2) x T_eng,
+which is 20.5 ns in half, and the pulse can lose one eng_clk cycle to sampling,
+so the round needs 22.5 ns.
 
-and for at least 8 + 12 = 20 ns where the pulse may overlap a rate switch or
-the multiplexer's start at power-up, whose eng_clk gap T_sw adds. The
-infrastructure RTL fixes S, and the rule follows it.
+The infrastructure RTL fixes S and sets the length at 16 cycles of the
+slowest eng_clk, which covers both needs. The rule is
+
+   eng_rst_n low for at least 16 x 2.0 ns = 32 ns,
+
+and for at least 32 + 12 = 44 ns where the pulse may overlap a rate switch or
+the multiplexer's start at power-up, whose eng_clk gap T_sw adds.
 
 Fabric reset
 ------------
@@ -566,39 +602,19 @@ Fabric reset
 ``ahb_hresetn`` is the fabric's bus reset, deasserted on a fab_clk edge and
 timed as an AHB-Lite input. It is used directly as the synchronous reset of
 the fabric side, without a synchronizer, so a write in the first cycle after
-it is taken. Every fabric-side register, synchronizers included, takes it
-directly, except the held data of the configuration transfer. The rule is
+it is taken. One fab_clk edge with ``ahb_hresetn`` at 0 resets every
+fabric-side register except the held data.
 
-   ahb_hresetn low for at least one fab_clk cycle, 2.5 ns.
+The reset also ends a round in flight by lowering the request, and the engine
+can still take that round while the old request remains in its synchronizer,
+for up to (S + 1) cycles of the slowest eng_clk, 6 ns. The held data must not
+change in that time, so the fabric side must start no round during it. The
+reset covers that time, and the rule is
 
-Neither reset has to cover the configuration handshake. A transfer cut by
-either reset is taken whole or not at all, as the cre Interface Specification,
-section Resets, states, and the engine asks again after its own reset.
+   ahb_hresetn low for at least 3 fab_clk cycles, 7.5 ns.
 
-Configuration handshake
------------------------
-
-The fabric side sends the whole configuration to the engine by a toggle
-handshake with held data. The held data register loads only when a transfer
-starts and is not cleared by ``ahb_hresetn``. A fabric reset then cannot change
-data that the engine may be sampling. With S synchronizer stages each way:
-
-* The engine holds the new configuration at most (S + 2) eng_clk cycles after
-  the fab_clk edge that starts the transfer.
-* A round trip takes at most (S + 2) x (T_eng + T_fab), which is 14 ns in full
-  and 18 ns in half at S = 2.
-* A write is in force in the engine at most T_fab + one round trip + (S + 2)
-  eng_clk cycles after its data phase, the round trip being that of a transfer
-  already in flight, which is 20.5 ns in full and 28.5 ns in half.
-* After an engine reset, the engine asks for the configuration in its first
-  cycle out of reset, and ``req_ready`` can rise at most two round trips and
-  two eng_clk cycles later, 30 ns in full and 40 ns in half.
-
-The counters and STATUS cross the other way by the same kind of handshake,
-repeated without pause. The engine's held copy loads only when a transfer
-starts and is not cleared by the engine reset, for the same reason. A counter
-or ``STATUS`` read returns a value that the engine held at most two round trips
-before the read, 28 ns in full and 36 ns in half.
+The fabric side's synchronizers need no reset either, since those three cycles
+flush them. A round cut by either reset is therefore taken whole or not at all.
 
 Floorplan
 =========
@@ -626,8 +642,8 @@ Release copy ``u_meta_rel``       band, 20 um in   R0           west
 
 The macro pins lie on M4 along one long edge, read data at the far end, write
 data in the middle and address, enables and clock at the near end. Banks 0 to
-7 form the north row and banks 8 to 15 the south row, west to east, so the two
-banks of each shared read lane stand one above the other. The metadata copies
+7 form the north row and banks 8 to 15 the south row, west to east, so banks b
+and b+8 stand one above the other. The metadata copies
 stand 20 um inside the edges so that the pins in front of them keep M4.
 
 The band holds, from west to east, the input registers and the ingress, the
@@ -797,7 +813,7 @@ Testbench runs
    * - resets
      - each reset alone and both together, from idle and in mid-traffic, at
        the minimum length, from a random start state, in each cycle of a
-       configuration and a counter transfer and during a rate switch, then an
+       round of the configuration handshake and during a rate switch, then an
        access in the first cycle after each reset
      - the outcomes of the cre Interface Specification, section Resets, tag
        reuse right after an engine reset
