@@ -7,9 +7,9 @@ module cre_reset_sync #(
 );
 
   // no flop has an asynchronous reset, so assertion is sampled too. The input
-  // must stay low for 16 eng_clk cycles: two open the root gates and reset
-  // behind them, the rest let a configuration round that the fab side had
-  // started settle before the engine takes a new one.
+  // must stay low for 32 ns (16 cycles at half rate), 44 ns across a rate
+  // switch: a few cycles open the root gates and reset behind them, the rest
+  // let a configuration round in flight settle before the engine takes one.
   reg [STAGES-1:0] stage_q;
 
   always @(posedge clk) begin
