@@ -183,11 +183,23 @@ module cre_regs #(
     .q   (req_sync)
   );
 
+  reg primed_q;
+
+  // the first round after a reset may hold data loaded before a write made
+  // during the reset, so it is acknowledged and not applied
   assign capture = req_sync & ~ack_q & ~rst;
-  assign apply = capture & (hold_apply_q | ~cfg_valid);
+  assign apply = capture & primed_q & (hold_apply_q | ~cfg_valid);
 
   always @(posedge clk_eng) begin
     ack_q <= req_sync & ~rst;
+  end
+
+  always @(posedge clk_eng) begin
+    if (rst) begin
+      primed_q <= 1'b0;
+    end else if (capture) begin
+      primed_q <= 1'b1;
+    end
   end
 
   // engine configuration, taken from the held data
