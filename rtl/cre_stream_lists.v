@@ -1,0 +1,289 @@
+module cre_stream_lists (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         alloc_valid,
+  input  wire [7:0]   alloc_tag,
+  input  wire [3:0]   alloc_stream,
+  input  wire [7:0]   alloc_start,
+  input  wire [8:0]   alloc_len,
+  input  wire         slot_done_valid,
+  input  wire [7:0]   slot_done_tag,
+  input  wire         slot_done_err,
+  input  wire         slot_done_retire,
+  output reg          rel_rd_valid,
+  output reg  [7:0]   rel_rd_tag,
+  input  wire [7:0]   rel_rd_start,
+  input  wire [7:0]   rel_rd_lenm1,
+  input  wire [15:0]  pop,
+  output wire [15:0]  pop_ok,
+  output reg  [15:0]  head_valid,
+  output reg  [15:0]  head_done,
+  output reg  [15:0]  head_err,
+  output reg  [15:0]  head_retire,
+  output reg  [127:0] head_tag,
+  output reg  [127:0] head_start,
+  output reg  [127:0] head_lenm1,
+  output reg  [63:0]  head_endg,
+  output reg  [15:0]  sec_valid,
+  output reg  [63:0]  sec_bank0,
+  output reg  [127:0] sec_start,
+  output reg  [31:0]  sec_lastk,
+  output reg  [63:0]  sec_endg,
+  output wire         wake
+);
+
+  // per tag: link to the next tag of its stream, slot state
+  reg [7:0]   next_tag [0:255];
+  reg [255:0] done_bit;
+  reg [255:0] err_bit;
+  reg [255:0] retire_bit;
+
+  // per stream, beside the head outputs
+  reg [127:0] sec_tag;
+  reg [127:0] sec_lenm1;
+  reg [15:0]  sec_meta;
+  reg [15:0]  sec_done;
+  reg [15:0]  sec_err;
+  reg [15:0]  sec_retire;
+  reg [15:0]  third_valid;
+  reg [15:0]  third_wait;
+  reg [127:0] third_tag;
+  reg [15:0]  third_done;
+  reg [15:0]  third_err;
+  reg [15:0]  third_retire;
+  reg [143:0] count;
+  reg [127:0] tail;
+
+  // metadata read and third refill pipeline
+  reg        refill_a;
+  reg        refill_b;
+  reg [3:0]  pop_stream_a;
+  reg [3:0]  pop_stream_b;
+  reg        meta_back;
+  reg [7:0]  refill_tag;
+
+  // len is 1 to 256, so its low byte minus one is the length minus one
+  wire [7:0] alloc_lenm1 = alloc_len[7:0] - 8'd1;
+  wire [3:0] alloc_endg = alloc_start[7:4] + alloc_lenm1[7:4] + {3'd0, alloc_lenm1[3:0] > ~alloc_start[3:0]};
+  wire [3:0] meta_endg = rel_rd_start[7:4] + rel_rd_lenm1[7:4] + {3'd0, rel_rd_lenm1[3:0] > ~rel_rd_start[3:0]};
+
+
+  // slot done against the prefetched tags
+  reg [15:0] head_hit;
+  reg [15:0] sec_hit;
+  reg [15:0] third_hit;
+  reg [15:0] append;
+  reg [15:0] count_nonzero;
+  reg [15:0] count_big;
+
+  always @(*) begin : position_hits
+    integer s;
+
+    for (s = 0; s < 16; s = s + 1) begin
+      head_hit[s] = slot_done_valid & (head_tag[8*s +: 8] == slot_done_tag);
+      sec_hit[s] = slot_done_valid & (sec_tag[8*s +: 8] == slot_done_tag);
+      third_hit[s] = slot_done_valid & (third_tag[8*s +: 8] == slot_done_tag);
+      append[s] = alloc_valid & (alloc_stream == s[3:0]);
+      count_nonzero[s] = |count[9*s +: 9];
+      count_big[s] = count[9*s +: 9] > 9'd3;
+    end
+  end
+
+  assign pop_ok = ~third_wait & (~sec_valid | sec_meta);
+
+  // pop source
+  reg [3:0] pop_index;
+  reg [7:0] pop_third_tag;
+  reg [7:0] alloc_tail;
+
+  always @(*) begin : pop_source
+    integer s;
+
+    pop_index = 4'd0;
+    pop_third_tag = 8'd0;
+    alloc_tail = 8'd0;
+    for (s = 0; s < 16; s = s + 1) begin
+      pop_index = pop_index | ({4{pop[s]}} & s[3:0]);
+      pop_third_tag = pop_third_tag | ({8{pop[s]}} & third_tag[8*s +: 8]);
+      alloc_tail = alloc_tail | ({8{append[s]}} & tail[8*s +: 8]);
+    end
+  end
+
+  // tag behind the new second, and its slot state
+  wire [7:0] refill_index = sec_tag[8*pop_stream_a +: 8];
+  wire       refill_hit = slot_done_valid & (slot_done_tag == refill_tag);
+  wire       refill_done = done_bit[refill_tag] | refill_hit;
+  wire       refill_err = refill_hit ? slot_done_err : err_bit[refill_tag];
+  wire       refill_retire = refill_hit ? slot_done_retire : retire_bit[refill_tag];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rel_rd_valid <= 1'b0;
+      refill_a <= 1'b0;
+      refill_b <= 1'b0;
+      meta_back <= 1'b0;
+    end else begin
+      rel_rd_valid <= |(pop & third_valid);
+      refill_a <= |(pop & count_big);
+      refill_b <= refill_a;
+      meta_back <= rel_rd_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    rel_rd_tag <= pop_third_tag;
+    pop_stream_a <= pop_index;
+    pop_stream_b <= pop_stream_a;
+    refill_tag <= next_tag[refill_index];
+  end
+
+  // links and slot state per tag
+  always @(posedge clk) begin
+    if (alloc_valid & |(append & count_nonzero)) begin
+      next_tag[alloc_tail] <= alloc_tag;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_valid) begin
+      done_bit[alloc_tag] <= 1'b0;
+    end
+    if (slot_done_valid) begin
+      done_bit[slot_done_tag] <= 1'b1;
+      err_bit[slot_done_tag] <= slot_done_err;
+      retire_bit[slot_done_tag] <= slot_done_retire;
+    end
+  end
+
+  // list positions
+  always @(posedge clk) begin : list_positions
+    integer s;
+
+    if (rst) begin
+      head_valid <= 16'd0;
+      sec_valid <= 16'd0;
+      sec_meta <= 16'd0;
+      third_valid <= 16'd0;
+      third_wait <= 16'd0;
+      count <= 144'd0;
+    end else begin
+      for (s = 0; s < 16; s = s + 1) begin
+        count[9*s +: 9] <= count[9*s +: 9] + {8'd0, append[s]} - {8'd0, pop[s]};
+
+        // head
+        if (pop[s]) begin
+          head_valid[s] <= sec_valid[s] | append[s];
+        end else if (append[s]) begin
+          head_valid[s] <= 1'b1;
+        end
+
+        // second
+        if (pop[s]) begin
+          sec_valid[s] <= third_valid[s] | (append[s] & sec_valid[s]);
+          sec_meta[s] <= ~third_valid[s];
+        end else if (append[s] & head_valid[s] & ~sec_valid[s]) begin
+          sec_valid[s] <= 1'b1;
+          sec_meta[s] <= 1'b1;
+        end else if (meta_back & (pop_stream_b == s[3:0])) begin
+          sec_meta[s] <= 1'b1;
+        end
+
+        // third
+        if (pop[s]) begin
+          third_valid[s] <= append[s] & third_valid[s] & ~count_big[s];
+          third_wait[s] <= count_big[s];
+        end else if (append[s] & sec_valid[s] & ~third_valid[s] & ~third_wait[s]) begin
+          third_valid[s] <= 1'b1;
+        end else if (refill_b & (pop_stream_b == s[3:0])) begin
+          third_valid[s] <= 1'b1;
+          third_wait[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // tags and metadata in each position
+  always @(posedge clk) begin : position_fields
+    integer s;
+
+    for (s = 0; s < 16; s = s + 1) begin
+      if (append[s]) begin
+        tail[8*s +: 8] <= alloc_tag;
+      end
+
+      // head
+      if (pop[s] & sec_valid[s]) begin
+        head_tag[8*s +: 8] <= sec_tag[8*s +: 8];
+        head_start[8*s +: 8] <= sec_start[8*s +: 8];
+        head_lenm1[8*s +: 8] <= sec_lenm1[8*s +: 8];
+        head_endg[4*s +: 4] <= sec_endg[4*s +: 4];
+        head_done[s] <= sec_done[s] | sec_hit[s];
+        head_err[s] <= sec_hit[s] ? slot_done_err : sec_err[s];
+        head_retire[s] <= sec_hit[s] ? slot_done_retire : sec_retire[s];
+      end else if (append[s] & (pop[s] | ~head_valid[s])) begin
+        head_tag[8*s +: 8] <= alloc_tag;
+        head_start[8*s +: 8] <= alloc_start;
+        head_lenm1[8*s +: 8] <= alloc_lenm1;
+        head_endg[4*s +: 4] <= alloc_endg;
+        head_done[s] <= 1'b0;
+        head_err[s] <= 1'b0;
+        head_retire[s] <= 1'b0;
+      end else if (head_hit[s]) begin
+        head_done[s] <= 1'b1;
+        head_err[s] <= slot_done_err;
+        head_retire[s] <= slot_done_retire;
+      end
+
+      // second
+      if (pop[s] & third_valid[s]) begin
+        sec_tag[8*s +: 8] <= third_tag[8*s +: 8];
+        sec_bank0[4*s +: 4] <= third_tag[8*s +: 4];
+        sec_done[s] <= third_done[s] | third_hit[s];
+        sec_err[s] <= third_hit[s] ? slot_done_err : third_err[s];
+        sec_retire[s] <= third_hit[s] ? slot_done_retire : third_retire[s];
+      end else if (append[s] & (pop[s] ? sec_valid[s] & ~third_valid[s] : head_valid[s] & ~sec_valid[s])) begin
+        sec_tag[8*s +: 8] <= alloc_tag;
+        sec_bank0[4*s +: 4] <= alloc_tag[3:0];
+        sec_start[8*s +: 8] <= alloc_start;
+        sec_lenm1[8*s +: 8] <= alloc_lenm1;
+        sec_lastk[2*s +: 2] <= alloc_lenm1[7:6];
+        sec_endg[4*s +: 4] <= alloc_endg;
+        sec_done[s] <= 1'b0;
+        sec_err[s] <= 1'b0;
+        sec_retire[s] <= 1'b0;
+      end else begin
+        if (meta_back & (pop_stream_b == s[3:0])) begin
+          sec_start[8*s +: 8] <= rel_rd_start;
+          sec_lenm1[8*s +: 8] <= rel_rd_lenm1;
+          sec_lastk[2*s +: 2] <= rel_rd_lenm1[7:6];
+          sec_endg[4*s +: 4] <= meta_endg;
+        end
+        if (sec_hit[s]) begin
+          sec_done[s] <= 1'b1;
+          sec_err[s] <= slot_done_err;
+          sec_retire[s] <= slot_done_retire;
+        end
+      end
+
+      // third
+      if (append[s] & (pop[s] ? third_valid[s] & ~count_big[s] : sec_valid[s] & ~third_valid[s] & ~third_wait[s])) begin
+        third_tag[8*s +: 8] <= alloc_tag;
+        third_done[s] <= 1'b0;
+        third_err[s] <= 1'b0;
+        third_retire[s] <= 1'b0;
+      end else if (refill_b & (pop_stream_b == s[3:0])) begin
+        third_tag[8*s +: 8] <= refill_tag;
+        third_done[s] <= refill_done;
+        third_err[s] <= refill_err;
+        third_retire[s] <= refill_retire;
+      end else if (third_hit[s]) begin
+        third_done[s] <= 1'b1;
+        third_err[s] <= slot_done_err;
+        third_retire[s] <= slot_done_retire;
+      end
+    end
+  end
+
+  assign wake = alloc_valid | slot_done_valid | |head_valid | rel_rd_valid | meta_back | refill_a | refill_b;
+
+endmodule
