@@ -384,11 +384,27 @@ module cre_release (
   wire skid_pop = take & skid_any;
   wire skid_push = pack_valid & ~(take & ~skid_any);
   wire load = take & (skid_any | pack_valid);
-  wire [532:0] next_beat = skid_any ? skid[skid_read] : pack_beat;
+  reg [532:0] skid_head;
 
-  always @(posedge clk) begin
-    if (pack_valid) begin
-      skid[skid_write] <= pack_beat;
+  always @(*) begin
+    case (skid_read)
+      3'd0: skid_head = skid[0];
+      3'd1: skid_head = skid[1];
+      3'd2: skid_head = skid[2];
+      3'd3: skid_head = skid[3];
+      default: skid_head = skid[4];
+    endcase
+  end
+
+  wire [532:0] next_beat = skid_any ? skid_head : pack_beat;
+
+  always @(posedge clk) begin : skid_entries
+    integer e;
+
+    for (e = 0; e < SKID; e = e + 1) begin
+      if (pack_valid & (skid_write == e[2:0])) begin
+        skid[e] <= pack_beat;
+      end
     end
   end
 

@@ -1,4 +1,6 @@
-module cre_stream_lists (
+module cre_stream_lists #(
+  parameter NUM_TAGS = 256
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         alloc_valid,
@@ -33,10 +35,10 @@ module cre_stream_lists (
 );
 
   // per tag: link to the next tag of its stream, slot state
-  reg [7:0]   next_tag [0:255];
-  reg [255:0] done_bit;
-  reg [255:0] err_bit;
-  reg [255:0] retire_bit;
+  reg [7:0]          next_tag [0:NUM_TAGS-1];
+  reg [NUM_TAGS-1:0] done_bit;
+  reg [NUM_TAGS-1:0] err_bit;
+  reg [NUM_TAGS-1:0] retire_bit;
 
   // per stream, beside the head outputs
   reg [127:0] sec_tag;
