@@ -1,0 +1,211 @@
+module cre_tag_alloc #(
+  parameter NUM_TAGS = 256
+) (
+  input clk,
+  input rst,
+
+  input req_valid,
+  input [3:0] req_stream,
+  input [7:0] req_addr,
+  input [8:0] req_len,
+  output req_ready,
+  output [7:0] req_tag,
+
+  input cfg_valid,
+  input [15:0] cfg_stream_en,
+  input [16*9-1:0] cfg_stream_quota,
+  input [8:0] cfg_tag_limit,
+  input pause,
+  input meta_full,
+
+  input free_valid,
+  input [7:0] free_tag,
+  input [3:0] free_stream,
+  input free_retire,
+
+  output reg alloc_valid,
+  output reg [7:0] alloc_tag,
+  output reg [3:0] alloc_stream,
+  output reg [7:0] alloc_start,
+  output reg [8:0] alloc_len,
+
+  output reg [8:0] stat_outstanding,
+  output reg [8:0] stat_retired,
+
+  output wake
+);
+
+  reg armed;
+  reg offer_valid;
+  reg [7:0] offer_tag;
+  reg limit_ok;
+  reg [15:0] stream_ok;
+
+  // a request is taken only when req_valid was also seen at the previous
+  // edge, so that the gated clock is known to run at the capturing edge
+  assign req_ready = ~rst & armed & cfg_valid & ~pause & ~meta_full & offer_valid & limit_ok & stream_ok[req_stream];
+  assign req_tag = offer_tag;
+
+  wire take = req_valid & req_ready;
+
+  // free pool, searched in 16 groups of 16
+  wire [255:0] pool;
+  wire [15:0] group_any;
+  wire [15:0] group_first;
+  wire [255:0] inner_first;
+  wire [127:0] group_tag;
+
+  genvar g;
+  genvar i;
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_group
+      localparam [3:0] GROUP = g;
+      wire [15:0] member = pool[16*g +: 16];
+      reg [3:0] index;
+
+      assign group_any[g] = |member;
+
+      if (g == 0) begin : g_low
+        assign group_first[0] = group_any[0];
+      end else begin : g_high
+        assign group_first[g] = group_any[g] & ~(|group_any[g-1:0]);
+      end
+
+      for (i = 0; i < 16; i = i + 1) begin : g_member
+        if (i == 0) begin : g_low
+          assign inner_first[16*g] = member[0];
+        end else begin : g_high
+          assign inner_first[16*g + i] = member[i] & ~(|member[i-1:0]);
+        end
+      end
+
+      always @(*) begin
+        index = 4'd0;
+        if (inner_first[16*g + 1] | inner_first[16*g + 3] | inner_first[16*g + 5] | inner_first[16*g + 7] | inner_first[16*g + 9] | inner_first[16*g + 11] | inner_first[16*g + 13] | inner_first[16*g + 15])
+          index[0] = 1'b1;
+        if (inner_first[16*g + 2] | inner_first[16*g + 3] | inner_first[16*g + 6] | inner_first[16*g + 7] | inner_first[16*g + 10] | inner_first[16*g + 11] | inner_first[16*g + 14] | inner_first[16*g + 15])
+          index[1] = 1'b1;
+        if (|inner_first[16*g + 4 +: 4] | |inner_first[16*g + 12 +: 4])
+          index[2] = 1'b1;
+        if (|inner_first[16*g + 8 +: 8])
+          index[3] = 1'b1;
+      end
+
+      assign group_tag[8*g +: 8] = {8{group_first[g]}} & {GROUP, index};
+    end
+  endgenerate
+
+  wire found = |group_any;
+  reg [7:0] found_tag;
+  integer k;
+
+  always @(*) begin
+    found_tag = 8'd0;
+    for (k = 0; k < 16; k = k + 1)
+      found_tag = found_tag | group_tag[8*k +: 8];
+  end
+
+  wire claim = found & (take | ~offer_valid);
+
+  generate
+    for (g = 0; g < 256; g = g + 1) begin : g_tag
+      if (g < NUM_TAGS) begin : g_used
+        localparam [7:0] TAG = g;
+        reg free_q;
+
+        always @(posedge clk) begin
+          if (rst)
+            free_q <= 1'b1;
+          else if (claim & group_first[g / 16] & inner_first[g])
+            free_q <= 1'b0;
+          else if (free_valid & ~free_retire & (free_tag == TAG))
+            free_q <= 1'b1;
+        end
+
+        assign pool[g] = free_q;
+      end else begin : g_unused
+        assign pool[g] = 1'b0;
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b0;
+      offer_valid <= 1'b0;
+    end else begin
+      armed <= req_valid;
+      if (take | ~offer_valid)
+        offer_valid <= found;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take | ~offer_valid)
+      offer_tag <= found_tag;
+  end
+
+  // request copy to the metadata store, scoreboard and stream lists
+  always @(posedge clk) begin
+    if (rst)
+      alloc_valid <= 1'b0;
+    else
+      alloc_valid <= take;
+  end
+
+  always @(posedge clk) begin
+    if (take) begin
+      alloc_tag <= offer_tag;
+      alloc_stream <= req_stream;
+      alloc_start <= req_addr;
+      alloc_len <= req_len;
+    end
+  end
+
+  // tag limit
+  wire [8:0] outstanding_base = stat_outstanding - {8'd0, free_valid};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stat_outstanding <= 9'd0;
+      stat_retired <= 9'd0;
+      limit_ok <= 1'b0;
+    end else begin
+      stat_outstanding <= outstanding_base + {8'd0, take};
+      if (free_valid & free_retire)
+        stat_retired <= stat_retired + 9'd1;
+      if (take)
+        limit_ok <= outstanding_base + 9'd1 < cfg_tag_limit;
+      else
+        limit_ok <= outstanding_base < cfg_tag_limit;
+    end
+  end
+
+  // stream quotas
+  genvar s;
+  generate
+    for (s = 0; s < 16; s = s + 1) begin : g_stream
+      localparam [3:0] STREAM = s;
+      reg [8:0] count;
+      wire [8:0] quota = cfg_stream_quota[9*s +: 9];
+      wire issued = take & (req_stream == STREAM);
+      wire [8:0] count_base = count - {8'd0, free_valid & (free_stream == STREAM)};
+
+      always @(posedge clk) begin
+        if (rst) begin
+          count <= 9'd0;
+          stream_ok[s] <= 1'b0;
+        end else begin
+          count <= count_base + {8'd0, issued};
+          if (issued)
+            stream_ok[s] <= cfg_stream_en[s] & (count_base + 9'd1 < quota);
+          else
+            stream_ok[s] <= cfg_stream_en[s] & (count_base < quota);
+        end
+      end
+    end
+  endgenerate
+
+  assign wake = req_valid | armed | alloc_valid | free_valid | (~offer_valid & found);
+
+endmodule
