@@ -450,7 +450,9 @@ module cre #(
   wire [63:0]  sec_endg;
   wire         rel_idle;
 
-  cre_stream_lists u_stream_lists (
+  cre_stream_lists #(
+    .NUM_TAGS (NUM_TAGS)
+  ) u_stream_lists (
     .clk              (clk_lst),
     .rst              (rst),
     .alloc_valid      (alloc_valid),

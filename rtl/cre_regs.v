@@ -29,7 +29,7 @@ module cre_regs #(
   output reg  [15:0]  cfg_timeout_tick
 );
 
-  localparam [8:0] TAGS = NUM_TAGS;
+  localparam [8:0] TAGS = NUM_TAGS[8:0];
 
   integer s;
   integer k;
