@@ -55,8 +55,29 @@ module cre_tag_alloc #(
   wire [255:0] inner_first;
   wire [127:0] group_tag;
 
+  // lowest set bit of 16, as a balanced 4 by 4 priority
+  function [3:0] first4;
+    input [3:0] bits;
+    begin
+      first4[0] = bits[0];
+      first4[1] = bits[1] & ~bits[0];
+      first4[2] = bits[2] & ~bits[1] & ~bits[0];
+      first4[3] = bits[3] & ~bits[2] & ~bits[1] & ~bits[0];
+    end
+  endfunction
+
+  function [15:0] first16;
+    input [15:0] bits;
+    reg [3:0] quad;
+    integer q;
+    begin
+      quad = first4({|bits[15:12], |bits[11:8], |bits[7:4], |bits[3:0]});
+      for (q = 0; q < 4; q = q + 1)
+        first16[4*q +: 4] = {4{quad[q]}} & first4(bits[4*q +: 4]);
+    end
+  endfunction
+
   genvar g;
-  genvar i;
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_group
       localparam [3:0] GROUP = g;
@@ -64,20 +85,7 @@ module cre_tag_alloc #(
       reg [3:0] index;
 
       assign group_any[g] = |member;
-
-      if (g == 0) begin : g_low
-        assign group_first[0] = group_any[0];
-      end else begin : g_high
-        assign group_first[g] = group_any[g] & ~(|group_any[g-1:0]);
-      end
-
-      for (i = 0; i < 16; i = i + 1) begin : g_member
-        if (i == 0) begin : g_low
-          assign inner_first[16*g] = member[0];
-        end else begin : g_high
-          assign inner_first[16*g + i] = member[i] & ~(|member[i-1:0]);
-        end
-      end
+      assign inner_first[16*g +: 16] = first16(member);
 
       always @(*) begin
         index = 4'd0;
@@ -94,6 +102,8 @@ module cre_tag_alloc #(
       assign group_tag[8*g +: 8] = {8{group_first[g]}} & {GROUP, index};
     end
   endgenerate
+
+  assign group_first = first16(group_any);
 
   wire found = |group_any;
   reg [7:0] found_tag;
