@@ -181,7 +181,10 @@ module cre_tag_alloc #(
       stat_retired <= 9'd0;
       limit_ok <= 1'b0;
     end else begin
-      stat_outstanding <= outstanding_base + {8'd0, take};
+      if (take)
+        stat_outstanding <= outstanding_base + 9'd1;
+      else
+        stat_outstanding <= outstanding_base;
       if (free_valid & free_retire)
         stat_retired <= stat_retired + 9'd1;
       if (take)
@@ -206,11 +209,13 @@ module cre_tag_alloc #(
           count <= 9'd0;
           stream_ok[s] <= 1'b0;
         end else begin
-          count <= count_base + {8'd0, issued};
-          if (issued)
+          if (issued) begin
+            count <= count_base + 9'd1;
             stream_ok[s] <= cfg_stream_en[s] & (count_base + 9'd1 < quota);
-          else
+          end else begin
+            count <= count_base;
             stream_ok[s] <= cfg_stream_en[s] & (count_base < quota);
+          end
         end
       end
     end
