@@ -31,11 +31,23 @@
   ],
   "bench": {
     "top": "cre_tb",
-    "files": ["tb/cre_tb.sv"],
+    "files": ["model/cre_ref.sv", "tb/cre_tb_pkg.sv", "tb/cre_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency1us +seed=2",
+      "+test=onestream +seed=3",
+      "+test=unaligned +seed=4",
+      "+test=b2b +seed=5",
+      "+test=errors +seed=6",
+      "+test=resets +seed=7",
+      "+test=regs +seed=8",
+      "+test=idle +seed=9",
+      "+test=rateswitch +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cre_ref.sv",
