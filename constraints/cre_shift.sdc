@@ -17,7 +17,7 @@ source /opt/signoff/sdc.tcl
 # every synchronous port against the scan clock
 set scan [at_mean_arrival scan_clk]
 set scan_inputs [get_ports {cpl_* req_valid req_stream[*] req_addr[*] req_len[*] rel_ready ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_en scan_in[*]}]
-set scan_outputs [get_ports {req_ready req_tag[*] rel_* ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*]}]
+set scan_outputs [get_ports {req_ready req_tag[*] rel_valid rel_data[*] rel_tag[*] rel_stream[*] rel_sop rel_eop rel_last[*] rel_err ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*]}]
 set_input_delay {*}$scan -max 5000 $scan_inputs
 set_input_delay {*}$scan -min 0 $scan_inputs
 set_output_delay {*}$scan -max 5000 $scan_outputs
