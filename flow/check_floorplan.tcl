@@ -1,0 +1,277 @@
+# holds a placed DEF and the flow settings to the floorplan and scan targets; exits 1 on any miss
+source flow/views.tcl
+read_def $::env(CHECK_DEF)
+source flow/scan_cells.tcl
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set ::passed 0
+set ::failed 0
+
+proc verdict {ok name text} {
+  if {$ok} {
+    puts "PASS  $name: $text"
+    incr ::passed
+  } else {
+    puts "FAIL  $name: $text"
+    incr ::failed
+  }
+}
+
+proc microns {box} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
+# flow settings, from the lines 'export NAME = value' of the flow configuration
+set settings {}
+set config [open flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# outline
+lassign [microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_w [expr {$die_x1 - $die_x0}]
+set die_h [expr {$die_y1 - $die_y0}]
+set aspect [dict get $settings CRE_ASPECT_RATIO]
+verdict [expr {abs($die_h / $die_w - $aspect) <= 0.01 * $aspect}] outline \
+  [format "%.2f x %.2f um, height over width %.3f, target %s with the long edges west and east" $die_w $die_h [expr {$die_h / $die_w}] $aspect]
+
+# utilization: cells, taps and macros over the core
+lassign [microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set target [dict get $settings CRE_UTILIZATION]
+set utilization [expr {100.0 * $used / $core_area}]
+verdict [expr {abs($utilization - $target) <= 2.0}] utilization \
+  [format "%.1f%% of %.0f um2, target %s%% within 2 points" $utilization $core_area $target]
+
+# keep-outs: no row within the halo of a macro
+set halo_x [dict get $settings MACRO_ROWS_HALO_X]
+set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+set intrusions 0
+foreach inst $macros {
+  lassign [microns [$inst getBBox]] mx0 my0 mx1 my1
+  foreach row [$block getRows] {
+    lassign [microns [$row getBBox]] rx0 ry0 rx1 ry1
+    if {$rx0 < $mx1 + $halo_x - 1e-3 && $rx1 > $mx0 - $halo_x + 1e-3 && $ry0 < $my1 + $halo_y - 1e-3 && $ry1 > $my0 - $halo_y + 1e-3} {
+      incr intrusions
+    }
+  }
+}
+verdict [expr {$intrusions == 0}] keep-outs "$intrusions rows inside the $halo_x by $halo_y um halo of [llength $macros] macros"
+
+# pin sides
+set sides {
+  west {cpl_* lnk5_clk lnk4_clk rate_sel eng_rst_n pause_req pause_ack}
+  north {req_*}
+  east {rel_*}
+  south {ahb_* fab_clk scan_*}
+}
+set misplaced {}
+set pin_layers {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$term getName]
+  set wanted ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $side
+      }
+    }
+  }
+  set actual none
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      lassign [microns $box] px0 py0 px1 py1
+      dict set pin_layers [[$box getTechLayer] getName] 1
+      if {abs($px0 - $die_x0) < 1e-3} { set actual west }
+      if {abs($px1 - $die_x1) < 1e-3} { set actual east }
+      if {abs($py0 - $die_y0) < 1e-3} { set actual south }
+      if {abs($py1 - $die_y1) < 1e-3} { set actual north }
+    }
+  }
+  if {$wanted eq "" || $actual ne $wanted} {
+    lappend misplaced "$name ($actual, wanted [expr {$wanted eq "" ? "none" : $wanted}])"
+  }
+}
+verdict [expr {![llength $misplaced]}] pin-sides \
+  "[llength [$block getBTerms]] ports, misplaced: [expr {[llength $misplaced] ? [lrange $misplaced 0 9] : "none"}]"
+
+# macro orientation: pins of each bank face its partner across a channel, control pins face the centre band
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set wrong {}
+set banks 0
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  lassign [microns [$inst getBBox]] mx0 my0 mx1 my1
+  # kit srams have every pin on their west edge in R0
+  set pins_east [expr {$orient in {MY R180}}]
+  if {$master eq "fakeram_256x128"} {
+    incr banks
+    set north [expr {$my0 > $centre_y}]
+    if {($north && $orient ni {MX R180}) || (!$north && $orient ni {R0 MY})} {
+      lappend wrong "[$inst getName] $orient: control pins away from the centre band"
+      continue
+    }
+    set partner_found 0
+    foreach other $macros {
+      if {$other eq $inst || [[$other getMaster] getName] ne $master} {
+        continue
+      }
+      lassign [microns [$other getBBox]] ox0 oy0 ox1 oy1
+      set other_east [expr {[$other getOrient] in {MY R180}}]
+      if {abs($oy0 - $my0) > 1e-3} {
+        continue
+      }
+      if {$pins_east && !$other_east && $ox0 - $mx1 > 6.0 && $ox0 - $mx1 < 10.0} { set partner_found 1 }
+      if {!$pins_east && $other_east && $mx0 - $ox1 > 6.0 && $mx0 - $ox1 < 10.0} { set partner_found 1 }
+    }
+    if {!$partner_found} {
+      lappend wrong "[$inst getName] $orient: no mirrored partner across a channel of 6 to 10 um"
+    }
+  } else {
+    set west [expr {$mx1 < ($core_x0 + $core_x1) / 2}]
+    if {($west && !$pins_east) || (!$west && $pins_east)} {
+      lappend wrong "[$inst getName] $orient: pins face the edge"
+    }
+    if {$my0 < $core_y0 + 84.0 || $my1 > $core_y1 - 84.0} {
+      lappend wrong "[$inst getName]: outside the centre band"
+    }
+  }
+}
+verdict [expr {$banks == 16 && [llength $macros] == 18 && ![llength $wrong]}] macros \
+  "$banks banks of [llength $macros] macros, faults: [expr {[llength $wrong] ? $wrong : "none"}]"
+
+# routing layers: signals on M1 to M7, pins too
+set top [dict get $settings MAX_ROUTING_LAYER]
+set high_pins [lsearch -all -inline -regexp [dict keys $pin_layers] {^M[89]$|^Pad$}]
+verdict [expr {$top eq "M7" && [dict get $settings MIN_ROUTING_LAYER] in {M1 M2} && ![llength $high_pins]}] routing-layers \
+  "flow routes signals on [dict get $settings MIN_ROUTING_LAYER] to $top, pins on [lsort [dict keys $pin_layers]]"
+
+# scan: every flop but the clock mux's own is a scan flop enabled by scan_en
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[scan_twin $name] ne "" && ![stays_plain [$inst getName]]} {
+    lappend plain [$inst getName]
+  }
+  if {[string match SDF* $name]} {
+    lappend scan_flops $inst
+  }
+}
+# the scan enable of each flop, traced back through buffers and inverters of the repair
+proc enable_source {net} {
+  set inversions 0
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [list [[lindex $bterms 0] getName] [expr {$inversions % 2}]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} {
+      return [list "" 0]
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+set sources {}
+set unenabled 0
+foreach inst $scan_flops {
+  set net [[$inst findITerm SE] getNet]
+  if {![dict exists $sources [$net getName]]} {
+    dict set sources [$net getName] [enable_source $net]
+  }
+  if {[dict get $sources [$net getName]] ne {scan_en 0}} {
+    incr unenabled
+  }
+}
+verdict [expr {![llength $plain] && $unenabled == 0}] scan-flops \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops left, $unenabled without scan_en"
+
+# scan chains: eight, balanced within 5%, once stitched
+set heads {}
+set next {}
+foreach inst $scan_flops {
+  set source_net [[$inst findITerm SI] getNet]
+  if {$source_net eq [[$inst findITerm D] getNet]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {$driver ne "" && $driver ne [$inst getName]} {
+    dict set next $driver [$inst getName]
+  }
+}
+set stitched [dict size $next]
+foreach term [$block getBTerms] {
+  if {[string match scan_in* [$term getName]] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]]} {
+    incr stitched
+  }
+}
+if {!$stitched} {
+  puts "SKIP  scan-chains: not stitched yet, every scan input still repeats its data input"
+} else {
+  set lengths {}
+  foreach term [$block getBTerms] {
+    if {![string match scan_in* [$term getName]]} {
+      continue
+    }
+    set length 0
+    set seen {}
+    foreach iterm [[$term getNet] getITerms] {
+      if {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "SI"} {
+        set current [[$iterm getInst] getName]
+        while {$current ne "" && ![dict exists $seen $current]} {
+          dict set seen $current 1
+          incr length
+          set current [expr {[dict exists $next $current] ? [dict get $next $current] : ""}]
+        }
+      }
+    }
+    lappend lengths $length
+  }
+  set longest [tcl::mathfunc::max 0 {*}$lengths]
+  set shortest [tcl::mathfunc::min $longest {*}$lengths]
+  verdict [expr {[llength $lengths] == 8 && $longest > 0 && ($longest - $shortest) <= 0.05 * $longest}] scan-chains \
+    "chain lengths $lengths"
+}
+
+puts "$::passed passed, $::failed failed"
+exit [expr {$::failed ? 1 : 0}]

@@ -1,0 +1,42 @@
+export DESIGN_NAME = cre
+export DESIGN_NICKNAME = cre
+export PLATFORM = asap7
+
+# libraries: three thresholds, the slow corner for synthesis, both for timing
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# flops with Q or an asynchronous set or reset have no scan twin; the platform's own list stays
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# constraints: full rate binds every path that half rate has
+export SDC_FILE = constraints/cre_full.sdc
+
+# floorplan
+export CRE_UTILIZATION = 53
+export CRE_ASPECT_RATIO = 1.6
+export CRE_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
+export POST_PDN_TCL = flow/floorplan_def.tcl
