@@ -1,0 +1,147 @@
+# synthesis with gatesyn, layout with the OpenROAD flow scripts run on laypnr, equivalence with eqcheck
+#
+# Each stage keeps a key, the hash of its inputs' content, and runs again only when that key changes.
+
+SHELL := /bin/bash
+CRE_BUILD ?= build/cre
+CRE_THREADS := 8
+CRE_TOP := cre
+CRE_PARAMS ?= NUM_TAGS=256
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_FILES := flow/config.mk $(sort $(wildcard flow/*.tcl))
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+CRE_VTS := R L SL
+SLOW_LIBS := $(foreach vt,$(CRE_VTS),$(foreach group,AO OA INVBUF SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(CRE_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+CRE_ABS := $(abspath $(CRE_BUILD))
+NETLIST := $(CRE_BUILD)/synth/cre.v
+FLOORPLAN_DEF := $(CRE_BUILD)/results/2_floorplan.def
+PLACED_DEF := $(CRE_BUILD)/results/3_3_place_gp.def
+
+# writes the hash of its inputs, and touches the key only when the hash differs
+define key_recipe
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CRE_ABS) RESULTS_DIR=$(CRE_ABS)/results LOG_DIR=$(CRE_ABS)/logs \
+  REPORTS_DIR=$(CRE_ABS)/reports OBJECTS_DIR=$(CRE_ABS)/objects \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CRE_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: synth floorplan place place-timing eqcheck early picture check-floorplan cre-force
+
+cre-force:
+
+# synthesis
+$(CRE_BUILD)/keys/synth: cre-force
+	$(call key_recipe,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(CRE_PARAMS) $(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE))
+
+$(NETLIST): $(CRE_BUILD)/keys/synth
+	@mkdir -p $(@D)
+	@echo "synthesis of $(CRE_TOP) with $(CRE_PARAMS)"
+	@CRE_TOP=$(CRE_TOP) CRE_NETLIST=$@ CRE_REPORTS=$(CRE_BUILD)/synth/reports CRE_STAGES=$(CRE_BUILD)/synth/stages \
+	CRE_THREADS=$(CRE_THREADS) CRE_PARAMS='$(CRE_PARAMS)' CRE_RTL='$(RTL_FILES)' CRE_SDC=constraints/cre_full.sdc \
+	CRE_LIBS='$(SLOW_LIBS)' CRE_LEFS='$(SYNTH_LEFS)' CRE_DONT_USE='$(SYNTH_DONT_USE)' \
+	$(GATESYN) tools/synth.tcl > $(CRE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(CRE_BUILD)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(CRE_BUILD)/synth/synth.log
+
+synth: $(NETLIST)
+
+# floorplan: outline, pins, scan flops, macros, taps and power grid
+$(CRE_BUILD)/keys/floorplan: $(NETLIST) cre-force
+	$(call key_recipe,$(NETLIST) $(SDC_FILES) $(FLOW_FILES),$(CRE_THREADS))
+
+$(FLOORPLAN_DEF): $(CRE_BUILD)/keys/floorplan
+	rm -rf $(CRE_BUILD)/results $(CRE_BUILD)/logs $(CRE_BUILD)/reports $(CRE_BUILD)/objects
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	@if grep -E "STA-03(49|51|63|66)|does nothing" $(CRE_BUILD)/logs/1_synth.log; then \
+	  echo "constraints name objects that the netlist lacks"; rm -f $@; exit 1; fi
+	test -s $@
+
+floorplan: $(FLOORPLAN_DEF)
+
+# placement, through global placement with placed pins
+$(CRE_BUILD)/keys/place: $(CRE_BUILD)/keys/floorplan cre-force
+	$(call key_recipe,$(CRE_BUILD)/keys/floorplan $(FLOW_FILES),place)
+
+$(PLACED_DEF): $(FLOORPLAN_DEF) $(CRE_BUILD)/keys/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	test -s $@
+
+place: $(PLACED_DEF)
+
+# equivalence of the last netlist of the flow with the rtl, scan held off
+EQ_DIR := $(CRE_BUILD)/eq
+PLACED_ODB := $(CRE_BUILD)/results/3_3_place_gp.odb
+
+$(CRE_BUILD)/keys/eqcheck: $(CRE_BUILD)/keys/place cre-force
+	$(call key_recipe,$(CRE_BUILD)/keys/place $(RTL_FILES) tools/eq_netlist.tcl,$(CRE_PARAMS))
+
+$(EQ_DIR)/pass: $(PLACED_DEF) $(CRE_BUILD)/keys/eqcheck
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(CRE_TOP) $(foreach p,$(CRE_PARAMS),-G $(p)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	CRE_ODB=$(PLACED_ODB) CRE_NET=$(EQ_DIR)/in/net.v $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	cp -r $(CRE_BUILD)/synth/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"; \
+	  echo "verilog_design1_top: '$(CRE_TOP)'"; echo "verilog_design2_top: '$(CRE_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; echo "control_rule: off"; \
+	  echo "clock: [lnk5_clk, lnk4_clk, fab_clk, scan_clk]"; echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; echo "threads: $(CRE_THREADS)"; echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
+	touch $@
+
+eqcheck: $(EQ_DIR)/pass
+
+# early sign-off on the placed layout
+early: $(PLACED_DEF)
+	signoff run signoff/cre.toml --early $(PLACED_DEF)
+
+# picture of the placed layout, for the documents
+doc/images/cre_placed.png: $(PLACED_DEF) flow/picture.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/picture.tcl > $(CRE_BUILD)/picture.log 2>&1
+	test -s $@
+
+picture: doc/images/cre_placed.png
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(PLACED_DEF)
+	@CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|SKIP) |passed, '; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# placed timing per mode at the slow corner
+PLACED_TIMING := $(foreach mode,full half shift,$(CRE_BUILD)/reports/placed_timing_$(mode).txt)
+
+$(CRE_BUILD)/reports/placed_timing_%.txt: $(PLACED_DEF) constraints/cre_%.sdc flow/report_timing.tcl
+	@TIMING_LIBS='$(SLOW_LIBS)' TIMING_ODB=$(PLACED_ODB) TIMING_SDC=constraints/cre_$*.sdc TIMING_MODE=$* \
+	  $(LAYPNR) -exit flow/report_timing.tcl > $@.log 2>&1
+	@grep -v -E '^(read |generated-by)' $@.log > $@
+	@grep -E '^(mode|clock) ' $@
+
+place-timing: $(PLACED_TIMING)
