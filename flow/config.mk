@@ -17,7 +17,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # constraints: full rate binds every path that half rate has
 export SDC_FILE = constraints/cre_full.sdc
 
-# floorplan
+# floorplan: outline and pins, scan flops, macros and the tag port region, taps, grid
 export CRE_UTILIZATION = 53
 export CRE_ASPECT_RATIO = 1.6
 export CRE_CORE_MARGIN = 2.16
@@ -25,10 +25,12 @@ export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/regions.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/floorplan_def.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -39,4 +41,3 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
-export POST_PDN_TCL = flow/floorplan_def.tcl

@@ -10,6 +10,7 @@ proc draw_placed {file} {
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Misc/Detailed view" visible false
+  gui::set_display_controls "Misc/Regions" visible false
   set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   save_image -resolution [expr {$height / 900}] $file
 }

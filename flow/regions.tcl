@@ -1,0 +1,37 @@
+# the tag allocator's registers sit in the gap of the north bank row, under the tag port pins
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# north banks, west to east, and the widest gap between them
+set north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [[$inst getBBox] yMin] > $centre_y} {
+    lappend north [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+  }
+}
+set north [lsort -integer -index 0 $north]
+set gap {0 0}
+for {set i 1} {$i < [llength $north]} {incr i} {
+  set west_end [lindex $north [expr {$i - 1}] 1]
+  set east_start [lindex $north $i 0]
+  if {$east_start - $west_end > [lindex $gap 1] - [lindex $gap 0]} {
+    set gap [list $west_end $east_start]
+  }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap bank $north { lindex $bank 2 }]]
+
+# the region reaches a little into the centre band, where the allocator meets the metadata writes
+set reach [expr {int(20.0 * [$block getDbUnitsPerMicron])}]
+set region [odb::dbRegion_create $block tag_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [lindex $gap 0] [expr {$row_bottom - $reach}] [lindex $gap 1] [$core yMax]
+set group [odb::dbGroup_create $region tag_port]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "u_tag_alloc.*" [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "regions: $members tag allocator registers in the tag port region"
