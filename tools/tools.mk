@@ -105,14 +105,14 @@ $(EQ_DIR)/pass: $(PLACED_DEF) $(CRE_BUILD)/keys/eqcheck
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	CRE_ODB=$(PLACED_ODB) CRE_NET=$(EQ_DIR)/in/net.v $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	cp -r $(CRE_BUILD)/synth/stages $(EQ_DIR)/in/stages
-	{ echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"; \
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(CRE_TOP)'"; echo "verilog_design2_top: '$(CRE_TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
+	  echo "liberty_files: ['$(subst $(space),'$(comma)$(space)',$(strip $(SLOW_LIBS)))']"; \
 	  echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; echo "control_rule: off"; \
 	  echo "clock: [lnk5_clk, lnk4_clk, fab_clk, scan_clk]"; echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; echo "threads: $(CRE_THREADS)"; echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
 	touch $@
 
 eqcheck: $(EQ_DIR)/pass
