@@ -17,6 +17,7 @@ module cre_tag_alloc #(
   input [8:0] cfg_tag_limit,
   input pause,
   input meta_full,
+  input scan_mode,
 
   input free_valid,
   input [7:0] free_tag,
@@ -43,7 +44,9 @@ module cre_tag_alloc #(
 
   // a request is taken only when req_valid was also seen at the previous
   // edge, so that the gated clock is known to run at the capturing edge
-  assign req_ready = ~rst & armed & cfg_valid & ~pause & ~meta_full & offer_valid & limit_ok & stream_ok[req_stream];
+  // the stream term is the only path from a port to a port; scan mode cuts it,
+  // because the shift budgets of 50% in and 50% out leave no time for it
+  assign req_ready = ~rst & armed & cfg_valid & ~pause & ~meta_full & offer_valid & limit_ok & (stream_ok[req_stream] | scan_mode);
   assign req_tag = offer_tag;
 
   wire take = req_valid & req_ready;
