@@ -39,17 +39,18 @@ testbench run or sign-off check that covers it.
        with four reads interleaved.
      - fatal to throughput on one stream
      - A release read wins its bank. The displaced granule waits in a write
-       buffer of one or two entries per bank, and the ingress wins only while
-       that buffer is full. A slot is complete once its granules have left the
-       buffers.
-     - onestream, pipeline model
+       buffer of two entries per bank, and the arbiter avoids a bank whose
+       buffer is full or may be filled by the write now in stage 4. A slot is
+       complete once its granules have left the buffers.
+     - onestream, ``make model`` (pipeline model)
    * - R3
      - One stream with complete slots A, B and C. B's start can be read only
        after A's last beat makes B the head, so each change of head loses one
        or two cycles (67% to 80% for 256-byte reads).
      - serious
-     - Each stream keeps its head and the tag behind it prefetched, with
-       their complete bit and metadata.
+     - Each stream keeps its first three tags in registers, the head and the
+       second with their complete bit and metadata, so the head can move up
+       in every cycle.
      - onestream
    * - R4
      - The kit's SRAM models OR each write into the old word. At the first
@@ -59,7 +60,8 @@ testbench run or sign-off check that covers it.
      - The SRAM wrappers carry the project's own models, in which a write
        replaces the word and read data is unknown after a cycle without chip
        enable.
-     - workload and latency1us, which reuse every tag many times
+     - workload and latency1us, which reuse every tag many times on the
+       project's macro models
    * - R5
      - At 1 us of read latency a tag lives about 1,021 cycles against 1,024
        allowed by 256 tags of four beats. At 224 tags the port runs at about
@@ -78,7 +80,8 @@ testbench run or sign-off check that covers it.
      - ``eng_rst_n`` is the link reset, asserted only with the transaction
        layer's reset, which discards every outstanding read. The testbench's
        completer drops its completions in flight at an engine reset.
-     - resets (engine reset in mid-traffic, tag reuse right after it)
+     - resets (engine reset in mid-traffic, tag reuse right after it),
+       ``make model`` (message model)
    * - R7
      - The transaction layer drops the third completion of tag 9. Nothing
        ends tag 9, its stream never releases again and reaches its quota, and
@@ -88,7 +91,7 @@ testbench run or sign-off check that covers it.
        AHB-Lite and any completion of the tag clears it. At age 3 the tag is
        released with ``rel_err``, retired until the next engine reset and
        counted.
-     - errors
+     - errors (dropped completion), ``make model`` (message model)
    * - R8
      - An engine reset taken while idle finds every root gate but the
        always-on one closed. Registers with synchronous reset get no edge and
@@ -97,7 +100,7 @@ testbench run or sign-off check that covers it.
      - serious
      - The synchronized reset is ORed into every root-gate enable ahead of its
        flop, and the minimum reset length counts that cycle.
-     - resets (reset from idle), four-state reset simulation
+     - resets (engine reset from idle, configuration in force after it)
    * - R9
      - After an engine reset alone the engine's configuration is lost while
        the registers still read the programmed values. After a fabric reset
@@ -105,9 +108,10 @@ testbench run or sign-off check that covers it.
        is lost.
      - serious
      - The whole configuration crosses in every round of a handshake that
-       never stops, and after its reset the engine applies the next round and
-       holds ``req_ready`` at 0 until then. The fabric side uses
-       ``ahb_hresetn`` directly, timed as an AHB-Lite input.
+       never stops. After its reset the engine acknowledges the first round
+       without applying it, applies the second and holds ``req_ready`` at 0
+       until then. The fabric side uses ``ahb_hresetn`` directly, timed as an
+       AHB-Lite input.
      - resets (access in the first cycle after each reset), regs
        (configuration in force after an engine reset)
    * - R10
@@ -117,7 +121,7 @@ testbench run or sign-off check that covers it.
      - fatal, completions lost
      - The ingress input registers are on the always-on branch and count in
        the idle power.
-     - idle
+     - idle (bursts whose first beat follows an idle cycle)
    * - R11
      - A 128-byte read at window offset 32 is two beats in but three
        window-aligned beats out, so such traffic needs 1.5 beats out per
@@ -125,7 +129,7 @@ testbench run or sign-off check that covers it.
      - serious for unaligned reads
      - The release packs each read from byte lane 0 as ceil(len / 64) beats,
        with a rotate before the output register.
-     - unaligned
+     - unaligned (128-byte reads at offset 8, random lengths and offsets)
    * - R12
      - The release outputs must leave the east pins 420 ps after the link
        clock edge at the west pins, which leaves 70 ps for clock to output at
@@ -135,7 +139,7 @@ testbench run or sign-off check that covers it.
        block's registers, which the chip balances against the controller's and
        the hub's trees within the insertion limit. The release registers sit
        at the east edge within the skew window.
-     - sign-off timing of the release outputs in full
+     - sign-off timing of mode full (release output budget)
    * - R13
      - A rate switch while the requester and the hub keep running. Nothing
        stops the tag and release ports while eng_clk moves to the other link
@@ -145,7 +149,7 @@ testbench run or sign-off check that covers it.
        accepts nothing and the release starts no new beat, ``pause_ack``
        rises once no beat is pending, and ``rate_sel`` changes only while
        ``pause_ack`` is 1.
-     - rateswitch
+     - rateswitch (50 switches with reads outstanding)
    * - R14
      - With granule g held in bank g, a 128-byte read at window offset 8
        writes granule 4 once and reads it for both beats. Bank 4 then needs 3
@@ -161,4 +165,4 @@ testbench run or sign-off check that covers it.
      - In shift only ``scan_mode`` is set. ``scan_en`` stays free, so shift
        and capture are both timed at 10 ns and hold between the trees is
        repaired there.
-     - sign-off timing of mode shift
+     - sign-off timing of shift

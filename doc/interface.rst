@@ -367,25 +367,33 @@ request must satisfy 1 <= ``req_len`` <= 256 and ``req_addr`` + ``req_len`` <=
 
 ``req_ready`` is 1 in a cycle exactly when all of the following hold:
 
-* the engine is out of reset and holds a configuration
+* the engine is out of reset and holds a configuration, and the tag limit and
+  stream terms below follow it
+* ``req_valid`` was 1 at the previous rising edge of eng_clk
 * the synchronized ``pause_req`` is 0
 * a free tag exists
 * the count of tags in use is below TAG_LIMIT (taken as ``NUM_TAGS`` when
   larger)
-* neither metadata write queue is full
+* each metadata write queue holds at most two requests
 * the stream named by ``req_stream`` is enabled
 * the stream's count of tags in use is below its QUOTA
 
-A tag is in use from its hand-out until it returns to the pool or is retired.
-The last two terms depend on ``req_stream`` in the same cycle through a
-selection of registered flags. Every other term comes from a register.
-``req_tag`` is valid whenever ``req_ready`` is 1 and names the tag given to
-the request accepted in that cycle. The order of tags is free. A tag handed out
-is never one in use or retired.
+A tag is in use from its hand-out until it returns to the pool or is retired,
+so a retired tag counts neither in the total nor in its stream's count. The
+last two terms depend on ``req_stream`` in the same cycle through a selection
+of registered flags, and they are left out while ``scan_mode`` is 1. Every
+other term comes from a register. The tag limit and stream terms are
+registered from the configuration and the counts, so they follow a change one
+cycle after the engine takes it. ``req_tag`` is valid whenever ``req_ready`` is
+1 and names the tag given to the request accepted in that cycle. The order of
+tags is free. A tag handed out is never one in use or retired.
 
-The requester must not derive ``req_valid`` or ``req_stream`` from
-``req_ready`` in the same cycle. It may change or withdraw a request that has
-not been accepted, for example to serve another stream while one is blocked.
+Because of the second term, a request offered after a cycle with ``req_valid``
+at 0 is accepted one cycle later at the earliest, and a requester that holds
+``req_valid`` at 1 can have a request accepted in every cycle. The requester
+must not derive ``req_valid`` or ``req_stream`` from ``req_ready`` in the same
+cycle. It may change or withdraw a request that has not been accepted, for
+example to serve another stream while one is blocked.
 
 The engine never holds more tags in use than TAG_LIMIT in total, nor more than
 QUOTA for a stream. Every accepted request is released once, as its data beats
@@ -410,7 +418,7 @@ Completion Status  ``[47:45]``       000 SC, 001 UR, 100 CA, others
                                      malformed
 Byte Count         ``[43:32]``       Bytes left in the read, this
                                      completion included
-Tag                ``[87:80]``       Tag of the read
+Tag                ``[79:72]``       Tag of the read
 Lower Address      ``[70:64]``       Low seven bits of the address of the
                                      first byte
 =================  ================  =======================================
@@ -428,7 +436,17 @@ one completion come in order, and ``cpl_valid`` may be 0 between them, while
 the ingress holds its state. Completions never interleave. The first payload
 DW sits in byte lanes 0 to 3 of the first beat, and beat k carries the window
 bytes from (place & ~3) + 64k to (place & ~3) + 64k + 63. A completion of
-Length L DWs takes ceil(L / 16) beats.
+Length L DWs takes ceil(L / 16) beats, and it may span several 64-byte blocks
+of the window.
+
+A completion acts on its tag once, at its closing beat, which is the beat with
+``cpl_eop`` or beat number ceil(L / 16), whichever comes first. A beat with
+``cpl_sop`` starts a new completion even while another one is open, and the
+open one is then dropped. It is not counted and its tag keeps its state, so
+its read ends later, through a timeout or a malformed completion. A beat
+without ``cpl_sop`` outside an open completion, such as a beat after the
+closing beat of a completion that ended early, is dropped and not counted, and
+no tag changes.
 
 Place and bytes carried
 -----------------------
@@ -461,17 +479,14 @@ M3     The completion is the last (E >= R) and E differs from R rounded up to
        a multiple of 4.
 M4     The completion is not the last (E < R) and E is not a multiple of 64.
 M5     ``cpl_eop`` does not come on beat number ceil(Length / 16), counting
-       the first beat as 1, or a beat with ``cpl_sop`` comes before the
-       ``cpl_eop`` of the completion before it.
+       the first beat as 1.
 M6     Completion Status is none of 000, 001 and 100.
 =====  ========================================================================
 
 A malformed completion is dropped, its tag ends and is released as an error
 beat in its stream's order, and the tag is then retired until the next engine
-reset. CNT_MALFORMED counts it. Under M5 the beats up to the next
-``cpl_eop`` are dropped with it, and a completion that starts early is taken
-as a new completion. A beat with ``cpl_valid`` and without ``cpl_sop`` outside
-a completion is dropped and counted as malformed, and no tag changes.
+reset. CNT_MALFORMED counts it. Under M5 the payload of the beats before the
+closing beat may already be written into the slot, which is never released.
 
 Error status and unexpected completions
 ---------------------------------------
@@ -485,22 +500,28 @@ A completion for a tag that is not open, that is a free, ended or retired tag
 or one at or above ``NUM_TAGS``, is dropped and counted in CNT_UNEXPECTED. No
 tag changes.
 
-A completion gives at most one count, checked in this order: unexpected,
-malformed, error status.
+A completion gives at most one count, at its closing beat. A completion for a
+tag that is not open is unexpected whatever its fields. For an open tag, UR
+and CA give error status, a status other than SC, UR and CA is malformed (M6),
+and an SC completion is malformed if any of M1 to M5 holds.
 
 Timeout
 -------
 
-Every TIMEOUT eng_clk cycles a tick advances the age of every open tag, and any
-completion of the tag clears its age. A tag whose age reaches 3 ends, is
-released as an error beat in its stream's order, is retired and is counted in
-CNT_TIMEOUT. Timed-out tags end one per cycle, so a tag ends within
-``NUM_TAGS`` cycles of the tick that brought its age to 3. An open tag thus
-ends between two and three intervals after its hand-out or its last completion,
-plus that delay. With TIMEOUT at 0 no tick occurs and ages hold. After TIMEOUT
-changes, the first tick comes at most the new interval after the engine takes
-the value. The interval counts eng_clk cycles, so it lasts twice as long in
-half mode.
+Every TIMEOUT eng_clk cycles a tick advances the age of every open tag, and
+every completion of the tag that reaches its closing beat clears its age. A
+tag whose age reaches 3 ends, is released as an error beat in its stream's
+order, is retired and is counted in CNT_TIMEOUT. The engine checks one tag per
+cycle and spends a second cycle on each tag that it ends, and it ends a tag
+only in a cycle in which no completion ends a read. A tag whose age has reached
+3 therefore ends within 2 x ``NUM_TAGS`` cycles without a completion end, or
+within ``NUM_TAGS`` + 1 such cycles when no other tag times out in that time.
+A tag that has a completion in flight when it is checked waits for the next
+check. An open tag thus ends between two and three intervals after its hand-out
+or its last completion, plus that delay. With TIMEOUT at 0 no tick occurs and
+ages hold. After TIMEOUT changes, the first tick comes at most the new
+interval after the engine takes the value. The interval counts eng_clk cycles,
+so it lasts twice as long in half mode.
 
 Release format
 ==============
@@ -509,7 +530,7 @@ A read of len bytes leaves as ceil(len / 64) beats. Beat k carries the read's
 bytes 64k to 64k + 63 from byte lane 0. On every beat ``rel_tag`` and
 ``rel_stream`` name the read, ``rel_last`` is (len - 1) mod 64 and
 ``rel_err`` is 0. ``rel_sop`` marks the first beat and ``rel_eop`` the last.
-Lanes above ``rel_last`` in the last beat carry undefined data.
+Lanes above ``rel_last`` in the last beat are 0.
 
 A read that ended through error status, a malformed completion or a timeout
 leaves as one beat with ``rel_sop``, ``rel_eop`` and ``rel_err`` at 1,
@@ -594,7 +615,7 @@ writes to them are ignored.
    * - 0x014
      - CNT_MALFORMED
      - read, any write clears
-     - ``[15:0]`` malformed completions and stray beats
+     - ``[15:0]`` malformed completions
      - 0
    * - 0x018
      - CNT_ERRSTATUS
@@ -624,11 +645,12 @@ The fabric side sends the whole configuration (LIMIT, INTERVAL, every ENABLE
 and QUOTA) and the pending counter clears to the engine in rounds that follow
 one another without pause. After a write to TAG_LIMIT, TIMEOUT or a
 STREAM_CFG, the next round that starts is applied, and the engine takes every
-field in one cycle. Writes that come while a round is in flight are applied
-together, with their latest values, by the next round. A write is in force in
-the engine within the time that the cre Specification, section Configuration
-handshake, gives. Until then the engine uses the values it held before. Reads
-of read/write registers return the fabric side's values at once.
+field in one cycle. The tag port follows the new TAG_LIMIT and STREAM_CFG
+values from the next cycle. Writes that come while a round is in flight are
+applied together, with their latest values, by the next round. A write is in
+force at the tag port within the time that the cre Specification, section
+Configuration handshake, gives. Until then the engine uses the values it held
+before. Reads of read/write registers return the fabric side's values at once.
 
 Counters and status
 -------------------
@@ -703,12 +725,13 @@ states during the engine reset, the registers keep their values, and counter
 and STATUS reads return the last copy until the engine's cleared values are
 copied across. A round in flight when the engine enters reset is not applied.
 
-When the reset ends, the engine holds no configuration and keeps
-``req_ready`` at 0 until the next round applies one, within the time that the
-cre Specification, section Configuration handshake, gives. It then uses the
-registers' current values, including any write made during the reset. The
-first request after that is taken as usual, and a completion in the first
-cycle after the reset is unexpected, because every tag is free.
+When the reset ends, the engine holds no configuration. It acknowledges the
+first round without applying it and applies the second, and it keeps
+``req_ready`` at 0 until the tag port follows that configuration, within the
+time that the cre Specification, section Configuration handshake, gives. The
+first request that it takes follows the registers' current values, including
+any write made during the reset. A completion in the first cycle after the
+reset is unexpected, because every tag is free.
 
 Fabric reset
 ------------
@@ -727,7 +750,7 @@ or not at all, never as a mix of old and new fields and never as the reset
 values. The next configuration write applies the whole register set, the
 reset values of registers not written since included. An engine that holds no
 configuration during or after a fabric reset takes the fabric side's current
-values from the next round.
+values from the next round that it applies.
 
 Both resets together
 --------------------
@@ -762,11 +785,17 @@ Requests that meet
        completion to release latency.
    * - Back-to-back completions to one tag, the second starting in the cycle
        after the first ends
-     - Both are taken as if apart. The second sees the bytes remaining left
-       by the first.
+     - Both are taken as if apart. The second sees the bytes remaining and
+       the state left by the first, so it is unexpected if the first ended
+       the read.
+   * - A completion whose first beat comes before the ``cpl_eop`` of the open
+       completion
+     - The open completion is dropped without a count and its tag keeps its
+       state. The new completion is taken as usual.
    * - A timeout and a completion of the same tag in one cycle
      - Free. The tag times out and the completion counts as unexpected, or
-       the completion is taken and clears the age.
+       the completion is taken and clears the age. A completion that arrives
+       after the tag has been released as timed out is unexpected.
    * - A completion for a free, ended or retired tag
      - Dropped and counted in CNT_UNEXPECTED. An ended tag is still released
        as before.
@@ -774,9 +803,10 @@ Requests that meet
      - Both take place. Whether the returned tag can be the one handed out in
        that cycle is free.
    * - A configuration write under traffic
-     - The engine takes the whole configuration in one cycle. Requests
-       accepted before that cycle follow the old values and later ones the
-       new. Reads in flight are not affected.
+     - The engine takes the whole configuration in one cycle, and the tag
+       port follows the new limit and stream values from the next cycle.
+       Requests accepted up to that cycle follow the old values and later
+       ones the new. Reads in flight are not affected.
    * - TAG_LIMIT lowered below the tags in use
      - No tag is taken back. ``req_ready`` stays 0 until the count falls below
        the new limit.

@@ -14,8 +14,9 @@ plan are listed in the cre Design Review.
 
 The sizing parameter ``NUM_TAGS`` lies between 192 and 256, with 256 as the
 default. Tags stay 8 bits wide and every macro stays 256 words deep whatever
-its value. It is set once, after the first synthesis, to the value whose cell
-count is nearest 50,000.
+its value. It is set at RTL freeze to the accepted value whose cell count is
+nearest 50,000, from the measured counts that the section Area and outline
+gives.
 
 Units
 =====
@@ -38,19 +39,19 @@ Module                  Clock branch       Function
                                            four-entry write queue and
                                            forwarding.
 ``cre_ingress``         ``clk_aon``,       Ingress. Input registers (stage 0,
-                        ``clk_ing``        always-on), header decode, place
-                                           and checks, realignment, bank
-                                           writes.
+                        ``clk_ing``        always-on), started bits and
+                                           metadata read, realignment, bank
+                                           steering.
 ``cre_scoreboard``      ``clk_sb``         Scoreboard. Per-tag state in flops,
-                                           bytes remaining, next block, age,
-                                           timeout.
+                                           place and checks, bytes remaining,
+                                           next block, age, timeout.
 ``cre_bank_array``      ``clk_bank``       Bank array. Sixteen
-                                           ``cre_bank_ram`` data banks,
-                                           steering, a write buffer per bank,
-                                           slot completion.
+                                           ``cre_bank_ram`` data banks, a
+                                           write buffer per bank, slot
+                                           completion.
 ``cre_stream_lists``    ``clk_lst``        Stream lists. One linked list of
                                            tags per stream in issue order,
-                                           head and second prefetched.
+                                           first three places in registers.
 ``cre_release``         ``clk_rel``        Release. Bank-aware arbiter, bank
                                            reads, repacking, output stage.
 ``cre_regs``            ``clk_fab``,       Registers. AHB-Lite slave,
@@ -87,35 +88,51 @@ Metadata
 Each metadata word holds ``[7:0]`` the start offset, ``[15:8]`` the length
 minus one and ``[19:16]`` the stream. Bits ``[31:20]`` are written as zero.
 Both copies hold the same words. The ingress reads its copy only for the first
-completion of a tag, and the release reads its copy when a tag becomes second
-in its stream list, or head of an empty list. A request's write waits in the
+completion of a tag. The release reads its copy at most once for each read,
+for a tag that did not take its metadata from the request when it was appended
+to its stream list (section Stream lists and release).
+
+A read always takes its macro first. A request's write therefore waits in the
 four-entry queue of each copy for a cycle without a read, and a read of a tag
-whose write is still queued is served from the queue. The tag port refuses
-requests while either queue is full.
+whose write is still queued is served from the newest queued entry of that
+tag. The full flag to the tag port is registered and is 1 while either queue
+holds three or more entries, which leaves the fourth entry for the request
+accepted in the cycle before the flag rises.
 
-Scoreboard
-----------
+Per-tag state
+-------------
 
-The scoreboard holds, per tag, the fields below in flops, which is 17 bits and
-4,352 flops at 256 tags.
+The state of a tag is kept in flops, spread over the units that use it.
 
-===========  ====  ============================================================
-Field        Bits  Meaning
-===========  ====  ============================================================
-remaining    9     Bytes of the read not yet received
-next block   2     The 64-byte block of the window at which the next completion
-                   must start
-outstanding  1     The tag is open and expects completions
-started      1     A completion of the read has been taken
-error        1     The read ended with an error
-retired      1     The tag stays out of the pool until the next engine reset
-age          2     Timeout ticks since the last completion of the tag
-===========  ====  ============================================================
+===========  ====  ==============  ============================================
+Field        Bits  Unit            Meaning
+===========  ====  ==============  ============================================
+live         1     scoreboard      The tag is open and expects completions
+remaining    9     scoreboard      Bytes of the read not yet received
+next block   2     scoreboard      The 64-byte block of the window at which the
+                                   next completion must start
+age          2     scoreboard      Timeout ticks since the hand-out or the last
+                                   completion of the tag
+started      1     ingress         A first beat of the tag has passed stage 0
+                                   since the hand-out
+free         1     tag allocator   The tag is in the pool
+complete     1     stream lists    The slot holds the whole read, or the read
+                                   has ended with an error
+error        1     stream lists    The read ended with an error
+retire       1     stream lists    The tag is retired at its release
+===========  ====  ==============  ============================================
+
+The scoreboard fields are 14 bits, 3,584 flops at 256 tags.
 
 A tag is in one of four states. It is free while in the pool, open from its
 hand-out until its read ends, ended from then until its last bank read (or its
 error beat) is issued, and retired after that if it ended through a malformed
-completion or a timeout. Every other ended tag returns to the pool.
+completion or a timeout. Every other ended tag returns to the pool. The end of
+a read carries an error bit and a retire bit from the scoreboard through the
+bank array and the stream lists to the release, which hands the retire bit to
+the tag allocator with the tag. A retired tag stays out of the pool until the
+next engine reset, and it no longer counts as in use, neither in the total nor
+in its stream's quota.
 
 Data flow
 =========
@@ -123,135 +140,199 @@ Data flow
 Ingress
 -------
 
-The ingress registers every input beat at the west edge, on the always-on
-clock branch, because completions are never back-pressured and a beat that
-follows an idle cycle must be taken before any gate can open. The header
-registers and the 512 data registers load only in cycles with ``cpl_valid``,
-which lets synthesis gate them at the leaf with ``cpl_valid`` as the
-enable.
+The ingress registers every input beat at the west edge (stage 0), on the
+always-on clock branch, because completions are never back-pressured and a beat
+that follows an idle cycle must be taken before any gate can open. The header
+registers and the 512 data registers must load only in cycles with
+``cpl_valid``, so that synthesis gates them at the leaf with ``cpl_valid`` as
+the enable.
+
+In the next cycle (stage 1) the started bit of the beat's tag is selected from
+the 256 started bits, and for a first beat whose tag has not started the
+ingress copy of the metadata is read in the same cycle. The read enable
+(``ing_rd_valid``) is therefore combinational from the stage-0 tag through the
+256-entry selection to the macro's chip enable and address, and it also
+decides whether the copy's write queue may write in that cycle. This is the
+path that the placed timing watches. The scoreboard state of the tag is
+selected in the same cycle, and the header checks that need no state are made.
 
 For the first completion of a read the place in the window is the start offset
 from the metadata copy. For every later completion it is the block that the
 scoreboard expects, times 64. The completion's Byte Count must equal the bytes
-remaining and its Lower Address must equal the low seven bits of the place. The
-completion must then end either at the end of the read, rounded up to a DW, or
-at a 64-byte boundary of the window before it. The complete rules, with the
-classes of malformed completion, are in the cre Interface Specification,
-section Completion format.
+remaining and its Lower Address must equal the low seven bits of the place. A
+completion can span several 64-byte blocks, and its Length gives their extent.
+It is the last completion of its read if its last DW reaches the read's end,
+and otherwise it must end on a 64-byte boundary of the window. A completion
+with Unsupported Request or Completer Abort status skips the Byte Count, Lower
+Address and Length checks. The complete rules, with the classes of malformed
+completion, are in the cre Interface Specification, section Completion format.
+
+A completion updates its tag once, at its closing beat. That is the beat with
+``cpl_eop`` or the beat on which Length says that the completion ends,
+whichever comes first. If the two differ, a completion with Successful
+Completion status is malformed and the writes of its closing beat are dropped,
+and any beats that follow up to ``cpl_eop`` are drained without effect. A beat with ``cpl_sop`` that comes
+while a completion is still open starts a new completion. The open one is
+dropped without updating its tag and without a count, so its read ends later,
+through a timeout or a malformed completion.
 
 The payload is rotated so that each window granule lands in one lane, merged
 with the partial granule held from the previous beat of the same completion,
-and written once. Completers split reads only on 64-byte boundaries, which are
-granule boundaries, so no granule is written twice and the banks need no write
-mask.
+and steered to its bank. Completers split reads only on 64-byte boundaries,
+which are granule boundaries, so no granule is written twice and the banks need
+no write mask.
 
 One-cycle loop
 --------------
 
 Stage 2 compares the Byte Count with the bytes remaining, subtracts the bytes
-that the completion carries, detects zero and writes the scoreboard. A
-completion to the tag that the previous cycle updated takes the forwarded
-bytes remaining and next block, not the array values. This loop is the one
-path that the requirements fix at one cycle, and it cannot be pipelined.
+that the completion carries, detects zero and writes the scoreboard at the
+closing beat. A first beat whose state is selected in the cycle in which the
+scoreboard is written for the same tag takes, in stage 2, the written values
+from forwarding registers. The forwarded state holds the tag's live bit as well
+as the bytes remaining and the next block, because forwarding only the counts
+would let a completion be checked against a read that has just ended. This
+loop is the one path that the requirements fix at one cycle, and it cannot be
+pipelined.
 
 Bank array
 ----------
 
-A release read wins a bank over an ingress write. The displaced granule waits
-in that bank's write buffer, of one or two entries, and is written in the next
-cycle in which the bank is not read. Only while a bank's buffer is full does
-the ingress write win, and the bank array then marks the bank busy so that the
-release arbiter avoids it. A slot is complete once the ingress has ended its
-read and no write buffer holds a granule of its tag, and a release read is
-never issued for a slot that is not complete.
+A release read wins a bank over an ingress write. Each bank has a write buffer
+of two entries, written in the bank's cycles without a read and drained oldest
+first. A buffered granule is always written before a new one, which then
+enters the buffer. The release arbiter picks a beat in one cycle and reads its
+banks in the next, so it must avoid a bank whose buffer could be full when the
+read arrives. A bank is therefore busy to the arbiter while its buffer is full,
+and also while it holds one granule and is read in this cycle, because a write
+now in stage 4 would then fill it.
+
+The end of a read reaches the bank array with the tag's last granule write
+(stage 4). If no buffer holds a granule of the tag, the slot is reported
+complete (slot done) in the next cycle. Otherwise the end waits in a
+four-entry queue, with a mask of the buffer entries that hold the tag's
+granules, until they have drained. One slot done leaves per cycle, waiting ends
+first. A release read is never issued for a slot that is not complete, so it
+never finds its granule still buffered. Read data is registered in the bank
+array and reaches the release two cycles after the read is issued.
 
 Stream lists and release
 ------------------------
 
-Each stream keeps a linked list of its tags in issue order. The head and the
-tag behind it are prefetched with their complete bit and metadata, so a stream
-moves from one read to the next without a lost cycle. The release arbiter works
-per beat over the heads whose slot is complete or ended, skips heads whose next
-beat needs a busy bank, reads up to five banks, repacks the beat from byte lane
-0 and registers it at the east edge. Beats of different streams can therefore
-interleave, while the beats of one stream always leave in issue order. A read
-of ``len`` bytes leaves as ceil(len/64) beats, the same number that a read
-aligned in its window brings in, and an ended read leaves as a single error
-beat.
+Each stream keeps a linked list of its tags in issue order. The first three
+places of every list are registers: the head and the second with their
+metadata and complete state, and the third with its complete state. A tag
+that is appended straight into a place that holds metadata takes it from the
+request. Every other tag has its metadata read once from the release copy
+while it moves up. The head leaves only when the second holds its metadata, so
+a stream moves from one read to the next without a lost cycle.
+
+The release arbiter works per beat over the stream heads whose slot is
+complete, round robin from the stream after the last one granted, and skips a
+head whose next beat needs a busy bank. An error head needs no bank. The
+granted beat reads up to five banks. Its granules are rotated to the beat's
+first granule, its bytes are shifted to lane 0, the lanes beyond the read's end
+are set to zero, and the beat is registered at the east edge. A five-entry
+skid buffer behind the output register takes the beats still in the pipeline
+when the hub stops, and the arbiter issues a beat only against one of six
+credits, one for each beat that the output stage can hold. ``rel_ready``
+reaches only the output stage, which is the hold select of the output
+register, the skid buffer's pointers and count, and the flop that returns a
+credit.
+
+Beats of different streams can therefore interleave, while the beats of one
+stream always leave in issue order. A read of ``len`` bytes leaves as
+ceil(len/64) beats, the same number that a read aligned in its window brings
+in, and an ended read leaves as a single error beat. A tag returns to the
+pool, or is retired, in the cycle in which its last bank read or its error beat
+is issued.
 
 Errors and timeout
 ------------------
 
 A completion with Unsupported Request or Completer Abort status ends its tag,
 which is released in order as an error beat and then returns to the pool. A
-malformed completion for an open tag ends the tag the same way, and the tag is
-retired until the next engine reset because later completions of the same read
-may still arrive. A completion for a tag that is not open is dropped. Each case
-is counted. The age of every open tag advances on a tick whose interval is set
-over AHB, any completion of the tag clears it, and a tag whose age reaches 3
-ends and is retired like one with a malformed completion. Timed-out tags are
-ended one per cycle.
+malformed completion for an open tag ends the tag the same way and retires it,
+because later completions of the same read may still arrive. A completion for
+a tag that is not open is dropped. Each case is counted once, at the closing
+beat.
+
+The age of every open tag advances on a tick whose interval is set over
+AHB-Lite, and every completion that reaches its closing beat clears its tag's
+age. A scan pointer checks one tag per cycle for an age of 3 and holds a tag
+that it finds until the tag ends or is skipped. It skips a tag with a
+completion in flight, which is a first beat in stage 0, 1 or 2, an open
+completion or a scoreboard write in the previous cycle, and checks it again on
+its next pass. A timed-out tag takes the single end-of-read slot only in a
+cycle in which no completion ends a read, and it ends with the error and
+retire bits set. A completion whose first beat reaches stage 1 after the
+timeout has been decided finds the tag ended and counts as unexpected.
 
 Sizes and budgets
 =================
 
-The figures in this section are derived from the plan and the kit's views.
-None of them is measured. Every figure that rests on the SRAM views is an
-estimate, because the kit's macro timing is abstract, with one clock-to-output
-delay of 218 ps at every corner.
+The figures in this section are derived from the plan, the kit's views and the
+first synthesis of the RTL. Every figure that rests on the SRAM views is an
+estimate, because the kit's macro timing is abstract, with one
+clock-to-output delay of 218 ps at every corner.
 
 Area and outline
 ----------------
 
-=================================  ============  ==========  ==========
-Item                               Count         Size (um)   Area (um2)
-=================================  ============  ==========  ==========
-``fakeram_256x128`` data bank      16            16.72 x 84  22,472
-``fakeram7_256x32`` metadata copy  2             8.36 x 42   702
-Macros                                                       23,174
-Standard cells, first estimate     about 52,000              9,500
-Cells and macros                                             32,674
-=================================  ============  ==========  ==========
+The first synthesis gave 96,059 cells, 25,075 of them registers, at
+``NUM_TAGS`` 256, and 90,955 cells, 23,686 of them registers, at 192. The
+plan's estimate was about 52,000 cells, of which 17,000 registers, and 9,500
+um2. Both measured counts are close to twice the 50,000 of the requirements,
+and 192 is the accepted value nearest it. The synthesized area counts the
+macros too, 37,122 um2 at 256 and 36,229 um2 at 192. These are figures of the
+first synthesis, not of RTL freeze.
 
-The first cell estimate counts about 17,000 registers and 35,000 other cells.
-The registers alone take 6,200 um2 as ``SDFHx1`` scan flops of 0.3645 um2,
-two thirds of the estimate.
+==================================  ============  ==========  ==========
+Item                                Count         Size (um)   Area (um2)
+==================================  ============  ==========  ==========
+``fakeram_256x128`` data bank       16            16.72 x 84  22,472
+``fakeram7_256x32`` metadata copy   2             8.36 x 42   702
+Macros                                                        23,174
+Standard cells, first synthesis     90,955                    13,055
+at 192 tags
+The same, every flop counted as                               15,252
+the scan flop that replaces it
+Cells and macros                                              38,426
+==================================  ============  ==========  ==========
 
-At 53% utilization the core is 32,674 / 0.53 = 61,649 um2. A 1.6:1 rectangle
-with its long edges west and east is then sqrt(61,649 x 1.6) = 314 um high and
-314 / 1.6 = 196 um wide. The area left to standard cells is 61,649 - 23,174 =
-38,475 um2, so the cells fill about 25% of it. That low density is what leaves
-room for the wide buses. The outline is fixed at RTL freeze from the measured
-cell area, by the same arithmetic.
+The floorplan script sizes the core from the cell area with every flop counted
+as its scan flop. At 53% utilization the core is 38,426 / 0.53 = 72,502 um2. A
+1.6:1 rectangle with its long edges west and east is then sqrt(72,502 x 1.6) =
+340.6 um high and 340.6 / 1.6 = 212.9 um wide, which the script rounds to the
+site and row grid. The area left to standard cells is 72,502 - 23,174 = 49,328
+um2, so the cells fill 31% of it, which leaves room for the wide buses. The
+outline is fixed at RTL freeze from the measured cell area, by the same
+arithmetic.
 
 Bank rows and centre band
 -------------------------
 
-Eight banks run along the north edge and eight along the south edge, in four
+Eight banks run along the south edge and eight along the north edge, in four
 mirrored pairs per row. The two banks of a pair face each other across a
 vertical channel of 8 um, so a pair is 2 x 16.72 + 8 = 41.44 um wide and four
-pairs take 165.76 um. The 30.2 um left of the 196 um width is used as follows:
-3 um at each core edge, 5 um between the outer pairs and their neighbours, and
-14.2 um between the two middle pairs. The middle gap carries the tag port's
-feed-through in the north row and the AHB-Lite side in the south row, and at
-14 um it is wide enough for rows with tap cells.
+pairs take 165.76 um. Two pairs stand against each side of the core, and the
+212.9 - 165.76 = 47.1 um between them form the middle gap. In the north row
+the gap holds the tag port's feed-through and the tag allocator's registers,
+and in the south row the AHB-Lite side. The floorplan script stops if the gap
+is narrower than 14 um, the narrowest gap whose rows take tap cells, which
+happens below a core width of 179.8 um.
 
-The two rows take 2 x 84 = 168 um of the 314 um height, which leaves a centre
-band 146 um high between them. After a halo of 2 um on the band side of each
-row, about 142 um of it is placeable.
-
-The rows fit only while the core is at least 165.76 + 14 + 2 x 2 + 2 x 3 =
-189.8 um wide. At 1.6:1 and 53% that needs 189.8 x 303.7 x 0.53 = 30,550 um2
-of cells and macros, that is at least 7,400 um2 of cells. If the measured cell
-area is smaller, the banks move into two rows in the centre band with the logic
-north and south of them.
+The two rows take 2 x 84 = 168 um of the 340.6 um height, which leaves a
+centre band 172.6 um high between them. After the 1 um halo on the band side of
+each row, about 170 um of it is placeable.
 
 Each channel holds the bank-side registers that drive and take the macro pins
 of its pair, which are the write data, address and enables (138 flops per bank)
 and the read data (128 flops per bank). These 532 flops take 194 um2, or 29% of
-the 8 x 84 um channel. The write buffers of a pair (two entries of 138 bits per
-bank, 552 flops, 201 um2) would take the channel to 59% before any logic, so
-they sit in the centre band at the mouth of the channel.
+the 8 x 84 um channel. The write buffers of a pair (two entries of 136 bits per
+bank with their valid bits and pointers, 552 flops, 201 um2) would take the
+channel to 59% before any logic, so they sit in the centre band at the mouth of
+the channel.
 
 Bus demand
 ----------
@@ -259,8 +340,8 @@ Bus demand
 The write bus carries five granule lanes (640 bits) from the ingress to every
 channel, and each bank picks its lane. The read bus returns 128 bits from each
 bank, 2,048 in all, to the release. In the band the horizontal layers M4 and M6
-offer 146 / 0.048 = 3,040 and 146 / 0.064 = 2,280 tracks, and the two long
-buses take half of them at the east end of the band. Should that congest,
+offer 172.6 / 0.048 = 3,596 and 172.6 / 0.064 = 2,697 tracks, and the two long
+buses take 43% of them at the east end of the band. Should that congest,
 banks b and b+8 can share one read lane, because one beat never reads both of
 them. The bank array would then drive zero from a bank not read and the
 release would OR each pair, which brings the read bus down to 1,024 bits.
@@ -281,12 +362,13 @@ tag for
    U = L + (b_in - 1) + 13 + (b_out - 1) + 2 = L + b_in + b_out + 13 cycles.
 
 The terms are the latency, the rest of the payload beats, the completion to
-release latency of the next section, the rest of the release beats, and the
+release budget of the requirements, the rest of the release beats, and the
 return of the tag. The tag returns when its last bank read is issued, which is
-three cycles before its last beat reaches the port by the pipeline table. The
-rule for the implementation is that a tag must be offered for hand-out again
-no later than the second cycle after its last release beat is presented, which
-leaves the allocator five cycles from the last bank read.
+four cycles before its last beat reaches the port by the pipeline table below.
+The rule for the implementation is that a tag must be offered for hand-out
+again no later than the second cycle after its last release beat is
+presented, which leaves the allocator six cycles from the last bank read. The
+allocator offers a returned tag at most two cycles after that read.
 
 At full rate the release sends one beat per cycle, so a read is issued every
 b_out cycles and U / b_out tags are in use. Full rate therefore needs
@@ -316,14 +398,14 @@ bandwidth, so the bound in nanoseconds doubles.
 Metadata port budget
 --------------------
 
-Each metadata copy is single ported and serves one write (the request) and
-one read (first completion or list promotion) per read. A read therefore needs
-two cycles of each copy. A read of more than 64 bytes takes at least two beats
-out, and every such read, 128-byte reads among them, runs at full rate. A read
-of 64 bytes or less takes one beat and runs at one read per two cycles, 50% of
-the beat rate. This is a limit of the eighteen macros that the requirements
-fix. The four-entry write queues let short bursts of requests through at one
-per cycle.
+Each metadata copy is single ported. The ingress copy serves one write (the
+request) and one read (the first completion) per read, and the release copy
+one write and at most one read. A read therefore needs up to two cycles of
+each copy. A read of more than 64 bytes takes at least two beats out, and every
+such read, 128-byte reads among them, runs at full rate. A read of 64 bytes or
+less takes one beat and runs at one read per two cycles, 50% of the beat rate.
+This is a limit of the eighteen macros that the requirements fix. The
+four-entry write queues let short bursts of requests through at one per cycle.
 
 Bank load
 ---------
@@ -345,15 +427,17 @@ Rotated, next tag equal       3 in 2 cycles           67% while it lasts
 ============================  ======================  ===================
 
 The last two rows compare the tags of consecutive reads in t[3:0]. With the
-fixed mapping, bank 4 of every read needs 1.5 accesses per cycle.
-With the rotation and tags that take all sixteen values of t[3:0] in turn,
-each bank sees 19 accesses in 32 cycles, 0.59 per cycle. When consecutive reads
-carry tags that differ in t[3:0], a bank falls at most one access behind, which
-one write-buffer entry holds, and it catches up during the seven reads of every
+fixed mapping, bank 4 of every read needs 1.5 accesses per cycle. With the
+rotation and tags that take all sixteen values of t[3:0] in turn, each bank
+sees 19 accesses in 32 cycles, 0.59 per cycle. When consecutive reads carry
+tags that differ in t[3:0], a bank falls at most one access behind, which one
+write-buffer entry holds, and it catches up during the seven reads of every
 sixteen that do not touch it. Tags equal in t[3:0] in a row bring back the
-fixed case. The tag order at the port is free, but the allocator should hand
-out tags in rising order from the last one handed out, which keeps consecutive
-tags different in t[3:0] except where the pool runs short.
+fixed case. The allocator hands out the lowest free tag. At full load the pool
+holds few tags and each is handed out soon after it returns, so tags go out in
+about the order in which they came back. That order follows the order of
+issue, so consecutive tags keep differing in t[3:0] in most cases. The
+unaligned run measures the rate that results.
 
 Completion to release latency
 -----------------------------
@@ -365,25 +449,34 @@ pins in cycle c, the stages are:
 =====  =====  =================================================================
 Stage  Cycle  Work
 =====  =====  =================================================================
-0      c+1    Input registers at the west edge, always-on branch
-1      c+2    Header decode, metadata and scoreboard read
-2      c+3    Place, Byte Count compare, subtract, zero detect, scoreboard
-              write
-3      c+4    Realignment rotate and merge with the held partial granule
-4      c+5    Bank write registers, SRAM write or write buffer, end of read
-5      c+6    Slot complete
-6      c+7    Arbiter picks a stream head and its next beat
-7      c+8    Bank reads, up to five banks
-8      c+9    Read data registers in the channels
-9      c+10   Repacking rotate
-10     c+11   Output register at the east edge, first beat on the pins
+0, 1   c+1    Input registers at the west edge, always-on branch. Started bit,
+              metadata read enable, scoreboard state and header checks without
+              state.
+2      c+2    Metadata word, place, Byte Count compare, subtract, zero detect,
+              class, scoreboard write
+3      c+3    Realignment rotate, merge with the held partial granule, bank
+              steering
+4      c+4    Bank write registers, SRAM write or write buffer, end of read to
+              the bank array
+5      c+5    Slot done to the stream lists
+6      c+6    Complete bit at the head, arbiter picks a stream head and its
+              next beat
+7      c+7    Bank reads, up to five banks, tag return at the last beat
+8      c+8    Macro read data
+9      c+9    Read data registers, granule rotation
+10     c+10   Repacking registers, shift to byte lane 0, lanes beyond the end
+              set to zero
+11     c+11   Output register at the east edge, first beat on the pins
 =====  =====  =================================================================
 
-The table uses 11 of the 13 cycles. The other two are kept for a write-buffer
-cycle before the slot is complete and for one register stage that placement
-may prove necessary on the long buses. Contention means an earlier read of the
-same stream not yet released, another stream's beat taking the cycle, a bank
-whose write buffer is full, a pause, or ``rel_ready`` low.
+The first released beat is on the pins 11 cycles after the last completion
+beat, 10 after the input registers take it and 7 after the end of the read
+reaches the bank array, within the 13 cycles of the requirements. The other
+two cycles are kept for a write-buffer cycle before the slot is complete and
+for one register stage that placement may prove necessary on the long buses.
+Contention means an earlier read of the same stream not yet released, another
+stream's beat taking the cycle, a bank whose write buffer is busy, a pause, or
+``rel_ready`` low.
 
 Clocks
 ======
@@ -495,7 +588,16 @@ takes it at its clock pin at 100 ps, or 95 ps with the early derate. With the
 uncertainty of 30 ps the enable has 1,000 + 95 - 326 - 30 = 739 ps in full,
 less the gate's setup, so about 700 ps. In half it has 1,709 ps less setup.
 The enable pin of every root gate is driven straight from its flop, and the
-wake logic runs in the cycle before, as an ordinary one-cycle path.
+wake logic runs in the cycle before, as an ordinary one-cycle path. A gate's
+wake is the OR of the wakes of its own units and of the units that feed them,
+and with nothing outstanding and no port activity every wake is 0.
+
+The tag allocator and the stream lists share ``clk_lst``, whose wake includes
+``req_valid``. A request is therefore taken only if ``req_valid`` was also 1 at
+the previous edge, which makes sure that the gated clock runs at the edge that
+takes the request. The first request after a cycle with ``req_valid`` at 0
+waits one cycle, and a requester that holds ``req_valid`` at 1 can still have a
+request taken in every cycle.
 
 Rate switch
 -----------
@@ -522,6 +624,7 @@ because every register is reset synchronously. From any state, with
 ``rate_sel`` steady, the multiplexer settles to one enabled clock within T_sw,
 which also bounds its start at power-up.
 
+
 Resets
 ======
 
@@ -540,17 +643,34 @@ The held data register and the engine's held copy of the counters load only at
 the start of a round and are cleared by no reset, so a reset on one side never
 changes data that the other side may be sampling.
 
+After an engine reset the engine acknowledges the first round that it takes
+without applying its configuration, because that round's held data may have
+been loaded before a write made during the reset. It applies the next round,
+which the fabric side can start only after the reset has ended. The first
+round's counter clears and its copy of the counters are used as in any round.
+
+The limit and stream terms of ``req_ready`` are registered from the
+configuration and the tag counts, so they follow a new configuration one cycle
+after the engine applies it. After an engine reset ``req_ready`` stays 0 until
+they do, so that a write made during the reset is in force for the first
+request that the engine takes.
+
 With S synchronizer stages each way, a crossing of the request or the
 acknowledge takes at most S + 2 cycles of the receiving clock, counting the
 asynchronous sampling and the register that acts on it. At S = 2:
 
 * A round takes at most R = 2 x (S + 2) x (T_eng + T_fab), which is 28 ns in
   full and 36 ns in half.
-* A configuration write is in force in the engine at most T_fab + R + (S + 2)
-  x T_eng after its data phase, the R being that of a round already in flight,
-  which is 34.5 ns in full and 46.5 ns in half.
-* After an engine reset ``req_ready`` can rise at most R + (S + 3) x T_eng
-  after the synchronized reset falls, 33 ns in full and 46 ns in half.
+* A configuration write is in force at the tag port at most T_fab + R +
+  (S + 3) x T_eng after its data phase, the R being that of a round already in
+  flight, which is 35.5 ns in full and 48.5 ns in half.
+* After an engine reset ``req_ready`` can rise at most 2R + (S + 3) x T_eng
+  after the synchronized reset falls, for a request offered since the cycle
+  before, which is 61 ns in full and 82 ns in half. The round in flight ends
+  within R, the next round's request reaches the engine within (S + 2) x T_eng
+  and is acknowledged without being applied, the round after it is applied
+  within a further R, and the registered terms of ``req_ready`` follow one
+  cycle later.
 * A counter or ``STATUS`` read returns a value that the engine held at most
   R + (S + 2) x T_fab before the read, 38 ns in full and 46 ns in half.
 
@@ -582,11 +702,12 @@ also flush them. These steps take (S + 1 + F) x 2.0 = 8 ns.
 The reset must also outlast the configuration round in flight. The engine
 lowers its acknowledge at the first edge of the reset. Before the reset ends,
 the fabric side must have seen that, ended its round and started the next, and
-the new request must have reached the engine, because a request still in the
-engine's synchronizer when the reset ends would be taken while the fabric side
-reloads the held data. This takes at most (S + 3) x T_fab + (S + 2) x T_eng,
-which is 20.5 ns in half, and the pulse can lose one eng_clk cycle to sampling,
-so the round needs 22.5 ns.
+the new request must have reached the engine. A request still in the engine's
+synchronizer when the reset ends would be taken while the fabric side reloads
+the held data, and although the engine does not apply that round, it takes
+its counter clears and returns its copy of the counters. This takes at most
+(S + 3) x T_fab + (S + 2) x T_eng, which is 20.5 ns in half, and the pulse can
+lose one eng_clk cycle to sampling, so the round needs 22.5 ns.
 
 The infrastructure RTL fixes S and sets the length at 16 cycles of the
 slowest eng_clk, which covers both needs. The rule is
@@ -622,57 +743,58 @@ Floorplan
 Outline and rows
 ----------------
 
-The core is 196 by 314 um for the first estimate, with the long edges west and
-east. The bank rows and the centre band are as derived above. Bank instances
-are found by the name of their macro and the bank number at the end of their
-instance path, so the floorplan script needs no fixed instance list.
+The core is 212.9 by 340.6 um for the first synthesis at 192 tags, with the
+long edges west and east and a margin of 2.16 um to the die edge. The bank
+rows and the centre band are as derived above. Bank instances are found by the
+name of their macro and the bank number in their instance path, so the
+floorplan script needs no fixed instance list.
 
 ================================  ===============  ===========  =============
 Macro                             Place            Orientation  Pins face
 ================================  ===============  ===========  =============
-North row, left bank of a pair    north edge       R180         channel
-North row, right bank of a pair   north edge       MX           channel
-South row, left bank of a pair    south edge       MY           channel
-South row, right bank of a pair   south edge       R0           channel
-Ingress copy ``u_meta_ing``       band, 20 um in   MY           east
+North row, west bank of a pair    north edge       R180         channel
+North row, east bank of a pair    north edge       MX           channel
+South row, west bank of a pair    south edge       MY           channel
+South row, east bank of a pair    south edge       R0           channel
+Ingress copy ``u_meta_ing``       band, 15 um in   MY           east
                                   from west edge
-Release copy ``u_meta_rel``       band, 20 um in   R0           west
+Release copy ``u_meta_rel``       band, 15 um in   R0           west
                                   from east edge
 ================================  ===============  ===========  =============
 
 The macro pins lie on M4 along one long edge, read data at the far end, write
 data in the middle and address, enables and clock at the near end. Banks 0 to
-7 form the north row and banks 8 to 15 the south row, west to east, so banks b
-and b+8 stand one above the other. The metadata copies
-stand 20 um inside the edges so that the pins in front of them keep M4.
+7 form the south row, west to east, and banks 15 to 8 the north row, west to
+east, so that banks next in number stay close. The metadata copies stand
+15 um inside the edges so that the pins in front of them keep M4.
 
 The band holds, from west to east, the input registers and the ingress, the
 scoreboard and tag allocator in the middle below the tag port, and the stream
 lists and release with the output registers at the east edge. The clock
-multiplexers, root gates and gate-enable flops sit at the centre. The 16
-registered stream-ready flags and the select logic for ``req_ready`` sit in
-the north middle gap next to the tag port pins, so that the path from
-``req_stream`` to ``req_ready`` stays short. Rows in the channels and the 5 um
-gaps are narrower than 14 um, so the floorplan script places their tap cells
-itself, because the stock tap insertion leaves such rows beside a macro
-without taps.
+multiplexers, root gates and gate-enable flops sit at the centre. The tag
+allocator's registers, with the 16 registered stream flags and the select
+logic of ``req_ready``, are placed in a region at the top of the north middle
+gap next to the tag port pins, so that the path from ``req_stream`` to
+``req_ready`` stays short. The rows in the channels are narrower than 14 um,
+so the floorplan script places their tap cells itself, because the stock tap
+insertion leaves such rows beside a macro without taps.
 
 Pins
 ----
 
 =====  ======  ====  ==========================================================
-Edge   Layers  Pins  Placement
+Edge   Layer   Pins  Placement
 =====  ======  ====  ==========================================================
-West   M4, M6  617   ``cpl_*`` over the band span, link clocks and the four
+West   M4      617   ``cpl_*`` over the band span, link clocks and the four
                      asynchronous controls at mid-height
-North  M5, M7  31    tag port over the middle gap
-East   M4, M6  535   ``rel_*`` over the band span
-South  M5, M7  107   ``fab_clk`` and AHB-Lite centred, scan pins beside them
+North  M5      31    tag port over 24 um at the middle
+East   M4      535   ``rel_*`` over the band span
+South  M5      107   ``fab_clk``, AHB-Lite and scan over 60 um at the middle
 =====  ======  ====  ==========================================================
 
-The 611 ingress pins over the 142 um of band span come to one pin per 0.46 um
-on each of two layers. The north and south pins cross the bank rows on M5 and
-M7, which the macros do not block.
+The band span runs from 4 um above the south row to 4 um below the north row,
+164.6 um, so the 617 west pins come to one pin per 0.27 um of M4. The north
+and south pins cross the bank rows on M5, which the macros do not block.
 
 Routing layers
 --------------
@@ -683,15 +805,16 @@ macros block M1 to M4, so the buses cross the rows on M5 to M7.
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every cell row, M5 straps and M6 straps that
-also cross every macro, where the M5 straps drop onto the macro's M4 supply
-stripes, and an M8 and M9 mesh with the block's supply pins on M9. The stripes
-of a bank lie across its full width on a pitch of 0.768 um, so every M5 strap
-over a bank connects to it.
+The grid has M1 and M2 rails on every cell row, M5 and M6 straps on a pitch of
+5.4 um, and an M8 and M9 mesh on a pitch of 10.8 um with the block's supply
+pins on M9. M6 and M8 both run east to west, so sparse M7 straps on the mesh
+pitch join them. The M5 straps also cross every macro and drop onto its M4
+supply stripes. The stripes of a bank lie across its full width on a pitch of
+0.768 um, so every M5 strap over a bank connects to it.
 
 Static IR drop stays within 2.5% on each rail at the workload's power, which is
 15.75 mV at 0.63 V. The block is flat, so the whole limit is its own. It is
-budgeted as 4 mV in the M8 and M9 mesh and its vias, 6 mV in the M5 and M6
+budgeted as 4 mV in the M8 and M9 mesh and its vias, 6 mV in the M5 to M7
 straps and 5.75 mV in the rails and macro stripes. The macros are taken at
 3 mW per data bank and 1 mW per metadata macro, 50 mW in all, which is 79 mA
 at 0.63 V, 38 mA of it in each bank row. The standard-cell power comes from
@@ -702,10 +825,10 @@ Test
 
 Every register except the multiplexer's own is a scan flop. Scan flops are
 swapped in after the floorplan, and chains are stitched by location after a
-first global placement. There are eight chains, of about 2,100 flops each at
-17,000 registers, and the longest chain is at most 5% longer than the
-shortest. Each chain takes one region of the core, and both ends lie near the
-south edge. A load takes about 21 us at 10 ns.
+first global placement. There are eight chains of about 3,000 flops each by
+the register counts of the first synthesis, and the longest chain is at most
+5% longer than the shortest. Each chain takes one region of the core, and both
+ends lie near the south edge. A load takes about 30 us at 10 ns.
 
 A chain that passes between the eng_clk tree and the fab_clk tree gets a
 lockup latch there. The gated branches of eng_clk share one root and stay
@@ -715,6 +838,10 @@ first stage of a synchronizer. Every root gate and leaf gate takes
 capture the gates follow their enable flops, which are loaded through the
 chains. ``scan_en`` gets its own buffer tree. The SRAMs are outside the
 chains, and their contents are undefined after a scan test.
+
+With ``scan_mode`` at 1 the stream term of ``req_ready`` is left out, so that
+no path runs from one port to another in shift, where the budgets of 50% in
+and 50% out leave no time for one.
 
 Power
 =====
@@ -727,11 +854,11 @@ control, the gate-enable flops, the engine side of the registers and the
 pause logic. The fabric side runs on its own tree.
 
 The idle standard-cell power, the clock tree included, must be at most 15% of
-the workload's in full. By the unit sizes above, about 900 of the 17,000
-registers are on the always-on branch, and the ingress data registers among
-them are gated at the leaf by ``cpl_valid``, so clock power near the root and
-leakage make most of the idle figure. The ratio is computed from the power of
-the idle run and the workload run on the routed netlist.
+the workload's in full. About 900 of the 25,075 registers of the first
+synthesis at 256 tags are on the always-on branch, and the ingress input
+registers among them are gated at the leaf by ``cpl_valid``, so clock power
+near the root and leakage make most of the idle figure. The ratio is computed
+from the power of the idle run and the workload run on the routed netlist.
 
 SLVT cells are at most 35% of all cells. RVT and LVT carry the design and SLVT
 is kept for the paths that need it.
@@ -747,20 +874,67 @@ and on the netlists.
 Protocol models
 ---------------
 
-The completion protocol is model-checked in Murphi before the ingress,
-scoreboard and release RTL is written, at two tags, two streams and two
-completions a read. The message model has the requester, the completer, the
-engine and the hub as processes, and a message that a state does not expect
-is an error. The pipeline model steps the ingress, scoreboard, bank array,
-stream lists and release cycle by cycle, with all their tables and only the
-stalls and bypasses stated here, which are the scoreboard forwarding, the
-metadata queue forwarding, the write buffers and the busy banks. Both models
+The completion protocol was model-checked in Murphi before the ingress,
+scoreboard and release RTL was written, at two tags, two streams and reads of
+up to two 64-byte blocks, so that a read takes up to two completions. The
+message model has the requester, the completer, the link, the engine and the
+hub as processes, and a message that a state does not expect is an error. The
+pipeline model steps the tag port, the metadata write queues, ingress stages 1
+and 2 with the scoreboard forwarding, the bank writes with a write buffer per
+bank and the busy flags, the stream lists, the arbiter and the bank reads,
+cycle by cycle, with only the stalls and bypasses stated here. Both models
 check that a tag belongs to one read at a time, that every released byte is
 the byte written for that read, that each stream releases in issue order and
-that no state deadlocks. ``make model`` runs them outside CI. A model that
-runs longer than five minutes is cut down, and the cut is stated here. What
-the models find is recorded in this section, and each counterexample becomes a
-directed test of the testbench.
+that no state deadlocks. ``make model`` runs them outside CI. What each model
+leaves out, and the cut that kept the pipeline model within five minutes, are
+given in the note Protocol models, sections Message model and Pipeline model,
+with the results in its section Results.
+
+The models found the rules below, each by a copy of a model with the rule
+taken out. Every one is a rule of this specification, and each counterexample
+is a directed case of the testbench (note Protocol models, section
+Counterexamples as testbench cases).
+
+* The stage-2 forwarding carries the tag's live bit as well as the bytes
+  remaining and the next block (section One-cycle loop).
+* A bank is busy to the arbiter when its write buffer is full or will be
+  filled by the write now in stage 4 (section Bank array).
+* A tag that ends through a malformed completion is retired, and a completion
+  with a reserved status is malformed (section Errors and timeout).
+* An engine reset comes only with the transaction layer's reset (section
+  Engine reset).
+* A read whose completion the link drops ends through the timeout.
+
+The models also had to decide points that this specification leaves open at
+their size. The table gives each decision beside the rule that the design
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Decision of the models
+     - Rule of the design
+   * - A timeout ends one tag per cycle, and only in a cycle in which stage 2
+       holds no beat and no completion of that tag is receiving beats.
+     - One tag is checked per cycle. A timed-out tag takes the end slot in
+       every cycle in which no completion ends a read, and a tag with a
+       completion in flight is skipped (section Errors and timeout).
+   * - A timeout and a completion of the same tag in one cycle are resolved by
+       the forwarding, so the completion finds the tag ended and counts as
+       unexpected.
+     - A completion already in stages 0 to 2, or open, makes the timeout skip
+       the tag, and a completion that reaches stage 1 after the timeout is
+       decided counts as unexpected. At the ports the outcome is free either
+       way.
+   * - The tag allocator hands out the lowest free tag.
+     - The same.
+   * - The release copy is read in the cycle after a tag is appended to its
+       list, which at two tags means every tag, head or second.
+     - A tag appended straight into a place that holds metadata takes it from
+       the request, and every other tag is read from the release copy once
+       while it moves up (section Stream lists and release). At two tags
+       every tag is head or second, so the release copy is never read.
 
 Reference model
 ---------------
@@ -803,11 +977,13 @@ Testbench runs
        measured and reported against 50%
    * - b2b
      - completions to one tag in consecutive cycles, at every alignment
-     - data and bytes remaining through the one-cycle loop
+     - data and bytes remaining through the one-cycle loop, the completion to
+       release latency
    * - errors
      - each malformed class, both error statuses, completions for free,
-       ended and retired tags, a dropped completion that leads to a timeout,
-       counters driven to saturation
+       ended and retired tags, a completion cut by the next one's first beat,
+       beats outside a completion, a dropped completion that leads to a
+       timeout, counters driven to saturation
      - error beats in order, counters, retired count, other streams running
        on
    * - resets
@@ -828,8 +1004,8 @@ Testbench runs
    * - rateswitch
      - 50 switches from full to half and back with reads outstanding, through
        the pause handshake
-     - no completion, request or release beat lost or duplicated, and no
-       eng_clk high or low phase shorter than 0.5 ns
+     - no completion, request or release beat lost or duplicated, and every
+       registered output changes only on a rising edge of a link clock
 
 Project scripts
 ---------------
@@ -841,7 +1017,8 @@ own scripts cover what it does not measure:
 * A short four-state simulation in which no control output is unknown after
   each reset.
 * The idle power ratio, from the idle and workload runs.
-* The shortest eng_clk phase, measured in the rateswitch run.
+* The shortest eng_clk phase, from a netlist simulation of the switches
+  between full and half, since the phases are not seen at the ports.
 * A check in CI that holds the placed design and the flow's settings to the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers).
@@ -849,4 +1026,3 @@ own scripts cover what it does not measure:
   every pin of the clock tree at each corner and mode on the final layout.
 
 Each target that is not yet met stands in ``signoff/pending`` with its figure.
-
