@@ -1,5 +1,5 @@
 module cre #(
-  parameter NUM_TAGS = 256
+  parameter NUM_TAGS = 192
 ) (
   input  wire         lnk5_clk,
   input  wire         lnk4_clk,
