@@ -7,7 +7,9 @@ module cre_stream_lists #(
   input  wire [7:0]   alloc_tag,
   input  wire [3:0]   alloc_stream,
   input  wire [7:0]   alloc_start,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [8:0]   alloc_len,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire         slot_done_valid,
   input  wire [7:0]   slot_done_tag,
   input  wire         slot_done_err,
@@ -50,33 +52,36 @@ module cre_stream_lists #(
   reg [15:0]  third_valid;
   reg [15:0]  third_wait;
   reg [127:0] third_tag;
+  reg [15:0]  third_meta;
+  reg [127:0] third_start;
+  reg [127:0] third_lenm1;
+  reg [63:0]  third_endg;
   reg [15:0]  third_done;
   reg [15:0]  third_err;
   reg [15:0]  third_retire;
-  reg [143:0] count;
   reg [127:0] tail;
 
-  // metadata read and third refill pipeline
-  reg        refill_a;
-  reg        refill_b;
-  reg [3:0]  pop_stream_a;
-  reg [3:0]  pop_stream_b;
-  reg        meta_back;
-  reg [7:0]  refill_tag;
+  // third refill, then metadata read of the new third
+  reg       refill_valid;
+  reg [3:0] refill_stream;
+  reg [7:0] refill_index;
+  reg [3:0] fetch_stream;
+  reg       meta_back;
+  reg [3:0] meta_stream;
 
   // len is 1 to 256, so its low byte minus one is the length minus one
   wire [7:0] alloc_lenm1 = alloc_len[7:0] - 8'd1;
   wire [3:0] alloc_endg = alloc_start[7:4] + alloc_lenm1[7:4] + {3'd0, alloc_lenm1[3:0] > ~alloc_start[3:0]};
   wire [3:0] meta_endg = rel_rd_start[7:4] + rel_rd_lenm1[7:4] + {3'd0, rel_rd_lenm1[3:0] > ~rel_rd_start[3:0]};
 
-
   // slot done against the prefetched tags
   reg [15:0] head_hit;
   reg [15:0] sec_hit;
   reg [15:0] third_hit;
   reg [15:0] append;
-  reg [15:0] count_nonzero;
-  reg [15:0] count_big;
+  reg [15:0] beyond_third;
+  reg [15:0] fetch_here;
+  reg [15:0] meta_here;
 
   always @(*) begin : position_hits
     integer s;
@@ -86,11 +91,13 @@ module cre_stream_lists #(
       sec_hit[s] = slot_done_valid & (sec_tag[8*s +: 8] == slot_done_tag);
       third_hit[s] = slot_done_valid & (third_tag[8*s +: 8] == slot_done_tag);
       append[s] = alloc_valid & (alloc_stream == s[3:0]);
-      count_nonzero[s] = |count[9*s +: 9];
-      count_big[s] = count[9*s +: 9] > 9'd3;
+      beyond_third[s] = third_valid[s] & (third_tag[8*s +: 8] != tail[8*s +: 8]);
+      fetch_here[s] = rel_rd_valid & (fetch_stream == s[3:0]);
+      meta_here[s] = meta_back & (meta_stream == s[3:0]);
     end
   end
 
+  // the second always holds its metadata before it can move up
   assign pop_ok = ~third_wait & (~sec_valid | sec_meta);
 
   // pop source
@@ -111,37 +118,40 @@ module cre_stream_lists #(
     end
   end
 
-  // tag behind the new second, and its slot state
-  wire [7:0] refill_index = sec_tag[8*pop_stream_a +: 8];
-  wire       refill_hit = slot_done_valid & (slot_done_tag == refill_tag);
-  wire       refill_done = done_bit[refill_tag] | refill_hit;
-  wire       refill_err = refill_hit ? slot_done_err : err_bit[refill_tag];
-  wire       refill_retire = refill_hit ? slot_done_retire : retire_bit[refill_tag];
+  // tag behind the old third becomes the new third
+  wire [7:0] refill_tag = next_tag[refill_index];
+
+  // slot state of the new third, read in the cycle of its metadata read
+  wire fetch_hit = slot_done_valid & (slot_done_tag == rel_rd_tag);
+  wire fetch_done = done_bit[rel_rd_tag] | fetch_hit;
+  wire fetch_err = fetch_hit ? slot_done_err : err_bit[rel_rd_tag];
+  wire fetch_retire = fetch_hit ? slot_done_retire : retire_bit[rel_rd_tag];
 
   always @(posedge clk) begin
     if (rst) begin
+      refill_valid <= 1'b0;
       rel_rd_valid <= 1'b0;
-      refill_a <= 1'b0;
-      refill_b <= 1'b0;
       meta_back <= 1'b0;
     end else begin
-      rel_rd_valid <= |(pop & third_valid);
-      refill_a <= |(pop & count_big);
-      refill_b <= refill_a;
+      refill_valid <= |(pop & beyond_third);
+      rel_rd_valid <= refill_valid;
       meta_back <= rel_rd_valid;
     end
   end
 
   always @(posedge clk) begin
-    rel_rd_tag <= pop_third_tag;
-    pop_stream_a <= pop_index;
-    pop_stream_b <= pop_stream_a;
-    refill_tag <= next_tag[refill_index];
+    refill_stream <= pop_index;
+    refill_index <= pop_third_tag;
+    fetch_stream <= refill_stream;
+    meta_stream <= fetch_stream;
+    if (refill_valid) begin
+      rel_rd_tag <= refill_tag;
+    end
   end
 
   // links and slot state per tag
   always @(posedge clk) begin
-    if (alloc_valid & |(append & count_nonzero)) begin
+    if (alloc_valid & |(append & head_valid)) begin
       next_tag[alloc_tail] <= alloc_tag;
     end
   end
@@ -167,11 +177,9 @@ module cre_stream_lists #(
       sec_meta <= 16'd0;
       third_valid <= 16'd0;
       third_wait <= 16'd0;
-      count <= 144'd0;
+      third_meta <= 16'd0;
     end else begin
       for (s = 0; s < 16; s = s + 1) begin
-        count[9*s +: 9] <= count[9*s +: 9] + {8'd0, append[s]} - {8'd0, pop[s]};
-
         // head
         if (pop[s]) begin
           head_valid[s] <= sec_valid[s] | append[s];
@@ -182,23 +190,28 @@ module cre_stream_lists #(
         // second
         if (pop[s]) begin
           sec_valid[s] <= third_valid[s] | (append[s] & sec_valid[s]);
-          sec_meta[s] <= ~third_valid[s];
+          sec_meta[s] <= ~third_valid[s] | third_meta[s] | meta_here[s];
         end else if (append[s] & head_valid[s] & ~sec_valid[s]) begin
           sec_valid[s] <= 1'b1;
           sec_meta[s] <= 1'b1;
-        end else if (meta_back & (pop_stream_b == s[3:0])) begin
+        end else if (meta_here[s]) begin
           sec_meta[s] <= 1'b1;
         end
 
         // third
         if (pop[s]) begin
-          third_valid[s] <= append[s] & third_valid[s] & ~count_big[s];
-          third_wait[s] <= count_big[s];
+          third_valid[s] <= append[s] & third_valid[s] & ~beyond_third[s];
+          third_wait[s] <= beyond_third[s];
+          third_meta[s] <= 1'b1;
         end else if (append[s] & sec_valid[s] & ~third_valid[s] & ~third_wait[s]) begin
           third_valid[s] <= 1'b1;
-        end else if (refill_b & (pop_stream_b == s[3:0])) begin
+          third_meta[s] <= 1'b1;
+        end else if (refill_valid & (refill_stream == s[3:0])) begin
           third_valid[s] <= 1'b1;
           third_wait[s] <= 1'b0;
+          third_meta[s] <= 1'b0;
+        end else if (meta_here[s]) begin
+          third_meta[s] <= 1'b1;
         end
       end
     end
@@ -236,13 +249,30 @@ module cre_stream_lists #(
         head_retire[s] <= slot_done_retire;
       end
 
-      // second
+      // second, from the third with its metadata from the flops or from the read in flight
       if (pop[s] & third_valid[s]) begin
         sec_tag[8*s +: 8] <= third_tag[8*s +: 8];
         sec_bank0[4*s +: 4] <= third_tag[8*s +: 4];
-        sec_done[s] <= third_done[s] | third_hit[s];
-        sec_err[s] <= third_hit[s] ? slot_done_err : third_err[s];
-        sec_retire[s] <= third_hit[s] ? slot_done_retire : third_retire[s];
+        if (third_meta[s]) begin
+          sec_start[8*s +: 8] <= third_start[8*s +: 8];
+          sec_lenm1[8*s +: 8] <= third_lenm1[8*s +: 8];
+          sec_lastk[2*s +: 2] <= third_lenm1[8*s+6 +: 2];
+          sec_endg[4*s +: 4] <= third_endg[4*s +: 4];
+        end else begin
+          sec_start[8*s +: 8] <= rel_rd_start;
+          sec_lenm1[8*s +: 8] <= rel_rd_lenm1;
+          sec_lastk[2*s +: 2] <= rel_rd_lenm1[7:6];
+          sec_endg[4*s +: 4] <= meta_endg;
+        end
+        if (fetch_here[s]) begin
+          sec_done[s] <= fetch_done;
+          sec_err[s] <= fetch_err;
+          sec_retire[s] <= fetch_retire;
+        end else begin
+          sec_done[s] <= third_done[s] | third_hit[s];
+          sec_err[s] <= third_hit[s] ? slot_done_err : third_err[s];
+          sec_retire[s] <= third_hit[s] ? slot_done_retire : third_retire[s];
+        end
       end else if (append[s] & (pop[s] ? sec_valid[s] & ~third_valid[s] : head_valid[s] & ~sec_valid[s])) begin
         sec_tag[8*s +: 8] <= alloc_tag;
         sec_bank0[4*s +: 4] <= alloc_tag[3:0];
@@ -254,7 +284,7 @@ module cre_stream_lists #(
         sec_err[s] <= 1'b0;
         sec_retire[s] <= 1'b0;
       end else begin
-        if (meta_back & (pop_stream_b == s[3:0])) begin
+        if (meta_here[s] & ~sec_meta[s]) begin
           sec_start[8*s +: 8] <= rel_rd_start;
           sec_lenm1[8*s +: 8] <= rel_rd_lenm1;
           sec_lastk[2*s +: 2] <= rel_rd_lenm1[7:6];
@@ -268,24 +298,35 @@ module cre_stream_lists #(
       end
 
       // third
-      if (append[s] & (pop[s] ? third_valid[s] & ~count_big[s] : sec_valid[s] & ~third_valid[s] & ~third_wait[s])) begin
+      if (append[s] & (pop[s] ? third_valid[s] & ~beyond_third[s] : sec_valid[s] & ~third_valid[s] & ~third_wait[s])) begin
         third_tag[8*s +: 8] <= alloc_tag;
+        third_start[8*s +: 8] <= alloc_start;
+        third_lenm1[8*s +: 8] <= alloc_lenm1;
+        third_endg[4*s +: 4] <= alloc_endg;
         third_done[s] <= 1'b0;
         third_err[s] <= 1'b0;
         third_retire[s] <= 1'b0;
-      end else if (refill_b & (pop_stream_b == s[3:0])) begin
+      end else if (refill_valid & (refill_stream == s[3:0])) begin
         third_tag[8*s +: 8] <= refill_tag;
-        third_done[s] <= refill_done;
-        third_err[s] <= refill_err;
-        third_retire[s] <= refill_retire;
-      end else if (third_hit[s]) begin
-        third_done[s] <= 1'b1;
-        third_err[s] <= slot_done_err;
-        third_retire[s] <= slot_done_retire;
+      end else begin
+        if (meta_here[s] & ~third_meta[s]) begin
+          third_start[8*s +: 8] <= rel_rd_start;
+          third_lenm1[8*s +: 8] <= rel_rd_lenm1;
+          third_endg[4*s +: 4] <= meta_endg;
+        end
+        if (fetch_here[s]) begin
+          third_done[s] <= fetch_done;
+          third_err[s] <= fetch_err;
+          third_retire[s] <= fetch_retire;
+        end else if (third_hit[s]) begin
+          third_done[s] <= 1'b1;
+          third_err[s] <= slot_done_err;
+          third_retire[s] <= slot_done_retire;
+        end
       end
     end
   end
 
-  assign wake = alloc_valid | slot_done_valid | |head_valid | rel_rd_valid | meta_back | refill_a | refill_b;
+  assign wake = alloc_valid | slot_done_valid | |head_valid | refill_valid | rel_rd_valid | meta_back;
 
 endmodule
