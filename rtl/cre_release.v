@@ -105,6 +105,7 @@ module cre_release (
   // credits and arbitration
   reg [2:0]  credit;
   reg        accepted;
+  reg [15:0] last_grant;
   reg [15:0] rr_above;
 
   wire        allow = ~pause & (|credit | accepted);
@@ -117,16 +118,16 @@ module cre_release (
 
   assign pop = grant & last_beat;
 
-  reg [15:0] above_grant;
-  reg        seen_grant;
+  // streams above the last grant, taken from the registered grant to keep the prefix off the grant path
+  reg seen_grant;
 
   always @(*) begin : grant_above
     integer s;
 
     seen_grant = 1'b0;
     for (s = 0; s < 16; s = s + 1) begin
-      above_grant[s] = seen_grant;
-      seen_grant = seen_grant | grant[s];
+      rr_above[s] = seen_grant;
+      seen_grant = seen_grant | last_grant[s];
     end
   end
 
@@ -205,12 +206,12 @@ module cre_release (
 
   always @(posedge clk) begin
     if (rst) begin
-      rr_above <= 16'd0;
+      last_grant <= 16'd0;
       credit <= CREDITS;
       accepted <= 1'b0;
     end else begin
       if (issue) begin
-        rr_above <= above_grant;
+        last_grant <= grant;
       end
       credit <= credit - {2'd0, issue} + {2'd0, accepted};
       accepted <= rel_valid & rel_ready;
