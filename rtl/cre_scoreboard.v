@@ -339,18 +339,20 @@ module cre_scoreboard #(
   reg cand_valid;
   reg any_live;
 
+  // count up from the last tick and compare, so that a new interval takes
+  // effect at once instead of after the old one has run out
+  wire tick_due = tick_count >= cfg_timeout_tick;
+
   always @(posedge clk) begin
     if (rst) begin
-      tick_count <= 16'd0;
+      tick_count <= 16'd1;
       tick <= 1'b0;
     end else begin
-      tick <= (tick_count == 16'd0) & (cfg_timeout_tick != 16'd0);
-      if (cfg_timeout_tick == 16'd0)
-        tick_count <= 16'd0;
-      else if (tick_count == 16'd0)
-        tick_count <= cfg_timeout_tick - 16'd1;
+      tick <= tick_due & (cfg_timeout_tick != 16'd0);
+      if (tick_due)
+        tick_count <= 16'd1;
       else
-        tick_count <= tick_count - 16'd1;
+        tick_count <= tick_count + 16'd1;
     end
   end
 
