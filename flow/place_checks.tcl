@@ -1,4 +1,6 @@
-# the placed design stops the flow on an unconstrained endpoint, an illegal macro or an open supply
+# port buffers, then the checks that stop the flow on an unconstrained endpoint, an illegal macro or an open supply
+source flow/port_buffers.tcl
+
 set block [ord::get_db_block]
 set faults {}
 
@@ -16,7 +18,7 @@ if {$open} {
   lappend faults "$open supply pins on no net"
 }
 
-# macros fixed inside the core, apart from each other
+# macros fixed inside the core, upright or mirrored, apart from each other
 set core [$block getCoreArea]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
 foreach inst $macros {
@@ -27,6 +29,9 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "macro [$inst getName] leaves the core"
   }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend faults "macro [$inst getName] is turned [$inst getOrient]"
+  }
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
@@ -36,21 +41,10 @@ foreach inst $macros {
   }
 }
 
-# endpoints: the timer calls the first stages behind asynchronous pins unconstrained, but their set_max_delay times them
-sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-set listed 0
-foreach line [split $setup_report "\n"] {
-  if {[regexp {unconstrained endpoint} $line]} {
-    set listed 1
-    continue
-  }
-  if {$listed && [regexp {^\s+(\S+)$} $line -> pin]} {
-    if {![llength [find_timing_paths -to [get_pins [string map {[ \\[ ] \\]} $pin]] -path_delay max]]} {
-      lappend faults "unconstrained endpoint $pin"
-    }
-  } else {
-    set listed 0
-  }
+# endpoints of the flow's mode; place-timing checks the others
+source flow/endpoints.tcl
+foreach pin [unconstrained_endpoints] {
+  lappend faults "unconstrained endpoint $pin"
 }
 
 if {[llength $faults]} {

@@ -7,7 +7,7 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set north {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && [[$inst getBBox] yMin] > $centre_y} {
-    lappend north [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+    lappend north [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
 }
 set north [lsort -integer -index 0 $north]
@@ -19,17 +19,17 @@ for {set i 1} {$i < [llength $north]} {incr i} {
     set gap [list $west_end $east_start]
   }
 }
-set row_bottom [tcl::mathfunc::min {*}[lmap bank $north { lindex $bank 2 }]]
 
-# the region reaches a little into the centre band, where the allocator meets the metadata writes
-set reach [expr {int(20.0 * [$block getDbUnitsPerMicron])}]
+# the top 40 um of the gap, so that the stream selection behind req_ready sits at the pins; the
+# request copy (alloc_*) stays free, because it feeds the metadata copies at both ends of the band
+set depth [expr {int(40.0 * [$block getDbUnitsPerMicron])}]
 set region [odb::dbRegion_create $block tag_port]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [lindex $gap 0] [expr {$row_bottom - $reach}] [lindex $gap 1] [$core yMax]
+odb::dbBox_create $region [lindex $gap 0] [expr {[$core yMax] - $depth}] [lindex $gap 1] [$core yMax]
 set group [odb::dbGroup_create $region tag_port]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match "u_tag_alloc.*" [$inst getName]]} {
+  if {[string match "u_tag_alloc.*" [$inst getName]] && ![string match "u_tag_alloc.alloc_*" [$inst getName]]} {
     $group addInst $inst
     incr members
   }

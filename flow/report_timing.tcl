@@ -7,6 +7,13 @@ read_sdc $::env(TIMING_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
+# every endpoint of the mode is timed
+source flow/endpoints.tcl
+set unconstrained [unconstrained_endpoints]
+if {[llength $unconstrained]} {
+  utl::error FLW 931 "mode $::env(TIMING_MODE): [llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 19]"
+}
+
 puts "mode $::env(TIMING_MODE), slow corner, placement parasitics"
 foreach group [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
