@@ -6,7 +6,8 @@ SHELL := /bin/bash
 CRE_BUILD ?= build/cre
 CRE_THREADS := 8
 CRE_TOP := cre
-CRE_PARAMS ?= NUM_TAGS=256
+# parameters given to the RTL, such as NUM_TAGS=192; empty keeps the RTL's own values
+CRE_PARAMS ?=
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
@@ -31,12 +32,13 @@ CRE_ABS := $(abspath $(CRE_BUILD))
 NETLIST := $(CRE_BUILD)/synth/cre.v
 FLOORPLAN_DEF := $(CRE_BUILD)/results/2_floorplan.def
 PLACED_DEF := $(CRE_BUILD)/results/3_3_place_gp.def
+PLACED_TIMING := $(foreach mode,full half shift,$(CRE_BUILD)/reports/placed_timing_$(mode).txt)
 
 # writes the hash of its inputs, and touches the key only when the hash differs
 define key_recipe
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -60,7 +62,7 @@ $(CRE_BUILD)/keys/synth: cre-force
 
 $(NETLIST): $(CRE_BUILD)/keys/synth
 	@mkdir -p $(@D)
-	@echo "synthesis of $(CRE_TOP) with $(CRE_PARAMS)"
+	@echo "synthesis of $(CRE_TOP) with $(or $(CRE_PARAMS),the RTL's parameters)"
 	@CRE_TOP=$(CRE_TOP) CRE_NETLIST=$@ CRE_REPORTS=$(CRE_BUILD)/synth/reports CRE_STAGES=$(CRE_BUILD)/synth/stages \
 	CRE_THREADS=$(CRE_THREADS) CRE_PARAMS='$(CRE_PARAMS)' CRE_RTL='$(RTL_FILES)' CRE_SDC=constraints/cre_full.sdc \
 	CRE_LIBS='$(SLOW_LIBS)' CRE_LEFS='$(SYNTH_LEFS)' CRE_DONT_USE='$(SYNTH_DONT_USE)' \
@@ -90,7 +92,7 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) $(CRE_BUILD)/keys/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	test -s $@
 
-place: $(PLACED_DEF)
+place: $(PLACED_DEF) $(PLACED_TIMING)
 
 # equivalence of the last netlist of the flow with the rtl, scan held off
 EQ_DIR := $(CRE_BUILD)/eq
@@ -119,7 +121,7 @@ eqcheck: $(EQ_DIR)/pass
 
 # early sign-off on the placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/cre.toml --early $(PLACED_DEF)
+	signoff run signoff/cre.toml --early $(PLACED_DEF) -j $(CRE_THREADS)
 
 # picture of the placed layout, for the documents
 doc/images/cre_placed.png: $(PLACED_DEF) flow/picture.tcl flow/views.tcl
@@ -135,12 +137,12 @@ check-floorplan: $(PLACED_DEF)
 	@CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|SKIP) |passed, '; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# placed timing per mode at the slow corner
-PLACED_TIMING := $(foreach mode,full half shift,$(CRE_BUILD)/reports/placed_timing_$(mode).txt)
-
-$(CRE_BUILD)/reports/placed_timing_%.txt: $(PLACED_DEF) constraints/cre_%.sdc flow/report_timing.tcl
+# placed timing per mode at the slow corner; a mode whose constraints name a missing object or leave an endpoint untimed fails
+$(CRE_BUILD)/reports/placed_timing_%.txt: $(PLACED_DEF) $(SDC_FILES) flow/report_timing.tcl flow/endpoints.tcl
+	@rm -f $@
 	@TIMING_LIBS='$(SLOW_LIBS)' TIMING_ODB=$(PLACED_ODB) TIMING_SDC=constraints/cre_$*.sdc TIMING_MODE=$* \
-	  $(LAYPNR) -exit flow/report_timing.tcl > $@.log 2>&1
+	  $(LAYPNR) -exit flow/report_timing.tcl > $@.log 2>&1 || { grep -E '^\[ERROR|^Error' $@.log; exit 1; }
+	@if grep -E "STA-03(49|51|63|66)|does nothing" $@.log; then echo "constraints of mode $* name objects that the netlist lacks"; exit 1; fi
 	@grep -v -E '^(read |generated-by)' $@.log > $@
 	@grep -E '^(mode|clock) ' $@
 
