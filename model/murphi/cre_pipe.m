@@ -17,7 +17,7 @@ const
 type
   tag_t: 0..TAGS-1;
   any_tag_t: 0..TAGS;
-  stream_t: 0..STREAMS-1;
+  stream_t: scalarset(STREAMS);
   block_t: 0..BLOCKS-1;
   bank_t: 0..BLOCKS-1;
   count_t: 0..BLOCKS;
@@ -347,15 +347,7 @@ end;
 
 function pick_ok(p: stream_t): boolean;
 begin
-  if eligible(p) then
-    return true;
-  end;
-  for s: stream_t do
-    if eligible(s) then
-      return false;
-    end;
-  end;
-  return p = 0;
+  return eligible(p) | !exists s: stream_t do eligible(s) end;
 end;
 
 -- a tag whose age reached the limit ends in a cycle with stage 2 idle
@@ -512,14 +504,14 @@ end;
 -- requester and rate-switch controller
 
 -- reads cut to the whole window at offset 0 to finish within five minutes
-ruleset s: stream_t; start: block_t; length: size_t do
+ruleset s: stream_t do
   rule "raise request"
-    !request.valid & !draining & start = 0 & length = BLOCKS
+    !request.valid & !draining
   ==>
   begin
     request.valid := true;
-    request.meta.start := start;
-    request.meta.length := length;
+    request.meta.start := 0;
+    request.meta.length := BLOCKS;
     request.meta.stream := s;
   end;
 end;
