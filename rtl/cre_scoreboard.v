@@ -252,7 +252,6 @@ module cre_scoreboard #(
   reg [3:0] ctx_end_granule;
   reg [5:0] ctx_beats;
   reg ctx_final;
-  reg ctx_drain;
 
   // a first beat in stage 1 ends the open completion as cut in this cycle,
   // one ahead of its own stage 2, so that the two never share the
@@ -261,8 +260,6 @@ module cre_scoreboard #(
   wire beat_sop = s1_valid & s1_sop;
   wire beat_more = s1_valid & ~s1_sop & ctx_open;
   wire beat_cut = ~s1_valid & ctx_open & next_sop;
-  wire beat_drain = s1_valid & ~s1_sop & ~ctx_open & ctx_drain;
-  wire beat_stray = s1_valid & ~s1_sop & ~ctx_open & ~ctx_drain;
   wire beat_active = beat_sop | beat_more | beat_cut;
   wire final_expected = s1_sop ? s1_one_beat : ctx_final;
   wire closing = beat_active & (s1_eop | final_expected | next_sop);
@@ -305,16 +302,6 @@ module cre_scoreboard #(
       ctx_open <= 1'b0;
     else if (beat_active)
       ctx_open <= ~closing;
-  end
-
-  // beats up to cpl_eop after a close by the beat count
-  always @(posedge clk) begin
-    if (rst)
-      ctx_drain <= 1'b0;
-    else if (beat_active)
-      ctx_drain <= closing & ~s1_eop;
-    else if (beat_drain)
-      ctx_drain <= ~s1_eop;
   end
 
   always @(posedge clk) begin
@@ -433,7 +420,7 @@ module cre_scoreboard #(
       ev_timeout <= 1'b0;
     end else begin
       ev_unexpected <= closing & (beat_class == CLASS_UNEXPECTED);
-      ev_malformed <= (closing & beat_live & retire_now) | beat_stray;
+      ev_malformed <= closing & beat_live & retire_now;
       ev_errstatus <= closing & (beat_class == CLASS_ERROR);
       ev_timeout <= take;
     end
