@@ -175,8 +175,8 @@ module cre_scoreboard #(
   end
 
   always @(posedge clk) begin
-    s1_sop <= cpl_q_valid & cpl_q_sop;
-    s1_eop <= cpl_q_valid & cpl_q_eop;
+    s1_sop <= cpl_q_sop;
+    s1_eop <= cpl_q_eop;
     s1_tag <= cpl_q_tag;
     s1_success <= cpl_q_status == 3'b000;
     s1_error_status <= (cpl_q_status == 3'b001) | (cpl_q_status == 3'b100);
@@ -253,17 +253,12 @@ module cre_scoreboard #(
   reg [5:0] ctx_beats;
   reg ctx_final;
 
-  // a first beat in stage 1 ends the open completion as cut in this cycle,
-  // one ahead of its own stage 2, so that the two never share the
-  // scoreboard write, the end slot or an event flop
-  wire next_sop = cpl_q_valid & cpl_q_sop;
   wire beat_sop = s1_valid & s1_sop;
   wire beat_more = s1_valid & ~s1_sop & ctx_open;
-  wire beat_cut = ~s1_valid & ctx_open & next_sop;
-  wire beat_active = beat_sop | beat_more | beat_cut;
+  wire beat_active = beat_sop | beat_more;
   wire final_expected = s1_sop ? s1_one_beat : ctx_final;
-  wire closing = beat_active & (s1_eop | final_expected | next_sop);
-  wire beat_count_bad = (s1_eop ^ final_expected) | (next_sop & ~s1_eop);
+  wire closing = beat_active & (s1_eop | final_expected);
+  wire beat_count_bad = s1_eop ^ final_expected;
   wire [1:0] beat_class = s1_sop ? class_sop : ctx_class;
   wire beat_good = beat_class == CLASS_GOOD;
   wire beat_last = s1_sop ? last_now : ctx_last;
