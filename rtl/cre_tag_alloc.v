@@ -46,7 +46,7 @@ module cre_tag_alloc #(
   // edge, so that the gated clock is known to run at the capturing edge
   // the stream term is the only path from a port to a port; scan mode cuts it,
   // because the shift budgets of 50% in and 50% out leave no time for it
-  assign req_ready = ~rst & armed & cfg_valid & ~pause & ~meta_full & offer_valid & limit_ok & (stream_ok[req_stream] | scan_mode);
+  assign req_ready = ~rst & armed & ~pause & ~meta_full & offer_valid & limit_ok & (stream_ok[req_stream] | scan_mode);
   assign req_tag = offer_tag;
 
   wire take = req_valid & req_ready;
@@ -175,7 +175,8 @@ module cre_tag_alloc #(
     end
   end
 
-  // tag limit
+  // tag limit, held at 0 until a configuration is held, so that the port
+  // never takes a request on terms registered from the reset values
   wire [8:0] outstanding_base = stat_outstanding - {8'd0, free_valid};
 
   always @(posedge clk) begin
@@ -191,9 +192,9 @@ module cre_tag_alloc #(
       if (free_valid & free_retire)
         stat_retired <= stat_retired + 9'd1;
       if (take)
-        limit_ok <= outstanding_base + 9'd1 < cfg_tag_limit;
+        limit_ok <= cfg_valid & (outstanding_base + 9'd1 < cfg_tag_limit);
       else
-        limit_ok <= outstanding_base < cfg_tag_limit;
+        limit_ok <= cfg_valid & (outstanding_base < cfg_tag_limit);
     end
   end
 
