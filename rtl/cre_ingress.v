@@ -53,12 +53,18 @@ module cre_ingress #(
   always @(posedge clk_aon) begin
     cpl_q_sop <= cpl_sop;
     cpl_q_eop <= cpl_eop;
-    cpl_q_length <= cpl_hdr[9:0];
-    cpl_q_byte_count <= cpl_hdr[43:32];
-    cpl_q_status <= cpl_hdr[47:45];
-    cpl_q_lower_addr <= cpl_hdr[70:64];
-    cpl_q_tag <= cpl_hdr[79:72];
-    data0 <= cpl_data;
+  end
+
+  // header and payload load only with a beat, for leaf gating in idle
+  always @(posedge clk_aon) begin
+    if (cpl_valid) begin
+      cpl_q_length <= cpl_hdr[9:0];
+      cpl_q_byte_count <= cpl_hdr[43:32];
+      cpl_q_status <= cpl_hdr[47:45];
+      cpl_q_lower_addr <= cpl_hdr[70:64];
+      cpl_q_tag <= cpl_hdr[79:72];
+      data0 <= cpl_data;
+    end
   end
 
   // stage 1: metadata read for the first completion of a tag
