@@ -1,0 +1,42 @@
+Placement: equivalence at 192 tags
+==================================
+
+``make eqcheck`` proves the netlist of the last placed stage equal to the RTL,
+with scan held off. It passed at 256 tags in under two minutes. With
+``NUM_TAGS`` at 192 it ended without an answer on a clean clone, after 1,107 s
+(exit 2)::
+
+  diagnosis: points that differ, with registers paired by name or behaviour (21383)
+  diagnosis: no trace: runs made paired registers differ, but no port showed it;
+             5208 registers of the golden stayed unknown
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Diagnosis
+---------
+
+The same job was run on smaller cases, each on eight threads. A run that had
+not ended after five minutes was stopped, since the passing runs take two:
+
+===========================================================  =======================
+Case                                                         Result
+===========================================================  =======================
+earlier RTL, 256 tags, synthesized netlist                   equivalent in 2.5 min
+earlier RTL, 192 tags, synthesized netlist                   stopped at 6 min
+current RTL, 192 tags, synthesized netlist                   stopped at 5 min
+current RTL, 192 tags, placed netlist without the scan_mode  stopped at 5 min
+port buffer
+===========================================================  =======================
+
+So the layout was not at fault, and the tag count was. Below 256 tags the
+stream lists keep their links and flags in arrays of ``NUM_TAGS`` entries, read
+with 8-bit tags, and a read past the last entry is x in the RTL. The job took
+x as a free value, under which a netlist state with such a tag has no partner.
+The allocator never hands out a tag at or above ``NUM_TAGS``.
+
+Fix
+---
+
+The job now takes an x of the RTL as any value that serves
+(``golden_x: dont_care``). On the placed netlist of the committed RTL at 192
+tags it passed in under two minutes, and ``make place eqcheck`` from a clean
+clone took 222 s in all. The pass line names the setting.
