@@ -10,7 +10,9 @@ proc unconstrained_endpoints {} {
       continue
     }
     if {$listed && [regexp {^\s+(\S+)$} $line -> pin]} {
-      if {![llength [find_timing_paths -to [get_pins [string map {[ \\[ ] \\]} $pin]] -path_delay max]]} {
+      set name [string map {[ \\[ ] \\]} $pin]
+      set endpoint [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+      if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
         lappend found $pin
       }
     } else {
