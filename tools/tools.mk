@@ -106,9 +106,9 @@ $(CRE_BUILD)/keys/eqcheck: $(CRE_BUILD)/keys/place cre-force
 
 $(EQ_DIR)/pass: $(PLACED_DEF) $(CRE_BUILD)/keys/eqcheck
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(CRE_TOP) $(foreach p,$(CRE_PARAMS),-G $(p)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top $(CRE_TOP) --threads $(CRE_THREADS) $(foreach p,$(CRE_PARAMS),-G $(p)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	CRE_ODB=$(PLACED_ODB) CRE_NET=$(EQ_DIR)/in/net.v $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	CRE_ODB=$(PLACED_ODB) CRE_NET=$(EQ_DIR)/in/net.v $(LAYPNR) -threads $(CRE_THREADS) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	cp -r $(CRE_BUILD)/synth/stages $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(CRE_TOP)'"; echo "verilog_design2_top: '$(CRE_TOP)'"; \
@@ -130,21 +130,21 @@ early: $(PLACED_DEF)
 doc/images/cre_placed.png: $(PLACED_DEF) flow/picture.tcl flow/views.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) \
-	  openroad -no_splash -exit flow/picture.tcl > $(CRE_BUILD)/picture.log 2>&1
+	  openroad -no_splash -threads $(CRE_THREADS) -exit flow/picture.tcl > $(CRE_BUILD)/picture.log 2>&1
 	test -s $@
 
 picture: doc/images/cre_placed.png
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
-	@CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|SKIP) |passed, '; \
+	@CHECK_DEF=$(PLACED_DEF) openroad -no_splash -threads $(CRE_THREADS) -exit flow/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|SKIP) |passed, '; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # placed timing per mode at the slow corner; a mode whose constraints name a missing object or leave an endpoint untimed fails
 $(CRE_BUILD)/reports/placed_timing_%.txt: $(PLACED_DEF) $(SDC_FILES) flow/report_timing.tcl flow/endpoints.tcl
 	@rm -f $@
 	@TIMING_LIBS='$(SLOW_LIBS)' TIMING_ODB=$(PLACED_ODB) TIMING_SDC=constraints/cre_$*.sdc TIMING_MODE=$* \
-	  $(LAYPNR) -exit flow/report_timing.tcl > $@.log 2>&1 || { grep -E '^\[ERROR|^Error' $@.log; exit 1; }
+	  $(LAYPNR) -threads $(CRE_THREADS) -exit flow/report_timing.tcl > $@.log 2>&1 || { grep -E '^\[ERROR|^Error' $@.log; exit 1; }
 	@if grep -E "STA-03(49|51|63|66)|does nothing" $@.log; then echo "constraints of mode $* name objects that the netlist lacks"; exit 1; fi
 	@grep -v -E '^(read |generated-by)' $@.log > $@
 	@grep -E '^(mode|clock) ' $@
