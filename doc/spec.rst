@@ -12,11 +12,10 @@ top module is ``cre``, in ASAP7 at 1.0 GHz. Its ports, registers and transfer
 rules are given in the cre Interface Specification, and the faults found in the
 plan are listed in the cre Design Review.
 
-The sizing parameter ``NUM_TAGS`` lies between 192 and 256, with 256 as the
-default. Tags stay 8 bits wide and every macro stays 256 words deep whatever
-its value. It is set at RTL freeze to the accepted value whose cell count is
-nearest 50,000, from the measured counts that the section Area and outline
-gives.
+The sizing parameter ``NUM_TAGS`` lies between 192 and 256. Tags stay 8 bits
+wide and every macro stays 256 words deep whatever its value. It is set to the
+accepted value whose cell count is nearest 50,000, from the measured counts
+that the section Area and outline gives, which makes it 192.
 
 Units
 =====
@@ -220,11 +219,11 @@ Stream lists and release
 ------------------------
 
 Each stream keeps a linked list of its tags in issue order. The first three
-places of every list are registers: the head and the second with their
-metadata and complete state, and the third with its complete state. A tag
-that is appended straight into a place that holds metadata takes it from the
-request. Every other tag has its metadata read once from the release copy
-while it moves up. The head leaves only when the second holds its metadata, so
+places of every list are registers, each with its tag's metadata and complete
+state. A tag that is appended straight into one of these places takes its
+metadata from the request. Every other tag has its metadata read once from the
+release copy when it moves up to third place, so one stream's 128-byte reads
+leave at full rate and its 64-byte reads at one per two cycles. The head leaves only when the second holds its metadata, so
 a stream moves from one read to the next without a lost cycle.
 
 The release arbiter works per beat over the stream heads whose slot is
