@@ -1,0 +1,99 @@
+# cre: read completion reassembly engine
+
+cre is the read completion reassembly engine of one PCIe Gen5 x16 host port.
+It hands out one of 192 tags to the DMA requester, takes the completions of
+the transaction layer as 512-bit beats, realigns their payload into sixteen
+256x128 data banks, and releases each read to the DMA hub in the order in
+which its stream issued it, at one beat in and one beat out per cycle. It is
+one flat level in ASAP7 at 1.0 GHz, with three clocks (link, fabric, scan)
+into one layout and the modes full, half and shift. The specification is
+[doc/spec.rst](doc/spec.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst).
+
+![placed layout](doc/images/cre_placed.png)
+
+The picture is the global placement: eight data banks in mirrored pairs along
+the north edge and eight along the south edge, the two metadata macros at the
+west and east ends of the centre band, the completion and link clock pins on
+the west edge, the tag port north, the release east, AHB-Lite and scan south.
+
+## Status
+
+The design is **not signed off**. The trial netlist is complete at full size
+and placed on the designed floorplan, and its placed timing meets every mode.
+Clock trees, scan stitching, routing, the GDS and a whole sign-off run have
+not been done yet, so every layout, power and sign-off timing target below is
+open. The RTL is not frozen.
+
+Figures come from commit `FIGURE_COMMIT` unless a row names another run.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Release throughput, workload | >= 99% | 99.8% | bench `test=workload` |
+| Last completion beat to first released beat | <= 13 cycles | 11 cycles | bench `test=b2b` |
+| One stream, 128-byte reads at offset 8 | full rate | 99.8% | bench `test=unaligned` |
+| 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 | bench `test=unaligned` |
+| Full rate at 1 us read latency | 256 tags | 99% at 256 tags | `tb/run_1us_256.sh` |
+| Rate switches with reads outstanding, nothing lost | 50 | 50 (RTL) | bench `test=rateswitch` |
+| eng_clk pulse >= 0.5 ns across switches | netlist simulation | not run | open |
+| Cells | about 50,000 | 90,619 at NUM_TAGS 192 | `make synth`, runs/cell_counts.rst |
+| Setup, full, slow corner | >= 0 | +6.6 ps placed, ideal clocks | `make place` |
+| Setup, half, slow corner | >= 0 | +176.6 ps placed | `make place` |
+| Setup, fab_clk | >= 0 | +474.8 ps placed | `make place` |
+| Setup, shift | >= 0 | +3,407.9 ps placed | `make place` |
+| Hold, all modes, slow and fast corners | >= 0 | not measured | open |
+| eng_clk insertion delay | <= 350 ps | no tree yet | open |
+| eng_clk skew | <= 80 ps | no tree yet | open |
+| Idle standard-cell power | <= 15% of full load | not measured | open |
+| SLVT share | <= 35% of cells | not measured on a final netlist | open |
+| Utilization | 53% | see `make check-floorplan` | `make place` |
+| Static IR drop | <= 2.5% per rail | not measured | open |
+| Scan | eight chains within 5% | flops swapped, chains not stitched | open |
+| Protocol models | no error | both pass | `make model` |
+
+The cell count is far above the plan's estimate of 50,000 at every accepted
+tag count (96,059 at 256), so NUM_TAGS is set to 192, the accepted value
+nearest it. Most registers sit where the tag count does not reach: the bank
+write buffers and read data, the release skid buffer and the ingress pipeline.
+The locked limits give a planned size of 100,000 cells, which is not the
+requirements' figure of about 50,000.
+
+## Building and testing
+
+The project needs the machine's installed tools: the `signoff` command (the
+project's sign-off), the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7
+platform, Verilator, Yosys, OpenROAD and the synthesis, layout, simulation and
+equivalence tools that [tools/README.rst](tools/README.rst) lists with their
+versions. `rumur` (Debian package) runs the protocol models.
+
+The test command is `make ci`, which `.ci/run` calls. It runs, in order:
+
+| Target | What it does |
+|---|---|
+| `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants` |
+| `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid and global placement, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make early` | `signoff run --early` on the placed DEF |
+
+`make model` runs the two Murphi models (outside CI, about four minutes).
+`tb/run_1us_256.sh` runs the 1 us workload on a 256-tag build. `build/` is
+a link to a cache folder and is never committed; every stage is redone when
+the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file, top `cre` |
+| `tb/` | the self-checking testbench and the project's SRAM models |
+| `model/` | the reference model and the Murphi models |
+| `constraints/` | SDC for the modes full, half and shift |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan and check scripts |
+| `tools/` | the make include, the synthesis script and notes that name the tools |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review, pictures |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/` | inputs that the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
+| `eco/` | ECO patches (none yet) |
