@@ -1,15 +1,12 @@
 Placement: equivalence at 192 tags
 ==================================
 
-``make eqcheck`` proves the netlist of the last placed stage equal to the RTL,
-with scan held off. It passed at 256 tags in under two minutes. With
-``NUM_TAGS`` at 192 it ended without an answer on a clean clone, after 1,107 s
-(exit 2)::
-
-  diagnosis: points that differ, with registers paired by name or behaviour (21383)
-  diagnosis: no trace: runs made paired registers differ, but no port showed it;
-             5208 registers of the golden stayed unknown
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The equivalence target of the make include proves the netlist of the last
+placed stage equal to the RTL, with scan held off. It passed at 256 tags in
+under two minutes. With ``NUM_TAGS`` at 192 it ended without an answer on a
+clean clone after 1,107 s. The checker found no relation between the
+registers of the two designs, reported over 21,000 points that differ once
+registers were paired by name, and could show no difference at any port.
 
 Diagnosis
 ---------
@@ -29,14 +26,17 @@ port buffer
 
 So the layout was not at fault, and the tag count was. Below 256 tags the
 stream lists keep their links and flags in arrays of ``NUM_TAGS`` entries, read
-with 8-bit tags, and a read past the last entry is x in the RTL. The job took
-x as a free value, under which a netlist state with such a tag has no partner.
-The allocator never hands out a tag at or above ``NUM_TAGS``.
+with 8-bit tags, and a read past the last entry is unknown (x) in the RTL. The
+job took such an x as a free value, under which a netlist state holding such a
+tag has no partner. The allocator never hands out a tag at or above
+``NUM_TAGS``.
 
 Fix
 ---
 
-The job now takes an x of the RTL as any value that serves
-(``golden_x: dont_care``). On the placed netlist of the committed RTL at 192
-tags it passed in under two minutes, and ``make place eqcheck`` from a clean
-clone took 222 s in all. The pass line names the setting.
+The job now takes an x of the RTL as any value that serves. The setting and
+its reason stand beside the job in the make include, and the tools folder's
+README names it. On the placed netlist of the committed RTL at 192 tags the
+check passed in under two minutes, and placement with the check from a clean
+clone took 222 s in all. A netlist with one AND gate changed to an OR was
+found not equal in 241 s.

@@ -53,7 +53,7 @@ committed RTL, shift, scan_clk WNS          +3406.0 ps      +3407.9 ps
 The copy stays free, since it gains 120 ps on its own paths and costs nothing
 elsewhere. The committed runs used ``make place`` on clean clones at the same
 commit (90,522 cells in synthesis), one of them with the member list changed
-back. With the copy free, ``make eqcheck`` passed on the placed netlist.
+back. With the copy free, the equivalence check passed on the placed netlist.
 
 Not checked here: hold, clock tree and routing. The FAx1 adders in the
 metadata queues stay as synthesis maps them.
