@@ -26,15 +26,18 @@ Clock trees, scan stitching, routing, the GDS and a whole sign-off run have
 not been done yet, so every layout, power and sign-off timing target below is
 open. The RTL is not frozen.
 
-Figures come from commit `FIGURE_COMMIT` unless a row names another run.
+Figures come from one run of `make ci` on a clean clone of commit 55898f6
+(21 minutes, 5 of 5 steps passed) and, for the 1 us row, from
+`tb/run_1us_256.sh` on the same clone.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Release throughput, workload | >= 99% | 99.8% | bench `test=workload` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 100% in control | `make test` |
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | bench `test=b2b` |
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | bench `test=unaligned` |
-| 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 | bench `test=unaligned` |
-| Full rate at 1 us read latency | 256 tags | 99% at 256 tags | `tb/run_1us_256.sh` |
+| 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | bench `test=unaligned` |
+| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh`, bench `test=latency1us` |
 | Rate switches with reads outstanding, nothing lost | 50 | 50 (RTL) | bench `test=rateswitch` |
 | eng_clk pulse >= 0.5 ns across switches | netlist simulation | not run | open |
 | Cells | about 50,000 | 90,619 at NUM_TAGS 192 | `make synth`, runs/cell_counts.rst |
@@ -42,12 +45,14 @@ Figures come from commit `FIGURE_COMMIT` unless a row names another run.
 | Setup, half, slow corner | >= 0 | +176.6 ps placed | `make place` |
 | Setup, fab_clk | >= 0 | +474.8 ps placed | `make place` |
 | Setup, shift | >= 0 | +3,407.9 ps placed | `make place` |
+| Constraints of every mode | sign-off's sdc, constrained, exceptions | pass | `make early` |
+| Placed netlist equal to the RTL | proved | equivalent | `make eqcheck` |
 | Hold, all modes, slow and fast corners | >= 0 | not measured | open |
 | eng_clk insertion delay | <= 350 ps | no tree yet | open |
 | eng_clk skew | <= 80 ps | no tree yet | open |
 | Idle standard-cell power | <= 15% of full load | not measured | open |
 | SLVT share | <= 35% of cells | not measured on a final netlist | open |
-| Utilization | 53% | see `make check-floorplan` | `make place` |
+| Utilization | 53% | 54.4% of a 216.2 x 346.1 um die (1.601:1) | `make check-floorplan` |
 | Static IR drop | <= 2.5% per rail | not measured | open |
 | Scan | eight chains within 5% | flops swapped, chains not stitched | open |
 | Protocol models | no error | both pass | `make model` |
@@ -58,6 +63,24 @@ nearest it. Most registers sit where the tag count does not reach: the bank
 write buffers and read data, the release skid buffer and the ingress pipeline.
 The locked limits give a planned size of 100,000 cells, which is not the
 requirements' figure of about 50,000.
+
+## Known weaknesses
+
+- Four mutants survive the bench (an end-queue retire select in the bank
+  array, a bit of the release's head state, a bank's chip enable stuck at 1,
+  a metadata queue pending bit). The bars pass, and each still needs a test.
+- The equivalence job takes an unknown value of the RTL as any value, because
+  the per-tag arrays of 192 entries are read with 8-bit tags. The allocator
+  never hands out a tag at or above NUM_TAGS; that argument is not proved.
+- The ingress input registers load only with `cpl_valid`. Synthesis maps that
+  to hold multiplexers until leaf clock gating is turned on, so the idle power
+  benefit is not yet there.
+- The power grid adds M7 straps between the M5/M6 and M8/M9 layers of the
+  plan, because M6 and M8 run the same way in ASAP7. Eight rails along the
+  south banks' top edge have no via up; the drop has not been measured.
+- A stream whose list holds only error reads releases one per two cycles.
+- `make ci` takes about 21 minutes, slightly over its 20-minute aim; the early
+  sign-off run is about 12 of them.
 
 ## Building and testing
 
