@@ -962,9 +962,10 @@ Testbench runs
        release beats per cycle in percent over the steady window, at least 99.
        Its activity gives the full-load power.
    * - latency1us
-     - as workload at 1,000 ns with NUM_TAGS at 256, each read's beats back
-       to back
-     - throughput at least 99%
+     - as workload at 1,000 ns, each read's beats back to back
+     - throughput at the rate derived above for the built NUM_TAGS, which is
+       read from the ID register. The same run on a build with NUM_TAGS at 256
+       (``tb/run_1us_256.sh``) must reach at least 99%
    * - onestream
      - one stream, 256-byte reads at offset 0, completions of 64 bytes
        interleaved over two, four and eight reads

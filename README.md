@@ -33,7 +33,8 @@ Figures come from one run of `make ci` on a clean clone of commit 55898f6
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Release throughput, workload | >= 99% | 99.8% | bench `test=workload` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 100% in control | `make test` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 20 of 20 in control; listed in signoff/pending | `make test` at 5e935a9 |
+| Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` at 5e935a9 |
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | bench `test=b2b` |
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | bench `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | bench `test=unaligned` |
@@ -66,9 +67,12 @@ requirements' figure of about 50,000.
 
 ## Known weaknesses
 
-- Four mutants survive the bench (an end-queue retire select in the bank
-  array, a bit of the release's head state, a bank's chip enable stuck at 1,
-  a metadata queue pending bit). The bars pass, and each still needs a test.
+- Five mutants survive the bench, one more than the bar of 26 in 30 allows,
+  so the check stands in signoff/pending: entry 3 of the bank array's end
+  queue (never filled beyond two entries in stress traffic), one extra bank
+  read by the release, a bank's chip enable stuck at 1, the metadata store's
+  wake term and the scoreboard's clock gate held open. The last three change
+  only power or the timeout tick's phase, which the ports do not show.
 - The equivalence job takes an unknown value of the RTL as any value, because
   the per-tag arrays of 192 entries are read with 8-bit tags. The allocator
   never hands out a tag at or above NUM_TAGS; that argument is not proved.
