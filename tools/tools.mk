@@ -52,7 +52,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth floorplan place place-timing eqcheck early picture check-floorplan cre-force
+.PHONY: synth floorplan place place-timing eqcheck equiv early picture check-floorplan cre-force
 
 cre-force:
 
@@ -121,6 +121,9 @@ $(EQ_DIR)/pass: $(PLACED_DEF) $(CRE_BUILD)/keys/eqcheck
 	touch $@
 
 eqcheck: $(EQ_DIR)/pass
+
+# the tool-neutral name that the Makefile and README use
+equiv: eqcheck
 
 # early sign-off on the placed layout
 early: $(PLACED_DEF)
