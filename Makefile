@@ -11,7 +11,7 @@ test:
 	signoff run signoff/cre.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
-CI_STEPS := test place check-floorplan eqcheck early
+CI_STEPS := test place check-floorplan equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \

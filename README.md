@@ -47,7 +47,7 @@ Figures come from one run of `make ci` on a clean clone of commit 55898f6
 | Setup, fab_clk | >= 0 | +474.8 ps placed | `make place` |
 | Setup, shift | >= 0 | +3,407.9 ps placed | `make place` |
 | Constraints of every mode | sign-off's sdc, constrained, exceptions | pass | `make early` |
-| Placed netlist equal to the RTL | proved | equivalent | `make eqcheck` |
+| Placed netlist equal to the RTL | proved | equivalent | `make equiv` |
 | Hold, all modes, slow and fast corners | >= 0 | not measured | open |
 | eng_clk insertion delay | <= 350 ps | no tree yet | open |
 | eng_clk skew | <= 80 ps | no tree yet | open |
@@ -101,7 +101,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants` |
 | `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid and global placement, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 
 `make model` runs the two Murphi models (outside CI, about four minutes).
