@@ -83,7 +83,7 @@ requirements' figure of about 50,000.
   plan, because M6 and M8 run the same way in ASAP7. Eight rails along the
   south banks' top edge have no via up; the drop has not been measured.
 - A stream whose list holds only error reads releases one per two cycles.
-- `make ci` takes about 21 minutes, slightly over its 20-minute aim; the early
+- `make ci` took 21 and 25 minutes on two clean clones, over its 20-minute aim; the early
   sign-off run is about 12 of them.
 
 ## Building and testing
