@@ -365,7 +365,8 @@ that the completer's Lower Address can be checked against the window. A
 request must satisfy 1 <= ``req_len`` <= 256 and ``req_addr`` + ``req_len`` <=
 256. Requests outside these limits are not specified.
 
-``req_ready`` is 1 in a cycle exactly when all of the following hold:
+``req_ready`` comes from registers alone. It is 1 in a cycle exactly when all
+of the following hold:
 
 * the engine is out of reset and holds a configuration, and the tag limit and
   stream terms below follow it
@@ -375,25 +376,27 @@ request must satisfy 1 <= ``req_len`` <= 256 and ``req_addr`` + ``req_len`` <=
 * the count of tags in use is below TAG_LIMIT (taken as ``NUM_TAGS`` when
   larger)
 * each metadata write queue holds at most two requests
-* the stream named by ``req_stream`` is enabled
-* the stream's count of tags in use is below its QUOTA
+* if a request was taken at the previous edge, every stream is enabled and
+  below its QUOTA after it; otherwise the stream that ``req_stream`` named at
+  the previous edge is enabled and below its QUOTA
 
 A tag is in use from its hand-out until it returns to the pool or is retired,
 so a retired tag counts neither in the total nor in its stream's count. The
-last two terms depend on ``req_stream`` in the same cycle through a selection
-of registered flags, and they are left out while ``scan_mode`` is 1. Every
-other term comes from a register. The tag limit and stream terms are
-registered from the configuration and the counts, so they follow a change one
-cycle after the engine takes it. ``req_tag`` is valid whenever ``req_ready`` is
-1 and names the tag given to the request accepted in that cycle. The order of
-tags is free. A tag handed out is never one in use or retired.
+tag limit and stream terms are registered from the configuration and the
+counts, so they follow a change one cycle after the engine takes it.
+``req_tag`` is valid whenever ``req_ready`` is 1 and names the tag given to
+the request accepted in that cycle. The order of tags is free. A tag handed
+out is never one in use or retired.
 
-Because of the second term, a request offered after a cycle with ``req_valid``
-at 0 is accepted one cycle later at the earliest, and a requester that holds
-``req_valid`` at 1 can have a request accepted in every cycle. The requester
-must not derive ``req_valid`` or ``req_stream`` from ``req_ready`` in the same
-cycle. It may change or withdraw a request that has not been accepted, for
-example to serve another stream while one is blocked.
+The requester holds ``req_stream``, ``req_addr`` and ``req_len`` unchanged
+while ``req_valid`` is 1 and the request has not been accepted. To change or
+withdraw a request, for example to serve another stream while one is blocked,
+it takes ``req_valid`` to 0 for at least one cycle. A new request may follow an
+accepted one in the next cycle, and it can be accepted in that cycle while
+every stream has room. Otherwise a request is accepted one cycle after it is
+first offered at the earliest. ``req_ready`` never depends on the port's inputs
+in the same cycle, because the port budgets of 40% in and 40% out leave no time
+for a path through the block.
 
 The engine never holds more tags in use than TAG_LIMIT in total, nor more than
 QUOTA for a stream. Every accepted request is released once, as its data beats

@@ -316,8 +316,8 @@ mirrored pairs per row. The two banks of a pair face each other across a
 vertical channel of 8 um, so a pair is 2 x 16.72 + 8 = 41.44 um wide and four
 pairs take 165.76 um. Two pairs stand against each side of the core, and the
 212.9 - 165.76 = 47.1 um between them form the middle gap. In the north row
-the gap holds the tag port's feed-through and the tag allocator's registers,
-and in the south row the AHB-Lite side. The floorplan script stops if the gap
+the gap holds the tag allocator's registers next to the tag port, and in the
+south row the AHB-Lite side. The floorplan script stops if the gap
 is narrower than 14 um, the narrowest gap whose rows take tap cells, which
 happens below a core width of 179.8 um.
 
@@ -771,10 +771,9 @@ The band holds, from west to east, the input registers and the ingress, the
 scoreboard and tag allocator in the middle below the tag port, and the stream
 lists and release with the output registers at the east edge. The clock
 multiplexers, root gates and gate-enable flops sit at the centre. The tag
-allocator's registers, with the 16 registered stream flags and the select
-logic of ``req_ready``, are placed in a region at the top of the north middle
-gap next to the tag port pins, so that the path from ``req_stream`` to
-``req_ready`` stays short. The rows in the channels are narrower than 14 um,
+allocator's registers, with the registers behind ``req_ready``, are placed in
+a region at the top of the north middle gap next to the tag port pins, so that
+the port paths stay short. The rows in the channels are narrower than 14 um,
 so the floorplan script places their tap cells itself, because the stock tap
 insertion leaves such rows beside a macro without taps.
 
@@ -838,9 +837,8 @@ capture the gates follow their enable flops, which are loaded through the
 chains. ``scan_en`` gets its own buffer tree. The SRAMs are outside the
 chains, and their contents are undefined after a scan test.
 
-With ``scan_mode`` at 1 the stream term of ``req_ready`` is left out, so that
-no path runs from one port to another in shift, where the budgets of 50% in
-and 50% out leave no time for one.
+No path runs from one port to another in any mode, because ``req_ready``
+comes from registers alone.
 
 Power
 =====

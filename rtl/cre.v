@@ -261,7 +261,6 @@ module cre #(
     .cfg_tag_limit    (cfg_tag_limit),
     .pause            (pause),
     .meta_full        (meta_full),
-    .scan_mode        (scan_mode),
     .free_valid       (free_valid),
     .free_tag         (free_tag),
     .free_stream      (free_stream),

@@ -17,7 +17,6 @@ module cre_tag_alloc #(
   input [8:0] cfg_tag_limit,
   input pause,
   input meta_full,
-  input scan_mode,
 
   input free_valid,
   input [7:0] free_tag,
@@ -40,13 +39,15 @@ module cre_tag_alloc #(
   reg offer_valid;
   reg [7:0] offer_tag;
   reg limit_ok;
-  reg [15:0] stream_ok;
+  reg stream_ready;
+  wire [15:0] stream_free;
+  wire [15:0] stream_free_after;
 
-  // a request is taken only when req_valid was also seen at the previous
-  // edge, so that the gated clock is known to run at the capturing edge
-  // the stream term is the only path from a port to a port; scan mode cuts it,
-  // because the shift budgets of 50% in and 50% out leave no time for it
-  assign req_ready = ~rst & armed & ~pause & ~meta_full & offer_valid & limit_ok & (stream_ok[req_stream] | scan_mode);
+  // req_ready comes from registers alone: the stream term is judged on the
+  // request seen at the previous edge, which the requester holds until it is
+  // taken, because the port budgets of 40% in and 40% out leave no time for a
+  // path from req_stream to req_ready
+  assign req_ready = ~rst & ~pause & ~meta_full & offer_valid & limit_ok & stream_ready;
   assign req_tag = offer_tag;
 
   wire take = req_valid & req_ready;
@@ -153,6 +154,17 @@ module cre_tag_alloc #(
     end
   end
 
+  // after a take the next request may name any stream, so every stream must
+  // have room; otherwise the held request's own stream decides
+  always @(posedge clk) begin
+    if (rst)
+      stream_ready <= 1'b0;
+    else if (take)
+      stream_ready <= &stream_free_after;
+    else
+      stream_ready <= req_valid & stream_free[req_stream];
+  end
+
   always @(posedge clk) begin
     if (take | ~offer_valid)
       offer_tag <= found_tag;
@@ -208,19 +220,16 @@ module cre_tag_alloc #(
       wire issued = take & (req_stream == STREAM);
       wire [8:0] count_base = count - {8'd0, free_valid & (free_stream == STREAM)};
 
+      assign stream_free[s] = cfg_stream_en[s] & (count_base < quota);
+      assign stream_free_after[s] = cfg_stream_en[s] & (count_base + {8'd0, issued} < quota);
+
       always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
           count <= 9'd0;
-          stream_ok[s] <= 1'b0;
-        end else begin
-          if (issued) begin
-            count <= count_base + 9'd1;
-            stream_ok[s] <= cfg_stream_en[s] & (count_base + 9'd1 < quota);
-          end else begin
-            count <= count_base;
-            stream_ok[s] <= cfg_stream_en[s] & (count_base < quota);
-          end
-        end
+        else if (issued)
+          count <= count_base + 9'd1;
+        else
+          count <= count_base;
       end
     end
   endgenerate
