@@ -41,3 +41,14 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
+
+# clock tree: the trunk by script, the tree in low-threshold buffers, root cells kept single
+export PRE_CTS_TCL = flow/clock_trunk.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -no_gate_clones -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export CRE_SDC = constraints/cre_full.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -35,3 +35,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "regions: $members tag allocator registers in the tag port region"
+
+# the clock root at the core centre: glitch-free mux with its synchronizers, scan mux, root gates and their enable registers
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_w [expr {int(6.0 * [$block getDbUnitsPerMicron])}]
+set half_h [expr {int(3.0 * [$block getDbUnitsPerMicron])}]
+set region [odb::dbRegion_create $block clock_root]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre_x - $half_w}] [expr {$centre_y - $half_h}] [expr {$centre_x + $half_w}] [expr {$centre_y + $half_h}]
+set group [odb::dbGroup_create $region clock_root]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "u_clk_mux.*" $name] || [string match "u_scan_mux_eng.*" $name] || [string match "u_gate_*" $name] ||
+      [regexp {^en_[a-z]+_q} $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "regions: $members clock root cells at the core centre"

@@ -1,0 +1,35 @@
+# trunk from the west link clock pins to the glitch-free mux at the core centre, one strong buffer at each pin
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+
+set trunk_cells {}
+set trunk_nets {}
+foreach port {lnk5_clk lnk4_clk} {
+  set term [$block findBTerm $port]
+  set port_net [$term getNet]
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set trunk_net [odb::dbNet_create $block ${port}_trunk]
+  $trunk_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+
+  set buffer [odb::dbInst_create $block $trunk_master ${port}_trunk_buf]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $trunk_net
+  $buffer setLocation [expr {[$core xMin] + $dbu}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_cells [$buffer getName]
+  lappend trunk_nets $port $trunk_net
+}
+global_connect
+
+# the tree builder and the repairs keep the trunk as built
+set_dont_touch [get_cells $trunk_cells]
+puts "clock trunk: [llength $trunk_cells] buffers at the west pins"
