@@ -13,6 +13,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := flow/config.mk $(sort $(wildcard flow/*.tcl))
+# the scripts that each stage sources; the flow configuration counts for every stage
+FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,floorplan.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl floorplan_def.tcl)
+PLACE_FILES := flow/config.mk $(addprefix flow/,place_checks.tcl port_buffers.tcl endpoints.tcl $(notdir $(wildcard flow/scan_stitch.tcl)))
+CTS_FILES := flow/config.mk $(addprefix flow/,clock_trunk.tcl post_cts.tcl)
+ROUTE_FILES := flow/config.mk $(wildcard flow/route*.tcl flow/fastroute.tcl)
+FINISH_FILES := flow/config.mk flow/final_report.tcl
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7)/lib/NLDM
@@ -52,7 +58,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth floorplan place place-timing eqcheck equiv early picture check-floorplan cre-force
+.PHONY: synth floorplan place place-timing cts route gds eqcheck equiv early picture check-floorplan cre-force
 
 cre-force:
 
@@ -73,7 +79,7 @@ synth: $(NETLIST)
 
 # floorplan: outline, pins, scan flops, macros, taps and power grid
 $(CRE_BUILD)/keys/floorplan: $(NETLIST) cre-force
-	$(call key_recipe,$(NETLIST) $(SDC_FILES) $(FLOW_FILES),$(CRE_THREADS))
+	$(call key_recipe,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_FILES),$(CRE_THREADS))
 
 $(FLOORPLAN_DEF): $(CRE_BUILD)/keys/floorplan
 	rm -rf $(CRE_BUILD)/results $(CRE_BUILD)/logs $(CRE_BUILD)/reports $(CRE_BUILD)/objects
@@ -86,13 +92,55 @@ floorplan: $(FLOORPLAN_DEF)
 
 # placement, through global placement with placed pins
 $(CRE_BUILD)/keys/place: $(CRE_BUILD)/keys/floorplan cre-force
-	$(call key_recipe,$(CRE_BUILD)/keys/floorplan $(FLOW_FILES),place)
+	$(call key_recipe,$(CRE_BUILD)/keys/floorplan $(PLACE_FILES),place)
 
 $(PLACED_DEF): $(FLOORPLAN_DEF) $(CRE_BUILD)/keys/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	test -s $@
 
 place: $(PLACED_DEF) $(PLACED_TIMING)
+
+# clock tree, after detailed placement
+CTS_ODB := $(CRE_BUILD)/results/4_cts.odb
+ROUTED_ODB := $(CRE_BUILD)/results/5_route.odb
+FINAL_DEF := $(CRE_BUILD)/results/6_final.def
+FINAL_GDS := $(CRE_BUILD)/results/6_final.gds
+
+$(CRE_BUILD)/keys/cts: $(CRE_BUILD)/keys/place cre-force
+	$(call key_recipe,$(CRE_BUILD)/keys/place $(CTS_FILES),cts)
+
+$(CTS_ODB): $(PLACED_DEF) $(CRE_BUILD)/keys/cts
+	rm -f $(CRE_BUILD)/results/3_4* $(CRE_BUILD)/results/3_5* $(CRE_BUILD)/results/3_place* $(CRE_BUILD)/results/4_* $(CRE_BUILD)/results/5_* $(CRE_BUILD)/results/6_*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	test -s $@
+
+cts: $(CTS_ODB)
+
+# global and detailed routing, antenna repair and filler
+$(CRE_BUILD)/keys/route: $(CRE_BUILD)/keys/cts cre-force
+	$(call key_recipe,$(CRE_BUILD)/keys/cts $(ROUTE_FILES),route)
+
+$(ROUTED_ODB): $(CTS_ODB) $(CRE_BUILD)/keys/route
+	rm -f $(CRE_BUILD)/results/5_* $(CRE_BUILD)/results/6_*
+	$(ORFS) do-route
+	test -s $@
+
+route: $(ROUTED_ODB)
+
+# metal fill, final reports, netlist, parasitics and the merged gds
+$(CRE_BUILD)/keys/finish: $(CRE_BUILD)/keys/route cre-force
+	$(call key_recipe,$(CRE_BUILD)/keys/route $(FINISH_FILES),finish)
+
+$(FINAL_DEF): $(ROUTED_ODB) $(CRE_BUILD)/keys/finish
+	rm -f $(CRE_BUILD)/results/6_*
+	$(ORFS) do-finish
+	test -s $@
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+	test -s $@
+
+gds: $(FINAL_GDS)
 
 # equivalence of the last netlist of the flow with the rtl, scan held off; below 256 tags the rtl
 # reads its per-tag arrays with 8-bit tags, and a read past NUM_TAGS is x there, so x of the rtl is
