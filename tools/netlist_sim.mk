@@ -1,0 +1,67 @@
+# netlist simulations with poppy: scan shift, four-state reset, rate switch
+#
+# Each target prints one PASS or FAIL line and fails on anything that keeps a run
+# from its summary line. The netlist is taken from NETLIST only when it is given on
+# the command line, because the NETLIST of tools.mk is the synthesis output.
+
+SHELL := /bin/bash
+SIM_BUILD := build/sim
+SIM_THREADS := 4
+SIM_TIMEOUT ?= 1200
+SIM_NETLIST := $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),build/cre/results/6_final.v)
+CHAINS ?= build/cre/results/scan_chains.txt
+SIM_MACROS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# four states from x, cell models without specify blocks (zero delay)
+POPPY_SIM := poppy sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+
+# reset lengths for reset-sim; empty keeps the specified minimum
+RESET_ENG_NS ?=
+RESET_FAB_EDGES ?=
+
+# rate-switch run: lnk5_clk at 1.002 ns drifts against lnk4_clk, so the mux switches at every phase
+SWITCH_SEED ?= 10
+SWITCH_PERIOD_NS ?= 1.002
+
+.PHONY: scan-sim reset-sim switch-sim
+
+# $(1) name, $(2) run folder, $(3) commands that prepare the run, $(4) simulator arguments, $(5) extra log line required
+define sim_recipe
+	@rm -rf $(2) && mkdir -p $(2)
+	@start=$$(date +%s); log=$(2)/sim.log; \
+	finish() { echo "$$1 ($(SIM_NETLIST), $$(( $$(date +%s) - start )) s, log $$log)"; }; \
+	fail() { finish "FAIL $(1): $$1"; exit 1; }; \
+	test -s "$(SIM_NETLIST)" || fail "netlist $(SIM_NETLIST) is missing"; \
+	tclsh tb/gate/cell_models.tcl $(2)/cells > $(2)/prepare.log 2>&1 || fail "cell models: $$(tail -1 $(2)/prepare.log)"; \
+	$(3) \
+	timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(SIM_MACROS) $(SIM_NETLIST) $(4) > $$log 2>&1; status=$$?; \
+	summary=$$(grep -E '^(PASS|FAIL) $(1):' $$log | tail -1); \
+	if [ $$status -eq 124 ]; then fail "time-out after $(SIM_TIMEOUT) s"; fi; \
+	if [ -z "$$summary" ]; then \
+	  fail "no summary line, simulator exit $$status: $$(grep -m 3 -E 'error|ERROR|fatal' $$log | tr '\n' ' ')"; fi; \
+	if [ $$status -ne 0 ]; then fail "simulator exit $$status after: $$summary"; fi; \
+	if [ -n "$(5)" ] && ! grep -q -x -E '$(5)' $$log; then fail "no '$(5)' line after: $$summary"; fi; \
+	finish "$$summary"; \
+	case "$$summary" in PASS*) exit 0;; *) exit 1;; esac
+endef
+
+# scan shift through every chain of the chain file
+scan-sim:
+	$(call sim_recipe,scan-sim,$(SIM_BUILD)/scan,\
+	  test -s "$(CHAINS)" || fail "chain file $(CHAINS) is missing"; \
+	  tclsh tb/gate/scan_chains.tcl $(CHAINS) $(SIM_BUILD)/scan/scan_chains.svh >> $(SIM_BUILD)/scan/prepare.log 2>&1 || \
+	    fail "chain file: $$(grep -m 1 'scan chains:' $(SIM_BUILD)/scan/prepare.log)";,\
+	  -I $(SIM_BUILD)/scan tb/gate/cre_scan_tb.sv --top cre_scan_tb,)
+
+# four-state reset from x at the minimum reset lengths
+reset-sim:
+	$(call sim_recipe,reset-sim,$(SIM_BUILD)/reset,,\
+	  tb/gate/cre_reset_tb.sv --top cre_reset_tb $(if $(RESET_ENG_NS),+eng_reset_ns=$(RESET_ENG_NS)) \
+	  $(if $(RESET_FAB_EDGES),+fab_reset_edges=$(RESET_FAB_EDGES)),)
+
+# the bench's rate-switch run on the netlist, with the eng_clk pulse monitor
+switch-sim:
+	$(call sim_recipe,switch-sim,$(SIM_BUILD)/switch,,\
+	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv --top cre_tb --top cre_clock_monitor \
+	  +test=rateswitch +seed=$(SWITCH_SEED) +period_ns=$(SWITCH_PERIOD_NS),BENCH PASS)
