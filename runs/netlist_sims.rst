@@ -35,15 +35,24 @@ polarity at the port are unique and a flop in the wrong place shows.
 Netlists and inputs
 -------------------
 
-No stitched or final netlist existed yet, so the runs used:
+The default inputs (``6_final.v`` and ``scan_chains.txt`` in
+``build/cre/results/``) did not exist yet, so the runs used netlists written
+from trial layouts:
 
-* the synthesized netlist at 192 tags (``build/cre/synth/cre.v``), plain flops,
-* a netlist written from the clock tree stage of the trial layout, with scan
-  flops whose scan input still repeats the data input, tied scan outputs and
-  the built clock tree (``build/sim/trial/cts.v``),
-* the hand-written eight-chain netlist ``tests/cases/scan_tiny.v`` and its
-  chain file, with a root gate, a leaf buffer, a lockup latch between the two
-  trees, a buffer in one link and cells of all three thresholds.
+=================  =============================================================
+Name               Netlist
+=================  =============================================================
+synthesized        ``build/cre/synth/cre.v`` at 192 tags, plain flops
+clock tree stage   the trial layout after the clock tree, scan flops whose scan
+                   input still repeats the data input, tied scan outputs
+routed             the trial layout's ``6_final.v``, routed, scan not stitched
+stitched           a globally placed layout stitched by the flow's scan stitch,
+                   with its chain file: eight chains of 2,941 and 2,942 flops,
+                   two of which cross to the fab_clk tree through a lockup latch
+``scan_tiny.v``    hand-written, eight chains of 2 to 4 flops with a root gate,
+                   a leaf buffer, a lockup latch between the trees, a buffer in
+                   one link and cells of all three thresholds
+=================  =============================================================
 
 Results
 -------
@@ -53,19 +62,20 @@ All runs on four threads.
 ===========  ==========================  =======================================  ======
 Target       Netlist                     Result                                   Time
 ===========  ==========================  =======================================  ======
+scan-sim     stitched                    PASS, 8 chains, 23,531 flops, every      13 s
+                                         length and polarity as the file, every
+                                         flop in its place
 scan-sim     ``scan_tiny.v``             PASS, 8 chains, 25 flops                 1 s
 reset-sim    synthesized                 FAIL, ``rel_sop``, ``rel_eop``,          1 s
                                          ``rel_err`` unknown
 reset-sim    clock tree stage            FAIL, the same three                     4 s
+reset-sim    routed                      FAIL, the same three                     8 s
 switch-sim   synthesized                 PASS, 52 switches, shortest pulse        23 s
                                          0.501 ns high and low
 switch-sim   clock tree stage            PASS, the same figures                   31 s
 switch-sim   clock tree stage, seed 3    PASS, 52 switches, 0.501 ns              34 s
+switch-sim   routed                      PASS, the same figures as synthesized    32 s
 ===========  ==========================  =======================================  ======
-
-A shift run of the clock tree stage netlist with a chain file made up from
-its 23,531 scan flops took 30 s. It failed, as it must before stitching, but
-shows the time of a full-size scan run.
 
 Rate switch
 -----------
@@ -138,9 +148,8 @@ engine reset of 14 to 32 ns still gave only the three outputs above.
 Not checked
 -----------
 
-* No stitched or final netlist has been simulated: ``scan-sim`` has run only on
-  the hand-written netlist, and the default inputs (``6_final.v`` and
-  ``scan_chains.txt`` in ``build/cre/results/``) did not exist.
+* No netlist that is both stitched and routed existed, so ``scan-sim`` has not
+  run on one, nor the other two targets on a stitched netlist.
 * The runs rely on the simulator evaluating a zero-delay clock tree before any
   flop output changes. That was seen on a flop behind a clock gate and twenty
   buffers, and the rate-switch run passes on the clock tree netlist. Chain 1
