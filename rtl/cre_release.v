@@ -429,9 +429,29 @@ module cre_release (
     end
   end
 
+  wire next_err = next_beat[532];
+  wire [5:0] next_last = next_beat[531:526];
+  wire next_eop = next_beat[525];
+  wire next_sop = next_beat[524];
+  wire [523:0] next_payload = next_beat[523:0];
+
   always @(posedge clk) begin
     if (load) begin
-      {rel_err, rel_last, rel_eop, rel_sop, rel_stream, rel_tag, rel_data} <= next_beat;
+      rel_last <= next_last;
+      {rel_stream, rel_tag, rel_data} <= next_payload;
+    end
+  end
+
+  // framing bits are reset, so that no control output is unknown after reset
+  always @(posedge clk) begin
+    if (rst) begin
+      rel_err <= 1'b0;
+      rel_eop <= 1'b0;
+      rel_sop <= 1'b0;
+    end else if (load) begin
+      rel_err <= next_err;
+      rel_eop <= next_eop;
+      rel_sop <= next_sop;
     end
   end
 
