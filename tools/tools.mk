@@ -201,3 +201,6 @@ $(CRE_BUILD)/reports/placed_timing_%.txt: $(PLACED_DEF) $(SDC_FILES) flow/report
 	@grep -E '^(mode|clock) ' $@
 
 place-timing: $(PLACED_TIMING)
+
+# netlist simulations of make signoff
+include tools/netlist_sim.mk
