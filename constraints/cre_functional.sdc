@@ -10,11 +10,13 @@ create_generated_clock -name eng_clk -source [get_ports $eng_master] -divide_by 
 # fabric clock
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 
-# test pins
-# functional modes run without scan: the scan muxes pass the functional clocks
-set_case_analysis 0 [get_ports scan_mode]
-# functional modes run without scan: the flops load their functional data and the clock gates follow their enables
-set_case_analysis 0 [get_ports scan_en]
+# test pins, held in the functional modes; the layout's own set leaves them free
+if {![info exists scan_free]} {
+  # functional modes run without scan: the scan muxes pass the functional clocks
+  set_case_analysis 0 [get_ports scan_mode]
+  # functional modes run without scan: the flops load their functional data and the clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # uncertainty
 set_clock_uncertainty -setup 30 [get_clocks lnk5_clk]

@@ -14,8 +14,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # flops with Q or an asynchronous set or reset have no scan twin; the platform's own list stays
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
-# constraints: full rate binds every path that half rate has
-export SDC_FILE = constraints/cre_full.sdc
+# constraints: full rate binds every path that half rate has, and scan is left free so that shift gets hold repair
+export SDC_FILE = constraints/cre_layout.sdc
 
 # floorplan: outline and pins, scan flops, macros and the tag port region, taps, grid
 export CRE_UTILIZATION = 53
@@ -47,7 +47,7 @@ export PRE_CTS_TCL = flow/clock_trunk.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -no_gate_clones -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-export CRE_SDC = constraints/cre_full.sdc
+export CRE_SDC = constraints/cre_layout.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # final report

@@ -1,0 +1,15 @@
+# layout: full rate and scan together, so that the clock tree and the repairs see the shift and capture paths too
+set eng_master lnk5_clk
+set eng_period 1000
+set eng_select_pin u_clk_mux.u_mux/A2
+set eng_deselect_pin u_clk_mux.u_mux/B2
+set scan_free 1
+
+source constraints/cre_functional.sdc
+
+# scan clock, on both trees behind the scan muxes
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# each scan mux passes either scan_clk or its functional clock, never both at once
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {lnk5_clk lnk4_clk eng_clk fab_clk}]
