@@ -40,8 +40,8 @@ module cre_tag_alloc #(
   reg [7:0] offer_tag;
   reg limit_ok;
   reg stream_ready;
-  wire [15:0] stream_free;
-  wire [15:0] stream_free_after;
+  wire [15:0] room_one;
+  wire [15:0] room_two;
 
   // req_ready comes from registers alone: the stream term is judged on the
   // request seen at the previous edge, which the requester holds until it is
@@ -155,14 +155,19 @@ module cre_tag_alloc #(
   end
 
   // after a take the next request may name any stream, so every stream must
-  // have room; otherwise the held request's own stream decides
+  // have room, the taken one for a second tag; otherwise the held request's
+  // own stream decides
+  wire all_room = &room_one;
+  wire sel_room_one = room_one[req_stream];
+  wire sel_room_two = room_two[req_stream];
+
   always @(posedge clk) begin
     if (rst)
       stream_ready <= 1'b0;
     else if (take)
-      stream_ready <= &stream_free_after;
+      stream_ready <= all_room & sel_room_two;
     else
-      stream_ready <= req_valid & stream_free[req_stream];
+      stream_ready <= req_valid & sel_room_one;
   end
 
   always @(posedge clk) begin
@@ -220,8 +225,8 @@ module cre_tag_alloc #(
       wire issued = take & (req_stream == STREAM);
       wire [8:0] count_base = count - {8'd0, free_valid & (free_stream == STREAM)};
 
-      assign stream_free[s] = cfg_stream_en[s] & (count_base < quota);
-      assign stream_free_after[s] = cfg_stream_en[s] & (count_base + {8'd0, issued} < quota);
+      assign room_one[s] = cfg_stream_en[s] & (count_base < quota);
+      assign room_two[s] = cfg_stream_en[s] & (count_base + 9'd1 < quota);
 
       always @(posedge clk) begin
         if (rst)
