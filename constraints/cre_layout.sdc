@@ -13,3 +13,8 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # each scan mux passes either scan_clk or its functional clock, never both at once
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {lnk5_clk lnk4_clk eng_clk fab_clk}]
+
+# scan enable, against the scan clock as in shift
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 5000 [get_ports scan_en]
+set_input_delay {*}$scan -min 0 [get_ports scan_en]

@@ -314,8 +314,10 @@ Bank rows and centre band
 Eight banks run along the south edge and eight along the north edge, in four
 mirrored pairs per row. The two banks of a pair face each other across a
 vertical channel of 8 um, so a pair is 2 x 16.72 + 8 = 41.44 um wide and four
-pairs take 165.76 um. Two pairs stand against each side of the core, and the
-212.9 - 165.76 = 47.1 um between them form the middle gap. In the north row
+pairs take 165.76 um. Two pairs stand against each side of the core, 0.54 um
+apart so that the M4 pins and obstructions of their back edges keep their
+spacing, and the 212.9 - 165.76 - 1.08 = 46.1 um between them form the middle
+gap. In the north row
 the gap holds the tag allocator's registers next to the tag port, and in the
 south row the AHB-Lite side. The floorplan script stops if the gap
 is narrower than 14 um, the narrowest gap whose rows take tap cells, which
@@ -536,8 +538,9 @@ Clock tree structure
 The eng_clk tree is, in order:
 
 #. the ``lnk5_clk`` and ``lnk4_clk`` pins at the middle of the west edge, and
-   their input buffers
-#. a trunk on M6 and M7 to the centre of the band
+   one strong low-threshold buffer beside each pin
+#. a trunk from each buffer to the centre of the band, about 105 um, routed
+   on the upper layers by the router
 #. the glitch-free multiplexer ``u_clk_mux``
 #. the scan multiplexer ``u_scan_mux_eng``
 #. the always-on branch ``clk_aon`` and six root gates, ``u_gate_ing``,
@@ -596,7 +599,7 @@ The tag allocator and the stream lists share ``clk_lst``, whose wake includes
 the previous edge, which makes sure that the gated clock runs at the edge that
 takes the request. The first request after a cycle with ``req_valid`` at 0
 waits one cycle, and a requester that holds ``req_valid`` at 1 can still have a
-request taken in every cycle.
+request taken in every cycle while every stream has room.
 
 Rate switch
 -----------

@@ -1,4 +1,5 @@
-# trunk from the west link clock pins to the glitch-free mux at the core centre, one strong buffer at each pin
+# one strong buffer at each clock pin: the link clocks' trunk from the west edge to the glitch-free mux at the core
+# centre, and the fabric and scan clocks from the south edge to their scan muxes
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -7,10 +8,11 @@ set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 
 set trunk_cells {}
 set trunk_nets {}
-foreach port {lnk5_clk lnk4_clk} {
+foreach port {lnk5_clk lnk4_clk fab_clk scan_clk} {
   set term [$block findBTerm $port]
   set port_net [$term getNet]
   set pin_box [[lindex [$term getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   set trunk_net [odb::dbNet_create $block ${port}_trunk]
@@ -23,7 +25,11 @@ foreach port {lnk5_clk lnk4_clk} {
   set buffer [odb::dbInst_create $block $trunk_master ${port}_trunk_buf]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $trunk_net
-  $buffer setLocation [expr {[$core xMin] + $dbu}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  if {$port in {lnk5_clk lnk4_clk}} {
+    $buffer setLocation [expr {[$core xMin] + $dbu}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  } else {
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {[$core yMin] + $dbu}]
+  }
   $buffer setPlacementStatus PLACED
   lappend trunk_cells [$buffer getName]
   lappend trunk_nets $port $trunk_net
@@ -32,4 +38,4 @@ global_connect
 
 # the tree builder and the repairs keep the trunk as built
 set_dont_touch [get_cells $trunk_cells]
-puts "clock trunk: [llength $trunk_cells] buffers at the west pins"
+puts "clock trunk: [llength $trunk_cells] buffers at the clock pins"

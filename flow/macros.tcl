@@ -37,8 +37,10 @@ if {[dict size $banks] != 16 || [llength $metadata] != 2} {
 set bank_sites [expr {int(ceil($bank_w / $site_w - 1e-6))}]
 set channel_sites [expr {int(round(8.0 / $site_w))}]
 set pair_sites [expr {2 * $bank_sites + $channel_sites}]
+# the back edges of neighbouring pairs keep their M4 pins and obstructions apart
+set split_sites [expr {int(round(0.54 / $site_w))}]
 set core_sites [expr {int(floor(($core_x1 - $core_x0) / $site_w + 1e-6))}]
-set gap_sites [expr {$core_sites - 4 * $pair_sites}]
+set gap_sites [expr {$core_sites - 4 * $pair_sites - 2 * $split_sites}]
 if {$gap_sites * $site_w < 14} {
   utl::error FLW 902 "core too narrow for four bank pairs: centre gap [format %.1f [expr {$gap_sites * $site_w}]] um"
 }
@@ -46,7 +48,7 @@ if {$gap_sites * $site_w < 14} {
 # slot x positions, west to east: two pairs at each side, the gap between them at the centre
 set slots {}
 foreach pair {0 1 2 3} {
-  set pair_start [expr {$pair * $pair_sites + ($pair >= 2 ? $gap_sites : 0)}]
+  set pair_start [expr {$pair * $pair_sites + ($pair >= 2 ? $gap_sites + $split_sites : 0) + ($pair % 2) * $split_sites}]
   lappend slots [expr {$core_x0 + $pair_start * $site_w}]
   lappend slots [expr {$core_x0 + ($pair_start + $bank_sites + $channel_sites) * $site_w}]
 }

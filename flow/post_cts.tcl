@@ -7,19 +7,31 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm clk] getNet]
   set root ""
-  for {set level 0} {$level < 20 && $root eq ""} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+  set trace {}
+  for {set level 0} {$level < 20 && $root eq "" && $net ne "NULL"} {incr level} {
+    set driver_inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      }
+    }
+    if {$driver_inst eq ""} {
       break
     }
-    set driver_inst [$driver getInst]
+    lappend trace [$driver_inst getName]
     if {[string match "u_gate_*" [$driver_inst getName]]} {
       set root [$driver_inst getName]
+      break
     }
-    set net [[$driver_inst findITerm A] getNet]
+    set net NULL
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set net [$iterm getNet]
+      }
+    }
   }
   if {$root eq ""} {
-    lappend faults [$inst getName]
+    lappend faults "[$inst getName] (through [join $trace { }])"
   }
 }
 if {[llength $faults]} {
