@@ -221,57 +221,201 @@ foreach inst $scan_flops {
 verdict [expr {![llength $plain] && $unenabled == 0}] scan-flops \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops left, $unenabled without scan_en"
 
-# scan chains: eight, balanced within 5%, once stitched
-set heads {}
-set next {}
-foreach inst $scan_flops {
-  set source_net [[$inst findITerm SI] getNet]
-  if {$source_net eq [[$inst findITerm D] getNet]} {
-    continue
+# scan chains: eight from scan_in to scan_out, balanced within 5%, every scan flop once, lockup latches between trees
+proc chain_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
   }
-  set driver ""
-  foreach iterm [$source_net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      set driver [[$iterm getInst] getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  if {$driver ne "" && $driver ne [$inst getName]} {
-    dict set next $driver [$inst getName]
-  }
+  return ""
 }
-set stitched [dict size $next]
-foreach term [$block getBTerms] {
-  if {[string match scan_in* [$term getName]] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]]} {
-    incr stitched
+
+# clock tree of a clock net, traced back through buffers and clock gates to a scan clock mux
+proc chain_tree {net} {
+  if {$net eq "NULL"} {
+    return none
   }
+  set name [$net getName]
+  if {[dict exists $::chain_trees $name]} {
+    return [dict get $::chain_trees $name]
+  }
+  set tree none
+  set driver [chain_driver $net]
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[string match u_scan_mux_eng.* [$driver getName]]} {
+      set tree eng
+    } elseif {[string match u_scan_mux_fab.* [$driver getName]]} {
+      set tree fab
+    } elseif {[regexp {^(BUF|HB|ICG)} $master]} {
+      set tree [chain_tree [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]]
+    }
+  }
+  dict set ::chain_trees $name $tree
+  return $tree
 }
-if {!$stitched} {
-  puts "SKIP  scan-chains: not stitched yet, every scan input still repeats its data input"
-} else {
-  set lengths {}
-  foreach term [$block getBTerms] {
-    if {![string match scan_in* [$term getName]]} {
+
+# synchronizer stage by name: first, later or none; a first stage takes its data from outside its synchronizer
+proc chain_sync_stage {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_clk_mux\.u_(rate|en)[45]_([ab])$} $name -> kind stage]} {
+    return [expr {$stage eq "a" ? "first" : "later"}]
+  }
+  if {![regexp {^(.+)\.stage_q\[[0-9]+\]} $name -> prefix]} {
+    return none
+  }
+  set driver [chain_driver [[$inst findITerm D] getNet]]
+  while {$driver ne "" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    set driver [chain_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne "" && [string first "$prefix.stage_q\[" [string map {\\ ""} [$driver getName]]] == 0} {
+    return later
+  }
+  return first
+}
+
+# scan elements that a net reaches through buffers and inverters: scan inputs, lockup latch inputs and scan outputs
+proc chain_loads {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach term [$net getBTerms] {
+    if {[string match scan_out* [$term getName]]} {
+      lappend found [$term getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set length 0
-    set seen {}
-    foreach iterm [[$term getNet] getITerms] {
-      if {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "SI"} {
-        set current [[$iterm getInst] getName]
-        while {$current ne "" && ![dict exists $seen $current]} {
-          dict set seen $current 1
-          incr length
-          set current [expr {[dict exists $next $current] ? [dict get $next $current] : ""}]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[chain_loads [$output getNet]]
         }
       }
     }
-    lappend lengths $length
   }
-  set longest [tcl::mathfunc::max 0 {*}$lengths]
-  set shortest [tcl::mathfunc::min $longest {*}$lengths]
-  verdict [expr {[llength $lengths] == 8 && $longest > 0 && ($longest - $shortest) <= 0.05 * $longest}] scan-chains \
-    "chain lengths $lengths"
+  return $found
 }
+
+set ::chain_trees {}
+set chains {}
+set breaks {}
+set on_chain {}
+for {set index 0} {$index < 8} {incr index} {
+  set term [$block findBTerm "scan_in\[$index\]"]
+  set elements {}
+  set loads [expr {$term eq "NULL" ? {} : [chain_loads [$term getNet]]}]
+  while {1} {
+    if {[llength $loads] != 1} {
+      set last [expr {[llength $elements] ? [[lindex $elements end] getName] : "scan_in\[$index\]"}]
+      lappend breaks "chain $index: [llength $loads] scan loads after $last"
+      break
+    }
+    set element [lindex $loads 0]
+    if {[string match scan_out* $element]} {
+      if {$element ne "scan_out\[$index\]"} {
+        lappend breaks "chain $index ends on $element"
+      } else {
+        lappend chains $index $elements
+      }
+      break
+    }
+    if {[dict exists $on_chain [$element getName]]} {
+      lappend breaks "chain $index meets [$element getName] of chain [dict get $on_chain [$element getName]] again"
+      break
+    }
+    dict set on_chain [$element getName] $index
+    lappend elements $element
+    set loads [chain_loads [[$element findITerm [expr {[string match DLL* [[$element getMaster] getName]] ? "Q" : "QN"}]] getNet]]
+  }
+}
+set complete [dict size $chains]
+verdict [expr {$complete == 8}] scan-chains \
+  "$complete of 8 chains run from scan_in\[i\] to scan_out\[i\], breaks: [expr {[llength $breaks] ? [lrange $breaks 0 7] : "none"}]"
+
+# balance, in flops
+set lengths {}
+dict for {index elements} $chains {
+  lappend lengths [llength [lsearch -all -glob [lmap element $elements { [$element getMaster] getName }] SDF*]]
+}
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min $longest {*}$lengths]
+verdict [expr {$complete == 8 && $longest > 0 && ($longest - $shortest) <= 0.05 * $longest}] scan-balance \
+  "flops per complete chain: [expr {[llength $lengths] ? $lengths : "none"}], target within 5% of the longest"
+
+# coverage: every scan flop on a chain, and nothing else
+set missing 0
+set covered 0
+foreach inst $scan_flops {
+  if {[dict exists $on_chain [$inst getName]]} {
+    incr covered
+  } else {
+    incr missing
+  }
+}
+verdict [expr {$missing == 0 && $covered == [llength $scan_flops]}] scan-coverage \
+  "$covered of [llength $scan_flops] scan flops on a chain, $missing on none"
+
+# lockups: a latch open on the low phase of the launching flop's tree, exactly where the tree changes
+set crossings 0
+set latches 0
+set wrong {}
+dict for {index elements} $chains {
+  set launching ""
+  set between {}
+  foreach element $elements {
+    set master [[$element getMaster] getName]
+    set tree [chain_tree [[$element findITerm CLK] getNet]]
+    if {$tree eq "none"} {
+      lappend wrong "[$element getName] has no scan clock"
+    }
+    if {[string match DLL* $master]} {
+      incr latches
+      lappend between [list [$element getName] $tree]
+      continue
+    }
+    if {$launching ne ""} {
+      set launching_tree [chain_tree [[$launching findITerm CLK] getNet]]
+      if {$launching_tree ne $tree} {
+        incr crossings
+        if {[llength $between] != 1 || [lindex $between 0 1] ne $launching_tree} {
+          lappend wrong "chain $index, [$launching getName] ($launching_tree) to [$element getName] ($tree) through [llength $between] latches on [expr {[llength $between] ? [lmap latch $between { lindex $latch 1 }] : "no tree"}]"
+        }
+      } elseif {[llength $between]} {
+        lappend wrong "chain $index, latch [lindex $between 0 0] inside the $tree tree"
+      }
+    }
+    set launching $element
+    set between {}
+  }
+}
+verdict [expr {$complete == 8 && ![llength $wrong]}] scan-lockups \
+  "$crossings tree crossings and $latches lockup latches in $complete complete chains, faults: [expr {[llength $wrong] ? [lrange $wrong 0 7] : "none"}]"
+
+# ends: no chain ends on a synchronizer's first stage
+set first_stage_ends {}
+set later_stage_ends {}
+dict for {index elements} $chains {
+  set end [lindex $elements end]
+  switch [chain_sync_stage $end] {
+    first { lappend first_stage_ends "chain $index on [$end getName]" }
+    later { lappend later_stage_ends "chain $index on [$end getName]" }
+  }
+}
+verdict [expr {$complete == 8 && ![llength $first_stage_ends]}] scan-ends \
+  "$complete complete chains, ends on a synchronizer first stage: [expr {[llength $first_stage_ends] ? $first_stage_ends : "none"}], on a later stage: [expr {[llength $later_stage_ends] ? $later_stage_ends : "none"}]"
 
 puts "$::passed passed, $::failed failed"
 exit [expr {$::failed ? 1 : 0}]
