@@ -19,8 +19,10 @@ half and back south through the other, so that it starts and ends near the
 scan pins on the south edge. The eng_clk and fab_clk flops of a strip each
 stay in one piece, and a ``DLLx1_ASAP7_75t_R`` lockup latch on the launching
 flop's clock sits where the chain changes tree. Of a few serpentines (band
-heights of 1.0 to 3.0 um, fab_clk flops first or last) the shortest
-estimated wire is kept. A chain never ends on a synchronizer stage. The tie
+heights of 1.0 to 3.0 um) the shortest estimated wire is kept. The fab_clk
+flops of a strip go inside the eng_clk part, where they add the least wire,
+so that a chain with fab_clk flops has two lockup latches and both ends of
+every chain stay on eng_clk (see below). A chain never ends on a synchronizer stage. The tie
 cells of ``scan_out`` are removed, and each chain drives its output through a
 ``BUFx4f`` beside its last flop, to keep the wire to the south edge off that
 flop's functional net. The chain list goes to ``scan_chains.txt`` in the
@@ -117,6 +119,21 @@ The flow's own placement of the later RTL, whose placement checks now source
 the stitch, gave 23,516 flops in chains of 2,939 to 2,940 with two lockup
 latches, and every scan verdict of ``make check-floorplan`` passed on its
 DEF.
+
+Chain ends on the fabric side
+-----------------------------
+
+A first version put the fab_clk flops first or last. The first whole sign-off
+run found chain 3 ending on ``u_regs.copy_count_q[59]``, so that ``scan_out[3]``,
+which the functional modes time against eng_clk, was a crossing from fab_clk
+with no entry::
+
+  fail unlisted/full: 1 crossings with no [[crossing]] entry:
+    u_regs.copy_count_q[59] (fab_clk) to scan_out[3] (lnk5_clk)
+
+The fab_clk part now sits inside the eng_clk part. The flow's placement then
+gave chains 3 and 4 with 103 and 374 fab_clk flops and two lockup latches
+each, and 4,347 and 4,668 um of stitching.
 
 Not checked
 -----------
