@@ -1,0 +1,133 @@
+# the project's own measurements of the routed layout: eng_clk insertion and skew per mode, utilization and
+# slvt share, and the idle power ratio from activity that poppy records on the RTL in the workload and idle runs
+#
+# Include after tools.mk, which gives SLOW_LIBS and RTL_FILES.
+
+MEASURE_TOP := $(firstword $(MAKEFILE_LIST))
+MEASURE_BUILD ?= build/measure
+RESULTS ?= build/cre/results
+STAGE ?= 6_final
+MEASURE_THREADS ?= 4
+POPPY := poppy
+ACTIVITY := $(MEASURE_BUILD)/activity
+
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACRO_MODELS := $(shell python3 -c 'import tomllib; print(" ".join(f for m in tomllib.load(open("signoff/cre.toml", "rb")).get("macro", []) for f in m["model"]))')
+
+MEASURE_OPENROAD = RESULTS=$(RESULTS) STAGE=$(STAGE) MEASURE_BUILD=$(abspath $(MEASURE_BUILD)) MEASURE_LIBS='$(SLOW_LIBS)' \
+  openroad -no_splash -threads $(MEASURE_THREADS) -exit
+
+# runs one measurement script into a log and prints its verdicts; no verdict or a non-zero exit fails
+define measure_run
+	@mkdir -p $(MEASURE_BUILD)
+	@start=$$(date +%s); $(2) $(MEASURE_OPENROAD) $(1) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(3); \
+	  echo "$(notdir $(3)): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || ! grep -qE '^PASS ' $(3) || grep -qE '^FAIL ' $(3); then \
+	    grep -E '^(\[ERROR|Error|FAIL input)' $(3) | head -5; exit 1; fi
+endef
+
+.PHONY: measure measure-clock measure-clock-full measure-clock-half measure-cells measure-power measure-activity
+
+# the activity first, then the four measurements side by side, one thread each; the summary counts them
+MEASURE_STEPS := measure-cells measure-clock-full measure-clock-half measure-power
+
+measure:
+	@mkdir -p $(MEASURE_BUILD) && rm -f $(MEASURE_BUILD)/*.status
+	@$(MAKE) --no-print-directory -f $(MEASURE_TOP) measure-activity MEASURE_THREADS=$(MEASURE_THREADS) || true
+	@for step in $(MEASURE_STEPS); do \
+	  { $(MAKE) --no-print-directory -f $(MEASURE_TOP) $$step MEASURE_THREADS=1 > $(MEASURE_BUILD)/$$step.out 2>&1; \
+	    echo $$? > $(MEASURE_BUILD)/$$step.status; } & \
+	done; wait; \
+	passed=0; failed=0; failures=""; \
+	for step in $(MEASURE_STEPS); do \
+	  echo "== $$step"; cat $(MEASURE_BUILD)/$$step.out; \
+	  if [ "$$(cat $(MEASURE_BUILD)/$$step.status)" = 0 ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed measurements:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+measure-clock: measure-clock-full measure-clock-half
+
+measure-clock-full measure-clock-half: measure-clock-%:
+	$(call measure_run,flow/measure_clock.tcl,MODE=$*,$(MEASURE_BUILD)/clock_$*.log)
+
+measure-cells:
+	$(call measure_run,flow/measure_cells.tcl,,$(MEASURE_BUILD)/cells.log)
+
+measure-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.saif
+	$(call measure_run,flow/measure_power.tcl,MODE=full WORKLOAD_SAIF=$(ACTIVITY)/workload.saif IDLE_SAIF=$(ACTIVITY)/idle.saif,$(MEASURE_BUILD)/power.log)
+
+measure-activity: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.saif
+
+# behavioural models of the kit cells that the RTL instantiates, from their Liberty functions; poppy records the
+# activity of their pins only for modules that are not library cells
+define MEASURE_KIT_CELLS
+module AO22x2_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+module DFFHQNx1_ASAP7_75t_R (output QN, input D, input CLK);
+  reg state;
+  always @(posedge CLK) state <= D;
+  assign QN = ~state;
+endmodule
+module DFFLQNx1_ASAP7_75t_R (output QN, input D, input CLK);
+  reg state;
+  always @(negedge CLK) state <= D;
+  assign QN = ~state;
+endmodule
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg state;
+  always_latch if (!CLK) state = ENA | SE;
+  assign GCLK = CLK & state;
+endmodule
+endef
+
+# prints the bench's steady window in ns, which the workload measures its throughput over
+define MEASURE_WINDOW_PROBE
+module measure_window;
+  longint last = -1;
+  always @(cre_tb.win_to)
+    if (cre_tb.win_to >= 0)
+      last = cre_tb.win_to;
+  always @(cre_tb.cyc) begin
+    if (cre_tb.win_to >= 0 && cre_tb.cyc == cre_tb.win_from)
+      $$display("FIGURE window_start_ns %0.3f", $$realtime);
+    if (cre_tb.cyc == last)
+      $$display("FIGURE window_end_ns %0.3f", $$realtime);
+  end
+endmodule
+endef
+
+$(ACTIVITY):
+	mkdir -p $@
+
+# activity of one bench run over its measured window: the whole run first, which must pass and gives the
+# window, then the same run recorded from the window's start and stopped at its end (poppy exits 1 there)
+$(ACTIVITY)/%.saif: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/measure.mk | $(ACTIVITY)
+	$(file >$(ACTIVITY)/kit_cells.v,$(MEASURE_KIT_CELLS))
+	$(file >$(ACTIVITY)/window.sv,$(MEASURE_WINDOW_PROBE))
+	@rm -f $@
+	@args=$$(python3 -c 'import json; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=$*"))'); \
+	sources="$(ACTIVITY)/kit_cells.v $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY)/window.sv"; \
+	$(POPPY) sim --threads $(MEASURE_THREADS) --top cre_tb --top measure_window --timescale 1ns/1ps $$sources \
+	  $$args +period_ns=1 > $(ACTIVITY)/$*.log 2>&1; \
+	if [ "$$(grep -vE '^(- |$$)' $(ACTIVITY)/$*.log | tail -1)" != "BENCH PASS" ]; then \
+	  tail -5 $(ACTIVITY)/$*.log; echo "FAIL activity: the $* run did not pass"; exit 1; fi; \
+	case $* in idle) from=idle_start_ns; to=idle_end_ns ;; *) from=window_start_ns; to=window_end_ns ;; esac; \
+	start=$$(awk -v k=$$from '$$1 == "FIGURE" && $$2 == k {printf "%d", $$3 * 1000}' $(ACTIVITY)/$*.log); \
+	end=$$(awk -v k=$$to '$$1 == "FIGURE" && $$2 == k {printf "%d", $$3 * 1000}' $(ACTIVITY)/$*.log); \
+	if [ -z "$$start" ] || [ -z "$$end" ] || [ "$$end" -le "$$start" ]; then \
+	  echo "FAIL activity: no window in the $* run (start '$$start' ps, end '$$end' ps)"; exit 1; fi; \
+	$(POPPY) sim --threads $(MEASURE_THREADS) --top cre_tb --top measure_window --timescale 1ns/1ps $$sources \
+	  $$args +period_ns=1 +vcd_arrays --activity $@.part --activity-scope cre_tb.dut --activity-from $$start \
+	  -timeout $$end > $(ACTIVITY)/$*_window.log 2>&1; \
+	if ! grep -q "^(DURATION $$((end - start)))" $@.part; then \
+	  echo "FAIL activity: $@.part does not span $$start to $$end ps"; exit 1; fi; \
+	mv $@.part $@; \
+	echo "activity of the $* run ($$args) from $$start to $$end ps in $@"
