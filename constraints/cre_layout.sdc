@@ -18,3 +18,9 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_
 set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -max 5000 [get_ports scan_en]
 set_input_delay {*}$scan -min 0 [get_ports scan_en]
+
+# scan ports also against the scan clock, as in shift
+set_input_delay {*}$scan -max 5000 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$scan -max 5000 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0 -add_delay [get_ports {scan_out[*]}]

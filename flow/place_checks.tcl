@@ -1,6 +1,7 @@
 # scan chains by location, port buffers, then the checks that stop the flow on an unconstrained endpoint, an illegal macro or an open supply
 source flow/scan_stitch.tcl
 source flow/port_buffers.tcl
+source flow/port_keep.tcl
 
 set block [ord::get_db_block]
 set faults {}

@@ -23,7 +23,9 @@ foreach term [$block getBTerms] {
   set box [$term getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  # plain names, since brackets inside a name do not survive the parasitics and power readers
+  set plain [string map {[ _ ] _} [$term getName]]
   insert_buffer -net [$term getName] -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
-    -buffer_name input_[$term getName] -net_name [$term getName]_buffered
+    -buffer_name input_$plain -net_name ${plain}_buffered
   puts "port buffers: [$term getName]"
 }
