@@ -36,6 +36,15 @@ foreach port {lnk5_clk lnk4_clk fab_clk scan_clk} {
 }
 global_connect
 
-# the tree builder and the repairs keep the trunk as built
+# root gates in the low threshold of the tree
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match "u_gate_*" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# the tree builder and the repairs keep the trunk as built, wires included
 set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets [lmap {port net} $trunk_nets { $net getName }]]
 puts "clock trunk: [llength $trunk_cells] buffers at the clock pins"

@@ -19,6 +19,8 @@ export SDC_FILE = constraints/cre_layout.sdc
 
 # floorplan: outline and pins, scan flops, macros and the tag port region, taps, grid
 export CRE_UTILIZATION = 53
+# cells and taps of the routed layout over the netlist's cells with scan flops, 1.098 on the first routed layout
+export CRE_CELL_GROWTH = 1.10
 export CRE_ASPECT_RATIO = 1.6
 export CRE_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl

@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CRE_UTILIZATION) / 100.0)}]
+# the target holds for the routed layout, whose clock tree, repair buffers and taps add to the netlist's cells
+set core_area [expr {($cell_area * $::env(CRE_CELL_GROWTH) + $macro_area) / ($::env(CRE_UTILIZATION) / 100.0)}]
 
 # die of width w and height 1.6 w, core inset by the margin on every side
 foreach lib [$db getLibs] {
