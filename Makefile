@@ -2,13 +2,13 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test ci model clean
+.PHONY: all test ci signoff model clean
 
 all: place
 
-# the bench, its mutants and the lock, as sign-off judges them
+# the bench, its mutants, coverage and the lock, as sign-off judges them
 test:
-	signoff run signoff/cre.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/test
+	signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
 CI_STEPS := test place check-floorplan equiv early
@@ -27,11 +27,38 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# sign-off: the layout from a clean checkout to gds, the sign-off command on it, then the project's own checks;
+# every step runs, and the summary counts them
+OWN_CHECKS := scan-sim reset-sim switch-sim measure
+SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
+
+signoff:
+	@$(MAKE) --no-print-directory gds THREADS=$(THREADS) || { echo "the layout did not reach gds"; exit 1; }
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the whole sign-off run on the final layout; exit 0 also for SIGNOFF OPEN, so the verdict line decides
+signoff-run:
+	@mkdir -p $(BUILD)
+	signoff run signoff/cre.toml -j 4 --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
+	@tail -1 $(BUILD)/signoff-run.log | grep -q "SIGNOFF PASS"
+
 # protocol models, outside continuous integration
 model:
 	bash model/run_models.sh $(BUILD)/model
 
 include tools/tools.mk
+include tools/measure.mk
 
 clean:
 	rm -rf $(BUILD)/cre $(BUILD)/signoff
