@@ -284,7 +284,8 @@ plan's estimate was about 52,000 cells, of which 17,000 registers, and 9,500
 um2. Both measured counts are close to twice the 50,000 of the requirements,
 and 192 is the accepted value nearest it. The synthesized area counts the
 macros too, 37,122 um2 at 256 and 36,229 um2 at 192. These are figures of the
-first synthesis, not of RTL freeze.
+first synthesis. The netlist of the RTL freeze has 90,112 cells, 23,526 of
+them registers, and 36,254 um2 with the macros.
 
 ==================================  ============  ==========  ==========
 Item                                Count         Size (um)   Area (um2)
@@ -300,13 +301,19 @@ Cells and macros                                              38,426
 ==================================  ============  ==========  ==========
 
 The floorplan script sizes the core from the cell area with every flop counted
-as its scan flop. At 53% utilization the core is 38,426 / 0.53 = 72,502 um2. A
-1.6:1 rectangle with its long edges west and east is then sqrt(72,502 x 1.6) =
-340.6 um high and 340.6 / 1.6 = 212.9 um wide, which the script rounds to the
-site and row grid. The area left to standard cells is 72,502 - 23,174 = 49,328
-um2, so the cells fill 31% of it, which leaves room for the wide buses. The
-outline is fixed at RTL freeze from the measured cell area, by the same
-arithmetic.
+as its scan flop. The target holds for the routed layout, whose clock tree,
+hold and repair buffers and taps add to the netlist's cells. On the first
+routed layout they added 9.8%, so the script sizes for 1.10 times the scan
+netlist's cells. At the RTL freeze the synthesized netlist has 90,112 cells,
+15,266 um2 with scan flops, and the core is (15,266 x 1.10 + 23,174) / 0.53 =
+75,408 um2. A 1.6:1 die with its long edges west and east and a 2.16 um core
+margin is then 220.6 um wide and 353.2 um high, on the site and row grid.
+
+The routed layout at the freeze holds 16,632 um2 of cells, 324 um2 of taps and
+23,174 um2 of macros, 53.2% of its core. A 1.6:1 outline at exactly 53% of
+that area has a core of 40,130 / 0.53 = 75,717 um2 and a die of 221.0 by
+353.7 um. The area left to standard cells is 52,234 um2 in that core, so the
+cells fill 33% of it, which leaves room for the wide buses.
 
 Bank rows and centre band
 -------------------------
@@ -316,16 +323,16 @@ mirrored pairs per row. The two banks of a pair face each other across a
 vertical channel of 8 um, so a pair is 2 x 16.72 + 8 = 41.44 um wide and four
 pairs take 165.76 um. Two pairs stand against each side of the core, 0.54 um
 apart so that the M4 pins and obstructions of their back edges keep their
-spacing, and the 212.9 - 165.76 - 1.08 = 46.1 um between them form the middle
+spacing, and the 216.3 - 165.76 - 1.08 = 49.5 um between them form the middle
 gap. In the north row
 the gap holds the tag allocator's registers next to the tag port, and in the
 south row the AHB-Lite side. The floorplan script stops if the gap
 is narrower than 14 um, the narrowest gap whose rows take tap cells, which
 happens below a core width of 179.8 um.
 
-The two rows take 2 x 84 = 168 um of the 340.6 um height, which leaves a
-centre band 172.6 um high between them. After the 1 um halo on the band side of
-each row, about 170 um of it is placeable.
+The two rows take 2 x 84 = 168 um of the 348.8 um core height, which leaves a
+centre band 180.8 um high between them. After the 1 um halo on the band side of
+each row, about 178 um of it is placeable.
 
 Each channel holds the bank-side registers that drive and take the macro pins
 of its pair, which are the write data, address and enables (138 flops per bank)
@@ -341,8 +348,8 @@ Bus demand
 The write bus carries five granule lanes (640 bits) from the ingress to every
 channel, and each bank picks its lane. The read bus returns 128 bits from each
 bank, 2,048 in all, to the release. In the band the horizontal layers M4 and M6
-offer 172.6 / 0.048 = 3,596 and 172.6 / 0.064 = 2,697 tracks, and the two long
-buses take 43% of them at the east end of the band. Should that congest,
+offer 180.8 / 0.048 = 3,767 and 180.8 / 0.064 = 2,825 tracks, and the two long
+buses take about 41% of them at the east end of the band. Should that congest,
 banks b and b+8 can share one read lane, because one beat never reads both of
 them. The bank array would then drive zero from a bank not read and the
 release would OR each pair, which brings the read bus down to 1,024 bits.
@@ -745,7 +752,7 @@ Floorplan
 Outline and rows
 ----------------
 
-The core is 212.9 by 340.6 um for the first synthesis at 192 tags, with the
+The core is 216.3 by 348.8 um at the RTL freeze, with the
 long edges west and east and a margin of 2.16 um to the die edge. The bank
 rows and the centre band are as derived above. Bank instances are found by the
 name of their macro and the bank number in their instance path, so the
@@ -831,8 +838,12 @@ the register counts of the first synthesis, and the longest chain is at most
 5% longer than the shortest. Each chain takes one region of the core, and both
 ends lie near the south edge. A load takes about 30 us at 10 ns.
 
-A chain that passes between the eng_clk tree and the fab_clk tree gets a
-lockup latch there. The gated branches of eng_clk share one root and stay
+The fab_clk registers of a chain's region sit inside the chain, where they add
+the least wire, so that both ends of every chain are on eng_clk, against which
+the functional modes time the scan ports. A chain that passes between the
+eng_clk tree and the fab_clk tree gets a lockup latch at each change, clocked
+by the launching register's clock and open while it is low. The RTL freeze
+layout has four, two in each of the two chains that hold fab_clk registers. The gated branches of eng_clk share one root and stay
 within the 80 ps skew, so they need none between them. No chain ends on the
 first stage of a synchronizer. Every root gate and leaf gate takes
 ``scan_en`` on its test enable. All branches run during shift, and in
@@ -1017,6 +1028,8 @@ own scripts cover what it does not measure:
 * A scan shift simulation through every chain of the routed netlist.
 * A short four-state simulation in which no control output is unknown after
   each reset.
+* The eng_clk insertion delay and skew in full and half, the utilization of
+  the outline and the SLVT share, on the routed layout.
 * The idle power ratio, from the idle and workload runs.
 * The shortest eng_clk phase, from a netlist simulation of the switches
   between full and half, since the phases are not seen at the ports.
@@ -1027,3 +1040,20 @@ own scripts cover what it does not measure:
   every pin of the clock tree at each corner and mode on the final layout.
 
 Each target that is not yet met stands in ``signoff/pending`` with its figure.
+``make signoff`` builds the layout to GDS, runs the sign-off command and then
+every script above, and counts the steps that pass.
+
+The block is one level with no hardened partition, so timing across a
+hierarchy does not apply, and the static IR drop limit of 2.5% per rail is the
+block's own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bf5f5dc. The changes after the first synthesis
+were each called for by a report: the tag port's stream term became a
+register (the first clock tree left 7 ps for a path between the two 40% port
+budgets), its room terms were split for an 8 ps miss on that register, and the
+release framing bits got a reset (the four-state reset simulation found them
+unknown). A later RTL change needs a reason from a report, a review or a
+failing test.
