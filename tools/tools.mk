@@ -184,7 +184,14 @@ doc/images/cre_placed.png: $(PLACED_DEF) flow/picture.tcl flow/views.tcl
 	  openroad -no_splash -threads $(CRE_THREADS) -exit flow/picture.tcl > $(CRE_BUILD)/picture.log 2>&1
 	test -s $@
 
-picture: doc/images/cre_placed.png
+# picture of the routed layout, for the readme
+doc/images/cre_routed.png: $(FINAL_DEF) flow/picture.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -threads $(CRE_THREADS) -exit flow/picture.tcl > $(CRE_BUILD)/picture_routed.log 2>&1
+	test -s $@
+
+picture: doc/images/cre_placed.png doc/images/cre_routed.png
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
