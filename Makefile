@@ -47,10 +47,11 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the whole sign-off run on the final layout; exit 0 also for SIGNOFF OPEN, so the verdict line decides
+# the whole sign-off run on the final layout, recording its figures in runs/signoff.csv (committed after a run
+# that moves them); only the verdict SIGNOFF PASS passes the step
 signoff-run:
 	@mkdir -p $(BUILD)
-	signoff run signoff/cre.toml -j 4 --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
+	signoff run signoff/cre.toml -j 4 --record --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
 	@tail -1 $(BUILD)/signoff-run.log | grep -q "SIGNOFF PASS"
 
 # protocol models, outside continuous integration
