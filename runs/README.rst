@@ -4,8 +4,10 @@ Runs
 Every run below is at the slow corner (SS, 0.63 V, 100 C) with the 5% derate
 and the setup uncertainty in. Placed timing uses placement parasitics and
 ideal clocks, so it is a guide for the RTL and the floorplan, not sign-off.
-No run has reached clock tree synthesis or routing yet, so overflow and DRC
-counts do not exist. Area is the synthesized cell area, macros included.
+Routed figures come from the sign-off command or, where it was not run to
+its end, from the layout's own extracted parasitics, as the column says. Area
+is the synthesized cell area with macros for the synthesis rows, and the
+routed cell area (macros apart) for the routed rows.
 
 .. csv-table::
    :header: Run, NUM_TAGS, Stage, Full WNS, Full TNS, Half WNS, Hold, Overflow, DRC, "Area, um2 (cells)"
@@ -15,9 +17,14 @@ counts do not exist. Area is the synthesized cell area, macros included.
    tag port region to band, 192, global place, -63.3, -262.5, +130.8, not run, n/a, n/a, "36,097"
    tag port in top 40 um, 192, global place, +14.1, 0, +184.1, not run, n/a, n/a, "36,097"
    request copy left free, 192, global place, +6.6, 0, +176.6, not run, n/a, n/a, "(90,522)"
+   trial through the tree (before the tag port change), 192, clock tree, -121.8, -121.8, n/a, 1130 hold buffers, n/a, n/a, n/a
+   trial to GDS (unstitched), 192, routed (sign-off timing), -38.0, -38.0, met, "-66.4 (shift, SS)", 13 tracks, 4, n/a
+   first full pass f3f177d, 192, routed (sign-off), met (+36.9 own), 0, met (+500.4 own), "-29.5 (shift, FF)", 0, 0, "16,383 (90,112)"
+   RTL freeze layout 81cf866, 192, routed (sign-off), see README, see README, see README, see README, 13 tracks, 0, "16,632 (104,810)"
 
-WNS and TNS are in ps, for eng_clk. In the last run fab_clk had +474.8 ps and
-shift +3,407.9 ps. The shift run before the RTL cut the tag port's stream term
+WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
+parasitics read by the layout tool. In the last placed run fab_clk had +474.8
+ps and shift +3,407.9 ps. The shift run before the RTL cut the tag port's stream term
 in scan mode had -455.9 ps there.
 
 Records
@@ -30,3 +37,13 @@ Records
   the region.
 - place_equivalence.rst: the equivalence job that found no answer at 192 tags,
   and its setting for x in the RTL.
+- cts_tag_port.rst: the first clock trees, and the tag port's path that went
+  to the RTL as a registered stream term.
+- scan_stitch.rst: the eight chains, their lockup latches and the checks seen
+  failing on edited layouts.
+- netlist_sims.rst: the scan shift, reset and rate-switch simulations of the
+  netlists.
+- measurements.rst: insertion delay, skew, utilization, SLVT share and idle
+  power on the routed layouts.
+- first_pass.rst: the first whole sign-off run, what failed, and the clock tree
+  trials.
