@@ -11,52 +11,67 @@ into one layout and the modes full, half and shift. The specification is
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![placed layout](doc/images/cre_placed.png)
+![routed layout](doc/images/cre_routed.png)
 
-The picture is the global placement: eight data banks in mirrored pairs along
-the north edge and eight along the south edge, the two metadata macros at the
-west and east ends of the centre band, the completion and link clock pins on
-the west edge, the tag port north, the release east, AHB-Lite and scan south.
+The picture is the routed layout (220.6 x 353.2 um): eight data banks in
+mirrored pairs along the north edge and eight along the south edge, the two
+metadata macros at the west and east ends of the centre band, the logic in the
+band and the middle gaps, and the clock wires over it. The completion and link
+clock pins are on the west edge, the tag port north, the release east,
+AHB-Lite and scan south.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete at full size
-and placed on the designed floorplan, and its placed timing meets every mode.
-Clock trees, scan stitching, routing, the GDS and a whole sign-off run have
-not been done yet, so every layout, power and sign-off timing target below is
-open. The RTL is not frozen.
+The design is **not signed off**. The RTL is frozen at commit bf5f5dc. The
+layout goes from a clean checkout to GDS with eight stitched scan chains, the
+project's clock root and tree, routing on M2 to M7 without router violations,
+filler and the merged GDS, and `make signoff` runs the sign-off command and
+the project's own checks on it. The items that miss stand in
+[signoff/pending](signoff/pending) with their figures.
 
-Figures come from one run of `make ci` on a clean clone of commit 55898f6
-(21 minutes, 5 of 5 steps passed) and, for the 1 us row, from
-`tb/run_1us_256.sh` on the same clone.
+The whole sign-off run on that layout (1 h 50 min up to its last report
+here) passed lock, design, size, placement, structure, grid, coverage,
+crossings, equiv, lvs, bench, rtl, parasitics, electrical, slack (54 of 54
+items, every mode and corner), corners, macros, power, ir, routing, gatesim
+and drc, and left mutants OPEN through signoff/pending. Its clocks, sdc,
+constrained, exceptions, goals and record checks had not reported when these
+figures were written (the exceptions audit of shift was still running), so
+they are not claimed here; sdc, constrained and exceptions passed in
+`make early` on the placed layout. The record check has no runs/signoff.csv
+yet, which `make signoff` now writes. The project's own checks passed but for
+the eng_clk insertion delay and skew.
+
+Figures come from the layout of commit 81cf866 (the same content as the RTL
+freeze, built with `make gds`), measured by the runs that the table names:
+the whole sign-off run (`signoff run signoff/cre.toml`), `make measure`, the
+netlist simulations and the bench.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Release throughput, workload | >= 99% | 99.8% | bench `test=workload` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 20 of 20 in control; listed in signoff/pending | `make test` at 5e935a9 |
-| Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` at 5e935a9 |
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | bench `test=b2b` |
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | bench `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | bench `test=unaligned` |
-| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh`, bench `test=latency1us` |
-| Rate switches with reads outstanding, nothing lost | 50 | 50 (RTL) | bench `test=rateswitch` |
-| eng_clk pulse >= 0.5 ns across switches | netlist simulation | not run | open |
-| Cells | about 50,000 | 90,619 at NUM_TAGS 192 | `make synth`, runs/cell_counts.rst |
-| Setup, full, slow corner | >= 0 | +6.6 ps placed, ideal clocks | `make place` |
-| Setup, half, slow corner | >= 0 | +176.6 ps placed | `make place` |
-| Setup, fab_clk | >= 0 | +474.8 ps placed | `make place` |
-| Setup, shift | >= 0 | +3,407.9 ps placed | `make place` |
-| Constraints of every mode | sign-off's sdc, constrained, exceptions | pass | `make early` |
-| Placed netlist equal to the RTL | proved | equivalent | `make equiv` |
-| Hold, all modes, slow and fast corners | >= 0 | not measured | open |
-| eng_clk insertion delay | <= 350 ps | no tree yet | open |
-| eng_clk skew | <= 80 ps | no tree yet | open |
-| Idle standard-cell power | <= 15% of full load | not measured | open |
-| SLVT share | <= 35% of cells | not measured on a final netlist | open |
-| Utilization | 53% | 54.4% of a 216.2 x 346.1 um die (1.601:1) | `make check-floorplan` |
-| Static IR drop | <= 2.5% per rail | not measured | open |
-| Scan | eight chains within 5% | flops swapped, chains not stitched | open |
-| Protocol models | no error | both pass | `make model` |
+| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` (previous landing), bench `test=latency1us` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 in control; listed in signoff/pending | `make test` on a clean clone of 1450c56 |
+| Coverage of lines and branches | 90% | pass | `make test` on a clean clone of 1450c56 |
+| Setup, full / half / shift, slow corner | >= 0 | +40.4 / +332.5 / +62.5 ps | sign-off run, `slack` |
+| Hold, every mode, slow, typical and fast | >= 0 | +8.2 ps (fast corner) | sign-off run, `slack` |
+| Netlist equal to synthesis and to the RTL | proved | pass (scan held off) | sign-off run, `equiv`, `rtl` |
+| Clock-domain crossings | every one listed | pass | sign-off run, `crossings` |
+| Static IR drop, each rail | <= 2.5% | pass | sign-off run, `ir` |
+| Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | sign-off run, `routing` |
+| eng_clk insertion delay, full / half | <= 350 ps | 371.2 / 367.0 ps; open | `make measure` |
+| eng_clk skew, full / half | <= 80 ps | 87.8 / 85.8 ps; open | `make measure` |
+| Idle standard-cell power | <= 15% of full load | 4.6% (2.56 of 55.75 mW) | `make measure` |
+| SLVT share | <= 35% of cells | 2.5% of 104,810 cells | `make measure` |
+| Utilization, 1.6:1 outline | 53% | 53.2% of a 220.6 x 353.2 um die (1.601:1) | `make measure` |
+| Scan | eight chains within 5% | 8 chains of 2,939 to 2,940 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
+| Reset, four states | no control output unknown | pass | `make reset-sim` |
+| Rate switches with reads outstanding | 50, nothing lost | 52 switches, nothing lost | `make switch-sim` on the final netlist |
+| eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
+| Cells | about 50,000 | 90,112 synthesized at NUM_TAGS 192, 104,810 routed | synthesis, `make measure` |
+| Protocol models | no error | both pass | `make model` (previous landing) |
 
 The cell count is far above the plan's estimate of 50,000 at every accepted
 tag count (96,059 at 256), so NUM_TAGS is set to 192, the accepted value
@@ -67,6 +82,11 @@ requirements' figure of about 50,000.
 
 ## Known weaknesses
 
+- The eng_clk insertion delay (371.2 ps) and skew (87.8 ps) miss their
+  limits. The latest sink is the clock pin of the east metadata SRAM; the tree
+  below each root gate has four buffer levels, and two more sit between the
+  scan mux and the gates. Trials of per-gate trees and tighter skew and slew
+  settings did not lower it (runs/first_pass.rst).
 - Five mutants survive the bench, one more than the bar of 26 in 30 allows,
   so the check stands in signoff/pending: entry 3 of the bank array's end
   queue (never filled beyond two entries in stress traffic), one extra bank
@@ -77,49 +97,61 @@ requirements' figure of about 50,000.
   the per-tag arrays of 192 entries are read with 8-bit tags. The allocator
   never hands out a tag at or above NUM_TAGS; that argument is not proved.
 - The ingress input registers load only with `cpl_valid`. Synthesis maps that
-  to hold multiplexers until leaf clock gating is turned on, so the idle power
-  benefit is not yet there.
+  to hold multiplexers, since leaf clock gating is not turned on. The idle
+  ratio still measured 4.6%.
 - The power grid adds M7 straps between the M5/M6 and M8/M9 layers of the
-  plan, because M6 and M8 run the same way in ASAP7. Eight rails along the
-  south banks' top edge have no via up; the drop has not been measured.
+  plan, because M6 and M8 run the same way in ASAP7.
+- The tag port takes a request whose stream changed while `req_valid` stayed
+  1 on the quota of the stream seen before; the interface forbids such a change.
 - A stream whose list holds only error reads releases one per two cycles.
-- `make ci` took 21 and 25 minutes on two clean clones, over its 20-minute aim; the early
-  sign-off run is about 12 of them.
+- The ASAP7 kit has no antenna rules and no LVS deck; the sign-off command
+  traces the GDS's metal to the cells' pins instead, and the SRAMs are black
+  boxes with abstract, typical-only timing, so every path through them is an
+  estimate.
+- No metal fill is added: the platform has no fill rules for it.
+- The whole sign-off run takes well over an hour on this machine; `make ci`
+  leaves it out, as it should.
 
 ## Building and testing
 
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off), the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7
-platform, Verilator, Yosys, OpenROAD and the synthesis, layout, simulation and
-equivalence tools that [tools/README.rst](tools/README.rst) lists with their
-versions. `rumur` (Debian package) runs the protocol models.
+platform, OpenROAD, KLayout, Verilator, Yosys and the synthesis, layout,
+simulation and equivalence tools that [tools/README.rst](tools/README.rst)
+lists with their versions. `rumur` (Debian package) runs the protocol models.
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 | Target | What it does |
 |---|---|
-| `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants` |
-| `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid and global placement, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
+| `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage` |
+| `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid, global placement and scan stitching, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 
+`make signoff` builds the layout to GDS (`make gds`: clock tree, routing,
+final report, netlist, parasitics, GDS) and then runs, counting each step:
+the whole sign-off run, `scan-sim`, `reset-sim`, `switch-sim` and `measure`.
 `make model` runs the two Murphi models (outside CI, about four minutes).
 `tb/run_1us_256.sh` runs the 1 us workload on a 256-tag build. `build/` is
 a link to a cache folder and is never committed; every stage is redone when
-the content of its inputs changes.
+the content of its inputs changes. The hand-off views are the files of
+`build/cre/results/` (`6_final.gds`, `6_final.v`, `6_final.spef`) and the
+constraints of the three modes in `constraints/`; LEF and Liberty views of the
+block are not built yet.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, top `cre` |
-| `tb/` | the self-checking testbench and the project's SRAM models |
+| `tb/` | the self-checking testbench, the netlist benches (`tb/gate/`) and the project's SRAM models |
 | `model/` | the reference model and the Murphi models |
-| `constraints/` | SDC for the modes full, half and shift |
-| `flow/` | flow settings and the floorplan, macro, pin, grid, scan and check scripts |
-| `tools/` | the make include, the synthesis script and notes that name the tools |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `constraints/` | SDC for the modes full, half and shift, and the layout's own set |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock, check and measurement scripts |
+| `tools/` | the make includes, the synthesis script and notes that name the tools |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs that the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
