@@ -29,9 +29,13 @@ Sign-off run
           are not judged
   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
 
-Clocks, sdc, constrained, exceptions, goals and record had not reported when
-this record was written, after 2 h 14 min with the exceptions audit of shift
-mode still running; they are not judged here.
+  PASS  exceptions, clocks (21 of 21), constrained (26 of 26), sdc (32 of 32), goals
+  ERROR record       error run: runs/signoff.csv has no row for cre: run once
+                     with --record, and commit it
+  SIGNOFF FAIL cre (not signed off): 27 passed; failed: record; open: mutants
+
+The run took 2 h 21 min; the exceptions audit of shift mode was most of its
+last hour.
 
 The worst slacks in the reports of the slack check:
 

@@ -29,17 +29,12 @@ filler and the merged GDS, and `make signoff` runs the sign-off command and
 the project's own checks on it. The items that miss stand in
 [signoff/pending](signoff/pending) with their figures.
 
-The whole sign-off run on that layout (1 h 50 min up to its last report
-here) passed lock, design, size, placement, structure, grid, coverage,
-crossings, equiv, lvs, bench, rtl, parasitics, electrical, slack (54 of 54
-items, every mode and corner), corners, macros, power, ir, routing, gatesim
-and drc, and left mutants OPEN through signoff/pending. Its clocks, sdc,
-constrained, exceptions, goals and record checks had not reported when these
-figures were written (the exceptions audit of shift was still running), so
-they are not claimed here; sdc, constrained and exceptions passed in
-`make early` on the placed layout. The record check has no runs/signoff.csv
-yet, which `make signoff` now writes. The project's own checks passed but for
-the eng_clk insertion delay and skew.
+The whole sign-off run on that layout (2 h 21 min) ended SIGNOFF FAIL with 27
+checks passed, slack among them with 54 of 54 items in every mode and corner.
+Mutants stay OPEN through signoff/pending, and the record check failed
+because runs/signoff.csv does not exist yet; `make signoff` now writes it with
+`--record`, and the miss stands in signoff/pending. The project's own checks
+passed but for the eng_clk insertion delay and skew.
 
 Figures come from the layout of commit 81cf866 (the same content as the RTL
 freeze, built with `make gds`), measured by the runs that the table names:
