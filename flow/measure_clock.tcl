@@ -21,11 +21,9 @@ if {![llength $sinks]} {
   exit 1
 }
 
-# arrival of the rising edge at each sink, late and early derates applied; a sink's arrival counts from the
-# generated clock's source pin, so the link clock's arrival there is added to reach the west clock pin
-set source [get_property [get_clocks eng_clk] sources]
-set source_late [get_property $source arrival_max_rise]
-set source_early [get_property $source arrival_min_rise]
+# arrival of the rising edge at each sink, late and early derates applied; the timer traces a generated
+# clock from its master's port through the trunk and the multiplexer, so the arrival at a sink already
+# counts from the west clock pin
 set late {}
 set early {}
 set macros 0
@@ -37,8 +35,8 @@ foreach pin $sinks {
     puts "FAIL clocks: no clock arrival at $name"
     exit 1
   }
-  lappend late [list $name [expr {$source_late + $latest}]]
-  lappend early [list $name [expr {$source_early + $earliest}]]
+  lappend late [list $name $latest]
+  lappend early [list $name $earliest]
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
     incr macros
   }
@@ -49,16 +47,53 @@ set insertion [lindex $late 0 1]
 set spread_late [expr {$insertion - [lindex $late end 1]}]
 set skew [expr {$insertion - [lindex $early 0 1]}]
 
-# the same extremes as the timer's own latency report, or the arrivals are not what they seem
+# the same extremes as the network latencies of the timer's own latency report; its total adds the
+# generated clock's source latency once more, since the sink arrivals already hold it, so it is not used
 with_output_to_variable report { report_clock_latency -clocks eng_clk -include_internal_latency -digits 1 }
 puts $report
-if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n} $report -> report_early report_late]
-    || abs($report_late - $insertion) > 0.1 || abs($report_early - [lindex $early 0 1]) > 0.1} {
-  puts [format "FAIL clocks: sink arrivals from %.1f to %.1f ps, the latency report gives %s to %s ps" \
-    [lindex $early 0 1] $insertion [expr {[info exists report_early] ? $report_early : "none"}] \
-    [expr {[info exists report_late] ? $report_late : "none"}]]
+set network {}
+if {[regexp {rise -> rise(.*?)\n\s*-+\n} $report -> rise_section]} {
+  set network [regexp -all -inline {(-?[\d.]+)\s+network latency} $rise_section]
+}
+if {[llength $network] != 4
+    || abs([lindex $network 3] - $insertion) > 0.1 || abs([lindex $network 1] - [lindex $early 0 1]) > 0.1} {
+  puts [format "FAIL clocks: sink arrivals from %.1f to %.1f ps, the latency report's network latencies are %s" \
+    [lindex $early 0 1] $insertion [expr {[llength $network] ? [lmap {all value} $network { set value }] : "missing"}]]
   exit 1
 }
+
+# the timed clock path of the latest sink starts at the master's port and ends at the same arrival
+if {![info exists ::eng_master]} {
+  puts "FAIL clocks: the constraints name no master clock for eng_clk"
+  exit 1
+}
+set checked ""
+foreach item [lrange $late 0 19] {
+  lassign $item name arrival
+  set path_file $::env(MEASURE_BUILD)/clock_path_$mode.txt
+  report_checks -from [get_pins $name] -path_delay max -format full_clock_expanded -digits 1 > $path_file
+  set channel [open $path_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set port_line [lsearch -regexp $lines "^\\s+\\S+\\s+\\S+\\s+\\^ $::eng_master \\(in\\)"]
+  set sink_line [lsearch -regexp $lines "^\\s+\\S+\\s+(\\S+)\\s+\\^ [string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} $name] "]
+  if {$port_line < 0 || $sink_line < 0 || $port_line > $sink_line} {
+    continue
+  }
+  set path_time [lindex [regexp -inline {^\s+\S+\s+(\S+)} [lindex $lines $sink_line]] 1]
+  if {![string is double -strict $path_time] || abs($path_time - $arrival) > 0.1} {
+    puts "FAIL clocks: the timed clock path reaches $name at $path_time ps, the sink arrival is [format %.1f $arrival] ps"
+    exit 1
+  }
+  set checked [format "%s at %.1f ps on the path from %s" $name $path_time $::eng_master]
+  break
+}
+if {$checked eq ""} {
+  puts "FAIL clocks: no timed path from the 20 latest sinks shows its clock path from $::eng_master"
+  exit 1
+}
+puts "clock path checked: $checked"
+
 puts "latest sinks"
 foreach item [lrange $late 0 4] {
   puts [format "  %7.1f ps  %s" [lindex $item 1] [lindex $item 0]]

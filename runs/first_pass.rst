@@ -57,7 +57,10 @@ slack, hold in shift          the layout's constraints timed the scan ports   th
 Project measurements
 --------------------
 
-``make measure`` on the same layout (runs/measurements.rst):
+``make measure`` on the same layout (runs/measurements.rst). The insertion
+and skew figures here count the trunk and the multiplexer twice; the
+corrected reading of the next layout is 301.8 / 299.7 ps and 76.3 / 75.3 ps
+(runs/clock_measure.rst):
 
 =========================  =========  ==============  ================
 Figure                     Target     First pass      Next layout

@@ -36,22 +36,25 @@ Clock arrivals
 --------------
 
 The clock script reads the constraints of the mode with the tree built, so
-clocks are propagated. The arrival that the timer gives at a sink of a
-generated clock counts from the clock's source pin, the output of
-``u_clk_mux.u_mux``. The link clock's arrival at that pin (the source latency,
-26 to 82 ps in the runs below) is added to every sink, so the figure runs from
-the west clock pin. The skew is the figure of ``report_clock_latency``, which
-the script also prints, and the script stops if its own extremes differ from
-that report by more than 0.1 ps. It lists the five latest and five earliest
-sinks, and the spread of the late arrivals alone. Most of the skew on the
-routed layouts is the 5% derate on the common path of the tree (25.2 ps of
-late spread against 78.8 ps of skew on the first pass), which the figure
-keeps.
+clocks are propagated. The timer traces eng_clk, a generated clock, from its
+master's port: the arrival that it gives at a sink already holds the trunk,
+the glitch-free multiplexer and the rest of the path from the west clock pin.
+The script takes that arrival as the insertion delay, and it reads the timed
+clock path of the latest sink (``report_checks -from`` the sink, with the
+clock path expanded) and fails unless the path starts at the master's port
+and reaches the sink at the same time. The skew is the latest late arrival
+less the earliest early arrival, and both extremes must equal the network
+latencies of ``report_clock_latency``, which the script also prints. It lists
+the five latest and five earliest sinks, and the spread of the late arrivals
+alone. Part of the skew is the 5% derate on the common path of the tree, which
+the figure keeps.
 
-The first version of the script took the sink's arrival alone. On the clock
-tree stage of the trial layout that gave 558.4 ps where the latency report
-gave 591.0 ps, because it left out the source latency. The comparison with the
-report was added then.
+The total of ``report_clock_latency`` is not the insertion delay. It adds the
+generated clock's source latency (the master's arrival at the multiplexer
+output, 58.0 to 69.5 ps in full) to sink arrivals that already hold it, so
+the trunk and the multiplexer count twice. The script's earlier versions took
+that total, and every insertion and skew figure before commit 0b535b7's
+layout was read again here (runs/clock_measure.rst).
 
 Activity
 --------
@@ -110,6 +113,11 @@ Idle, standard cells        none       2.50 mW       2.80 mW       2.93 mW
 Idle ratio                  <= 15%     4.4%          5.1%          5.1%
 ==========================  =========  ============  ============  ============
 
+The insertion and skew figures of this table were taken before the fix that
+runs/clock_measure.rst describes, so they count the source latency twice
+(the trunk and the multiplexer, 26 to 82 ps) and the skew holds the difference
+between its late and early values.
+
 The power figures of the clock tree stage were taken with the current RTL's
 activity, so 16 registers of the tag allocator (``stream_ok``), which that RTL
 no longer has, were left to the propagation and the lines failed. The same
@@ -117,9 +125,10 @@ activity on the routed trial gave the same figures to 0.001 mW.
 
 On the first pass the latest sinks are bank read data and ingress write data
 registers (``u_bank_array.br_data[1404]``, 403.4 ps in full), and the earliest
-is the lockup latch ``scan_lockup_3_0`` (324.5 ps). Insertion misses by 53 ps
-in full and 85 ps in half, where the source latency through the lnk4_clk side
-of the multiplexer is 82 ps against 66 ps. The skew misses in half by 1.7 ps.
+is the lockup latch ``scan_lockup_3_0`` (324.5 ps). By that reading insertion
+missed by 53 ps in full and 85 ps in half, where the source latency through
+the lnk4_clk side of the multiplexer is 82 ps against 66 ps, and the skew
+missed in half by 1.7 ps.
 Utilization is 0.5 point outside the tolerance, 55.0% without the 10,950 taps.
 In idle every root gate enable is low and the six gated trees show 0.000 pulses
 per cycle. Idle standard-cell power is then 1.16 mW of sequential cells,

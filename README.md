@@ -34,7 +34,8 @@ checks passed, slack among them with 54 of 54 items in every mode and corner.
 Mutants stay OPEN through signoff/pending, and the record check failed
 because runs/signoff.csv does not exist yet; `make signoff` now writes it with
 `--record`, and the miss stands in signoff/pending. The project's own checks
-passed but for the eng_clk insertion delay and skew.
+passed, the eng_clk insertion delay and skew once the clock script counted
+the trunk and the multiplexer only once (runs/clock_measure.rst).
 
 Figures come from the layout of commit 81cf866 (the same content as the RTL
 freeze, built with `make gds`), measured by the runs that the table names:
@@ -56,8 +57,8 @@ netlist simulations and the bench.
 | Clock-domain crossings | every one listed | pass | sign-off run, `crossings` |
 | Static IR drop, each rail | <= 2.5% | pass | sign-off run, `ir` |
 | Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | sign-off run, `routing` |
-| eng_clk insertion delay, full / half | <= 350 ps | 371.2 / 367.0 ps; open | `make measure` |
-| eng_clk skew, full / half | <= 80 ps | 87.8 / 85.8 ps; open | `make measure` |
+| eng_clk insertion delay, full / half | <= 350 ps | 301.8 / 299.7 ps | `make measure` (runs/clock_measure.rst) |
+| eng_clk skew, full / half | <= 80 ps | 76.3 / 75.3 ps | `make measure` |
 | Idle standard-cell power | <= 15% of full load | 4.6% (2.56 of 55.75 mW) | `make measure` |
 | SLVT share | <= 35% of cells | 2.5% of 104,810 cells | `make measure` |
 | Utilization, 1.6:1 outline | 53% | 53.2% of a 220.6 x 353.2 um die (1.601:1) | `make measure` |
@@ -77,11 +78,11 @@ requirements' figure of about 50,000.
 
 ## Known weaknesses
 
-- The eng_clk insertion delay (371.2 ps) and skew (87.8 ps) miss their
-  limits. The latest sink is the clock pin of the east metadata SRAM; the tree
-  below each root gate has four buffer levels, and two more sit between the
-  scan mux and the gates. Trials of per-gate trees and tighter skew and slew
-  settings did not lower it (runs/first_pass.rst).
+- The eng_clk skew meets its limit by 3.7 ps (76.3 ps in full). The late
+  arrivals alone spread over 38.6 ps, the lockup latch `scan_lockup_3_0` is
+  the earliest sink, and the rest is the derate on the shared path. Insertion
+  and skew figures before runs/clock_measure.rst counted the trunk and the
+  multiplexer twice.
 - Five mutants survive the bench, one more than the bar of 26 in 30 allows,
   so the check stands in signoff/pending: entry 3 of the bank array's end
   queue (never filled beyond two entries in stress traffic), one extra bank
