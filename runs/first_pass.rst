@@ -90,8 +90,8 @@ Tree                                               Latest      Skew
 =================================================  ==========  ==========
 project settings                                   326.8 ps    77.3 ps
 always-on root buffer, trees built per gated net   397.9 ps    120.5 ps
-``-max_skew 15``                                   326.8 ps    77.3 ps
-``-max_slew 30``                                   330.4 ps    75.2 ps
+a skew bound of 15 ps for the tree builder         326.8 ps    77.3 ps
+a slew aim of 30 ps at the registers               330.4 ps    75.2 ps
 =================================================  ==========  ==========
 
 Building a tree for each gated net left the gated branches unbalanced, and the
