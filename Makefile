@@ -60,6 +60,7 @@ model:
 
 include tools/tools.mk
 include tools/measure.mk
+include tools/views.mk
 
 clean:
 	rm -rf $(BUILD)/cre $(BUILD)/signoff
