@@ -47,11 +47,15 @@ define key_recipe
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
+# laypnr's tree builder: no copies of the root clock gates, and its skew bound (30 ps) so that it spends no
+# skew on timing
+CRE_CTS_TOOL_ARGS := -no_gate_clones -max_skew 30
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CRE_ABS) RESULTS_DIR=$(CRE_ABS)/results LOG_DIR=$(CRE_ABS)/logs \
   REPORTS_DIR=$(CRE_ABS)/reports OBJECTS_DIR=$(CRE_ABS)/objects \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CRE_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CRE_THREADS) CRE_CTS_TOOL_ARGS='$(CRE_CTS_TOOL_ARGS)' \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
 comma := ,
@@ -107,7 +111,7 @@ FINAL_DEF := $(CRE_BUILD)/results/6_final.def
 FINAL_GDS := $(CRE_BUILD)/results/6_final.gds
 
 $(CRE_BUILD)/keys/cts: $(CRE_BUILD)/keys/place cre-force
-	$(call key_recipe,$(CRE_BUILD)/keys/place $(CTS_FILES),cts)
+	$(call key_recipe,$(CRE_BUILD)/keys/place $(CTS_FILES),cts $(CRE_CTS_TOOL_ARGS))
 
 $(CTS_ODB): $(PLACED_DEF) $(CRE_BUILD)/keys/cts
 	rm -f $(CRE_BUILD)/results/3_4* $(CRE_BUILD)/results/3_5* $(CRE_BUILD)/results/3_place* $(CRE_BUILD)/results/4_* $(CRE_BUILD)/results/5_* $(CRE_BUILD)/results/6_*
