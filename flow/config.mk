@@ -46,7 +46,8 @@ export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
 
 # clock tree: the trunk by script, the tree in low-threshold buffers, root cells kept single
 export PRE_CTS_TCL = flow/clock_trunk.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -no_gate_clones -max_skew 30
+# the layout tool's own tree options come from its make include
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} $(CRE_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export CRE_SDC = constraints/cre_layout.sdc
