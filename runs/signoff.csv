@@ -1,0 +1,39 @@
+name,figure,value
+cre,bench_aborted_pauses,5
+cre,bench_cnt_unexpected_saturated,65535
+cre,bench_cpl_to_rel_cycles,11
+cre,bench_cycles,5267
+cre,bench_expected_1us_pct,75.2
+cre,bench_full_rate_latency_bound_cycles,747
+cre,bench_idle_end_ns,3118
+cre,bench_idle_start_ns,1118
+cre,bench_ingress_busy_1us_pct,75.3
+cre,bench_ingress_busy_pct,100
+cre,bench_num_tags,192
+cre,bench_onestream_2_pct,100
+cre,bench_onestream_4_pct,100
+cre,bench_onestream_8_pct,100
+cre,bench_onestream_pct,100
+cre,bench_pause_ack_fall_cycles,4
+cre,bench_rate_switches,52
+cre,bench_rate_switches_outstanding,50
+cre,bench_read64_rate_pct,53.8
+cre,bench_ready_after_reset_ns,24
+cre,bench_tag_return_cycles,-1
+cre,bench_throughput_1us_pct,75.3
+cre,bench_throughput_pct,99.8
+cre,bench_timeout_sweep_ended,4
+cre,bench_unaligned128_pct,99.8
+cre,cell_area_um2,16632
+cre,core_area_um2,75462.5
+cre,die_area_um2,77922.6
+cre,excepted_endpoints,1650
+cre,exceptions,21
+cre,hold_slack_ns,0.008209
+cre,max_delays_ns,3
+cre,period_ns,1
+cre,power_mw,167.305
+cre,setup_slack_ns,0.040373
+cre,synth_cells,90094
+cre,timed_endpoints,173213
+cre,wire_length_um,1.49268e+06
