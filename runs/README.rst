@@ -21,6 +21,7 @@ routed cell area (macros apart) for the routed rows.
    trial to GDS (unstitched), 192, routed (sign-off timing), -38.0, -38.0, met, "-66.4 (shift, SS)", 13 tracks, 4, n/a
    first full pass f3f177d, 192, routed (sign-off), met (+36.9 own), 0, met (+500.4 own), "-29.5 (shift, FF)", 0, 0, "16,383 (90,112)"
    RTL freeze layout 81cf866, 192, routed (sign-off), see README, see README, see README, see README, 13 tracks, 0, "16,632 (104,810)"
+   make signoff from a clean checkout 0b535b7, 192, routed (sign-off), +40.4, 0, +332.5, "+8.2 (FF)", 13 tracks, 0, "16,632 (104,810)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -47,3 +48,6 @@ Records
   power on the routed layouts.
 - first_pass.rst: the first whole sign-off run, what failed, and the clock tree
   trials.
+- clock_measure.rst: the insertion delay counted from the west clock pin once,
+  and three more tree trials.
+- clean_signoff.rst: ``make signoff`` as one command from a clean checkout.

@@ -22,25 +22,26 @@ AHB-Lite and scan south.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit bf5f5dc. The
-layout goes from a clean checkout to GDS with eight stitched scan chains, the
-project's clock root and tree, routing on M2 to M7 without router violations,
-filler and the merged GDS, and `make signoff` runs the sign-off command and
-the project's own checks on it. The items that miss stand in
-[signoff/pending](signoff/pending) with their figures.
+The design is **not signed off**. The RTL is frozen at commit bf5f5dc.
+`make signoff` runs as one command from a clean checkout: it builds the layout
+to GDS with eight stitched scan chains, the project's clock root and tree,
+routing on M2 to M7 without router violations, filler and the merged GDS,
+then runs the sign-off command and the project's own checks. The items that
+miss stand in [signoff/pending](signoff/pending) with their figures.
 
-The whole sign-off run on that layout (2 h 21 min) ended SIGNOFF FAIL with 27
-checks passed, slack among them with 54 of 54 items in every mode and corner.
-Mutants stay OPEN through signoff/pending, and the record check failed
-because runs/signoff.csv does not exist yet; `make signoff` now writes it with
-`--record`, and the miss stands in signoff/pending. The project's own checks
-passed, the eng_clk insertion delay and skew once the clock script counted
-the trunk and the multiplexer only once (runs/clock_measure.rst).
+That run, in a clean clone of commit 0b535b7 (1 h 37 min,
+runs/clean_signoff.rst), ended SIGNOFF FAIL with 26 checks passed, slack
+among them with 54 of 54 items in every mode and corner. Mutants stay OPEN
+through signoff/pending (25 of 30 caught, bar 26). The record check failed
+only because the pending list still held its row while the run wrote
+runs/signoff.csv, which is now committed and the row removed. Of the
+project's own checks, the clock script of that commit counted the trunk and
+the multiplexer twice and failed insertion and skew; the corrected script
+passes both on the same layout (runs/clock_measure.rst). Every other own
+check passed.
 
-Figures come from the layout of commit 81cf866 (the same content as the RTL
-freeze, built with `make gds`), measured by the runs that the table names:
-the whole sign-off run (`signoff run signoff/cre.toml`), `make measure`, the
-netlist simulations and the bench.
+Figures come from that layout, which is byte for byte the layout of the RTL
+freeze and of the current flow, measured by the runs that the table names.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -49,8 +50,8 @@ netlist simulations and the bench.
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | bench `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | bench `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` (previous landing), bench `test=latency1us` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 in control; listed in signoff/pending | `make test` on a clean clone of 1450c56 |
-| Coverage of lines and branches | 90% | pass | `make test` on a clean clone of 1450c56 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 in control; listed in signoff/pending | sign-off run, `mutants` |
+| Coverage of lines and branches | 90% | pass | sign-off run, `coverage` |
 | Setup, full / half / shift, slow corner | >= 0 | +40.4 / +332.5 / +62.5 ps | sign-off run, `slack` |
 | Hold, every mode, slow, typical and fast | >= 0 | +8.2 ps (fast corner) | sign-off run, `slack` |
 | Netlist equal to synthesis and to the RTL | proved | pass (scan held off) | sign-off run, `equiv`, `rtl` |
@@ -66,7 +67,7 @@ netlist simulations and the bench.
 | Reset, four states | no control output unknown | pass | `make reset-sim` |
 | Rate switches with reads outstanding | 50, nothing lost | 52 switches, nothing lost | `make switch-sim` on the final netlist |
 | eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
-| Cells | about 50,000 | 90,112 synthesized at NUM_TAGS 192, 104,810 routed | synthesis, `make measure` |
+| Cells | about 50,000 | 90,094 synthesized at NUM_TAGS 192, 104,810 routed | sign-off run (runs/signoff.csv), `make measure` |
 | Protocol models | no error | both pass | `make model` (previous landing) |
 
 The cell count is far above the plan's estimate of 50,000 at every accepted
@@ -132,10 +133,11 @@ the whole sign-off run, `scan-sim`, `reset-sim`, `switch-sim` and `measure`.
 `make model` runs the two Murphi models (outside CI, about four minutes).
 `tb/run_1us_256.sh` runs the 1 us workload on a 256-tag build. `build/` is
 a link to a cache folder and is never committed; every stage is redone when
-the content of its inputs changes. The hand-off views are the files of
-`build/cre/results/` (`6_final.gds`, `6_final.v`, `6_final.spef`) and the
-constraints of the three modes in `constraints/`; LEF and Liberty views of the
-block are not built yet.
+the content of its inputs changes. `make views` writes the hand-off views
+under `build/cre/views/`: the GDS, the netlist, the SPEF, the abstract LEF, a
+flat SDC for each of the three modes, and slow and fast Liberty timing models
+for each mode, each model written with one corner loaded
+([doc/integration.rst](doc/integration.rst)).
 
 ## Layout of the repository
 
@@ -148,7 +150,7 @@ block are not built yet.
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock, check and measurement scripts |
 | `tools/` | the make includes, the synthesis script and notes that name the tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, pictures |
+| `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs that the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
 | `eco/` | ECO patches (none yet) |
