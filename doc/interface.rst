@@ -375,7 +375,9 @@ of the following hold:
 * a free tag exists
 * the count of tags in use is below TAG_LIMIT (taken as ``NUM_TAGS`` when
   larger)
-* each metadata write queue holds at most two requests
+* each metadata write queue held at most two requests at the previous rising
+  edge (the count is registered, so a request taken at that edge makes a
+  third, and the cycle after can still take a fourth)
 * if a request was taken at the previous edge, every stream is enabled and
   below its QUOTA after it; otherwise the stream that ``req_stream`` named at
   the previous edge is enabled and below its QUOTA

@@ -995,7 +995,9 @@ Testbench runs
      - each malformed class, both error statuses, completions for free,
        ended and retired tags, a completion cut by the next one's first beat,
        beats outside a completion, a dropped completion that leads to a
-       timeout, counters driven to saturation
+       timeout, counters driven to saturation, late first completions of
+       timed-out tags that read the ingress copy in every cycle while exactly
+       four requests are taken in a row
      - error beats in order, counters, retired count, other streams running
        on
    * - resets

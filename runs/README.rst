@@ -51,3 +51,5 @@ Records
 - clock_measure.rst: the insertion delay counted from the west clock pin once,
   and three more tree trials.
 - clean_signoff.rst: ``make signoff`` as one command from a clean checkout.
+- mutants_queue.rst: the errors run's check of the metadata write queue, and
+  the four survivors left.
