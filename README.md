@@ -22,25 +22,24 @@ AHB-Lite and scan south.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit bf5f5dc.
-`make signoff` runs as one command from a clean checkout: it builds the layout
-to GDS with eight stitched scan chains, the project's clock root and tree,
-routing on M2 to M7 without router violations, filler and the merged GDS,
-then runs the sign-off command and the project's own checks. The items that
-miss stand in [signoff/pending](signoff/pending) with their figures.
+The design is **not signed off**: no whole sign-off run has been made at the
+current commit. The RTL is frozen at commit bf5f5dc. `make signoff` runs as
+one command from a clean checkout: it builds the layout to GDS with eight
+stitched scan chains, the project's clock root and tree, routing on M2 to M7
+without router violations, filler and the merged GDS, then runs the sign-off
+command and the project's own checks. An item that misses stands in
+[signoff/pending](signoff/pending) with its figure; the list is empty now.
 
 That run, in a clean clone of commit 0b535b7 (1 h 37 min,
 runs/clean_signoff.rst), ended SIGNOFF FAIL with 26 checks passed, slack
-among them with 54 of 54 items in every mode and corner. Mutants stay OPEN
-through signoff/pending (25 of 30 caught, bar 26); the errors run has since
-caught one more (26 of 30, runs/mutants_queue.rst), and the pending list is
-now empty. The record check failed
-only because the pending list still held its row while the run wrote
-runs/signoff.csv, which is now committed and the row removed. Of the
-project's own checks, the clock script of that commit counted the trunk and
-the multiplexer twice and failed insertion and skew; the corrected script
-passes both on the same layout (runs/clock_measure.rst). Every other own
-check passed.
+among them with 54 of 54 items in every mode and corner. Mutants were OPEN at
+25 of 30 (bar 26); the errors run has since caught one more (26 of 30,
+runs/mutants_queue.rst). The record check failed only because the pending
+list still held its row while the run wrote runs/signoff.csv, which is now
+committed and the row removed. Of the project's own checks, the clock script
+of that commit counted the trunk and the multiplexer twice and failed
+insertion and skew; the corrected script passes both on the same layout
+(runs/clock_measure.rst). Every other own check passed.
 
 Figures come from that layout, which is byte for byte the layout of the RTL
 freeze and of the current flow, measured by the runs that the table names.
