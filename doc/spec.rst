@@ -584,6 +584,11 @@ The port budgets count from the mean arrival of the capturing or launching
 clock at the block's registers, which the chip balances against the
 controller's and the hub's trees within the insertion limit.
 
+The insertion delay counts from the edge at the link clock pin to the latest
+sink, as the timed clock path gives it. On the routed layout it is 301.8 ps in
+full and 299.7 ps in half, with 76.3 and 75.3 ps of skew; the latest sink is
+the clock pin of the east metadata SRAM (``make measure``, runs/clock_measure.rst).
+
 Root-gate enables
 -----------------
 
