@@ -45,3 +45,8 @@ Four survivors remain, within the bar:
 
 The bank array's end queue has four entries of which two can be used. The RTL
 is frozen and nothing fails because of it, so it stays as it is.
+
+The extended errors run also passes on the netlists: ``signoff run --only
+gatesim,bench`` at commit 14dba8d, on the layout of runs/clean_signoff.rst,
+gave ``PASS gatesim 20 of 20 items passed`` and ``PASS bench 16 of 16`` (13
+minutes, ``-j 4``).
