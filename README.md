@@ -41,6 +41,9 @@ of that commit counted the trunk and the multiplexer twice and failed
 insertion and skew; the corrected script passes both on the same layout
 (runs/clock_measure.rst). Every other own check passed.
 
+`make ci` on a clean clone of commit 14dba8d passed all five steps in
+16 min 37 s, the mutants check among them (26 of 30 and 20 of 20).
+
 Figures come from that layout, which is byte for byte the layout of the RTL
 freeze and of the current flow, measured by the runs that the table names.
 
