@@ -64,3 +64,23 @@ The clock script of that commit counted the trunk and the multiplexer twice
 (runs/clock_measure.rst). The corrected script, run on the same layout, gives
 301.8 and 299.7 ps of insertion and 76.3 and 75.3 ps of skew in full and half,
 all within their limits.
+
+Sign-off run at commit 06241ff
+------------------------------
+
+With the pending list empty and the errors run extended (runs/mutants_queue.rst),
+``signoff run signoff/cre.toml -j 8 --record`` ran at commit 06241ff on the
+same build (55 min, largest process 18 GB)::
+
+  PASS  size, placement, design, structure, grid, coverage, bench 16/16,
+        crossings 12/12, equiv, macros, lvs, rtl, parasitics, electrical 19/19,
+        slack 54/54, corners 14/14, power 5/5, ir 2/2, gatesim 20/20,
+        routing 5/5, mutants 2/2, drc 3/3, exceptions 3/3, constrained 26/26,
+        clocks 21/21, sdc 32/32, goals 1/1
+  N/A   record       39 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cre: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults, record
+
+The record file gained the errors run's new figure and is committed. The
+project's own checks of this section's first run, with the clock script
+corrected, hold for the same layout.

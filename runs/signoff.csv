@@ -9,6 +9,7 @@ cre,bench_idle_end_ns,3118
 cre,bench_idle_start_ns,1118
 cre,bench_ingress_busy_1us_pct,75.3
 cre,bench_ingress_busy_pct,100
+cre,bench_meta_queue_row,4
 cre,bench_num_tags,192
 cre,bench_onestream_2_pct,100
 cre,bench_onestream_4_pct,100

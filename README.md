@@ -22,13 +22,18 @@ AHB-Lite and scan south.
 
 ## Status
 
-The design is **not signed off**: no whole sign-off run has been made at the
-current commit. The RTL is frozen at commit bf5f5dc. `make signoff` runs as
-one command from a clean checkout: it builds the layout to GDS with eight
-stitched scan chains, the project's clock root and tree, routing on M2 to M7
-without router violations, filler and the merged GDS, then runs the sign-off
-command and the project's own checks. An item that misses stands in
-[signoff/pending](signoff/pending) with its figure; the list is empty now.
+The sign-off command gives **SIGNOFF PASS** (27 checks passed, 55 min,
+`-j 8`) at commit 06241ff, run on the layout that `make signoff` built from a
+clean clone of commit 0b535b7, which is byte for byte the layout that the
+current flow builds (runs/clean_signoff.rst). The project's own checks pass on
+that layout. One `make signoff` run at the current commit from a clean
+checkout, which gives both in one command, has not been made yet, so the
+design is not declared signed off. The RTL is frozen at commit bf5f5dc.
+`make signoff` builds the layout to GDS with eight stitched scan chains, the
+project's clock root and tree, routing on M2 to M7 without router violations,
+filler and the merged GDS, then runs the sign-off command and the project's
+own checks. An item that misses stands in [signoff/pending](signoff/pending)
+with its figure; the list is empty.
 
 That run, in a clean clone of commit 0b535b7 (1 h 37 min,
 runs/clean_signoff.rst), ended SIGNOFF FAIL with 26 checks passed, slack
