@@ -312,8 +312,11 @@ margin is then 220.6 um wide and 353.2 um high, on the site and row grid.
 The routed layout at the freeze holds 16,632 um2 of cells, 324 um2 of taps and
 23,174 um2 of macros, 53.2% of its core. A 1.6:1 outline at exactly 53% of
 that area has a core of 40,130 / 0.53 = 75,717 um2 and a die of 221.0 by
-353.7 um. The area left to standard cells is 52,234 um2 in that core, so the
-cells fill 33% of it, which leaves room for the wide buses.
+353.7 um, or 78,168 um2. That die, rounded up to 78,200 um2, is the
+outline's goal, the largest die area that the sign-off run accepts. The
+layout's die of 220.64 by 353.16 um is 77,923 um2. The area left to standard
+cells is 52,234 um2 in that core, so the cells fill 33% of it, which leaves
+room for the wide buses.
 
 Bank rows and centre band
 -------------------------
