@@ -188,12 +188,13 @@ doc/images/cre_placed.png: $(PLACED_DEF) flow/picture.tcl flow/views.tcl
 	  openroad -no_splash -threads $(CRE_THREADS) -exit flow/picture.tcl > $(CRE_BUILD)/picture.log 2>&1
 	test -s $@
 
-# picture of the routed layout, for the readme
-doc/images/cre_routed.png: $(FINAL_DEF) flow/picture.tcl flow/views.tcl
+# picture of the routed layout, for the readme, drawn with KLayout's Python module; PICTURE_RESULTS can name a
+# copy of the results folder
+PICTURE_RESULTS ?= $(CRE_BUILD)/results
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+doc/images/cre_routed.png: $(PICTURE_RESULTS)/6_final.def flow/picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) \
-	  openroad -no_splash -threads $(CRE_THREADS) -exit flow/picture.tcl > $(CRE_BUILD)/picture_routed.log 2>&1
-	test -s $@
+	$(PICTURE_PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(SYNTH_LEFS)) --png $@
 
 picture: doc/images/cre_placed.png doc/images/cre_routed.png
 
