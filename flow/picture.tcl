@@ -1,4 +1,4 @@
-# picture of a placed or routed DEF: macros, cells and pins, no supply nets
+# picture of the placed DEF: macros, cells and pins, no supply nets
 source flow/views.tcl
 read_def $::env(PICTURE_DEF)
 
@@ -11,12 +11,6 @@ proc draw_placed {file} {
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Misc/Detailed view" visible false
   gui::set_display_controls "Misc/Regions" visible false
-  # a routed layout shows its clock nets over the cells, without signal wires or fill
-  if {[info exists ::env(PICTURE_ROUTED)]} {
-    gui::set_display_controls "Nets/Signal" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Layers/*" visible true
-  }
   set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   save_image -resolution [expr {$height / 900}] $file
 }

@@ -1,0 +1,52 @@
+Layout pictures
+===============
+
+The pictures in this folder are generated files, committed with the scripts
+that draw them.
+
+====================  ====================================  ==================================
+Picture               Target and script                     Input
+====================  ====================================  ==================================
+``cre_routed.png``    ``make doc/images/cre_routed.png``,   ``6_final.def`` in the folder that
+                      ``flow/picture.py``                   ``PICTURE_RESULTS`` names
+                                                            (``build/cre/results`` by default)
+``cre_placed.png``    ``make doc/images/cre_placed.png``,   the global placement,
+                      ``flow/picture.tcl``                  ``build/cre/results/3_3_place_gp.def``
+====================  ====================================  ==================================
+
+Routed picture
+--------------
+
+The routed picture is drawn from the final DEF and the platform's LEF files.
+The macros are outlined and labelled with their bank number or metadata copy.
+Standard cells are coloured by unit. A register or wrapper cell belongs to the
+unit whose instance prefix (such as ``u_ingress``) its name carries. Most
+cells of the netlist carry no unit name, because synthesis flattens the
+combinational logic and the layout adds hold, repair and port buffers. Such a
+cell takes the unit that most of the already coloured cells on its nets have,
+in rounds outward from the named registers, with clock nets and nets of more
+than 32 cells left out. Their colour is therefore an estimate of the unit,
+not a fact of the netlist. Clock tree buffers are grey, and fill, decap and
+tap cells are left out.
+
+The clock multiplexers, root gates, synchronizers and gate-enable registers
+are black. A labelled frame marks the clock root at the core centre (``u_clk_mux``,
+``u_scan_mux_eng`` and the ``u_gate_*`` cells) and each ``*_clk_trunk_buf``.
+The routed wires of the two link-clock trunks from their buffers to
+``u_clk_mux`` are drawn 1.2 um wide, far wider than routed, so that they
+show. Every signal pin is a tick outside its die edge, coloured by its
+interface. The small groups (link clocks and controls, scan) have longer
+ticks, drawn over those of the large group beside them.
+
+The script exits with an error when an input is missing, when the DEF has no
+placed components, nets or signal pins, and when it finds no macros, no root
+gate, no ``u_clk_mux``, no routed trunk to it or no cell of a unit in the
+legend. It also fails on a unit prefix, pin or macro that the legend does not
+cover.
+
+The present ``cre_routed.png`` was made by ``make doc/images/cre_routed.png``
+with ``PICTURE_RESULTS`` set to a copy of the results folder of the routed
+layout that was built while the head of the branch was commit 0b535b7, the
+layout of the README's figures (104,810 cells). Of its cells 23,529 carry a
+unit name, 80,490 are coloured through their nets, 171 are left without a
+unit, 587 are clock tree buffers and 33 are clocking cells.
