@@ -11,7 +11,7 @@ test:
 	signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
-CI_STEPS := test place check-floorplan equiv early
+CI_STEPS := test proof-tag-alloc place check-floorplan equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -57,6 +57,12 @@ signoff-run:
 # protocol models, outside continuous integration
 model:
 	bash model/run_models.sh $(BUILD)/model
+
+# the tag allocator never offers a tag at or above NUM_TAGS, proved at 192 and 256 tags
+.PHONY: proof-tag-alloc
+proof-tag-alloc:
+	@mkdir -p $(BUILD)/formal
+	cd formal/tag_alloc && sby -f -j 2 --prefix $(abspath $(BUILD))/formal/tag_alloc tag_alloc.sby
 
 include tools/tools.mk
 include tools/measure.mk

@@ -1,0 +1,23 @@
+[tasks]
+prove192 tags192 prove
+prove256 tags256 prove
+cover192 tags192 cover
+
+[options]
+timeout 300
+prove: mode prove
+prove: depth 4
+cover: mode cover
+cover: depth 12
+
+[engines]
+smtbmc z3
+
+[script]
+tags192: read_slang -G NUM_TAGS=192 --top cre_tag_alloc cre_tag_alloc.v cre_tag_alloc_check.sv
+tags256: read_slang -G NUM_TAGS=256 --top cre_tag_alloc cre_tag_alloc.v cre_tag_alloc_check.sv
+prep -top cre_tag_alloc
+
+[files]
+../../rtl/cre_tag_alloc.v
+cre_tag_alloc_check.sv
