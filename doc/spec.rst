@@ -131,7 +131,9 @@ a read carries an error bit and a retire bit from the scoreboard through the
 bank array and the stream lists to the release, which hands the retire bit to
 the tag allocator with the tag. A retired tag stays out of the pool until the
 next engine reset, and it no longer counts as in use, neither in the total nor
-in its stream's quota.
+in its stream's quota. The tag allocator never offers a tag at or above
+``NUM_TAGS`` on ``req_tag`` nor passes one on as ``alloc_tag``, which
+``make proof-tag-alloc`` proves at 192 and 256 tags.
 
 Data flow
 =========
