@@ -72,6 +72,13 @@ to ``g < NUM_TAGS + 1``, so that tag 192 enters the pool at reset.
   assumptions, abc bmc3 stalled in the SAT call of step 193 and smtbmc with
   Z3 reached step 77, each in 15 minutes, and both runs were stopped.
 
+Yosys's native Verilog frontend ignores a ``bind`` without a message, and a
+copy of the job read that way passed prove192 with nothing to prove. The job
+therefore reads its sources with ``read_slang`` and counts the checker's
+eight statements after ``prep``. The same copy with that count then ended
+``ERROR: Assertion failed: selection contains 0 elements instead of the
+asserted 8`` and ``DONE (ERROR, rc=16)``.
+
 Testbench check
 ---------------
 

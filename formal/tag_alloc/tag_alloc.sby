@@ -17,6 +17,9 @@ smtbmc z3
 tags192: read_slang -G NUM_TAGS=192 --top cre_tag_alloc cre_tag_alloc.v cre_tag_alloc_check.sv
 tags256: read_slang -G NUM_TAGS=256 --top cre_tag_alloc cre_tag_alloc.v cre_tag_alloc_check.sv
 prep -top cre_tag_alloc
+# the assumption, five assertions and two covers of the checker; a frontend that
+# drops the bind would otherwise leave nothing to prove and pass
+select -assert-count 8 t:$check
 
 [files]
 ../../rtl/cre_tag_alloc.v
