@@ -39,6 +39,83 @@ if {[llength $faults]} {
 }
 puts "clock tree: every sram clock pin hangs below a root clock gate"
 
+# a lockup latch that the tree builder leaves alone on a leaf buffer is clocked about 20 ps ahead of every
+# other sink, since that buffer drives one pin; it moves to the nearest leaf below the same root clock gate
+# or scan mux, and its own buffer goes
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_root {buffer} {
+  for {set level 0} {$level < 20 && $buffer ne ""} {incr level} {
+    if {[string match u_gate_* [$buffer getName]] || [string match u_scan_mux_* [$buffer getName]]} {
+      return [$buffer getName]
+    }
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      return ""
+    }
+    set buffer [clock_driver [$input getNet]]
+  }
+  return ""
+}
+
+set lockups {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend lockups $inst
+  } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set lone {}
+foreach inst $lockups {
+  set leaf_net [[$inst findITerm CLK] getNet]
+  set leaf_buffer [clock_driver $leaf_net]
+  if {$leaf_buffer ne "" && [llength [$leaf_net getITerms]] == 2 && [string match clkbuf_leaf_* [$leaf_buffer getName]]} {
+    lappend lone $inst $leaf_buffer
+  }
+}
+set moved 0
+foreach {inst leaf_buffer} $lone {
+  set root [clock_root $leaf_buffer]
+  if {$root eq ""} {
+    utl::error FLW 932 "[$inst getName]: no root clock gate or scan mux above [$leaf_buffer getName]"
+  }
+  lassign [$inst getLocation] latch_x latch_y
+  set nearest ""
+  foreach leaf $leaves {
+    if {$leaf eq $leaf_buffer || [lsearch -exact $lone $leaf] >= 0} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+    if {($nearest eq "" || $distance < $nearest_distance) && [clock_root $leaf] eq $root} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 933 "[$inst getName]: no other leaf below $root"
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set leaf_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect [[$nearest findITerm Y] getNet]
+  puts "clock tree: [$inst getName] moved from [$leaf_buffer getName] to [$nearest getName] below $root"
+  [$leaf_buffer findITerm A] disconnect
+  odb::dbInst_destroy $leaf_buffer
+  odb::dbNet_destroy $leaf_net
+  incr moved
+}
+puts "clock tree: $moved lockup latches moved off leaves of their own"
+
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
