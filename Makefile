@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test ci signoff model clean
+.PHONY: all test ci signoff signoff-run release run-1us-256 model clean
 
 all: place
 
@@ -48,11 +48,37 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # the whole sign-off run on the final layout, recording its figures in runs/signoff.csv (committed after a run
-# that moves them); only the verdict SIGNOFF PASS passes the step
+# that moves them); only the verdict SIGNOFF PASS passes the step. Eight jobs take about 18 GB.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@mkdir -p $(BUILD)
-	signoff run signoff/cre.toml -j 4 --record --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
+	signoff run signoff/cre.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
 	@tail -1 $(BUILD)/signoff-run.log | grep -q "SIGNOFF PASS"
+
+# the release: sign-off with the release bars, then the hand-off views, the 1 us run at 256 tags and the
+# protocol models; every step runs, and the summary counts them
+RELEASE_STEPS := views run-1us-256 model
+
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release THREADS=$(THREADS); status=$$?; \
+	passed=0; failed=0; failures=""; \
+	if [ $$status -eq 0 ]; then passed=1; else failed=1; failures=" signoff"; fi; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed release steps:$$failures"; \
+	echo "release: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+run-1us-256:
+	bash tb/run_1us_256.sh
 
 # protocol models, outside continuous integration
 model:
