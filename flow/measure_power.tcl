@@ -117,27 +117,102 @@ foreach port [get_ports -filter "direction==input" *] {
   }
 }
 
-# sinks behind each root gate, through the tree's buffers and inverters
-proc gate_sinks {gate} {
-  set todo [get_pins -of_objects $gate -filter "direction==output"]
+# the buffers and inverters of the tree below a net, and the pins where it ends: {cells sinks}
+proc tree_below {net} {
+  set todo [list $net]
+  set cells {}
   set sinks {}
   while {[llength $todo]} {
-    set driver [lindex $todo 0]
+    set net [lindex $todo 0]
     set todo [lrange $todo 1 end]
-    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $load]
       if {[regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]} {
-        lappend todo [get_pins -of_objects $cell -filter "direction==output"]
+        lappend cells $cell
+        lappend todo [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
       } else {
         lappend sinks $load
       }
     }
   }
-  return $sinks
+  return [list $cells $sinks]
 }
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+}
+
+# clock branches, each with its tree cells and its sinks: the input buffers of the link clocks with both
+# multiplexers, the always-on branch between the scan multiplexer and the root gates, one branch per root gate,
+# and the fab_clk and scan_clk trees apart
+set link_mux [get_cells u_clk_mux.u_mux]
+set scan_mux [get_cells u_scan_mux_eng.u_mux]
+set fab_mux [get_cells u_scan_mux_fab.u_mux]
+if {[llength $link_mux] != 1 || [llength $scan_mux] != 1 || [llength $fab_mux] != 1} {
+  puts "FAIL input: the clock multiplexers u_clk_mux.u_mux, u_scan_mux_eng.u_mux and u_scan_mux_fab.u_mux are not all in the layout"
+  exit 1
+}
+set branches [dict create]
+set trunk_cells [list $link_mux $scan_mux]
+set trunk_sinks {}
+foreach net [concat [get_nets lnk5_clk] [get_nets lnk4_clk] [output_net $link_mux]] {
+  lassign [tree_below $net] cells sinks
+  lappend trunk_cells {*}$cells
+  foreach sink $sinks {
+    if {[get_full_name [get_cells -of_objects $sink]] ni {u_clk_mux.u_mux u_scan_mux_eng.u_mux}} {
+      lappend trunk_sinks $sink
+    }
+  }
+}
+dict set branches trunk [list $trunk_cells $trunk_sinks]
+lassign [tree_below [output_net $scan_mux]] cells sinks
+set aon_sinks {}
+foreach sink $sinks {
+  if {![string match ICG* [get_property [get_cells -of_objects $sink] ref_name]]} {
+    lappend aon_sinks $sink
+  }
+}
+dict set branches always-on [list $cells $aon_sinks]
+
+# one branch behind each root gate
 set gate_sinks [dict create]
 foreach gate [concat $gates $inferred] {
-  dict set gate_sinks [get_full_name $gate] [gate_sinks $gate]
+  lassign [tree_below [output_net $gate]] cells sinks
+  dict set gate_sinks [get_full_name $gate] $sinks
+  dict set branches [get_full_name $gate] [list [concat $gate $cells] $sinks]
+}
+
+# the fab_clk tree from its pin through its scan multiplexer, and the scan_clk pin's buffer
+set fab_cells [list $fab_mux]
+set fab_sinks {}
+foreach net [list [get_nets fab_clk] [output_net $fab_mux]] {
+  lassign [tree_below $net] cells sinks
+  lappend fab_cells {*}$cells
+  foreach sink $sinks {
+    if {[get_full_name [get_cells -of_objects $sink]] ne "u_scan_mux_fab.u_mux"} {
+      lappend fab_sinks $sink
+    }
+  }
+}
+dict set branches fab_clk [list $fab_cells $fab_sinks]
+lassign [tree_below [get_nets scan_clk]] cells sinks
+dict set branches scan_clk [list $cells {}]
+
+# the standard cells that each branch clocks; the srams are counted apart
+set branch_sinks [dict create]
+foreach name [dict keys $branches] {
+  lassign [dict get $branches $name] cells sinks
+  set clocked {}
+  set srams 0
+  foreach sink $sinks {
+    set cell [get_cells -of_objects $sink]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      incr srams
+    } else {
+      lappend clocked $cell
+    }
+  }
+  dict set branch_sinks $name [list $clocked $srams]
+  puts "clock branch $name: [llength $cells] tree cells, [llength $sinks] sinks ($srams sram)"
 }
 
 # registers that the flow added (lockup latches) take the activity that the power tool propagates
@@ -237,12 +312,33 @@ foreach run {workload idle} {
   set cells [expr {$total - $macro - $pad}]
   set cell_leakage [expr {$leakage - $macro_leakage - $pad_leakage}]
   dict set power $run $cells
-  set verdict [expr {[llength $missing] || [llength $mismatched] ? "FAIL" : "PASS"}]
-  puts [format "%s %s power %.3f mW of standard cells (sequential %.3f, combinational %.3f, clock tree %.3f, leakage %.3f in all), macros %.3f mW apart, %.0f ns of %s, %d added registers propagated%s%s" \
+
+  # each clock branch: its tree cells, which the clock tree group holds, and the standard cells that it clocks
+  set tree_sum 0.0
+  foreach name [dict keys $branches] {
+    set tree 0.0
+    foreach cell [lindex [dict get $branches $name] 0] {
+      set tree [expr {$tree + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+    }
+    lassign [dict get $branch_sinks $name] clocked srams
+    set registers_power 0.0
+    foreach cell $clocked {
+      set registers_power [expr {$registers_power + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+    }
+    set tree_sum [expr {$tree + $tree_sum}]
+    puts [format "  %s branch %s: tree %.3f mW in %d cells, %.3f mW in the %d standard cells that it clocks, %d sram apart" \
+      $run $name [expr {$tree * 1e3}] [llength [lindex [dict get $branches $name] 0]] [expr {$registers_power * 1e3}] \
+      [llength $clocked] $srams]
+  }
+  set branches_short [expr {abs($tree_sum - $clock) > 0.01 * $clock + 1e-6}]
+  puts [format "  %s clock branches %.3f mW of the clock tree group's %.3f mW" $run [expr {$tree_sum * 1e3}] [expr {$clock * 1e3}]]
+  set verdict [expr {[llength $missing] || [llength $mismatched] || $branches_short ? "FAIL" : "PASS"}]
+  puts [format "%s %s power %.3f mW of standard cells (sequential %.3f, combinational %.3f, clock tree %.3f, leakage %.3f in all), macros %.3f mW apart, %.0f ns of %s, %d added registers propagated%s%s%s" \
     $verdict $run [expr {$cells * 1e3}] [expr {$sequential * 1e3}] [expr {$combinational * 1e3}] [expr {$clock * 1e3}] \
     [expr {$cell_leakage * 1e3}] [expr {$macro * 1e3}] [expr {$duration * 1e9}] $file [llength $added] \
     [expr {[llength $missing] ? ", [llength $missing] registers, inputs or kit cell and macro pins without activity, such as [lrange $missing 0 4]" : ""}] \
-    [expr {[llength $mismatched] ? ", the power tool does not take the recorded activity behind $mismatched" : ""}]]
+    [expr {[llength $mismatched] ? ", the power tool does not take the recorded activity behind $mismatched" : ""}] \
+    [expr {$branches_short ? ", the clock branches do not add up to the clock tree group" : ""}]]
   if {$verdict eq "FAIL"} {
     incr failed
   }
