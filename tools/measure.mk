@@ -1,5 +1,6 @@
-# the project's own measurements of the routed layout: eng_clk insertion and skew per mode, utilization and
-# slvt share, and the idle power ratio from activity that poppy records on the RTL in the workload and idle runs
+# the project's own measurements of the routed layout: eng_clk insertion and skew per mode, its high and low
+# phases per mode and corner, utilization and slvt share, and the idle power ratio from activity that poppy
+# records on the RTL in the workload and idle runs
 #
 # Include after tools.mk, which gives SLOW_LIBS and RTL_FILES.
 
@@ -14,7 +15,12 @@ ACTIVITY := $(MEASURE_BUILD)/activity
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 MACRO_MODELS := $(shell python3 -c 'import tomllib; print(" ".join(f for m in tomllib.load(open("signoff/cre.toml", "rb")).get("macro", []) for f in m["model"]))')
 
-MEASURE_OPENROAD = RESULTS=$(RESULTS) STAGE=$(STAGE) MEASURE_BUILD=$(abspath $(MEASURE_BUILD)) MEASURE_LIBS='$(SLOW_LIBS)' \
+# one corner's libraries a session: slow unless a target takes the fast list, whose file names differ only in
+# the corner (the sram views have one corner)
+FAST_LIBS ?= $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
+MEASURE_LIBS = $(SLOW_LIBS)
+
+MEASURE_OPENROAD = RESULTS=$(RESULTS) STAGE=$(STAGE) MEASURE_BUILD=$(abspath $(MEASURE_BUILD)) MEASURE_LIBS='$(MEASURE_LIBS)' \
   openroad -no_splash -threads $(MEASURE_THREADS) -exit
 
 # runs one measurement script into a log and prints its verdicts; no verdict or a non-zero exit fails
@@ -27,10 +33,13 @@ define measure_run
 	    grep -E '^(\[ERROR|Error|FAIL input)' $(3) | head -5; exit 1; fi
 endef
 
-.PHONY: measure measure-clock measure-clock-full measure-clock-half measure-cells measure-power measure-activity
+PULSE_RUNS := $(foreach mode,full half,$(foreach corner,slow fast,measure-pulse-$(mode)-$(corner)))
 
-# the activity first, then the four measurements side by side, one thread each; the summary counts them
-MEASURE_STEPS := measure-cells measure-clock-full measure-clock-half measure-power
+.PHONY: measure measure-clock measure-clock-full measure-clock-half measure-cells measure-power measure-activity \
+  measure-pulse $(PULSE_RUNS)
+
+# the activity first, then the five measurements side by side, one thread each; the summary counts them
+MEASURE_STEPS := measure-cells measure-clock-full measure-clock-half measure-power measure-pulse
 
 measure:
 	@mkdir -p $(MEASURE_BUILD) && rm -f $(MEASURE_BUILD)/*.status
@@ -56,6 +65,18 @@ measure-clock: measure-clock-full measure-clock-half
 
 measure-clock-full measure-clock-half: measure-clock-%:
 	$(call measure_run,flow/measure_clock.tcl,MODE=$*,$(MEASURE_BUILD)/clock_$*.log)
+
+# eng_clk phases in both modes at both corners, one session after another; every session runs
+measure-pulse:
+	@failed=""; for run in $(PULSE_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(MEASURE_TOP) $$run MEASURE_THREADS=$(MEASURE_THREADS) || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+measure-pulse-%-fast: MEASURE_LIBS = $(FAST_LIBS)
+
+$(PULSE_RUNS): measure-pulse-%:
+	$(call measure_run,flow/measure_pulse.tcl,MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)),$(MEASURE_BUILD)/pulse_$*.log)
 
 measure-cells:
 	$(call measure_run,flow/measure_cells.tcl,,$(MEASURE_BUILD)/cells.log)
