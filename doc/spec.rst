@@ -561,8 +561,8 @@ The eng_clk tree is, in order:
 #. one distribution tree per branch
 
 The fab_clk tree runs from its pin at the middle of the south edge through
-``u_scan_mux_fab`` to the fabric side of ``cre_regs``, which is placed near the
-south middle gap.
+``u_scan_mux_fab`` to the fabric side of ``cre_regs``. The placer puts most of ``cre_regs`` in
+the north middle gap, beside the tag allocator.
 
 Insertion and skew
 ------------------
@@ -589,10 +589,15 @@ The port budgets count from the mean arrival of the capturing or launching
 clock at the block's registers, which the chip balances against the
 controller's and the hub's trees within the insertion limit.
 
+The tree builder can leave a lockup latch alone on a leaf buffer, which then
+drives a single pin and clocks the latch about 20 ps ahead of every other
+sink. After the tree is built, each such latch is moved to the nearest leaf
+below the same root gate or scan multiplexer, and its buffer is removed.
+
 The insertion delay counts from the edge at the link clock pin to the latest
-sink, as the timed clock path gives it. On the routed layout it is 301.8 ps in
-full and 299.7 ps in half, with 76.3 and 75.3 ps of skew; the latest sink is
-the clock pin of the east metadata SRAM (``make measure``, runs/clock_measure.rst).
+sink, as the timed clock path gives it. On the routed layout of commit 1c2439d
+it is 296.5 ps in full and 294.7 ps in half, with 63.6 and 62.6 ps of skew, so
+the skew has 16.4 ps of margin (``make measure``, runs/clock_lockup.rst).
 
 Root-gate enables
 -----------------
@@ -820,11 +825,18 @@ Routing layers
 Signals are routed on M1 to M7. M8 and M9 carry only the power mesh. The
 macros block M1 to M4, so the buses cross the rows on M5 to M7.
 
+The read buses of all sixteen banks meet in the release's selection logic, east
+of the clock root, whose cells have up to eight inputs. Global placement aims
+at 90% of the routing tracks there instead of 100%, because the clock tree and
+the repairs after placement add wires. Global routing then ends with no
+overflow (runs/route_overflow.rst).
+
 Power grid
 ----------
 
 The grid has M1 and M2 rails on every cell row, M5 and M6 straps on a pitch of
-5.4 um, and an M8 and M9 mesh on a pitch of 10.8 um with the block's supply
+5.4 um (the M6 straps 0.16 um wide, to leave the read buses tracks over the
+banks), and an M8 and M9 mesh on a pitch of 10.8 um with the block's supply
 pins on M9. M6 and M8 both run east to west, so sparse M7 straps on the mesh
 pitch join them. The M5 straps also cross every macro and drop onto its M4
 supply stripes. The stripes of a bank lie across its full width on a pitch of
