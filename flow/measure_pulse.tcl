@@ -1,5 +1,6 @@
-# eng_clk high and low phases after the multiplexer and the tree, in one mode at one corner; exits 1 on a pulse under
-# the limit or on a layout it cannot read
+# eng_clk high and low phases after the multiplexer and the tree, in one mode at one corner, as figures; exits 1 on a
+# layout or report it cannot read. The switch simulation judges the multiplexer's pulses, and the sign-off run the
+# library pulse widths and the sram periods, so no limit is applied here.
 set results $::env(RESULTS)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set mode $::env(MODE)
@@ -35,10 +36,9 @@ if {![llength $clock]} {
   exit 1
 }
 set period [get_property $clock period]
-set limit [expr {[info exists ::env(PULSE_PS)] ? $::env(PULSE_PS) : 500.0}]
 set pessimism [expr {[sta::crpr_enabled] ? "removed ([sta::crpr_mode])" : "kept"}]
-puts [format "eng_clk period %.1f ps, ideal phase %.1f ps, limit %.1f ps, clock reconvergence pessimism %s" \
-  $period [expr {$period / 2.0}] $limit $pessimism]
+puts [format "eng_clk period %.1f ps, ideal phase %.1f ps, clock reconvergence pessimism %s" \
+  $period [expr {$period / 2.0}] $pessimism]
 
 # sinks: every register and sram clock pin that eng_clk reaches
 set sinks {}
@@ -104,12 +104,8 @@ foreach pin $sinks {
   }
 }
 
-set failed 0
-proc verdict {ok text} {
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
-  if {!$ok} {
-    incr ::failed
-  }
+proc figure {text} {
+  puts "FIGURE $text"
 }
 
 # the multiplexer output, the scan multiplexer output, then the sinks
@@ -122,10 +118,8 @@ foreach {label pins} [list "after the link multiplexer" [get_pins u_clk_mux.u_mu
     exit 1
   }
   lassign [worst_phases $pins $period] high high_pin low low_pin high_bound low_bound pin
-  verdict [expr {$high >= $limit}] [format "%s %s eng_clk high phase %.1f ps %s at %s, limit %.1f ps" \
-    $mode $corner $high $label $high_pin $limit]
-  verdict [expr {$low >= $limit}] [format "%s %s eng_clk low phase %.1f ps %s at %s, limit %.1f ps" \
-    $mode $corner $low $label $low_pin $limit]
+  figure [format "%s %s eng_clk high phase %.1f ps %s at %s" $mode $corner $high $label $high_pin]
+  figure [format "%s %s eng_clk low phase %.1f ps %s at %s" $mode $corner $low $label $low_pin]
   puts [format "  rise %.1f / %.1f ps and fall %.1f / %.1f ps after their edges (late / early) at %s" \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
     [expr {[get_property $pin arrival_max_fall] - $period / 2.0}] [expr {[get_property $pin arrival_min_fall] - $period / 2.0}] \
@@ -184,10 +178,10 @@ if {[llength $unchecked] || ![dict size $checked]} {
   puts "FAIL pulse width: [llength $unchecked] register clock pins without a pulse-width check, such as [lrange $unchecked 0 4]"
   exit 1
 }
-verdict [expr {$worst_slack >= 0}] [format "%s %s pulse-width slack %.2f ps at %s over %d eng_clk clock pins with library widths" \
+figure [format "%s %s pulse-width slack %.2f ps at %s over %d eng_clk clock pins with library widths" \
   $mode $corner $worst_slack $slack_at [dict size $checked]]
-verdict [expr {$worst_width >= $limit}] [format "%s %s shortest eng_clk phase of the pulse-width check %.2f ps at %s, limit %.1f ps" \
-  $mode $corner $worst_width $width_at $limit]
+figure [format "%s %s shortest eng_clk phase of the pulse-width check %.2f ps at %s" \
+  $mode $corner $worst_width $width_at]
 
 # the sram views give a minimum period and no pulse width
 with_output_to_variable report {
@@ -206,7 +200,12 @@ foreach line [split $report "\n"] {
     exit 1
   }
 }
-verdict [expr {$periods == [llength $macros] && $worst_period >= 0}] [format "%s %s sram minimum-period slack %.2f ps over %d of %d sram clock pins (typical sram views, estimate)" \
+if {$periods != [llength $macros]} {
+  puts "FAIL minimum period: [llength $macros] sram clock pins, $periods checks read"
+  exit 1
+}
+figure [format "%s %s sram minimum-period slack %.2f ps over %d of %d sram clock pins (typical sram views, estimate)" \
   $mode $corner $worst_period $periods [llength $macros]]
 report_check_types -min_pulse_width -verbose -max_count 1 -digits 2
-exit [expr {$failed > 0}]
+puts [format "PASS %s %s eng_clk phases measured at %d register and %d sram clock pins" $mode $corner [llength $registers] [llength $macros]]
+exit 0
