@@ -27,7 +27,7 @@ MEASURE_OPENROAD = RESULTS=$(RESULTS) STAGE=$(STAGE) MEASURE_BUILD=$(abspath $(M
 define measure_run
 	@mkdir -p $(MEASURE_BUILD)
 	@start=$$(date +%s); $(2) $(MEASURE_OPENROAD) $(1) > $(3) 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL) ' $(3); \
+	  grep -E '^(PASS|FAIL|FIGURE) ' $(3); \
 	  echo "$(notdir $(3)): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ] || ! grep -qE '^PASS ' $(3) || grep -qE '^FAIL ' $(3); then \
 	    grep -E '^(\[ERROR|Error|FAIL input)' $(3) | head -5; exit 1; fi
