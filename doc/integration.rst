@@ -3,91 +3,354 @@ cre Integration Notes
 =====================
 
 The cre block is handed to chip integration as one flat hard block of
-220.644 by 353.16 um in ASAP7, with 1,290 signal pins and the supply pins
-``VDD`` and ``VSS``. ``make views`` writes its views under
-``build/cre/views/`` from the final routed database, after the layout has
-reached GDS. The ports and their timing are specified in the cre Interface
-Specification, and the outline, pins and power grid in the cre Specification,
-section Floorplan.
+220.644 by 353.160 um in ASAP7, with 1,290 signal pins and the supply pins
+``VDD`` and ``VSS``. The accelerator has four host ports, and each port gets
+its own engine, placed from the same views. Each engine takes its own link
+clocks, link reset, rate select and pause handshake from its port's
+controller, its own tag port and release port, its own AHB-Lite select and its
+own eight scan chains. ``fab_clk`` and the AHB-Lite bus can be shared, since
+every engine is an ordinary slave.
+
+The ports and their timing are specified in the cre Interface Specification,
+and the outline, pins and power grid in the cre Specification, section
+Floorplan. Every figure names the run that gave it, and unless a sentence says
+otherwise the run was made on the layout of commit 5050216. ``make views`` is
+the run for the views, the pin map and the timing comparison.
 
 Views
 =====
 
-=======================  ==========================  =================================================
-File                     View                        Source
-=======================  ==========================  =================================================
-``cre.gds``              layout                      copy of the final merged GDS
-``cre.lef``              abstract                    ``write_abstract_lef`` on the final database
-``cre.v``                gate netlist                copy of the final netlist
-``cre.spef``             parasitics                  copy of the extraction of the routed layout
-``cre_<mode>.sdc``       constraints of one mode     ``write_sdc`` after reading the mode's committed
-                                                     constraints on the final database
-``cre_<mode>_ss.lib``    timing model, slow corner   ``write_timing_model``, one session per model
-``cre_<mode>_ff.lib``    timing model, fast corner   ``write_timing_model``, one session per model
-=======================  ==========================  =================================================
+``make views`` builds the layout to GDS if it is not built, then writes the
+views under ``build/cre/views/`` from the final routed database.
+
+==========================  ============================  ===============================================
+File                        View                          Source
+==========================  ============================  ===============================================
+``cre.gds``                 layout                        copy of the final merged GDS
+``cre.lef``                 abstract                      ``write_abstract_lef`` on the final database
+``cre.v``                   gate netlist                  copy of the final netlist
+``cre_ss.spef``             parasitics, slow corner       copy of the final extraction
+``cre_ff.spef``             parasitics, fast corner       copy of the same extraction
+``cre_scan_chains.txt``     scan chain order              copy of the scan stitch's chain file
+``cre_<mode>.sdc``          constraints of one mode       ``write_sdc`` after reading the mode's
+                                                          committed constraints on the final database
+``cre_<mode>_ss.lib``       timing model, slow corner     ``write_timing_model``, one session per model
+``cre_<mode>_ff.lib``       timing model, fast corner     ``write_timing_model``, one session per model
+==========================  ============================  ===============================================
 
 The modes are ``full``, ``half`` and ``shift``, as in the cre Specification,
-section Clocks and modes.
+section Clocks and modes. The slow corner is the kit's SS libraries at 0.63 V
+and 100 C, the fast corner its FF libraries at 0.77 V and 0 C.
 
-The abstract blocks every layer that the block uses over the whole die, the
-pins excepted, so the top routes no wire across the block.
+The ASAP7 platform has a single extraction rule set with one process corner,
+and neither a maximum nor a minimum RC set. Both SPEF files therefore hold the
+one extraction of the routed layout under the name of each corner, and they
+are equal byte for byte. The sign-off timing reads the same rule set at every
+corner. No RC spread is modelled, so the slow corner's setup and the fast
+corner's hold are as good as the single set allows and no better.
+
+The abstract blocks every layer from M1 to M9 over the whole die, the pin
+shapes excepted, so the top routes no wire across the block. It declares no
+symmetry, so each engine is placed in the abstract's own orientation, with the
+link side to the west.
 
 Each SDC is written in a session that has read the mode's committed
 constraints with the clock tree built, both corners and the parasitics. The
-file is flat and stands alone: it sources no other file, calls no procedure,
+file is flat and stands alone. It sources no other file, calls no procedure
 and holds every port delay as a number with its reference pin. The driving
 cell of the inputs loses the slow library's name, so that the file reads at
 either corner. The comments of the committed constraints, which give the
-reason for every exception, are not carried over. The files in
+reason for every exception, are not carried over, so the files in
 ``constraints/`` remain the reference.
 
-Each timing model is written in a session of its own, with only its corner's
+Each timing model is written in a session of its own with only its corner's
 libraries loaded, because with both corners loaded the fast model takes the
 slow clock-to-output and would hide hold misses at the top. The models are
-written from copies of the committed constraints that ``make views`` makes
-without the ``set_driving_cell`` line, since the model would otherwise count
-the clock port's driving cell into every arc. Their input arcs are tables of
-the input transition, which the top's own drivers set.
+written from copies of the committed constraints without the
+``set_driving_cell`` line, since the model would otherwise count the clock
+port's driving cell into every arc.
 
-``make views`` fails when a view is missing or empty, or when a session fails
-or reports a constraint on an object that the layout lacks. Every model is
-read back by the timer and must have a pin of the same direction for each
-signal port of the routed block, a minimum and maximum clock tree path on the
-engine clock pin, a clock-to-output arc from that pin on every tag and release
-output (and scan output in shift), and both setup and hold against the same
-clocks on every synchronous input. An instance of the model is then timed from
-the engine clock pin to ``rel_valid``, and the fast model must be earlier than
-the slow one on both the late and the early side. Every SDC is read on
-``cre.v`` and ``cre.spef`` at both corners from a folder of its own, away
-from the repository root, and any warning on an object that the file names
-fails the check.
+``make views`` fails when a view is missing or empty, when a session fails or
+reports a constraint on an object that the layout lacks, when a model lacks a
+pin, an arc or a clock tree path that the block has, when the fast model is
+not faster than the slow one, when an SDC read back on ``cre.v`` with its
+corner's SPEF warns about an object that it names, or when a model differs
+from the flat layout beyond the tolerance of the section Timing models.
+
+Pins
+====
+
+Every signal pin is a shape of 0.024 by 0.084 um at the die edge. The spans
+count along the edge from the die's south-west corner, in um.
+
+===============  ==========  =====  ======  ==================  =================================
+Interface        Edge        Layer  Pins    Span                Ports
+===============  ==========  =====  ======  ==================  =================================
+Ingress          west        M4     611     90.300 to 262.860   ``cpl_*``
+Link             west        M4     6       176.316 to 177.708  link clocks, ``rate_sel``,
+                                                                ``eng_rst_n``, ``pause_req``,
+                                                                ``pause_ack``
+Tag port         north       M5     31      98.700 to 121.932   ``req_*``
+Release          east        M4     535     90.300 to 262.860   ``rel_*``
+AHB-Lite         south       M5     88      86.748 to 135.564   ``fab_clk``, ``ahb_*``
+Scan             south       M5     19      80.604 to 140.028   ``scan_*``
+===============  ==========  =====  ======  ==================  =================================
+
+The link pins sit at mid-height among the ingress pins, and the scan pins at
+both ends of the south group. The pitch is 0.240 to 0.288 um on the west edge
+(617 pins), 0.288 to 0.336 um on the east edge (535), 0.768 to 0.816 um on the
+north edge (31) and 0.528 to 0.576 um on the south edge (107).
+
+==============  =====  =====  =========
+Pin             Edge   Layer  Place, um
+==============  =====  =====  =========
+``eng_rst_n``   west   M4     176.316
+``rate_sel``    west   M4     176.604
+``lnk5_clk``    west   M4     176.844
+``lnk4_clk``    west   M4     177.132
+``pause_req``   west   M4     177.420
+``pause_ack``   west   M4     177.708
+``scan_clk``    south  M5     86.220
+``fab_clk``     south  M5     86.748
+==============  =====  =====  =========
+
+Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh.
+
+Clocks
+======
+
+===============  ==================  ==========  ===========  ==============================
+Pin              Source              Period      Modes        Drives
+===============  ==================  ==========  ===========  ==============================
+``lnk5_clk``     PHY, Gen5           1.0 ns      full, half   eng_clk in full, and the
+                                                              multiplexer's own registers
+``lnk4_clk``     PHY, Gen4           2.0 ns      full, half   eng_clk in half, and the
+                                                              multiplexer's own registers
+``fab_clk``      fabric PLL          2.5 ns      full, half   the AHB-Lite side
+``scan_clk``     test controller     10.0 ns     shift        both trees
+===============  ==================  ==========  ===========  ==============================
+
+The three functional clocks are asynchronous to one another. eng_clk has no
+pin. The glitch-free multiplexer makes it from the selected link clock at the
+centre of the core. Both link clocks must run at power-up and through a rate
+switch, because the multiplexer passes each clock's enable to the other
+through synchronizers clocked by both. The selected one must run through an
+engine reset, since every register is reset synchronously. In shift the
+constraints keep the link clocks at their own periods, and there they reach
+only the multiplexer's registers. ``fab_clk`` must run for the engine to take requests, because the engine
+holds ``req_ready`` at 0 until the fabric side has sent it a configuration.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers. Counted from an edge at the clock pin with no transition time, the
+flat timing of ``make views`` gives these means.
+
+===========  =====  ===========  ===========
+Clock        Mode   Slow (ps)    Fast (ps)
+===========  =====  ===========  ===========
+eng_clk      full   255.7        169.6
+eng_clk      half   254.3        168.3
+fab_clk      both   180.4        126.3
+scan_clk     shift  254.4        173.4
+===========  =====  ===========  ===========
+
+``make measure-clock`` on the same layout gives an eng_clk insertion delay of
+301.8 ps in full and 299.7 ps in half, with 76.3 and 75.3 ps of skew, at the
+slow corner with the late derate and the driving cell of the constraints on
+the pin. The latest sink in both modes is the clock pin of the east metadata
+SRAM, whose pin load comes from its typical-only view, so both maxima are
+estimates.
+
+Port budgets
+============
+
+A port budget is the share of its clock's period left to the chip (cre
+Interface Specification, section Conventions). An input must be valid at the
+block's pin no later than its budget after the mean arrival, and it must not
+change before the mean arrival. An output is valid at the block's pin no
+later than its budget before the next mean arrival, and it does not change
+before the mean arrival. The chip balances the controller's and the hub's
+trees against the mean arrival within the insertion limit.
+
+==========================  =========  =========  ======  ===========  ===========
+Ports                       Clock      Direction  Budget  Full, ps     Half, ps
+==========================  =========  =========  ======  ===========  ===========
+``cpl_*``                   eng_clk    in         45%     450          900
+tag port inputs             eng_clk    in         40%     400          800
+``req_ready``, ``req_tag``  eng_clk    out        40%     400          800
+``rel_ready``               eng_clk    in         55%     550          1,100
+``rel_*`` outputs           eng_clk    out        55%     550          1,100
+scan data ports             eng_clk    both       50%     500          1,000
+``ahb_*``                   fab_clk    both       50%     1,250        1,250
+==========================  =========  =========  ======  ===========  ===========
+
+The tag port inputs are ``req_valid``, ``req_stream``, ``req_addr`` and
+``req_len``, and the scan data ports ``scan_in`` and ``scan_out``, which are
+idle in full and half. In shift every synchronous port is timed against ``scan_clk``
+with a budget of 5,000 ps. Counted from the edge at the clock pin,
+``cpl_data`` must therefore be valid within 255.7 + 450 = 705.7 ps of the
+``lnk5_clk`` edge at the west pin at the slow corner in full, and must keep
+its value until 255.7 ps after that edge at the slow corner and 169.6 ps at
+the fast corner. ``pause_ack`` is read asynchronously and
+``rate_sel``, ``eng_rst_n`` and ``pause_req`` are asynchronous inputs. The
+constraints bound each of them by a maximum delay of 1,000 ps with no hold
+check.
 
 Timing models
 =============
 
-The slow corner is the kit's SS libraries at 0.63 V and 100 C and the fast
-corner its FF libraries at 0.77 V and 0 C. Both use the one RC set of the
-extraction. The arcs carry the block's own derate, 5% on cells and nets and
-10% on the SRAMs, so the top should not derate the cre cell again.
+A model's arcs count from the edge at the clock pin. Its setup and hold arcs
+give the time before and after that edge in which an input must be stable,
+and its clock-to-output arcs the time after it at which an output changes.
+Both include the block's clock tree, and the clock tree paths of the clock
+pins give the insertion delay alone. The arcs hold no uncertainty. Check arcs
+are tables of the clock and input transitions, and output arcs tables of the
+clock transition and the load, up to each output's ``max_capacitance`` (92.16
+fF, or 184.32 fF on eight outputs, at the slow corner).
 
-The clock-to-output of ``rel_valid`` below was timed through each model with
-an ideal clock edge at the engine clock pin and a load of 5 fF, in the
-``make views`` run on the routed layout built from commit 0b535b7.
+The model's delay arcs (clock-to-output and the clock tree paths) are written
+without the block's 5% derate, while its setup and hold arcs carry it. The top
+must therefore derate the cre instance's cell delays by 0.95 early and 1.05
+late, as it does its own cells, and must not derate its timing checks. A top
+whose ``set_timing_derate -cell_delay`` covers every cell does this unasked.
+The clock tree path of the engine clock pin reads 27.5 to 271.0 ps at the slow
+corner without the derate.
 
-==================  ==========  ==========  ==============  ===============
-File                Mode        Corner      Engine clock    ``rel_valid``
-                                                            late / early
-==================  ==========  ==========  ==============  ===============
-``cre_full_ss``     full        slow        ``lnk5_clk``    390.1 / 366.8 ps
-``cre_full_ff``     full        fast        ``lnk5_clk``    239.7 / 226.6 ps
-``cre_half_ss``     half        slow        ``lnk4_clk``    388.3 / 365.8 ps
-``cre_half_ff``     half        fast        ``lnk4_clk``    238.1 / 225.6 ps
-``cre_shift_ss``    shift       slow        ``scan_clk``    390.4 / 367.7 ps
-``cre_shift_ff``    shift       fast        ``scan_clk``    244.6 / 231.8 ps
-==================  ==========  ==========  ==============  ===============
+Comparison with the flat layout
+-------------------------------
 
-The same run read each SDC back on the netlist and parasitics with the
-following worst slacks.
+``make views`` times each model in an instance of its own, with the clocks at
+their pins, the ports without external delay, 5 fF on each output and the
+derate above, and compares it port by port with the flat layout at the same
+corner and mode. The flat side reads ``cre.v`` with its corner's SPEF and the
+mode's constraints without the driving cell, as the model was written, with
+clocks propagated. Both sides leave out the uncertainty. The flat side takes
+the arrival at an input port back off, so that its setup and hold count from
+the edge at the clock pin as the model's do, and it takes no reconvergence
+credit. Its port delays count from a register's clock pin, whose path shares
+the trunk and the multiplexers with the capture path, and a launch outside the
+block shares none of it. A model figure more than 2 ps from the flat one fails
+the check unless the difference is explained.
+
+The table gives full mode, with the engine ports against ``lnk5_clk`` and the
+AHB-Lite ports against ``fab_clk``. Setup and hold are in ps before and after
+the clock edge at the pin, and a negative setup allows the input to arrive
+after the edge. Late and early are the clock-to-output in ps. No compared path
+passes an SRAM.
+
+===================  ======  =======  =======  ========  =======  =======  ========
+Port                 Arc     Slow                          Fast
+-------------------  ------  --------------------------  --------------------------
+\                    \       Model    Flat     Diff      Model    Flat     Diff
+===================  ======  =======  =======  ========  =======  =======  ========
+``cpl_valid``        setup   198.1    197.8    +0.3      63.1     63.0     +0.1
+``cpl_valid``        hold    135.9    130.9    +5.0 (1)  114.0    111.9    +2.1 (1)
+``cpl_sop``          setup   -22.5    -22.3    -0.2      -60.1    -60.0    -0.1
+``cpl_sop``          hold    105.6    106.2    -0.6      114.8    115.2    -0.4
+``cpl_hdr[72]``      setup   -14.5    -14.3    -0.2      -56.1    -56.0    -0.1
+``cpl_hdr[72]``      hold    115.9    116.4    -0.5      118.4    118.7    -0.3
+``cpl_data[0]``      setup   -0.1     0.0      -0.1      -53.6    -53.4    -0.2
+``cpl_data[0]``      hold    103.2    103.2    +0.0      113.8    113.8    +0.0
+``cpl_data[511]``    setup   -23.3    -23.2    -0.1      -60.7    -60.5    -0.2
+``cpl_data[511]``    hold    126.4    126.3    +0.1      122.0    122.0    +0.0
+``req_valid``        setup   147.3    146.9    +0.4      53.1     53.0     +0.1
+``req_valid``        hold    183.7    184.3    -0.6      129.7    129.8    -0.1
+``req_stream[3]``    setup   75.7     75.6     +0.1      6.4      6.4      +0.0
+``req_stream[3]``    hold    140.1    141.0    -0.9      108.5    109.0    -0.5
+``req_len[8]``       setup   -45.1    -45.4    +0.3      -61.5    -61.6    +0.1
+``req_len[8]``       hold    159.4    160.0    -0.6      121.9    122.3    -0.4
+``req_ready``        late    651.9    651.6    +0.3      367.0    367.1    -0.1
+``req_ready``        early   446.6    446.6    +0.0      258.7    258.8    -0.1
+``req_tag[0]``       late    486.8    487.5    -0.7      275.4    275.6    -0.2
+``req_tag[0]``       early   406.1    406.4    -0.3      236.0    236.1    -0.1
+``req_tag[7]``       late    561.8    562.5    -0.7      311.7    311.7    +0.0
+``req_tag[7]``       early   464.5    464.8    -0.3      267.6    267.6    +0.0
+``rel_ready``        setup   63.0     63.0     +0.0      6.1      6.2      -0.1
+``rel_ready``        hold    162.3    163.2    -0.9      123.7    124.1    -0.4
+``rel_valid``        late    409.6    410.4    -0.8      251.7    251.9    -0.2
+``rel_valid``        early   348.5    348.6    -0.1      215.2    215.2    +0.0
+``rel_sop``          late    423.6    424.2    -0.6      254.2    254.3    -0.1
+``rel_sop``          early   358.2    358.3    -0.1      218.8    218.8    +0.0
+``rel_tag[7]``       late    423.9    424.7    -0.8      252.0    252.2    -0.2
+``rel_tag[7]``       early   357.6    357.7    -0.1      216.9    216.9    +0.0
+``rel_data[0]``      late    428.3    429.0    -0.7      256.3    256.5    -0.2
+``rel_data[0]``      early   359.5    359.6    -0.1      219.8    219.8    +0.0
+``rel_data[511]``    late    442.6    443.1    -0.5      262.0    262.1    -0.1
+``rel_data[511]``    early   371.0    371.0    +0.0      225.1    225.0    +0.1
+``ahb_hresetn``      setup   271.4    271.4    +0.0      119.2    119.2    +0.0
+``ahb_hresetn``      hold    17.4     12.5     +4.9 (1)  32.3     29.6     +2.7 (1)
+``ahb_hsel``         setup   292.7    292.7    +0.0      105.9    105.9    +0.0
+``ahb_hsel``         hold    -89.8    -89.5    -0.3      -5.9     -5.8     -0.1
+``ahb_haddr[2]``     setup   113.7    113.7    +0.0      24.7     24.6     +0.1
+``ahb_haddr[2]``     hold    13.4     13.6     -0.2      34.5     34.7     -0.2
+``ahb_hwdata[0]``    setup   215.0    214.9    +0.1      82.6     82.5     +0.1
+``ahb_hwdata[0]``    hold    -40.7    -40.1    -0.6      15.2     15.5     -0.3
+``ahb_hrdata[0]``    late    968.4    968.2    +0.2      525.5    525.4    +0.1
+``ahb_hrdata[0]``    early   544.5    544.8    -0.3      311.4    311.5    -0.1
+``ahb_hrdata[24]``   late    808.4    807.9    +0.5      433.8    433.7    +0.1
+``ahb_hrdata[24]``   early   554.6    554.8    -0.2      310.2    310.3    -0.1
+===================  ======  =======  =======  ========  =======  =======  ========
+
+(1) The shortest path from ``cpl_valid`` and from ``ahb_hresetn`` passes an
+AO32x1 whose arcs have conditions. The layout tool, which writes the model,
+takes the fastest conditional arc on the early side, and the sign-off timer
+takes the unconditional arc, so the model asks up to 5.5 ps more hold of the
+top than the layout needs. The difference is on the safe side. The check
+accepts it for these two ports only, within 0 to 6 ps, and only where the flat
+path passes an AO32x1.
+
+In shift the scan ports are compared against ``scan_clk``, with one port of
+each functional interface.
+
+===================  ======  =======  =======  ========  =======  =======  ========
+Port                 Arc     Slow                          Fast
+-------------------  ------  --------------------------  --------------------------
+\                    \       Model    Flat     Diff      Model    Flat     Diff
+===================  ======  =======  =======  ========  =======  =======  ========
+``scan_en``          setup   1155.9   1156.1   -0.2      539.3    539.5    -0.2
+``scan_en``          hold    97.4     97.8     -0.4      98.2     98.3     -0.1
+``scan_in[0]``       setup   -4.2     -3.7     -0.5      -55.2    -54.9    -0.3
+``scan_in[0]``       hold    105.3    105.5    -0.2      109.6    109.6    +0.0
+``scan_in[7]``       setup   -64.3    -63.8    -0.5      -63.3    -63.0    -0.3
+``scan_in[7]``       hold    165.1    165.4    -0.3      116.9    116.9    +0.0
+``scan_out[0]``      late    491.9    492.2    -0.3      312.4    312.3    +0.1
+``scan_out[0]``      early   417.6    417.3    +0.3      269.0    268.7    +0.3
+``scan_out[7]``      late    481.4    481.7    -0.3      298.1    297.9    +0.2
+``scan_out[7]``      early   409.0    408.9    +0.1      256.2    256.1    +0.1
+``cpl_valid``        setup   197.1    197.3    -0.2      58.1     58.3     -0.2
+``cpl_valid``        hold    136.2    130.7    +5.5 (1)  119.1    116.7    +2.4 (1)
+``req_valid``        setup   146.4    146.4    +0.0      48.1     48.3     -0.2
+``req_valid``        hold    184.0    184.0    +0.0      134.9    134.6    +0.3
+``rel_valid``        late    409.9    410.1    -0.2      256.8    256.6    +0.2
+``rel_valid``        early   349.4    349.2    +0.2      220.2    220.0    +0.2
+``ahb_hsel``         setup   286.5    286.7    -0.2      102.4    102.5    -0.1
+``ahb_hsel``         hold    -82.1    -82.1    +0.0      -1.5     -1.4     -0.1
+``ahb_hrdata[0]``    late    976.1    975.6    +0.5      529.9    529.8    +0.1
+``ahb_hrdata[0]``    early   550.8    550.8    +0.0      314.8    314.9    -0.1
+===================  ======  =======  =======  ========  =======  =======  ========
+
+Half mode compares the same 46 figures as full against ``lnk4_clk``. Its
+largest difference outside the explained rows is 1.1 ps (``req_stream[3]``
+hold, slow), and the explained rows read +4.9 ps slow and +2.7 ps fast at
+most.
+
+The first comparison took the models without the derate on the instance. In
+full at the slow corner 39 of 46 figures then failed a 3 ps tolerance:
+``rel_valid`` read 390.1 ps late and 366.8 ps early against 410.4 and 348.6
+ps on the flat layout, which is the flat figure without the derate, while the
+input arcs agreed. Every engine input also read 7 ps tighter on the flat side,
+which was the reconvergence credit of the reference pin, and the two
+conditional-arc rows read 5 ps apart. The derate on the instance and the flat
+side without the credit account for all of it. A run with ``make views
+COMPARE_TOLERANCE=0`` failed each of the four models that it reached on 33 to
+38 figures, and a flat figure raised by 10 ps by hand failed its row.
+
+Constraints read back
+=====================
+
+The same ``make views`` run read each SDC on ``cre.v`` with its corner's SPEF
+and found the following worst slacks. These include paths through the SRAMs,
+whose views are typical only, so any such path among the worst is an
+estimate.
 
 ======  ==============  =============  ==============  =============
 Mode    Setup, slow     Hold, slow     Setup, fast     Hold, fast
@@ -97,101 +360,178 @@ half    332.3 ps        26.8 ps        403.7 ps        8.5 ps
 shift   62.3 ps         26.8 ps        133.7 ps        8.5 ps
 ======  ==============  =============  ==============  =============
 
-Clock pins and latency
-======================
+The reference pins of the port delays are the registers nearest the mean
+arrival at both corners: ``u_ingress.bw_addr[24]$_DFF_P_/CLK`` for eng_clk,
+``u_regs.clear_pend_q[1]$_SDFF_PP0_/CLK`` for fab_clk and
+``u_scoreboard.end_err$_DFF_P_/CLK`` for scan_clk. These names hold for
+``cre.v`` of the same run only.
 
-The models carry the insertion delay of each clock pin as a minimum and a
-maximum clock tree path over the registers that the pin reaches. The figures
-below are for a rising edge with no transition at the pin, from the same run.
+Rate switch
+===========
 
-============  =====================  =================  =================
-Pin           Drives                 Slow, min / max    Fast, min / max
-                                     (ps)               (ps)
-============  =====================  =================  =================
-``lnk5_clk``  eng_clk in full        27.5 / 271.0       21.7 / 183.9
-``lnk4_clk``  eng_clk in half        27.7 / 269.1       21.9 / 182.2
-``fab_clk``   AHB-Lite side          168.6 / 185.7      117.5 / 129.9
-``scan_clk``  both trees in shift    175.1 / 271.3      121.1 / 188.8
-============  =====================  =================  =================
+The link rate changes only while the link is in recovery, with reads
+outstanding and no completion in flight (cre Interface Specification, section
+Pause and rate switch). Cycles are eng_clk cycles of the clock that runs at
+that step, and the synchronizers have S = 2 stages.
 
-The minimum on a link clock pin is that of the glitch-free multiplexer's own
-registers beside the pin, not that of the engine's registers. A link clock
-that does not drive eng_clk in a mode, and either link clock in shift, reaches
-only those registers, at about 28 ps slow and 22 ps fast. ``fab_clk`` runs in
-full and half only, and ``scan_clk`` in shift only.
+#. The controller raises ``pause_req``.
+#. The engine's synchronizer passes it in 2 to 3 cycles. In the cycle in which
+   it arrives ``req_ready`` is 0 and the release issues no further beat.
+#. Beats already issued pass the release pipeline in 5 cycles and are offered
+   on the release port, and the hub must take them. ``pause_ack`` rises 2
+   cycles after the pipeline is empty and ``rel_valid`` is 0. With
+   ``rel_ready`` at 1 throughout, this is 4 to 5 cycles after ``pause_req``
+   rises with no beat in flight and 9 to 10 cycles at most with beats in
+   flight. Each cycle with ``rel_ready`` at 0 adds one.
+#. The controller changes ``rate_sel`` while ``pause_ack`` is 1.
+#. The multiplexer moves eng_clk to the other link clock within
+   T_sw = (S + 2) x (T_old + T_new) = 12 ns. The old clock stops on its
+   falling edge before the new one starts, and no pulse is shorter than half a
+   ``lnk5_clk`` period (cre Specification, section Rate switch).
+#. The controller lowers ``pause_req`` no earlier than T_sw after it changed
+   ``rate_sel``, and once its own side runs on the new clock.
+#. ``pause_ack`` falls 3 to 4 cycles of the new clock later, and the ports
+   run again.
 
-Port budgets
-============
+``cpl_valid`` must be 0 while ``pause_ack`` is 1. If ``pause_req`` falls
+before ``pause_ack`` rises, ``rate_sel`` must not change. The bench's
+``rateswitch`` run made 50 switches with reads outstanding and saw
+``pause_ack`` fall within 4 cycles (sign-off run of commit 06241ff). On the
+netlist, ``make switch-sim`` saw no eng_clk pulse under 0.501 ns with
+zero-delay cells (``make signoff`` in a clean clone of commit 0b535b7, whose
+layout is the same).
 
-A port budget counts from the mean arrival of the capturing or launching clock
-at the block's registers (cre Interface Specification, section Conventions).
-The chip balances that mean against the controller's and the hub's trees
-within the insertion limit (cre Specification, section Insertion and skew).
-In the flat SDC each port delay is given against the clock pin of the register
-nearest the mean at both corners, with ``-reference_pin``:
+Resets
+======
 
-============  ==========  ============================================
-Clock         Modes       Reference pin
-============  ==========  ============================================
-``eng_clk``   full, half  ``u_ingress.bw_addr[24]$_DFF_P_/CLK``
-``fab_clk``   full, half  ``u_regs.clear_pend_q[1]$_SDFF_PP0_/CLK``
-``scan_clk``  shift       ``u_scoreboard.end_err$_DFF_P_/CLK``
-============  ==========  ============================================
+================  ===================  ==========================================  ============================
+Reset             Minimum length       Timing                                      Effect
+================  ===================  ==========================================  ============================
+``eng_rst_n``     32 ns, or 44 ns      asynchronous, synchronized on the engine's  every engine register, tags,
+                  where it may         always-on branch, takes effect at most 3    outstanding reads, counters
+                  overlap a rate       cycles after it falls                       and the engine's copy of the
+                  switch or power-up                                               configuration
+``ahb_hresetn``   3 ``fab_clk``        synchronous, deasserted on a ``fab_clk``    the AHB-Lite side's
+                  cycles, 7.5 ns       edge and timed as an AHB-Lite input         registers, to their reset
+                                                                                   values
+================  ===================  ==========================================  ============================
 
-These names hold for ``cre.v`` of the same run only, since each layout picks
-its own. The timing models hold no budget. Their arcs count from the clock pin
-and include the block's clock latency, so a top that reads them sets its own
-port constraints.
+``eng_rst_n`` is asserted only together with the transaction layer's own
+reset, which discards every outstanding read. The 32 ns are 16 cycles of the
+2.0 ns eng_clk, and the 12 ns of T_sw are added where eng_clk may pause. While
+the engine is in reset ``req_ready``, ``rel_valid`` and ``pause_ack`` are 0
+and completion beats are ignored. After it, ``req_ready`` rises within 61 ns
+in full and 82 ns in half of the synchronized reset's fall, since the engine
+first takes a whole configuration from the fabric side. The derivations are
+in the cre Specification, section Resets.
 
-Power and layers
-================
-
-The supply pins are straps on M9, 1.6 um wide, running north to south over
-the core from 2.151 to 351.009 um. There are 21 of each, alternating
-every 5.4 um and repeating every 10.8 um, with the first ``VSS`` strap at
-x = 3.36 um and the first ``VDD`` strap at x = 8.76 um. The top joins them on
-M9, since the abstract blocks M8 and M9 elsewhere. Signal pins are on M4 at
-the west and east edges and on M5 at the north and south edges (cre
-Specification, section Pins). Signals inside the block use M1 to M7, and M8
-and M9 carry its power mesh.
-
-The block takes the whole static IR drop limit of 2.5% per rail for itself
-(cre Specification, section Power grid), so a chip that feeds it through a
-grid of its own has to share that limit out between the levels.
+At power-up both link clocks and ``fab_clk`` must run and ``rate_sel`` must
+stay steady while ``eng_rst_n`` is held low for at least 44 ns, since the
+multiplexer's own registers take no reset and settle within T_sw.
+``ahb_hresetn`` is released on a ``fab_clk`` edge, and an AHB-Lite access in
+the first cycle after it is taken. ``make reset-sim`` passed on the netlist
+with resets of exactly 44.0 ns and 3 ``fab_clk`` edges from an unknown state
+(``make signoff`` in a clean clone of commit 0b535b7, whose layout is the
+same).
 
 Scan
 ====
 
-====================  ======  =========  ==========================================
-Port                  Dir     Edge       Use
-====================  ======  =========  ==========================================
-``scan_clk``          in      south      shift clock, 10.0 ns, on both trees
-``scan_mode``         in      south      0 in full and half, 1 in shift
-``scan_en``           in      south      0 in full and half, 1 to shift and 0 to
-                                         capture in shift
-``scan_in[7:0]``      in      south      one input per chain
-``scan_out[7:0]``     out     south      one output per chain
-====================  ======  =========  ==========================================
+====================  ======  =======  ===================================================
+Port                  Dir     Edge     Use
+====================  ======  =======  ===================================================
+``scan_clk``          in      south    shift and capture clock, 10.0 ns, on both trees
+``scan_mode``         in      south    1 in test, 0 in full and half
+``scan_en``           in      south    1 to shift, 0 to capture, 0 in full and half
+``scan_in[7:0]``      in      south    one input per chain
+``scan_out[7:0]``     out     south    one output per chain
+====================  ======  =======  ===================================================
 
-The eight chains hold every register but the multiplexer's own (cre
-Specification, section Test). In full and half the constraints and models time
-the scan ports against eng_clk, with a budget of 50% of its period. In shift
-every synchronous port is timed against ``scan_clk`` with a budget of 50% of
-10 ns. The chain order is not among the views.
+With ``scan_mode`` at 1 the scan multiplexers at the roots of the eng_clk and
+fab_clk trees pass ``scan_clk`` to every register, and the link clocks reach
+only the glitch-free multiplexer's own registers, which are not scan flops.
+Every clock gate takes ``scan_en`` on its test enable, so every branch runs
+while ``scan_en`` is 1. In capture the root gates follow their enable flops,
+which are loaded through the chains. ``scan_en`` has its own buffer tree, and
+its setup arc reads 1,155.9 ps at the slow corner against the 5,000 ps budget.
+The SRAMs are outside the chains and hold no defined contents after a scan
+test.
 
-What the views leave out
-========================
+``make check-floorplan`` on the placed layout gives eight chains that run from
+``scan_in[i]`` to ``scan_out[i]`` and hold all 23,516 scan flops, 2,939 flops
+in chains 0, 2, 4 and 6 and 2,940 in chains 1, 3, 5 and 7. A load takes 2,940
+shift cycles, 29.4 us at 10 ns. Every scan flop passes its inverted output to
+the next element, so a chain of 2,939 flops inverts the pattern and a chain of
+2,940 does not. Chains 3 and 4 each pass into the fab_clk tree and back, with
+a lockup latch (``DLLx1``) at each crossing, ``scan_lockup_3_0``,
+``scan_lockup_3_1``, ``scan_lockup_4_0`` and ``scan_lockup_4_1``. A latch
+passes its input unchanged and adds no shift cycle. ``cre_scan_chains.txt``
+gives every element of every chain in shift order. ``make scan-sim`` shifted
+a pattern through all eight chains of the netlist with the lengths and
+polarities of that file (``make signoff`` in a clean clone of commit
+0b535b7).
 
-* The models are NLDM tables of timing alone, with no power, leakage or noise
-  data, and no typical corner.
+Power
+=====
+
+The block has one supply, ``VDD``, and its ground ``VSS``, with no power
+domains and no switches. The SRAMs take the same supply. The supply pins are
+straps on M9, 1.600 um wide and 10.800 um apart within each net, that run from
+y = 2.151 to 351.009 um. There are 20 of each, with the first ``VSS`` strap
+centred at x = 4.160 um and the first ``VDD`` strap at x = 9.560 um. The top
+joins them on M9. Beneath them the grid has an M8 mesh, sparse M7 straps that
+join it to the M5 and M6 straps, and the M1 and M2 rails (cre Specification,
+section Power grid).
+
+``make measure-power`` gives the power at the slow corner, with the activity
+of the bench's workload and idle runs on the RTL in full mode. The macro
+figures come from the SRAMs' typical-only views and are estimates.
+
+===================  ==================================  =======================
+Mode                 Standard cells                      SRAMs (estimate)
+===================  ==================================  =======================
+full, workload       55.75 mW (sequential 27.03,         51.01 mW
+                     combinational 17.37, clock tree
+                     11.35)
+full, idle           2.56 mW (4.6% of the workload)      2.32 mW
+half                 not measured                        not measured
+shift                not measured                        not measured
+===================  ==================================  =======================
+
+The grid was sized for 3 mW per data bank and 1 mW per metadata SRAM, 50 mW
+in all, beside the standard cells of the workload. The block takes the whole
+static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) for itself, and the
+sign-off run of commit 06241ff passed its drop check on it. A chip that feeds
+the block through a grid of its own must share that limit out between the
+levels. Half mode runs the engine at half the clock rate, and neither its
+power nor that of shift was measured.
+
+Known limits
+============
+
+* The timing models are NLDM tables of timing alone, with no power, leakage or
+  noise data, and no typical corner. Their delay arcs need the top's 5% cell
+  delay derate, and their hold arcs for ``cpl_valid`` and ``ahb_hresetn`` are
+  up to 5.5 ps pessimistic (section Timing models).
+* The comparison covers 46 figures in full and half and 20 in shift at each
+  corner, out of 1,290 pins. The other pins are checked only for a pin of the
+  right direction and the arcs of their kind. The clock tree paths, minimum
+  pulse width and period arcs of the models are not compared.
+* ``pause_ack`` is bounded as an asynchronous output in the constraints, but
+  the models leave out path exceptions with ``-to``, so there it has an
+  ordinary clock-to-output arc from the engine clock. The asynchronous
+  inputs have a setup arc from their bound and no hold arc.
+* In full the rising and falling delays of the eng_clk tree differ, so the
+  low phase at the register clock pins is 473.9 ps at the slow corner and
+  484.0 ps at the fast corner, under half the 1.0 ns period
+  (``make measure-pulse``, cre Results, section Phases after the tree). The
+  switching logic gives no pulse under 0.5 ns in the zero-delay netlist run.
+* There is one RC corner, so both SPEF files are the same extraction.
 * Paths through the SRAMs rest on the kit's abstract, typical-only SRAM views,
-  so their figures are estimates.
-* ``pause_ack`` is bounded as an asynchronous output in the constraints
-  (a maximum delay with no hold check). Path exceptions with ``-to`` are not
-  carried into the models, so there it has a plain clock-to-output arc from the
-  engine clock. The asynchronous inputs ``rate_sel``, ``eng_rst_n`` and
-  ``pause_req`` have a setup arc from their bound and no hold arc.
+  and every figure that passes an SRAM, the insertion delay among them, is an
+  estimate.
 * There is no transistor-level netlist for LVS, because the kit has no LVS
-  deck, and no DEF with the scan chains.
-* The views are of the current routed layout, which is not signed off. Its
-  open items apply to them too.
+  deck, and no metal fill, because the platform has no fill rules.
+* Power was measured in full mode only, and the macros only by their views.
+* The views are of the layout of commit 5050216, which is not declared signed
+  off (README, section Status).

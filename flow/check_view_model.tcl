@@ -136,6 +136,10 @@ create_clock -name $clock -period $period [get_ports $clock]
 set_propagated_clock [all_clocks]
 set_load 5 [all_outputs]
 set_output_delay 0 -clock $clock [get_ports rel_valid]
+
+# the model's delay arcs come without the block's derate, so the top derates the instance's delays as its own
+set_timing_derate -cell_delay -early 0.95 [get_cells u_block]
+set_timing_derate -cell_delay -late 1.05 [get_cells u_block]
 report_clock_latency -include_internal_latency -digits 1
 
 set arrival {}
