@@ -1,5 +1,6 @@
 # hand-off views of the routed block: copies of the final gds, netlist and parasitics, and the abstract, the
-# flat constraints of each mode and the timing models, written by laypnr from the final database
+# flat constraints of each mode and the timing models, written by laypnr from the final database; each model is
+# then compared with sta's flat timing of the layout at its corner and mode
 #
 # Include after tools.mk, which gives CRE_BUILD, SLOW_LIBS, LAYPNR, SDC_FILES and the layout's targets.
 
@@ -12,15 +13,21 @@ VIEW_RESULTS := $(CRE_BUILD)/results
 FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
 STA := sta
 
-VIEW_FILES := $(addprefix $(VIEWS)/cre.,gds lef v spef) $(foreach mode,$(VIEW_MODES),$(VIEWS)/cre_$(mode).sdc) \
+VIEW_FILES := $(addprefix $(VIEWS)/cre.,gds lef v) $(VIEWS)/cre_ss.spef $(VIEWS)/cre_ff.spef $(VIEWS)/cre_scan_chains.txt \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/cre_$(mode).sdc) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/cre_$(mode)_ss.lib $(VIEWS)/cre_$(mode)_ff.lib)
-VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/model_$(mode)_$(corner).pass $(VIEWS_WORK)/sdc_$(mode)_$(corner).pass))
+VIEW_COMPARES := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/compare_$(mode)_$(corner).pass))
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/model_$(mode)_$(corner).pass $(VIEWS_WORK)/sdc_$(mode)_$(corner).pass)) \
+  $(VIEW_COMPARES)
+
+# a model figure may differ from the flat layout's by this much (ps) before it needs an explanation
+COMPARE_TOLERANCE := 2
 
 # the models' constraints: the committed files without the input driving cell, which the model would otherwise
 # count into every arc, and with their own sources taken from the same copy
 MODEL_SDC := $(patsubst constraints/%,$(VIEWS_WORK)/constraints/%,$(SDC_FILES))
 
-.PHONY: views view-files
+.PHONY: views view-files view-compare
 
 # the layout first, on its own threads; then every view and check, one thread each, side by side
 views:
@@ -34,7 +41,11 @@ views:
 	  [ -f $$check ] || { echo "check not passed: $$(basename $$check .pass)"; missing=1; }; \
 	done; \
 	if [ $$status -eq 0 ] && [ $$missing -eq 0 ]; then \
-	  grep -h -E '^(PASS|clock-to-output)' $(VIEW_CHECKS:.pass=.log); \
+	  cat $(VIEWS_WORK)/pins.txt; \
+	  grep -h -E '^(PASS|clock-to-output)' $(patsubst %.pass,%.log,$(filter-out $(VIEW_COMPARES),$(VIEW_CHECKS))); \
+	  grep -H '^mean arrival' $(VIEW_FLAT_FIGURES:.txt=.log) | sed 's|^.*/||'; \
+	  for check in $(VIEW_COMPARES); do echo "== $$(basename $$check .pass), tolerance $(COMPARE_TOLERANCE) ps"; \
+	    grep -v ' figures of the model side' $${check%.pass}.log; done; \
 	  echo "views: every file written and every check passed after $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "views: FAIL, make exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; \
@@ -42,15 +53,28 @@ views:
 
 view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 
+view-compare: $(VIEW_COMPARES)
+
 # copies of the layout's own results
 $(VIEWS)/cre.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 	@test -s $@
 
-$(VIEWS)/cre.v $(VIEWS)/cre.spef: $(VIEWS)/cre.%: $(FINAL_DEF)
+$(VIEWS)/cre.v: $(FINAL_DEF)
 	@mkdir -p $(@D)
-	cp $(VIEW_RESULTS)/6_final.$* $@
+	cp $(VIEW_RESULTS)/6_final.v $@
+	@test -s $@
+
+$(VIEWS)/cre_scan_chains.txt: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/scan_chains.txt $@
+	@test -s $@
+
+# the platform has one extraction rule set, so both corners get the final extraction under their own names
+$(VIEWS)/cre_ss.spef $(VIEWS)/cre_ff.spef: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/6_final.spef $@
 	@test -s $@
 
 # one laypnr session: $(1) view, $(2) corners, $(3) more inputs, $(4) log
@@ -66,10 +90,10 @@ define view_session
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 endef
 
-# abstract, and the list of ports that the models are checked against
+# abstract, the list of ports that the models are checked against, and the pin map
 $(VIEWS)/cre.lef: $(FINAL_DEF) flow/write_views.tcl
-	$(call view_session,lef,,VIEW_PORTS=$(VIEWS_WORK)/ports.txt,$(VIEWS_WORK)/lef.log)
-	@test -s $(VIEWS_WORK)/ports.txt
+	$(call view_session,lef,,VIEW_PORTS=$(VIEWS_WORK)/ports.txt VIEW_PINS=$(VIEWS_WORK)/pins.txt,$(VIEWS_WORK)/lef.log)
+	@test -s $(VIEWS_WORK)/ports.txt && test -s $(VIEWS_WORK)/pins.txt
 
 # flat constraints of each mode as the final layout reads them, both corners loaded so that the reference
 # pins are the registers nearest the mean arrival at either; the driving cell loses the slow library's name
@@ -110,7 +134,7 @@ $(VIEWS_WORK)/model_%_ff.pass: $(VIEWS)/cre_%_ff.lib $(VIEWS_WORK)/model_%_ss.pa
 define sdc_check
 	@mkdir -p $(VIEWS_WORK)/read_$*
 	@log=$(abspath $(@:.pass=.log)); \
-	cd $(VIEWS_WORK)/read_$* && VIEW_LIBS='$(1)' VIEW_NETLIST=$(abspath $(VIEWS)/cre.v) VIEW_SPEF=$(abspath $(VIEWS)/cre.spef) \
+	cd $(VIEWS_WORK)/read_$* && VIEW_LIBS='$(1)' VIEW_NETLIST=$(abspath $(VIEWS)/cre.v) VIEW_SPEF=$(abspath $(VIEWS)/cre_$(2).spef) \
 	  VIEW_SDC=$(abspath $(VIEWS)/cre_$*.sdc) $(STA) -no_splash -threads 1 -exit $(CURDIR)/flow/check_view_sdc.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] || grep -E '^(Warning|Error)' $$log | grep -v '^Warning 1212:' || [ $$(grep -c '^worst slack' $$log) -ne 2 ]; then \
@@ -121,8 +145,47 @@ define sdc_check
 	@touch $@
 endef
 
-$(VIEWS_WORK)/sdc_%_ss.pass: $(VIEWS)/cre_%.sdc $(VIEWS)/cre.v $(VIEWS)/cre.spef flow/check_view_sdc.tcl
-	$(call sdc_check,$(SLOW_LIBS))
+$(VIEWS_WORK)/sdc_%_ss.pass: $(VIEWS)/cre_%.sdc $(VIEWS)/cre.v $(VIEWS)/cre_ss.spef flow/check_view_sdc.tcl
+	$(call sdc_check,$(SLOW_LIBS),ss)
 
-$(VIEWS_WORK)/sdc_%_ff.pass: $(VIEWS)/cre_%.sdc $(VIEWS)/cre.v $(VIEWS)/cre.spef flow/check_view_sdc.tcl
-	$(call sdc_check,$(FAST_LIBS))
+$(VIEWS_WORK)/sdc_%_ff.pass: $(VIEWS)/cre_%.sdc $(VIEWS)/cre.v $(VIEWS)/cre_ff.spef flow/check_view_sdc.tcl
+	$(call sdc_check,$(FAST_LIBS),ff)
+
+# port timing of the flat layout with the models' constraints, one sta session per mode and corner
+define flat_figures
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $@; start=$$(date +%s); \
+	COMPARE_SIDE=flat COMPARE_MODE=$* COMPARE_FIGURES=$@ COMPARE_LIBS='$(2)' COMPARE_NETLIST=$(VIEWS)/cre.v \
+	  COMPARE_SPEF=$(VIEWS)/cre_$(1).spef COMPARE_SDC=$(VIEWS_WORK)/constraints/cre_$*.sdc \
+	  $(STA) -no_splash -threads 1 -exit flow/compare_views.tcl > $(@:.txt=.log) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || [ ! -s $@ ] || grep -E '^Error|STA-03(49|51|63|66)' $(@:.txt=.log) || ! grep -q '^mean arrival' $(@:.txt=.log); then \
+	  rm -f $@; echo "$(@F): the flat session failed, log $(@:.txt=.log)"; exit 1; fi; \
+	echo "$(@F): $$(( $$(date +%s) - start )) s"
+endef
+
+VIEW_FLAT_FIGURES := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/flat_$(mode)_$(corner).txt))
+.SECONDARY: $(VIEW_FLAT_FIGURES)
+
+$(VIEWS_WORK)/flat_%_ss.txt: $(VIEWS)/cre.v $(VIEWS)/cre_ss.spef $(MODEL_SDC) flow/compare_views.tcl
+	$(call flat_figures,ss,$(SLOW_LIBS))
+
+$(VIEWS_WORK)/flat_%_ff.txt: $(VIEWS)/cre.v $(VIEWS)/cre_ff.spef $(MODEL_SDC) flow/compare_views.tcl
+	$(call flat_figures,ff,$(FAST_LIBS))
+
+# each model timed as the top reads it, against the flat figures; it runs every time, since the tolerance can be
+# given on the command line
+define compare_check
+	@rm -f $@
+	@COMPARE_SIDE=model COMPARE_MODE=$* COMPARE_MODEL=$< COMPARE_FIGURES=$(VIEWS_WORK)/model_figures_$*_$(1).txt \
+	  COMPARE_FLAT_FIGURES=$(VIEWS_WORK)/flat_$*_$(1).txt COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+	  $(STA) -no_splash -threads 1 -exit flow/compare_views.tcl > $(@:.pass=.log) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS ' $(@:.pass=.log); then \
+	  grep -E ' FAIL|^FAIL|^Error|^\([0-9]+\)' $(@:.pass=.log); echo "$(@F:.pass=): failed, log $(@:.pass=.log)"; exit 1; fi
+	@touch $@
+endef
+
+$(VIEWS_WORK)/compare_%_ss.pass: $(VIEWS)/cre_%_ss.lib $(VIEWS_WORK)/flat_%_ss.txt flow/compare_views.tcl cre-force
+	$(call compare_check,ss)
+
+$(VIEWS_WORK)/compare_%_ff.pass: $(VIEWS)/cre_%_ff.lib $(VIEWS_WORK)/flat_%_ff.txt flow/compare_views.tcl cre-force
+	$(call compare_check,ff)
