@@ -2,13 +2,15 @@
 cre Design Review
 =================
 
-Before any design work the plan of the cre block was read against the
-requirements by engineers who had no part in writing it. They worked concrete
-cases through the plan, recomputed its budgets and reported only faults that
-they could show with a failing case. Rows R1 to R12 come from that reading and
-rows R13 to R15 from a second reading of the plan. Every fix is part of the cre
-Specification and the cre Interface Specification, and each row names the
-testbench run or sign-off check that covers it.
+Before any design work the plan of the cre block was checked against the
+requirements, with the requirements and the plan as the only inputs, in three
+passes: one on ordinary operation, one on limits, errors and mode changes, and
+one on the budgets. Each pass worked concrete cases through the plan step by
+step and recomputed its budgets, and a fault was kept only where a failing case
+showed it. A fault found in two passes is listed once. Rows R1 to R12 come from
+these passes and rows R13 to R15 from a second reading of the plan. Every fix
+is part of the cre Specification and the cre Interface Specification, and each
+row names the testbench run or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
