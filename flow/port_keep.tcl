@@ -1,4 +1,5 @@
-# the port buffers that placement put in stay, so that every switching port keeps a buffer through the repairs
+# the port buffers and inverters that placement put in stay, so that every switching port keeps one through the
+# repairs, which can otherwise fold a port inverter into the gate behind it
 set kept {}
 foreach term [[ord::get_db_block] getBTerms] {
   set net [$term getNet]
@@ -10,7 +11,7 @@ foreach term [[ord::get_db_block] getBTerms] {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
     lappend kept [$inst getName]
   }
 }
