@@ -509,8 +509,9 @@ Clock         Source                     Period         Modes
 ============  =========================  =============  ==========
 
 The mode names are ``full``, ``half`` and ``shift``. In shift the link clocks
-reach only the multiplexer's own registers, and they are defined there at the
-same 10 ns so that those registers stay constrained. The uncertainty is 3% of
+reach only the multiplexer's own registers, and they keep their own periods
+of 1.0 and 2.0 ns there, with the shift mode's uncertainty, so that those
+registers stay constrained. The uncertainty is 3% of
 each period for setup and 8 ps for hold.
 
 Case analysis
