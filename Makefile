@@ -51,18 +51,20 @@ signoff:
 # that moves them); only the verdict SIGNOFF PASS passes the step. Eight jobs take about 18 GB.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?= --record
 
 signoff-run:
 	@mkdir -p $(BUILD)
-	signoff run signoff/cre.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
+	signoff run signoff/cre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre 2>&1 | tee $(BUILD)/signoff-run.log | tail -40
 	@tail -1 $(BUILD)/signoff-run.log | grep -q "SIGNOFF PASS"
 
-# the release: sign-off with the release bars, then the hand-off views, the 1 us run at 256 tags and the
-# protocol models; every step runs, and the summary counts them
+# the release: sign-off with the release bars, which compare the figures with runs/signoff.csv and so take
+# no --record, then the hand-off views, the 1 us run at 256 tags and the protocol models; every step runs, and
+# the summary counts them
 RELEASE_STEPS := views run-1us-256 model
 
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release THREADS=$(THREADS); status=$$?; \
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD= THREADS=$(THREADS); status=$$?; \
 	passed=0; failed=0; failures=""; \
 	if [ $$status -eq 0 ]; then passed=1; else failed=1; failures=" signoff"; fi; \
 	for step in $(RELEASE_STEPS); do \
