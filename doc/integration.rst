@@ -13,9 +13,11 @@ every engine is an ordinary slave.
 
 The ports and their timing are specified in the cre Interface Specification,
 and the outline, pins and power grid in the cre Specification, section
-Floorplan. Every figure names the run that gave it, and unless a sentence says
-otherwise the run was made on the layout of commit 5050216. ``make views`` is
-the run for the views, the pin map and the timing comparison.
+Floorplan. Every figure names the run that gave it. Unless a sentence says
+otherwise, a figure comes from the layout of commit 67deb1f, ``make views`` in
+a clean clone, which is the run for the views, the pin map and the timing
+comparison. The other measurements on that layout come from the earlier steps
+of ``make release`` in the same clone, which runs ``make views`` after them.
 
 Views
 =====
@@ -147,18 +149,19 @@ flat timing of ``make views`` gives these means.
 ===========  =====  ===========  ===========
 Clock        Mode   Slow (ps)    Fast (ps)
 ===========  =====  ===========  ===========
-eng_clk      full   255.7        169.6
-eng_clk      half   254.3        168.3
-fab_clk      both   180.4        126.3
-scan_clk     shift  254.4        173.4
+eng_clk      full   251.7        167.3
+eng_clk      half   248.4        164.4
+fab_clk      both   186.9        129.5
+scan_clk     shift  251.4        171.9
 ===========  =====  ===========  ===========
 
-``make measure-clock`` on the same layout gives an eng_clk insertion delay of
-301.8 ps in full and 299.7 ps in half, with 76.3 and 75.3 ps of skew, at the
-slow corner with the late derate and the driving cell of the constraints on
-the pin. The latest sink in both modes is the clock pin of the east metadata
-SRAM, whose pin load comes from its typical-only view, so both maxima are
-estimates.
+``make measure-clock`` in the same release run gives an eng_clk insertion
+delay of 298.3 ps in full and 294.5 ps in half, with 64.5 and 63.3 ps of
+skew, at the slow corner with the late derate and the driving cell of the
+constraints on the pin. In both modes the latest sink is the register
+``u_bank_array.br_data[1672]$_DFF_P_`` and the earliest
+``u_bank_array.br_data[1800]$_DFF_P_``, so neither figure is read at an SRAM
+clock pin.
 
 Port budgets
 ============
@@ -187,9 +190,9 @@ The tag port inputs are ``req_valid``, ``req_stream``, ``req_addr`` and
 ``req_len``, and the scan data ports ``scan_in`` and ``scan_out``, which are
 idle in full and half. In shift every synchronous port is timed against ``scan_clk``
 with a budget of 5,000 ps. Counted from the edge at the clock pin,
-``cpl_data`` must therefore be valid within 255.7 + 450 = 705.7 ps of the
+``cpl_data`` must therefore be valid within 251.7 + 450 = 701.7 ps of the
 ``lnk5_clk`` edge at the west pin at the slow corner in full, and must keep
-its value until 255.7 ps after that edge at the slow corner and 169.6 ps at
+its value until 251.7 ps after that edge at the slow corner and 167.3 ps at
 the fast corner. ``pause_ack`` is read asynchronously and
 ``rate_sel``, ``eng_rst_n`` and ``pause_req`` are asynchronous inputs. The
 constraints bound each of them by a maximum delay of 1,000 ps with no hold
@@ -212,8 +215,9 @@ without the block's 5% derate, while its setup and hold arcs carry it. The top
 must therefore derate the cre instance's cell delays by 0.95 early and 1.05
 late, as it does its own cells, and must not derate its timing checks. A top
 whose ``set_timing_derate -cell_delay`` covers every cell does this unasked.
-The clock tree path of the engine clock pin reads 27.5 to 271.0 ps at the slow
-corner without the derate.
+The clock tree path of the engine clock pin (``lnk5_clk`` in the full model)
+reads 28.55 to 267.99 ps at the slow corner for a rising edge with no
+transition, without the derate.
 
 Comparison with the flat layout
 -------------------------------
@@ -242,61 +246,62 @@ Port                 Arc     Slow                          Fast
 -------------------  ------  --------------------------  --------------------------
 \                    \       Model    Flat     Diff      Model    Flat     Diff
 ===================  ======  =======  =======  ========  =======  =======  ========
-``cpl_valid``        setup   198.1    197.8    +0.3      63.1     63.0     +0.1
-``cpl_valid``        hold    135.9    130.9    +5.0 (1)  114.0    111.9    +2.1 (1)
-``cpl_sop``          setup   -22.5    -22.3    -0.2      -60.1    -60.0    -0.1
-``cpl_sop``          hold    105.6    106.2    -0.6      114.8    115.2    -0.4
-``cpl_hdr[72]``      setup   -14.5    -14.3    -0.2      -56.1    -56.0    -0.1
-``cpl_hdr[72]``      hold    115.9    116.4    -0.5      118.4    118.7    -0.3
-``cpl_data[0]``      setup   -0.1     0.0      -0.1      -53.6    -53.4    -0.2
-``cpl_data[0]``      hold    103.2    103.2    +0.0      113.8    113.8    +0.0
-``cpl_data[511]``    setup   -23.3    -23.2    -0.1      -60.7    -60.5    -0.2
-``cpl_data[511]``    hold    126.4    126.3    +0.1      122.0    122.0    +0.0
-``req_valid``        setup   147.3    146.9    +0.4      53.1     53.0     +0.1
-``req_valid``        hold    183.7    184.3    -0.6      129.7    129.8    -0.1
-``req_stream[3]``    setup   75.7     75.6     +0.1      6.4      6.4      +0.0
-``req_stream[3]``    hold    140.1    141.0    -0.9      108.5    109.0    -0.5
-``req_len[8]``       setup   -45.1    -45.4    +0.3      -61.5    -61.6    +0.1
-``req_len[8]``       hold    159.4    160.0    -0.6      121.9    122.3    -0.4
-``req_ready``        late    651.9    651.6    +0.3      367.0    367.1    -0.1
-``req_ready``        early   446.6    446.6    +0.0      258.7    258.8    -0.1
-``req_tag[0]``       late    486.8    487.5    -0.7      275.4    275.6    -0.2
-``req_tag[0]``       early   406.1    406.4    -0.3      236.0    236.1    -0.1
-``req_tag[7]``       late    561.8    562.5    -0.7      311.7    311.7    +0.0
-``req_tag[7]``       early   464.5    464.8    -0.3      267.6    267.6    +0.0
-``rel_ready``        setup   63.0     63.0     +0.0      6.1      6.2      -0.1
-``rel_ready``        hold    162.3    163.2    -0.9      123.7    124.1    -0.4
-``rel_valid``        late    409.6    410.4    -0.8      251.7    251.9    -0.2
-``rel_valid``        early   348.5    348.6    -0.1      215.2    215.2    +0.0
-``rel_sop``          late    423.6    424.2    -0.6      254.2    254.3    -0.1
-``rel_sop``          early   358.2    358.3    -0.1      218.8    218.8    +0.0
-``rel_tag[7]``       late    423.9    424.7    -0.8      252.0    252.2    -0.2
-``rel_tag[7]``       early   357.6    357.7    -0.1      216.9    216.9    +0.0
-``rel_data[0]``      late    428.3    429.0    -0.7      256.3    256.5    -0.2
-``rel_data[0]``      early   359.5    359.6    -0.1      219.8    219.8    +0.0
-``rel_data[511]``    late    442.6    443.1    -0.5      262.0    262.1    -0.1
-``rel_data[511]``    early   371.0    371.0    +0.0      225.1    225.0    +0.1
-``ahb_hresetn``      setup   271.4    271.4    +0.0      119.2    119.2    +0.0
-``ahb_hresetn``      hold    17.4     12.5     +4.9 (1)  32.3     29.6     +2.7 (1)
-``ahb_hsel``         setup   292.7    292.7    +0.0      105.9    105.9    +0.0
-``ahb_hsel``         hold    -89.8    -89.5    -0.3      -5.9     -5.8     -0.1
-``ahb_haddr[2]``     setup   113.7    113.7    +0.0      24.7     24.6     +0.1
-``ahb_haddr[2]``     hold    13.4     13.6     -0.2      34.5     34.7     -0.2
-``ahb_hwdata[0]``    setup   215.0    214.9    +0.1      82.6     82.5     +0.1
-``ahb_hwdata[0]``    hold    -40.7    -40.1    -0.6      15.2     15.5     -0.3
-``ahb_hrdata[0]``    late    968.4    968.2    +0.2      525.5    525.4    +0.1
-``ahb_hrdata[0]``    early   544.5    544.8    -0.3      311.4    311.5    -0.1
-``ahb_hrdata[24]``   late    808.4    807.9    +0.5      433.8    433.7    +0.1
-``ahb_hrdata[24]``   early   554.6    554.8    -0.2      310.2    310.3    -0.1
+``cpl_valid``        setup   148.2    148.0    +0.2      44.0     43.9     +0.1
+``cpl_valid``        hold    188.3    183.8    +4.5 (1)  123.4    121.5    +1.9
+``cpl_sop``          setup   -81.0    -80.9    -0.1      -74.6    -74.5    -0.1
+``cpl_sop``          hold    160.9    161.6    -0.7      124.4    124.7    -0.3
+``cpl_hdr[72]``      setup   -109.0   -109.0   +0.0      -87.1    -87.0    -0.1
+``cpl_hdr[72]``      hold    202.7    203.1    -0.4      138.1    138.3    -0.2
+``cpl_data[0]``      setup   -6.9     -6.8     -0.1      -53.8    -53.7    -0.1
+``cpl_data[0]``      hold    111.7    111.8    -0.1      112.6    112.6    +0.0
+``cpl_data[511]``    setup   -95.4    -95.3    -0.1      -81.3    -81.2    -0.1
+``cpl_data[511]``    hold    190.7    190.7    +0.0      137.1    137.1    +0.0
+``req_valid``        setup   126.2    125.9    +0.3      40.3     40.2     +0.1
+``req_valid``        hold    188.4    189.1    -0.7      131.5    131.8    -0.3
+``req_stream[3]``    setup   78.8     77.3     +1.5      10.7     10.3     +0.4
+``req_stream[3]``    hold    146.3    147.1    -0.8      107.9    108.3    -0.4
+``req_len[8]``       setup   -84.0    -83.9    -0.1      -78.4    -78.3    -0.1
+``req_len[8]``       hold    179.9    180.4    -0.5      134.4    134.6    -0.2
+``req_ready``        late    639.7    639.3    +0.4      359.2    359.2    +0.0
+``req_ready``        early   413.6    413.6    +0.0      243.7    243.7    +0.0
+``req_tag[0]``       late    575.1    575.9    -0.8      313.8    313.8    +0.0
+``req_tag[0]``       early   470.0    470.0    +0.0      268.3    268.2    +0.1
+``req_tag[7]``       late    553.4    554.1    -0.7      306.9    307.0    -0.1
+``req_tag[7]``       early   456.0    456.2    -0.2      262.4    262.4    +0.0
+``rel_ready``        setup   50.9     51.0     -0.1      8.3      8.3      +0.0
+``rel_ready``        hold    171.2    171.9    -0.7      128.8    129.0    -0.2
+``rel_valid``        late    428.7    429.2    -0.5      260.0    259.9    +0.1
+``rel_valid``        early   359.8    360.0    -0.2      219.7    219.8    -0.1
+``rel_sop``          late    427.0    427.5    -0.5      254.0    254.0    +0.0
+``rel_sop``          early   357.2    357.3    -0.1      217.2    217.2    +0.0
+``rel_tag[7]``       late    443.7    444.2    -0.5      263.1    263.1    +0.0
+``rel_tag[7]``       early   369.5    369.5    +0.0      224.6    224.6    +0.0
+``rel_data[0]``      late    431.9    432.4    -0.5      259.8    259.9    -0.1
+``rel_data[0]``      early   362.5    362.5    +0.0      221.7    221.8    -0.1
+``rel_data[511]``    late    443.6    444.0    -0.4      262.9    262.7    +0.2
+``rel_data[511]``    early   369.3    369.3    +0.0      224.4    224.4    +0.0
+``ahb_hresetn``      setup   362.9    362.8    +0.1      179.4    179.4    +0.0
+``ahb_hresetn``      hold    -1.1     -5.8     +4.7 (1)  19.2     15.9     +3.3 (1)
+``ahb_hsel``         setup   248.7    248.5    +0.2      99.6     99.6     +0.0
+``ahb_hsel``         hold    -20.1    -20.1    +0.0      22.2     22.2     +0.0
+``ahb_haddr[2]``     setup   95.3     95.2     +0.1      25.7     25.7     +0.0
+``ahb_haddr[2]``     hold    14.8     14.5     +0.3      31.3     31.3     +0.0
+``ahb_hwdata[0]``    setup   214.1    214.0    +0.1      79.5     79.4     +0.1
+``ahb_hwdata[0]``    hold    -21.5    -21.1    -0.4      20.2     20.4     -0.2
+``ahb_hrdata[0]``    late    1053.0   1052.7   +0.3      573.8    573.4    +0.4
+``ahb_hrdata[0]``    early   526.9    527.0    -0.1      305.2    305.2    +0.0
+``ahb_hrdata[24]``   late    786.1    786.1    +0.0      425.0    425.0    +0.0
+``ahb_hrdata[24]``   early   508.3    509.0    -0.7      284.9    285.0    -0.1
 ===================  ======  =======  =======  ========  =======  =======  ========
 
 (1) The shortest path from ``cpl_valid`` and from ``ahb_hresetn`` passes an
 AO32x1 whose arcs have conditions. The layout tool, which writes the model,
 takes the fastest conditional arc on the early side, and the sign-off timer
-takes the unconditional arc, so the model asks up to 5.5 ps more hold of the
+takes the unconditional arc, so the model asks up to 5.0 ps more hold of the
 top than the layout needs. The difference is on the safe side. The check
 accepts it for these two ports only, within 0 to 6 ps, and only where the flat
-path passes an AO32x1.
+path passes an AO32x1. The ``cpl_valid`` hold row at the fast corner in full
+has the same cause but stays within the tolerance, so it carries no mark.
 
 In shift the scan ports are compared against ``scan_clk``, with one port of
 each functional interface.
@@ -306,43 +311,45 @@ Port                 Arc     Slow                          Fast
 -------------------  ------  --------------------------  --------------------------
 \                    \       Model    Flat     Diff      Model    Flat     Diff
 ===================  ======  =======  =======  ========  =======  =======  ========
-``scan_en``          setup   1155.9   1156.1   -0.2      539.3    539.5    -0.2
-``scan_en``          hold    97.4     97.8     -0.4      98.2     98.3     -0.1
-``scan_in[0]``       setup   -4.2     -3.7     -0.5      -55.2    -54.9    -0.3
-``scan_in[0]``       hold    105.3    105.5    -0.2      109.6    109.6    +0.0
-``scan_in[7]``       setup   -64.3    -63.8    -0.5      -63.3    -63.0    -0.3
-``scan_in[7]``       hold    165.1    165.4    -0.3      116.9    116.9    +0.0
-``scan_out[0]``      late    491.9    492.2    -0.3      312.4    312.3    +0.1
-``scan_out[0]``      early   417.6    417.3    +0.3      269.0    268.7    +0.3
-``scan_out[7]``      late    481.4    481.7    -0.3      298.1    297.9    +0.2
-``scan_out[7]``      early   409.0    408.9    +0.1      256.2    256.1    +0.1
-``cpl_valid``        setup   197.1    197.3    -0.2      58.1     58.3     -0.2
-``cpl_valid``        hold    136.2    130.7    +5.5 (1)  119.1    116.7    +2.4 (1)
-``req_valid``        setup   146.4    146.4    +0.0      48.1     48.3     -0.2
-``req_valid``        hold    184.0    184.0    +0.0      134.9    134.6    +0.3
-``rel_valid``        late    409.9    410.1    -0.2      256.8    256.6    +0.2
-``rel_valid``        early   349.4    349.2    +0.2      220.2    220.0    +0.2
-``ahb_hsel``         setup   286.5    286.7    -0.2      102.4    102.5    -0.1
-``ahb_hsel``         hold    -82.1    -82.1    +0.0      -1.5     -1.4     -0.1
-``ahb_hrdata[0]``    late    976.1    975.6    +0.5      529.9    529.8    +0.1
-``ahb_hrdata[0]``    early   550.8    550.8    +0.0      314.8    314.9    -0.1
+``scan_en``          setup   1143.5   1143.7   -0.2      535.7    536.1    -0.4
+``scan_en``          hold    123.0    123.2    -0.2      115.8    115.9    -0.1
+``scan_in[0]``       setup   -83.5    -83.1    -0.4      -86.3    -86.0    -0.3
+``scan_in[0]``       hold    176.8    177.1    -0.3      138.0    138.0    +0.0
+``scan_in[7]``       setup   -96.1    -95.7    -0.4      -83.8    -83.5    -0.3
+``scan_in[7]``       hold    183.2    183.5    -0.3      135.9    135.9    +0.0
+``scan_out[0]``      late    501.0    501.4    -0.4      314.3    314.2    +0.1
+``scan_out[0]``      early   428.1    427.9    +0.2      272.0    271.8    +0.2
+``scan_out[7]``      late    457.3    457.3    +0.0      300.3    300.0    +0.3
+``scan_out[7]``      early   389.2    388.9    +0.3      258.3    258.1    +0.2
+``cpl_valid``        setup   146.5    146.7    -0.2      38.5     38.6     -0.1
+``cpl_valid``        hold    189.4    184.4    +5.0 (1)  129.2    127.0    +2.2 (1)
+``req_valid``        setup   124.5    124.5    +0.0      34.7     34.9     -0.2
+``req_valid``        hold    189.5    189.8    -0.3      137.2    137.3    -0.1
+``rel_valid``        late    429.8    429.8    +0.0      265.8    265.4    +0.4
+``rel_valid``        early   361.5    361.3    +0.2      225.2    225.2    +0.0
+``ahb_hsel``         setup   242.3    242.3    +0.0      96.1     96.2     -0.1
+``ahb_hsel``         hold    -12.3    -12.4    +0.1      26.7     26.7     +0.0
+``ahb_hrdata[0]``    late    1060.8   1060.3   +0.5      578.3    577.8    +0.5
+``ahb_hrdata[0]``    early   533.3    533.2    +0.1      308.7    308.7    +0.0
 ===================  ======  =======  =======  ========  =======  =======  ========
 
 Half mode compares the same 46 figures as full against ``lnk4_clk``. Its
-largest difference outside the explained rows is 1.1 ps (``req_stream[3]``
-hold, slow), and the explained rows read +4.9 ps slow and +2.7 ps fast at
-most.
+largest difference outside the explained rows is 1.9 ps (``cpl_valid`` hold,
+fast, an AO32x1 path within the tolerance), and 1.6 ps on a path without one
+(``req_stream[3]`` setup, slow). The explained rows read +4.7 ps slow and
++3.3 ps fast at most.
 
-The first comparison took the models without the derate on the instance. In
-full at the slow corner 39 of 46 figures then failed a 3 ps tolerance:
-``rel_valid`` read 390.1 ps late and 366.8 ps early against 410.4 and 348.6
-ps on the flat layout, which is the flat figure without the derate, while the
-input arcs agreed. Every engine input also read 7 ps tighter on the flat side,
-which was the reconvergence credit of the reference pin, and the two
-conditional-arc rows read 5 ps apart. The derate on the instance and the flat
-side without the credit account for all of it. A run with ``make views
-COMPARE_TOLERANCE=0`` failed each of the four models that it reached on 33 to
-38 figures, and a flat figure raised by 10 ps by hand failed its row.
+The first comparison, on the layout of commit 5050216, took the models
+without the derate on the instance. In full at the slow corner 39 of 46
+figures then failed a 3 ps tolerance: ``rel_valid`` read 390.1 ps late and
+366.8 ps early against 410.4 and 348.6 ps on the flat layout, which is the
+flat figure without the derate, while the input arcs agreed. Every engine
+input also read 7 ps tighter on the flat side, which was the reconvergence
+credit of the reference pin, and the two conditional-arc rows read 5 ps apart.
+The derate on the instance and the flat side without the credit account for
+all of it. A run on the same layout with ``make views COMPARE_TOLERANCE=0``
+failed each of the four models that it reached on 33 to 38 figures, and a
+flat figure raised by 10 ps by hand failed its row.
 
 Constraints read back
 =====================
@@ -355,15 +362,16 @@ estimate.
 ======  ==============  =============  ==============  =============
 Mode    Setup, slow     Hold, slow     Setup, fast     Hold, fast
 ======  ==============  =============  ==============  =============
-full    33.7 ps         26.8 ps        232.9 ps        8.5 ps
-half    332.3 ps        26.8 ps        403.7 ps        8.5 ps
-shift   62.3 ps         26.8 ps        133.7 ps        8.5 ps
+full    36.1 ps         27.9 ps        232.9 ps        9.6 ps
+half    323.6 ps        27.9 ps        403.1 ps        9.6 ps
+shift   60.8 ps         27.9 ps        133.1 ps        9.0 ps
 ======  ==============  =============  ==============  =============
 
 The reference pins of the port delays are the registers nearest the mean
-arrival at both corners: ``u_ingress.bw_addr[24]$_DFF_P_/CLK`` for eng_clk,
-``u_regs.clear_pend_q[1]$_SDFF_PP0_/CLK`` for fab_clk and
-``u_scoreboard.end_err$_DFF_P_/CLK`` for scan_clk. These names hold for
+arrival at both corners:
+``u_scoreboard.g_tag[11].remaining_q[3]$_DFFE_PP_/CLK`` for eng_clk,
+``u_regs.hold_stream_en_q[2]$_DFFE_PP_/CLK`` for fab_clk and
+``u_scoreboard.g_tag[128].block_q[1]$_DFFE_PP_/CLK`` for scan_clk. These names hold for
 ``cre.v`` of the same run only.
 
 Rate switch
@@ -398,8 +406,7 @@ before ``pause_ack`` rises, ``rate_sel`` must not change. The bench's
 ``rateswitch`` run made 50 switches with reads outstanding and saw
 ``pause_ack`` fall within 4 cycles (sign-off run of commit 06241ff). On the
 netlist, ``make switch-sim`` saw no eng_clk pulse under 0.501 ns with
-zero-delay cells (``make signoff`` in a clean clone of commit 0b535b7, whose
-layout is the same).
+zero-delay cells (``make release`` in a clean clone of commit 67deb1f).
 
 Resets
 ======
@@ -431,8 +438,7 @@ multiplexer's own registers take no reset and settle within T_sw.
 ``ahb_hresetn`` is released on a ``fab_clk`` edge, and an AHB-Lite access in
 the first cycle after it is taken. ``make reset-sim`` passed on the netlist
 with resets of exactly 44.0 ns and 3 ``fab_clk`` edges from an unknown state
-(``make signoff`` in a clean clone of commit 0b535b7, whose layout is the
-same).
+(``make release`` in a clean clone of commit 67deb1f).
 
 Scan
 ====
@@ -453,11 +459,11 @@ only the glitch-free multiplexer's own registers, which are not scan flops.
 Every clock gate takes ``scan_en`` on its test enable, so every branch runs
 while ``scan_en`` is 1. In capture the root gates follow their enable flops,
 which are loaded through the chains. ``scan_en`` has its own buffer tree, and
-its setup arc reads 1,155.9 ps at the slow corner against the 5,000 ps budget.
+its setup arc reads 1,143.5 ps at the slow corner against the 5,000 ps budget.
 The SRAMs are outside the chains and hold no defined contents after a scan
 test.
 
-``make check-floorplan`` on the placed layout gives eight chains that run from
+The views' ``cre_scan_chains.txt`` gives eight chains that run from
 ``scan_in[i]`` to ``scan_out[i]`` and hold all 23,516 scan flops, 2,939 flops
 in chains 0, 2, 4 and 6 and 2,940 in chains 1, 3, 5 and 7. A load takes 2,940
 shift cycles, 29.4 us at 10 ns. Every scan flop passes its inverted output to
@@ -468,8 +474,8 @@ a lockup latch (``DLLx1``) at each crossing, ``scan_lockup_3_0``,
 passes its input unchanged and adds no shift cycle. ``cre_scan_chains.txt``
 gives every element of every chain in shift order. ``make scan-sim`` shifted
 a pattern through all eight chains of the netlist with the lengths and
-polarities of that file (``make signoff`` in a clean clone of commit
-0b535b7).
+polarities of that file (``make release`` in a clean clone of commit
+67deb1f).
 
 Power
 =====
@@ -483,17 +489,18 @@ joins them on M9. Beneath them the grid has an M8 mesh, sparse M7 straps that
 join it to the M5 and M6 straps, and the M1 and M2 rails (cre Specification,
 section Power grid).
 
-``make measure-power`` gives the power at the slow corner, with the activity
-of the bench's workload and idle runs on the RTL in full mode. The macro
+``make measure-power`` in the same release run gives the power at the slow
+corner, with the activity of the bench's workload and idle runs on the RTL in
+full mode. The macro
 figures come from the SRAMs' typical-only views and are estimates.
 
 ===================  ==================================  =======================
 Mode                 Standard cells                      SRAMs (estimate)
 ===================  ==================================  =======================
-full, workload       55.75 mW (sequential 27.03,         51.01 mW
-                     combinational 17.37, clock tree
-                     11.35)
-full, idle           2.56 mW (4.6% of the workload)      2.32 mW
+full, workload       56.27 mW (sequential 27.00,         51.01 mW
+                     combinational 17.08, clock tree
+                     12.20)
+full, idle           2.66 mW (4.7% of the workload)      2.32 mW
 half                 not measured                        not measured
 shift                not measured                        not measured
 ===================  ==================================  =======================
@@ -501,18 +508,21 @@ shift                not measured                        not measured
 The grid was sized for 3 mW per data bank and 1 mW per metadata SRAM, 50 mW
 in all, beside the standard cells of the workload. The block takes the whole
 static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) for itself, and the
-sign-off run of commit 06241ff passed its drop check on it. A chip that feeds
-the block through a grid of its own must share that limit out between the
-levels. Half mode runs the engine at half the clock rate, and neither its
-power nor that of shift was measured.
+sign-off run of commit 06241ff passed its drop check on it. In the release run
+of commit 67deb1f the sign-off command refused to start, so the drop of the
+final layout has not been measured. A chip that feeds the block through a grid
+of its own must share that limit out between the levels. Half mode runs the
+engine at half the clock rate, and neither its power nor that of shift was
+measured.
 
 Known limits
 ============
 
 * The timing models are NLDM tables of timing alone, with no power, leakage or
-  noise data, and no typical corner. Their delay arcs need the top's 5% cell
-  delay derate, and their hold arcs for ``cpl_valid`` and ``ahb_hresetn`` are
-  up to 5.5 ps pessimistic (section Timing models).
+  noise data, and no typical corner. Their delay arcs leave out the block's 5%
+  derate, so the top must derate the instance's cell delays as its own, and
+  their hold arcs for ``cpl_valid`` and ``ahb_hresetn`` are up to 5.0 ps
+  pessimistic (section Timing models).
 * The comparison covers 46 figures in full and half and 20 in shift at each
   corner, out of 1,290 pins. The other pins are checked only for a pin of the
   right direction and the arcs of their kind. The clock tree paths, minimum
@@ -522,16 +532,15 @@ Known limits
   ordinary clock-to-output arc from the engine clock. The asynchronous
   inputs have a setup arc from their bound and no hold arc.
 * In full the rising and falling delays of the eng_clk tree differ, so the
-  low phase at the register clock pins is 473.9 ps at the slow corner and
-  484.0 ps at the fast corner, under half the 1.0 ns period
+  low phase at the register clock pins is 475.1 ps at the slow corner and
+  484.5 ps at the fast corner, under half the 1.0 ns period
   (``make measure-pulse``, cre Results, section Phases after the tree). The
   switching logic gives no pulse under 0.5 ns in the zero-delay netlist run.
 * There is one RC corner, so both SPEF files are the same extraction.
 * Paths through the SRAMs rest on the kit's abstract, typical-only SRAM views,
-  and every figure that passes an SRAM, the insertion delay among them, is an
-  estimate.
+  and every figure that passes an SRAM is an estimate.
 * There is no transistor-level netlist for LVS, because the kit has no LVS
   deck, and no metal fill, because the platform has no fill rules.
 * Power was measured in full mode only, and the macros only by their views.
-* The views are of the layout of commit 5050216, which is not declared signed
+* The views are of the layout of commit 67deb1f, which is not declared signed
   off (README, section Status).
