@@ -1,6 +1,12 @@
 name,figure,value
 cre,bench_aborted_pauses,5
+cre,bench_cnt_errstatus,0
+cre,bench_cnt_malformed,0
+cre,bench_cnt_timeout,0
+cre,bench_cnt_unexpected,0
 cre,bench_cnt_unexpected_saturated,65535
+cre,bench_completion_beats_sent,10165
+cre,bench_completions_sent,7818
 cre,bench_cpl_to_rel_cycles,11
 cre,bench_cycles,5267
 cre,bench_expected_1us_pct,75.2
@@ -19,22 +25,26 @@ cre,bench_pause_ack_fall_cycles,4
 cre,bench_rate_switches,52
 cre,bench_rate_switches_outstanding,50
 cre,bench_read64_rate_pct,53.8
+cre,bench_reads_released,4913
 cre,bench_ready_after_reset_ns,24
+cre,bench_release_beats,9235
+cre,bench_release_beats_due,9235
+cre,bench_requests_accepted,4913
 cre,bench_tag_return_cycles,-1
 cre,bench_throughput_1us_pct,75.3
 cre,bench_throughput_pct,99.8
 cre,bench_timeout_sweep_ended,4
 cre,bench_unaligned128_pct,99.8
-cre,cell_area_um2,16632
+cre,cell_area_um2,16557.6
 cre,core_area_um2,75462.5
 cre,die_area_um2,77922.6
 cre,excepted_endpoints,1650
 cre,exceptions,21
-cre,hold_slack_ns,0.008209
+cre,hold_slack_ns,0.006023
 cre,max_delays_ns,3
 cre,period_ns,1
-cre,power_mw,167.305
-cre,setup_slack_ns,0.040373
+cre,power_mw,167.507
+cre,setup_slack_ns,0.044699
 cre,synth_cells,90094
 cre,timed_endpoints,173213
-cre,wire_length_um,1.49268e+06
+cre,wire_length_um,1.45681e+06
