@@ -404,7 +404,8 @@ that step, and the synchronizers have S = 2 stages.
 ``cpl_valid`` must be 0 while ``pause_ack`` is 1. If ``pause_req`` falls
 before ``pause_ack`` rises, ``rate_sel`` must not change. The bench's
 ``rateswitch`` run made 50 switches with reads outstanding and saw
-``pause_ack`` fall within 4 cycles (sign-off run of commit 06241ff). On the
+``pause_ack`` fall within 4 cycles (sign-off run with ``--record`` on the
+layout of commit 67deb1f). On the
 netlist, ``make switch-sim`` saw no eng_clk pulse under 0.501 ns with
 zero-delay cells (``make release`` in a clean clone of commit 67deb1f).
 
@@ -508,9 +509,9 @@ shift                not measured                        not measured
 The grid was sized for 3 mW per data bank and 1 mW per metadata SRAM, 50 mW
 in all, beside the standard cells of the workload. The block takes the whole
 static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) for itself, and the
-sign-off run of commit 06241ff passed its drop check on it. In the release run
-of commit 67deb1f the sign-off command refused to start, so the drop of the
-final layout has not been measured. A chip that feeds the block through a grid
+sign-off run with ``--record`` on the layout of commit 67deb1f measured a
+static drop of 0.99% on VDD and 0.84% on VSS (6.93 and 5.87 mV), with ideal
+supplies at the 20 M9 pin shapes of each rail. A chip that feeds the block through a grid
 of its own must share that limit out between the levels. Half mode runs the
 engine at half the clock rate, and neither its power nor that of shift was
 measured.
