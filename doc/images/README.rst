@@ -45,8 +45,6 @@ legend. It also fails on a unit prefix, pin or macro that the legend does not
 cover.
 
 The present ``cre_routed.png`` was made by ``make doc/images/cre_routed.png``
-with ``PICTURE_RESULTS`` set to a copy of the results folder of the routed
-layout that was built while the head of the branch was commit 0b535b7, the
-layout of the README's figures (104,810 cells). Of its cells 23,529 carry a
-unit name, 80,490 are coloured through their nets, 171 are left without a
-unit, 587 are clock tree buffers and 33 are clocking cells.
+from the routed layout of commit 67deb1f, which is byte for byte the layout of
+release 1.0 (103,692 cells). The script printed 135 cells of no unit, 705
+clock tree buffers, 33 clocking cells, 18 macros and 1,290 pins.
