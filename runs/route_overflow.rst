@@ -84,3 +84,10 @@ for byte)::
 The tightest area is still at 101% of what detailed routing can fill in one
 spot, so a later change of the placement can bring back an edge or two of
 overflow.
+
+The layout of release 1.0, which also keeps the port inverters (commit
+67deb1f), ends global routing the same way::
+
+   Total          9116636       2530848           27.76%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (150.5, 201.8) (152.8, 204.1) um: 100% of what
+   detailed routing can fill; 0.0% of the die is above 100%.
