@@ -1058,6 +1058,9 @@ own scripts cover what it does not measure:
 * The idle power ratio, from the idle and workload runs.
 * The shortest eng_clk phase, from a netlist simulation of the switches
   between full and half, since the phases are not seen at the ports.
+* The eng_clk high and low phases after the multiplexers and the tree, at the
+  slow and the fast corner in full and half, given as figures, and the power
+  of each clock branch.
 * A check in CI that holds the placed design and the flow's settings to the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers).
@@ -1082,3 +1085,14 @@ budgets), its room terms were split for an 8 ps miss on that register, and the
 release framing bits got a reset (the four-state reset simulation found them
 unknown). A later RTL change needs a reason from a report, a review or a
 failing test.
+
+Sign-off and release
+--------------------
+
+The design is signed off at commit 6f24320, which is release 1.0.
+``make release`` from a clean checkout of that commit built the layout to GDS
+and ran the sign-off command with the release bars, which gave SIGNOFF PASS
+with both goals met, then every project script above, the hand-off views, the
+1 us run at 256 tags and the protocol models, all of which passed
+(runs/release_1_0.rst). The tag allocator's bound on the tags that it hands
+out is proved by ``make proof-tag-alloc``.

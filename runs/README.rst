@@ -22,6 +22,10 @@ routed cell area (macros apart) for the routed rows.
    first full pass f3f177d, 192, routed (sign-off), met (+36.9 own), 0, met (+500.4 own), "-29.5 (shift, FF)", 0, 0, "16,383 (90,112)"
    RTL freeze layout 81cf866, 192, routed (sign-off), see README, see README, see README, see README, 13 tracks, 0, "16,632 (104,810)"
    make signoff from a clean checkout 0b535b7, 192, routed (sign-off), +40.4, 0, +332.5, "+8.2 (FF)", 13 tracks, 0, "16,632 (104,810)"
+   lockup latch moved 9110189, 192, routed (own measure only), n/a, n/a, n/a, n/a, 17 tracks, 0, n/a
+   placement aim 0.9 and M6 straps 0.16 um 1c2439d, 192, "routed (sign-off, slack only)", +66.5, 0, n/a, "+9.3 (full, FF)", 0, 0, n/a
+   final layout 67deb1f (clean clone), 192, routed (sign-off with --record), +44.7, 0, +330.8, "+6.0 (shift, FF)", 0, 0, "16,558 (103,692)"
+   release 1.0 6f24320 (clean checkout), 192, routed (sign-off with the release bars), +44.7, 0, +330.8, "+6.0 (shift, FF)", 0, 0, "16,558 (103,692)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -53,3 +57,15 @@ Records
 - clean_signoff.rst: ``make signoff`` as one command from a clean checkout.
 - mutants_queue.rst: the errors run's check of the metadata write queue, and
   the four survivors left.
+- tag_alloc_proof.rst: the proof that the tag allocator never offers a tag at
+  or above NUM_TAGS, and the bench's check of every accepted tag.
+- clock_lockup.rst: the lockup latch alone on a leaf buffer, the earliest
+  eng_clk sink, moved onto a loaded leaf.
+- route_overflow.rst: the global routing overflow at the release's selection
+  logic and the banks' pin edges, and the placement aim and M6 straps that
+  remove it.
+- results_measurements.rst: the rate-switch and idle measurements, and the
+  eng_clk phases after the tree.
+- release_1_0.rst: ``make release`` of release 1.0 from a clean checkout.
+- worst_paths.rst: the worst path of each mode at the slow corner (setup) and
+  the fast corner (hold) in the final sign-off run.

@@ -8,76 +8,94 @@ which its stream issued it, at one beat in and one beat out per cycle. It is
 one flat level in ASAP7 at 1.0 GHz, with three clocks (link, fabric, scan)
 into one layout and the modes full, half and shift. The specification is
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), the two results of the
+requirements in [doc/results.rst](doc/results.rst), and the review of the
+plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![routed layout](doc/images/cre_routed.png)
 
-The picture is the routed layout (220.6 x 353.2 um): eight data banks in
-mirrored pairs along the north edge and eight along the south edge, the two
-metadata macros at the west and east ends of the centre band, the logic in the
-band and the middle gaps, and the clock wires over it. The completion and link
-clock pins are on the west edge, the tag port north, the release east,
-AHB-Lite and scan south.
+The routed layout (220.6 x 353.2 um): the sixteen numbered data banks in
+mirrored pairs along the north and south edges and the two metadata copies at
+the ends of the centre band, with the standard cells coloured by unit
+(registers by their instance name, other logic by the unit of the cells on its
+nets, so those colours are an estimate). The cyan line is the eng_clk trunk
+from the west clock pins to the labelled clock root at the core centre, and
+the ticks outside the die are the pins, coloured by interface: completions and
+link clocks west, tag port north, release east, AHB-Lite and scan south
+(`make doc/images/cre_routed.png`, doc/images/README.rst).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** (27 checks passed, 55 min,
-`-j 8`) at commit 06241ff, run on the layout that `make signoff` built from a
-clean clone of commit 0b535b7, which is byte for byte the layout that the
-current flow builds (runs/clean_signoff.rst). The project's own checks pass on
-that layout. One `make signoff` run at the current commit from a clean
-checkout, which gives both in one command, has not been made yet, so the
-design is not declared signed off. The RTL is frozen at commit bf5f5dc.
-`make signoff` builds the layout to GDS with eight stitched scan chains, the
-project's clock root and tree, routing on M2 to M7 without router violations,
-filler and the merged GDS, then runs the sign-off command and the project's
-own checks. An item that misses stands in [signoff/pending](signoff/pending)
-with its figure; the list is empty.
+**Release 1.0 is commit 6f24320, and the design is signed off there.**
+`make release` from a clean checkout of that commit, with an empty build
+folder, built the layout to GDS and ran the sign-off command with the release
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 51 of 51), then every project check
+(`scan-sim`, `reset-sim`, `switch-sim`, `measure`), `make views`,
+`tb/run_1us_256.sh` and `make model`, all passing (runs/release_1_0.rst).
+The pending list [signoff/pending](signoff/pending) is empty. The RTL is
+frozen at commit bf5f5dc; the layout changed after the freeze in its clock
+tree, placement aim, M6 straps and port inverters only (runs/clock_lockup.rst,
+runs/route_overflow.rst).
 
-That run, in a clean clone of commit 0b535b7 (1 h 37 min,
-runs/clean_signoff.rst), ended SIGNOFF FAIL with 26 checks passed, slack
-among them with 54 of 54 items in every mode and corner. Mutants were OPEN at
-25 of 30 (bar 26); the errors run has since caught one more (26 of 30,
-runs/mutants_queue.rst). The record check failed only because the pending
-list still held its row while the run wrote runs/signoff.csv, which is now
-committed and the row removed. Of the project's own checks, the clock script
-of that commit counted the trunk and the multiplexer twice and failed
-insertion and skew; the corrected script passes both on the same layout
-(runs/clock_measure.rst). Every other own check passed.
+What is closed: every mode (full, half, shift) at the slow, typical and fast
+corners, every target of the table below, both results of the requirements,
+and the hand-off views. What is open: nothing in the pending list; the known
+weaknesses below stand, none of them a miss of a target.
 
-`make ci` on a clean clone of commit 14dba8d passed all five steps in
-16 min 37 s, the mutants check among them (26 of 30 and 20 of 20).
+`make ci` on a clean clone of commit 56f1a21 passed all six steps in 18 min
+28 s, with a whole sign-off run and `make views` running beside it.
 
-Figures come from that layout, which is byte for byte the layout of the RTL
-freeze and of the current flow, measured by the runs that the table names.
+Figures come from `make release` at commit 6f24320 (the sign-off command's
+checks, the project's checks, the 1 us run and the models). Its sign-off
+figures equal those that the run with `--record` wrote into runs/signoff.csv
+on the same layout (the record check passed 51 of 51).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Release throughput, workload | >= 99% | 99.8% | bench `test=workload` |
-| Last completion beat to first released beat | <= 13 cycles | 11 cycles | bench `test=b2b` |
-| One stream, 128-byte reads at offset 8 | full rate | 99.8% | bench `test=unaligned` |
-| 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | bench `test=unaligned` |
-| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` (previous landing), bench `test=latency1us` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control | sign-off run at 06241ff, `mutants` (runs/mutants_queue.rst) |
-| Coverage of lines and branches | 90% | pass | sign-off run, `coverage` |
-| Setup, full / half / shift, slow corner | >= 0 | +40.4 / +332.5 / +62.5 ps | sign-off run, `slack` |
-| Hold, every mode, slow, typical and fast | >= 0 | +8.2 ps (fast corner) | sign-off run, `slack` |
-| Netlist equal to synthesis and to the RTL | proved | pass (scan held off) | sign-off run, `equiv`, `rtl` |
-| Clock-domain crossings | every one listed | pass | sign-off run, `crossings` |
-| Static IR drop, each rail | <= 2.5% | pass | sign-off run, `ir` |
-| Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | sign-off run, `routing` |
-| eng_clk insertion delay, full / half | <= 350 ps | 301.8 / 299.7 ps | `make measure` (runs/clock_measure.rst) |
-| eng_clk skew, full / half | <= 80 ps | 76.3 / 75.3 ps | `make measure` |
-| Idle standard-cell power | <= 15% of full load | 4.6% (2.56 of 55.75 mW) | `make measure` |
-| SLVT share | <= 35% of cells | 2.5% of 104,810 cells | `make measure` |
-| Utilization, 1.6:1 outline | 53% | 53.2% of a 220.6 x 353.2 um die (1.601:1) | `make measure` |
+| Release throughput, workload | >= 99% | 99.8% | sign-off `bench`, `test=workload` |
+| Last completion beat to first released beat | <= 13 cycles | 11 cycles | sign-off `bench`, `test=b2b` |
+| One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
+| 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
+| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control | sign-off `mutants` |
+| Coverage of lines and branches | 90% | 100% (912 lines, 381 branches) | sign-off `coverage` |
+| Setup, full, SS / TT / FF | >= 0 | +44.7 / +190.3 / +233.3 ps | sign-off `slack` |
+| Setup, half, SS / TT / FF | >= 0 | +330.8 / +375.6 / +403.3 ps | sign-off `slack` |
+| Setup, shift, SS / TT / FF | >= 0 | +60.8 / +105.6 / +133.3 ps | sign-off `slack` |
+| Hold, full, SS / TT / FF | >= 0 | +27.2 / +15.7 / +9.7 ps | sign-off `slack` |
+| Hold, half, SS / TT / FF | >= 0 | +27.2 / +15.7 / +9.7 ps | sign-off `slack` |
+| Hold, shift, SS / TT / FF | >= 0 | +27.0 / +13.8 / +6.0 ps | sign-off `slack` |
+| Output setup / hold, worst of all modes | >= 0 | +214.2 / +47.5 ps | sign-off `slack` |
+| Pulse width, worst of all modes | >= 0 | +422.7 ps (full, SS) | sign-off `slack` |
+| Netlist equal to synthesis and to the RTL | proved | 6 of 6 (scan held off) | sign-off `equiv`, `rtl` |
+| Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 589 crossings | sign-off `crossings` |
+| Timing exceptions | each with a reason | 21, each with a reason and a path; 1,650 endpoints excepted | sign-off `exceptions` |
+| Static IR drop, VDD / VSS | <= 2.5% | 0.99% / 0.84% (6.93 / 5.87 mV) | sign-off `ir` |
+| DRC | no marker beyond a stock block's classes | 0 judged markers (258 rules, 166 of 828 windows) | sign-off `drc` |
+| Router violations | 0 | 0 (0 opens, 0 shorts of 106,620 nets, none above M7) | sign-off `routing` |
+| Global routing overflow | 0 | 0 tracks | `make gds` in the release, global route log (runs/route_overflow.rst) |
+| Clock pin slew at typical | <= 60 ps | 46.4 ps | sign-off `clocks` |
+| eng_clk insertion delay, full / half | <= 350 ps | 298.3 / 294.5 ps | `make measure` |
+| eng_clk skew, full / half | <= 80 ps | 64.5 / 63.3 ps | `make measure` (runs/clock_lockup.rst) |
+| Idle standard-cell power | <= 15% of full load | 4.7% (2.662 of 56.270 mW) | `make measure` (doc/results.rst) |
+| SLVT share | <= 35% of cells | 2.7% of 103,692 cells | `make measure` |
+| Utilization, 1.6:1 outline | 53% | 53.1% of a 220.64 x 353.16 um die (1.601:1) | `make measure` |
+| Die area (outline goal) | <= 78,200 um2 | 77,923 um2 | sign-off `goals` |
 | Scan | eight chains within 5% | 8 chains of 2,939 to 2,940 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
-| Reset, four states | no control output unknown | pass | `make reset-sim` |
-| Rate switches with reads outstanding | 50, nothing lost | 52 switches, nothing lost | `make switch-sim` on the final netlist |
+| Reset, four states | no control output unknown | none unknown in 400 eng_clk and 175 fab_clk cycles | `make reset-sim` |
+| Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,338 requests, 8,066 of 8,066 release beats, error counters 0 | `make switch-sim` on the final netlist |
 | eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
-| Cells | about 50,000 | 90,094 synthesized at NUM_TAGS 192, 104,810 routed | sign-off run (runs/signoff.csv), `make measure` |
-| Protocol models | no error | both pass | `make model` (previous landing) |
+| Cells | about 50,000 | 90,094 synthesized at NUM_TAGS 192, 103,692 routed | sign-off `size`, `make measure` |
+| Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
+| Protocol models | no error | both pass (95,164 and 7,101,102 states) | `make model` in the release |
+
+The worst path of each mode is in runs/worst_paths.rst. The timer's eng_clk
+phases after the tree, which the zero-delay simulation cannot show, are in
+doc/results.rst: in half every phase is at least 970 ps, and in full the low
+phase at the register clock pins is 475.1 ps at the slow corner, because the
+falling edge reaches them 24.9 ps later than the rising one; the library's
+pulse-width check, which the sign-off run judges, has 422.7 ps of slack.
 
 The cell count is far above the plan's estimate of 50,000 at every accepted
 tag count (96,059 at 256), so NUM_TAGS is set to 192, the accepted value
@@ -86,36 +104,59 @@ write buffers and read data, the release skid buffer and the ingress pipeline.
 The locked limits give a planned size of 100,000 cells, which is not the
 requirements' figure of about 50,000.
 
+## Results
+
+The rate-switch run on the routed netlist switches 52 times between full and
+half, 50 times with reads outstanding, and loses or duplicates nothing: 4,338
+requests accepted and 4,338 reads released, 6,901 completions in 8,914 beats,
+8,066 of 8,066 release beats, error counters 0, and the shortest eng_clk
+pulse at the multiplexer is 0.501 ns. The idle standard-cell power, with the
+link up and nothing outstanding, is 4.7% of the workload's in full (2.662 of
+56.270 mW, the clock tree included), against 15%. doc/results.rst gives the
+definitions, activity windows, the power of each clock branch and what each
+figure leaves out.
+
 ## Known weaknesses
 
-- The eng_clk skew meets its limit by 3.7 ps (76.3 ps in full). The late
-  arrivals alone spread over 38.6 ps, the lockup latch `scan_lockup_3_0` is
-  the earliest sink, and the rest is the derate on the shared path. Insertion
-  and skew figures before runs/clock_measure.rst counted the trunk and the
-  multiplexer twice.
-- Four mutants survive the bench, within the bar of 26 in 30: entry 3 of
-  the bank array's end queue, which no input reaches (the queue never holds
-  more than two entries), one extra bank read by the release, a bank's chip
-  enable stuck at 1 and the scoreboard's clock gate held open
-  (runs/mutants_queue.rst). The end queue's entries 2 and 3 are never used.
+- The eng_clk skew has 15.5 ps of margin in full (64.5 ps). About 40 ps of it
+  is the 5% derate on the path that every sink shares, since the measurement
+  takes no credit for the common path. The layout's global routing has one
+  spot at 100% of what detailed routing can fill, so a later placement change
+  can bring back an edge or two of overflow.
+- In full, read strictly against half a lnk5_clk period, the timer's low phase
+  at the register clock pins (475.1 ps slow, 484.5 ps fast) is 24.9 ps short
+  of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
+  The requirement's bound is judged on the switch simulation, whose cells have
+  no delay, so no run shows a switch with real cell delays.
+- Four mutants survive the bench, within the bar of 26 in 30: a read data
+  retire select of the bank array stuck at 0 (entry 3 of its end queue, which
+  no input reaches), a release head bit inverted (one extra bank read), bank
+  14's chip enable stuck at 1 and the scoreboard's clock gate held open
+  (runs/mutants_queue.rst).
 - The equivalence job takes an unknown value of the RTL as any value, because
-  the per-tag arrays of 192 entries are read with 8-bit tags. The allocator
-  never hands out a tag at or above NUM_TAGS; that argument is not proved.
+  the stream lists' per-tag arrays of 192 entries are read with 8-bit tags.
+  `make proof-tag-alloc` proves in CI that the tag allocator never offers or
+  passes on a tag at or above NUM_TAGS, and the bench checks every accepted
+  tag against the ID register (runs/tag_alloc_proof.rst). That the stream
+  lists index those arrays only with tags from the allocator is read from the
+  RTL, not proved.
+- The timing models leave the 5% derate off their delay arcs, so the chip must
+  derate the cre instance's cell delays (doc/integration.rst).
 - The ingress input registers load only with `cpl_valid`. Synthesis maps that
-  to hold multiplexers, since leaf clock gating is not turned on. The idle
-  ratio still measured 4.6%.
+  to hold multiplexers, since leaf clock gating is not turned on.
 - The power grid adds M7 straps between the M5/M6 and M8/M9 layers of the
-  plan, because M6 and M8 run the same way in ASAP7.
+  plan, because M6 and M8 run the same way in ASAP7. The IR drop is computed
+  with ideal supplies at the 20 pin shapes of each rail on M9.
 - The tag port takes a request whose stream changed while `req_valid` stayed
   1 on the quota of the stream seen before; the interface forbids such a change.
 - A stream whose list holds only error reads releases one per two cycles.
 - The ASAP7 kit has no antenna rules and no LVS deck; the sign-off command
   traces the GDS's metal to the cells' pins instead, and the SRAMs are black
   boxes with abstract, typical-only timing, so every path through them is an
-  estimate.
+  estimate. The DRC deck ran on 166 of the die's 828 windows.
+- The platform has one RC corner, so the slow and fast SPEF views are the same
+  extraction under two names.
 - No metal fill is added: the platform has no fill rules for it.
-- The whole sign-off run takes well over an hour on this machine; `make ci`
-  leaves it out, as it should.
 
 ## Building and testing
 
@@ -130,6 +171,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | Target | What it does |
 |---|---|
 | `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage` |
+| `make proof-tag-alloc` | proves on the tag allocator that no tag at or above NUM_TAGS is offered or passed on (SBY, k-induction, about 6 s) |
 | `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid, global placement and scan stitching, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the placed netlist equal to the RTL |
@@ -137,14 +179,19 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 `make signoff` builds the layout to GDS (`make gds`: clock tree, routing,
 final report, netlist, parasitics, GDS) and then runs, counting each step:
-the whole sign-off run, `scan-sim`, `reset-sim`, `switch-sim` and `measure`.
-`make model` runs the two Murphi models (outside CI, about four minutes).
+the whole sign-off run with `--record`, `scan-sim`, `reset-sim`, `switch-sim`
+and `measure`. `make release` runs `make signoff` with the release bars
+(which compare the figures with runs/signoff.csv and so record nothing), then
+`make views`, `tb/run_1us_256.sh` and `make model`, and counts each step.
+`make model` runs the two Murphi models (outside CI, about two minutes).
 `tb/run_1us_256.sh` runs the 1 us workload on a 256-tag build. `build/` is
 a link to a cache folder and is never committed; every stage is redone when
 the content of its inputs changes. `make views` writes the hand-off views
-under `build/cre/views/`: the GDS, the netlist, the SPEF, the abstract LEF, a
-flat SDC for each of the three modes, and slow and fast Liberty timing models
-for each mode, each model written with one corner loaded
+under `build/cre/views/`: the GDS, the netlist, the scan chain file, the SPEF
+under the slow and the fast corner's names, the abstract LEF, a flat SDC for
+each of the three modes, and slow and fast Liberty timing models for each
+mode, each model written with one corner loaded; it reads every view back and
+compares the models' port timing with the flat layout
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Layout of the repository
@@ -154,11 +201,12 @@ for each mode, each model written with one corner loaded
 | `rtl/` | the RTL, one module per file, top `cre` |
 | `tb/` | the self-checking testbench, the netlist benches (`tb/gate/`) and the project's SRAM models |
 | `model/` | the reference model and the Murphi models |
+| `formal/` | the formal proof of the tag allocator's tag bound |
 | `constraints/` | SDC for the modes full, half and shift, and the layout's own set |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock, check and measurement scripts |
 | `tools/` | the make includes, the synthesis script and notes that name the tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review, pictures |
+| `doc/` | specification, interface, integration notes, results, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs that the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
 | `eco/` | ECO patches (none yet) |
