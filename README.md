@@ -30,8 +30,8 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 **Release 1.0 is commit 6f24320, and the design is signed off there.**
 `make release` from a clean checkout of that commit, with an empty build
 folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 51 of 51), then every project check
-(`scan-sim`, `reset-sim`, `switch-sim`, `measure`), `make views`,
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 51 of
+51), then every project check (`scan-sim`, `reset-sim`, `switch-sim`, `measure`), `make views`,
 `tb/run_1us_256.sh` and `make model`, all passing (runs/release_1_0.rst).
 The pending list [signoff/pending](signoff/pending) is empty. The RTL is
 frozen at commit bf5f5dc; the layout changed after the freeze in its clock
@@ -40,8 +40,9 @@ runs/route_overflow.rst).
 
 What is closed: every mode (full, half, shift) at the slow, typical and fast
 corners, every target of the table below, both results of the requirements,
-and the hand-off views. What is open: nothing in the pending list; the known
-weaknesses below stand, none of them a miss of a target.
+and the hand-off views. Nothing stands in the pending list. The cell count is
+far above the requirements' figure of about 50,000, for the reason given
+below the table, and the known weaknesses below stand.
 
 `make ci` on a clean clone of commit 56f1a21 passed all six steps in 18 min
 28 s, with a whole sign-off run and `make views` running beside it.
