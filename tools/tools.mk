@@ -11,7 +11,9 @@ CRE_PARAMS ?=
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# the clock multiplexer's switch set is read only by its own timing check, so it keys no stage
+SWITCH_SDC := constraints/cre_switch.sdc
+SDC_FILES := $(sort $(filter-out $(SWITCH_SDC),$(wildcard constraints/*.sdc)))
 FLOW_FILES := flow/config.mk $(sort $(wildcard flow/*.tcl))
 # the scripts that each stage sources; the flow configuration counts for every stage
 FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,floorplan.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl floorplan_def.tcl)
