@@ -1,4 +1,4 @@
-# netlist simulations with poppy: scan shift, four-state reset, rate switch
+# netlist simulations with poppy: scan shift, four-state reset, rate switch, root gates
 #
 # Each target prints one PASS or FAIL line and fails on anything that keeps a run
 # from its summary line. The netlist is taken from NETLIST only when it is given on
@@ -24,7 +24,12 @@ RESET_FAB_EDGES ?=
 SWITCH_SEED ?= 10
 SWITCH_PERIOD_NS ?= 1.002
 
-.PHONY: scan-sim reset-sim switch-sim
+# root-gate runs: the bench's runs with their seeds from design.json, on the netlist or on the RTL
+GATE_RUNS ?= workload latency1us onestream unaligned b2b errors resets regs idle rateswitch
+GATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_PLUSARGS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: scan-sim reset-sim switch-sim gate-sim gate-sim-rtl
 
 # $(1) name, $(2) run folder, $(3) commands that prepare the run, $(4) simulator arguments, $(5) extra log line required
 define sim_recipe
@@ -65,3 +70,45 @@ switch-sim:
 	$(call sim_recipe,switch-sim,$(SIM_BUILD)/switch,,\
 	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv --top cre_tb --top cre_clock_monitor \
 	  +test=rateswitch +seed=$(SWITCH_SEED) +period_ns=$(SWITCH_PERIOD_NS),BENCH PASS)
+
+# $(1) name, $(2) run folder, $(3) design named in the summary, $(4) design sources, $(5) extra simulator arguments
+define gate_recipe
+	@rm -rf $(2) && mkdir -p $(2)
+	@start=$$(date +%s); \
+	finish() { echo "$$1 ($(3), $$(( $$(date +%s) - start )) s, logs in $(2))"; }; \
+	fail() { finish "FAIL $(1): $$1"; exit 1; }; \
+	test -n "$(strip $(GATE_RUNS))" || fail "no runs given"; \
+	for source in $(4); do test -s "$$source" || fail "$$source is missing"; done; \
+	tclsh tb/gate/cell_models.tcl $(2)/cells > $(2)/prepare.log 2>&1 || fail "cell models: $$(tail -1 $(2)/prepare.log)"; \
+	passed=0; failures=""; \
+	for run in $(GATE_RUNS); do \
+	  args=$$(tr ' ' '\n' <<< "$(SIM_PLUSARGS)" | grep -m 1 "^+test=$$run," | tr ',' ' '); \
+	  test -n "$$args" || fail "run $$run is not in design.json"; \
+	  log=$(2)/$$run.log; run_start=$$(date +%s); \
+	  timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(SIM_MACROS) $(4) $(SIM_BENCH) tb/gate/cre_gate_monitor.sv $(5) \
+	    --top cre_tb --top cre_gate_monitor $$args > $$log 2>&1; status=$$?; \
+	  summary=$$(grep -E '^(PASS|FAIL) gate-sim:' $$log | tail -1); \
+	  if [ $$status -eq 124 ]; then result="FAIL: time-out after $(SIM_TIMEOUT) s"; \
+	  elif [ -z "$$summary" ]; then result="FAIL: no summary line, simulator exit $$status: $$(grep -m 3 -E 'error|ERROR|fatal' $$log | tr '\n' ' ')"; \
+	  elif [ $$status -ne 0 ]; then result="FAIL: simulator exit $$status after: $$summary"; \
+	  elif ! grep -q -x 'BENCH PASS' $$log; then result="FAIL: no 'BENCH PASS' line after: $$summary"; \
+	  else result="$$summary"; fi; \
+	  echo "  $$run ($$(( $$(date +%s) - run_start )) s): $$result"; \
+	  case "$$result" in PASS*) passed=$$((passed + 1));; *) failures="$$failures $$run";; esac; \
+	done; \
+	figures=$$(cat $(2)/*.log | awk '/^FIGURE gate_idle_periods / { periods += $$3 } \
+	  /^FIGURE gate_close_cycles_/ { gate = substr($$2, 19); if (!(gate in longest) || $$3 > longest[gate]) longest[gate] = $$3 } \
+	  /^FIGURE gate_close_bound_cycles / { bound = $$3 } \
+	  END { printf "%d idle periods, bound %s cycles, longest close", periods, bound; \
+	        split("ing sb lst bank rel meta", names, " "); for (i = 1; i <= 6; i++) printf " %s %s", names[i], longest[names[i]] }'); \
+	if [ -n "$$failures" ]; then fail "$$passed of $(words $(GATE_RUNS)) runs passed, failed:$$failures; $$figures"; fi; \
+	finish "PASS $(1): $$passed of $(words $(GATE_RUNS)) runs, $$figures"
+endef
+
+# the bench's runs on the netlist, with the root-gate monitor
+gate-sim:
+	$(call gate_recipe,gate-sim,$(SIM_BUILD)/gate,$(SIM_NETLIST),$(SIM_NETLIST),-D CRE_NETLIST)
+
+# the same runs on the RTL; GATE_RTL= names other sources
+gate-sim-rtl:
+	$(call gate_recipe,gate-sim-rtl,$(SIM_BUILD)/gate_rtl,RTL,$(GATE_RTL),)
