@@ -9,7 +9,7 @@ module cre_gate_monitor;
   // last beat's read has left the macro; pause_req takes only two stages.
   localparam int CLOSE_BOUND = 6;
   // an idle period counts once the gates were watched this many cycles past the bound
-  localparam int MIN_WATCHED = 8;
+  parameter int MIN_WATCHED = 8;
   localparam int GATES = 6;
   // ports are read between edges, after the bench has driven its inputs
   localparam real SAMPLE_NS = 0.1;
@@ -157,6 +157,8 @@ module cre_gate_monitor;
             if (late_edges[g] <= 3)
               error($sformatf("%s gate passed an edge %0d cycles after the engine went idle, bound %0d",
                               names[g], cycle - 1 - point, CLOSE_BOUND));
+            else
+              errors++;
           end
         end
 

@@ -1,0 +1,1 @@
+/\\u_gate_rel\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(1'b1)/
