@@ -22,7 +22,7 @@ Monitor
 
 The monitor uses the gate wrappers' ports alone, which synthesis keeps: in
 the RTL ``u_gate_X.clk`` and ``u_gate_X.gclk``, in a netlist the cell
-``\u_gate_X.u_icg`` with ``CLK`` and ``GCLK`` (``-D CRE_NETLIST``). The
+``\u_gate_X.u_icg`` with ``CLK`` and ``GCLK`` (with the macro ``CRE_NETLIST`` defined). The
 synthesized netlist has ``ICGx4_ASAP7_75t_R`` cells there and the routed one
 ``ICGx4_ASAP7_75t_SL``. The ports of ``cre`` are read 0.1 ns after every
 falling edge of the ``CLK`` pin of ``u_gate_sb``, when the bench has driven its
