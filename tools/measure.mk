@@ -81,6 +81,26 @@ $(PULSE_RUNS): measure-pulse-%:
 measure-cells:
 	$(call measure_run,flow/measure_cells.tcl,,$(MEASURE_BUILD)/cells.log)
 
+# gating checks of the clock multiplexer's enables at both corners, one session after another; every session runs.
+# NETLIST on the command line replaces the final netlist, as for the netlist simulations.
+CLK_MUX_NETLIST := $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(RESULTS)/$(STAGE).v)
+CLK_MUX_SPEF ?= $(RESULTS)/$(STAGE).spef
+CLK_MUX_RUNS := check-clk-mux-slow check-clk-mux-fast
+
+.PHONY: check-clk-mux $(CLK_MUX_RUNS)
+
+check-clk-mux:
+	@failed=""; for run in $(CLK_MUX_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(MEASURE_TOP) $$run MEASURE_THREADS=$(MEASURE_THREADS) || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-clk-mux failed:$$failed"; exit 1; fi; \
+	echo "check-clk-mux passed at both corners"
+
+check-clk-mux-fast: MEASURE_LIBS = $(FAST_LIBS)
+
+$(CLK_MUX_RUNS): check-clk-mux-%:
+	$(call measure_run,flow/check_clk_mux.tcl,CORNER=$* NETLIST=$(CLK_MUX_NETLIST) SPEF=$(CLK_MUX_SPEF),$(MEASURE_BUILD)/clk_mux_$*.log)
+
 measure-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.saif
 	$(call measure_run,flow/measure_power.tcl,MODE=full WORKLOAD_SAIF=$(ACTIVITY)/workload.saif IDLE_SAIF=$(ACTIVITY)/idle.saif,$(MEASURE_BUILD)/power.log)
 
