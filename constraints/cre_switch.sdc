@@ -18,8 +18,8 @@ source constraints/cre_boundary.sdc
 source constraints/cre_asynchronous.sdc
 
 # gating checks of the and-or
-# The timer infers a clock gating check only on a cell whose function is a plain and or or of one clock and one
-# enable, so it infers none on this and-or; data checks against each enable's own clock pin stand in for it.
+# The timer infers no clock gating check on this and-or, whose two halves carry a clock each, so data checks
+# against each enable's own clock pin stand in for it.
 foreach {enable clock_pin clock} {A2 A1 lnk5_clk B2 B1 lnk4_clk} {
   set enable_pin [get_pins u_clk_mux.u_mux/$enable]
   # the enable must be settled before its own clock rises at the and-or
