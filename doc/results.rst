@@ -25,11 +25,12 @@ and lnk4_clk only on a change of the synchronized ``rate_sel``, while the
 engine is paused (cre Specification, section Rate switch). The old clock's
 enable falls on its falling edge and the new one rises on the new clock's
 falling edge after the old one is seen low, so each high phase of eng_clk is
-a whole high phase of one link clock. The result is shown in two parts. The
+a whole high phase of one link clock. The result is shown in three parts. The
 simulation runs the routed netlist through the switches with zero-delay cells,
-so it shows the multiplexer's logic and the traffic, and the timer gives the
-phases of eng_clk after the multiplexer and the tree, which the simulation
-cannot show.
+so it shows the multiplexer's logic and the traffic. The timer gives the
+phases of eng_clk after the multiplexer and the tree, and it times each
+enable against its own clock at the multiplexer's output cell, which the
+simulation cannot show.
 
 Simulation
 ----------
@@ -174,12 +175,114 @@ The figures leave out the following.
 * Both corners use the one SPEF of the layout, extracted at the flow's single
   RC corner.
 * The timer does not model the switch itself, and the simulation has no cell
-  delays, so a pulse at a switch under real delays is seen by neither. The
-  enables change while their clocks are low, which should keep each pulse a
-  whole link clock phase under delays too, but no run shows it.
+  delays. That each enable changes only while its own clock is low at the
+  multiplexer's output cell, which keeps each pulse a whole link clock phase
+  under delays too, is timed in section Enable timing at the multiplexer.
 * Pulses at the root gates' own clock pins are not reported.
 * The script gives the pulse-width and minimum-period slacks without a
   verdict; the sign-off run's slack check judges them (section Runs).
+
+Enable timing at the multiplexer
+--------------------------------
+
+The output cell of the multiplexer is the AO22 ``u_clk_mux.u_mux``. Each
+enable is registered on the falling edge of its own link clock and drives the
+AND input beside that clock.
+
+============  ===================  ==========  =============
+Enable        Register             Enable pin  Clock pin
+============  ===================  ==========  =============
+lnk5 enable   ``u_clk_mux.u_en5``  A2          A1 (lnk5_clk)
+lnk4 enable   ``u_clk_mux.u_en4``  B2          B1 (lnk4_clk)
+============  ===================  ==========  =============
+
+The cell passes whole pulses only if each enable changes while its own clock
+is low at the cell's pins. This is an active-high gating check, with setup
+against the rising edge of the clock pin and hold against its falling edge. The
+functional modes hold both enables constant by case analysis, so no mode
+times it.
+
+``make check-clk-mux`` reads the final netlist as Verilog with the layout's
+SPEF, at the slow and then the fast corner, with the constraint set
+``constraints/cre_switch.sdc``. The set creates both link clocks at their
+ports and propagates them through the multiplexer with no case analysis, and
+it takes the derates (5% early and late on cells and nets), the uncertainty
+(30 and 60 ps setup, 8 ps hold) and the crossing bounds of the functional
+modes. The timer inferred a clock gating check on an AND2 of one clock and
+one enable in a test netlist, but none on the AO22, which is an OR of two ANDs
+with a clock each, so ``set_clock_gating_check`` gives no check here
+(runs/clk_mux_timing.rst). Two data checks on each enable pin take its place,
+against the rising edge of its own clock pin for setup and the falling edge
+for hold. A data check compares by default with the clock edge at or before
+the launch. Two multicycle paths, for launches on the falling edge only, move
+the setup to the next rising edge and the hold to the launching edge itself.
+An enable launched on the rising edge keeps the default compare and fails
+setup, because it changes while its clock is high. No check relates an enable
+to the other link clock, and the script fails if one is reported. It also
+fails if either pin lacks either check, if a check is against the wrong edge
+or from another register, if the nets of the cell and of the enable registers
+carry no parasitics, on an input or report line it cannot read, and on a
+negative slack.
+
+=======  ======  ============  ============  ========================================
+Enable   Check   Slow (ps)     Fast (ps)     Edges
+=======  ======  ============  ============  ========================================
+lnk5     setup   +362.84       +416.10       falling launch, next rising edge at A1
+lnk5     hold    +71.89        +33.96        falling launch, same falling edge at A1
+lnk4     setup   +831.02       +885.80       falling launch, next rising edge at B1
+lnk4     hold    +72.31        +33.59        falling launch, same falling edge at B1
+=======  ======  ============  ============  ========================================
+
+The setup slack is about half a period less the enable register's
+clock-to-output delay and the setup uncertainty. The hold slack is about the
+clock-to-output delay less the 8 ps uncertainty, because the enable register
+and the clock pin share the trunk net (at the slow corner the lnk5 enable
+reaches A2 at 1,621.11 ps, after the falling edge reaches A1 at 1,547.08 ps).
+
+While both checks are met, the output changes only on an edge of an enabled
+clock. Every high pulse at ``u_clk_mux.u_mux/Y`` is then a whole high phase of
+one link clock as timed through its own input, the fall arrival at Y less the
+rise arrival. Every low pulse is a whole low phase of the running clock, or at
+a switch the gap from the old clock's last fall to the new clock's first rise.
+That gap holds at least one whole low phase of the new clock. The old
+clock's last fall reaches the cell before the old enable falls (its hold
+check), the new enable is launched on a later falling edge of the new clock,
+once the synchronizer has seen the old enable low, and it settles before the
+next rising edge (its setup check). The script takes the high phase of each
+clock at Y from the late pair and from the early pair of arrivals and keeps
+the shorter, and the low phase as the period less the longer high phase.
+
+======  ==================  =================  ==================
+Corner  Shortest high (ps)  Shortest low (ps)  Clock
+======  ==================  =================  ==================
+slow    503.2               494.0              lnk5_clk
+fast    502.3               496.0              lnk5_clk
+======  ==================  =================  ==================
+
+Against half a lnk5_clk period (500 ps) the shortest low pulse is 6.0 ps
+short at the slow corner and 4.0 ps at the fast corner. The link clock's own
+low phase is that short at Y with no switch at all, because the falling edge
+lags the rising edge through the input buffer, the trunk and the cell, and
+the figures equal those at the link multiplexer in section Phases after the
+tree. No limit is applied to them.
+
+The figures come from ``make check-clk-mux`` at commit 2d44441 (and the same
+figures at commit 44c8736, whose constraint set differs in a comment), on the
+final layout of release 1.0
+(``6_final.v`` and ``6_final.spef`` in ``build/cre/results``). The check
+covers the real delays of the enable and clock paths at the cell under the
+derates at both corners, which the zero-delay simulation does not have. It
+leaves out the following.
+
+* The crossing of each enable into the other clock domain, the order of the
+  two enables at a switch and the traffic through it. The switch simulation
+  covers them, with zero-delay cells.
+* Metastability in the synchronizers, and the PHY's duty-cycle distortion of
+  the link clocks, which are taken as 50% at the pins.
+* Pulses after the scan multiplexer and the tree, which section Phases after
+  the tree gives for steady clocks only.
+* Both corners use the one SPEF of the layout, extracted at the flow's single
+  RC corner.
 
 Idle ratio
 ==========
@@ -279,10 +382,14 @@ Command                             Result                                Time
                                     +424.01 ps in full slow
 ``make measure-power``              PASS, idle ratio 4.7%                 8 min 40 s,
                                                                           one thread
+``make check-clk-mux``              PASS at both corners at commit        2 min 47 s,
+                                    2d44441, least gating slack +33.59    four threads
+                                    ps (lnk4 hold, fast)
 ==================================  ====================================  ==========
 
 The four phase sessions took 130 to 140 s each, and the time of
 ``make measure-power`` is that of its power session, after the activity runs.
+The two sessions of ``make check-clk-mux`` took 80 and 87 s.
 ``make measure`` ran as one command inside the release, with its five steps
 side by side on one thread each, and all five passed.
 
