@@ -1,6 +1,6 @@
 # the project's own measurements of the routed layout: eng_clk insertion and skew per mode, its high and low
-# phases per mode and corner, utilization and slvt share, and the idle power ratio from activity that poppy
-# records on the RTL in the workload and idle runs
+# phases per mode and corner, utilization and slvt share, the idle power ratio from activity that poppy
+# records on the RTL in the workload and idle runs, and the gating checks of the clock multiplexer's enables
 #
 # Include after tools.mk, which gives SLOW_LIBS and RTL_FILES.
 
