@@ -29,7 +29,7 @@ ci:
 
 # sign-off: the layout from a clean checkout to gds, the sign-off command on it, then the project's own checks;
 # every step runs, and the summary counts them
-OWN_CHECKS := scan-sim reset-sim switch-sim gate-sim measure
+OWN_CHECKS := scan-sim reset-sim switch-sim gate-sim check-clk-mux measure
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
 
 signoff:

@@ -28,6 +28,7 @@ foreach {enable clock_pin clock} {A2 A1 lnk5_clk B2 B1 lnk4_clk} {
   set_data_check -fall_from [get_pins u_clk_mux.u_mux/$clock_pin] -to $enable_pin -hold 0
   # a data check compares with the clock edge at or before the launch, so a falling launch is moved on to the next
   # rising edge; a rising launch keeps that compare and fails, because it changes the enable while the clock is high
+  # (both enables are falling-edge flops, and the switch simulation's pulse monitor asserts every pulse whole)
   set_multicycle_path -setup 1 -fall_from [get_clocks $clock] -to $enable_pin
   # the hold of a falling launch is against the same falling edge, one period after the data check's default
   set_multicycle_path -hold -1 -fall_from [get_clocks $clock] -to $enable_pin
