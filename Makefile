@@ -92,6 +92,12 @@ proof-tag-alloc:
 	@mkdir -p $(BUILD)/formal
 	cd formal/tag_alloc && sby -f -j 2 --prefix $(abspath $(BUILD))/formal/tag_alloc tag_alloc.sby
 
+# the bank array's end queue never holds more than two ends, given the release's proved rule on bank reads
+.PHONY: proof-bank-queue
+proof-bank-queue:
+	@mkdir -p $(BUILD)/formal
+	cd formal/bank_queue && sby -f -j 4 --prefix $(abspath $(BUILD))/formal/bank_queue bank_queue.sby
+
 include tools/tools.mk
 include tools/measure.mk
 include tools/views.mk
