@@ -98,6 +98,13 @@ proof-bank-queue:
 	@mkdir -p $(BUILD)/formal
 	cd formal/bank_queue && sby -f -j 4 --prefix $(abspath $(BUILD))/formal/bank_queue bank_queue.sby
 
+# the stream lists index their per-tag arrays only with tags below NUM_TAGS, at 192 and 256 tags, with the
+# scoreboard's and the bank array's end tags bounded on those units
+.PHONY: proof-stream-lists
+proof-stream-lists:
+	@mkdir -p $(BUILD)/formal
+	cd formal/stream_lists && sby -f -j 4 --prefix $(abspath $(BUILD))/formal/stream_lists stream_lists.sby
+
 include tools/tools.mk
 include tools/measure.mk
 include tools/views.mk
