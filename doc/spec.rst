@@ -133,7 +133,14 @@ the tag allocator with the tag. A retired tag stays out of the pool until the
 next engine reset, and it no longer counts as in use, neither in the total nor
 in its stream's quota. The tag allocator never offers a tag at or above
 ``NUM_TAGS`` on ``req_tag`` nor passes one on as ``alloc_tag``, which
-``make proof-tag-alloc`` proves at 192 and 256 tags.
+``make proof-tag-alloc`` proves at 192 and 256 tags. Every write of the
+stream lists' links and slot bits, and every read whose result is used, takes
+a tag below ``NUM_TAGS``, which ``make proof-stream-lists`` proves at 192 and
+256 tags on the lists, the scoreboard and the bank array, taking as given that
+a refill follows only a link written since reset. The bank array's end queue holds at most two ends
+and never uses entry 3, which ``make proof-bank-queue`` proves together with
+the release's rule that it never reads a bank that was busy when it picked
+the beat.
 
 Data flow
 =========
@@ -1095,4 +1102,7 @@ and ran the sign-off command with the release bars, which gave SIGNOFF PASS
 with both goals met, then every project script above, the hand-off views, the
 1 us run at 256 tags and the protocol models, all of which passed
 (runs/release_1_0.rst). The tag allocator's bound on the tags that it hands
-out is proved by ``make proof-tag-alloc``.
+out is proved by ``make proof-tag-alloc``, the stream lists' bound on the
+tags that index their arrays by ``make proof-stream-lists`` (with one
+assumption, runs/stream_lists_proof.rst), and the depth of the bank array's
+end queue by ``make proof-bank-queue``.

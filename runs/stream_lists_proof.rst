@@ -1,0 +1,143 @@
+Stream lists: per-tag arrays read only below NUM_TAGS
+=====================================================
+
+The stream lists keep per tag a link to the next tag of its stream
+(``next_tag``) and the done, error and retire bits of its slot, in arrays of
+``NUM_TAGS`` entries that are indexed with 8-bit tags. The equivalence job
+takes an unknown value of the RTL as any value, which is sound only if no
+access that takes effect uses a tag at or above ``NUM_TAGS``. The lists
+receive tags from three units: the tag allocator (``alloc_tag``), the bank
+array (``slot_done_tag``, which passes on the scoreboard's ``end_tag``) and
+their own links, read back as ``rel_rd_tag`` for the release's metadata
+read. This record gives the proofs of the bound on each of them.
+
+Proof
+-----
+
+``make proof-stream-lists`` runs SBY on three units, each with a checker
+bound into it and read with ``read_slang``, at ``NUM_TAGS`` 192 and 256.
+Reset is held in the first cycle and every input is free after it, but for
+the assumptions listed below. Every assertion holds from the cycle after
+reset on.
+
+================  ===========================================================
+Unit              Assertion
+================  ===========================================================
+stream lists      the link written on an append uses a tail below
+                  ``NUM_TAGS``
+stream lists      a refill reads the link of a tag below ``NUM_TAGS``
+stream lists      ``rel_rd_valid``: ``rel_rd_tag`` below ``NUM_TAGS`` (it
+                  reads the slot bits)
+stream lists      head, second and third tag and tail of every stream below
+                  ``NUM_TAGS`` while valid, and every link written since
+                  reset below ``NUM_TAGS`` (the invariants that make the rows
+                  above inductive)
+scoreboard        ``end_valid``: ``end_tag`` below ``NUM_TAGS``, and the
+                  registers behind it (stage 3 end, scoreboard write,
+                  stage 1 and open completion while live, timeout
+                  candidate), and the timeout scan below ``NUM_TAGS``
+bank array        ``slot_done_valid``: ``slot_done_tag`` below ``NUM_TAGS``,
+                  and every held end queue entry
+================  ===========================================================
+
+The writes of ``done_bit`` at ``alloc_tag`` and of the slot bits at
+``slot_done_tag`` take those tags straight from the inputs, so their bound
+is the bound of the inputs. Reads whose result is not used (the link at
+``refill_index`` and the slot bits at ``rel_rd_tag`` while no refill or
+metadata read is in flight) are not bounded, since both registers load in
+every cycle.
+
+The assumptions, and where each is proved:
+
+=======================================================  ==========================================
+Assumption                                               Proved by
+=======================================================  ==========================================
+``alloc_valid``: ``alloc_tag`` below ``NUM_TAGS``        ``make proof-tag-alloc``
+``slot_done_valid``: ``slot_done_tag`` below             bank array task of this job, which assumes
+``NUM_TAGS``                                             the scoreboard's bound, proved in its own
+                                                         task with every input free
+at most one bit of ``pop`` set, and only where           ``make proof-bank-queue`` (release task)
+``head_valid`` and ``pop_ok``
+a refill follows only a link written since reset         not proved
+=======================================================  ==========================================
+
+The links have no reset. The last assumption says that the tag in third
+place, when it is not the tail, has had its link written since reset. That
+holds while the tag allocator never hands out a tag that is still in a list,
+which rests on the whole engine (the release returns a tag only at its last
+bank read) and is not proved. Without the assumption the induction fails,
+so it carries real weight. The checker keeps a bit per tag, set when that
+tag's link is written and cleared by reset, to state it.
+
+The bank macros are the stub of ``formal/bank_queue``, with free read data.
+The job counts each checker's statements after ``prep`` (266 at 192 tags
+and 330 at 256 on the lists, nine on the scoreboard, eight on the bank
+array), so a frontend that drops a ``bind`` fails.
+
+Results
+-------
+
+Three runs of ``make proof-stream-lists`` at commit ef89422, four solver
+processes at a time, gave the times below as ranges. Proofs are
+k-induction to depth 5 on smtbmc with Yices, covers go to depth 10.
+
+================  =========  ======================================  ======
+Task              NUM_TAGS   Result                                  Time
+================  =========  ======================================  ======
+lists192          192        PASS                                    5-6 s
+lists256          256        PASS                                    6 s
+scoreboard192     192        PASS                                    5-7 s
+scoreboard256     256        PASS                                    7-8 s
+bank192           192        PASS                                    4-6 s
+bank256           256        PASS                                    5-6 s
+cover_lists       192        refill reads tag 191, step 7            9 s
+cover_scoreboard  192        end of tag 191, step 5                  8-9 s
+cover_bank        192        slot done for tag 191, step 2           6-7 s
+================  =========  ======================================  ======
+
+The whole target took 9.8, 10.3 and 10.7 s. At 256 tags every 8-bit tag is below
+``NUM_TAGS``, so the 256 tasks check that the job builds and runs at that
+size rather than a bound. SBY's own time-out is 600 s, and any result but
+PASS fails the target. No unit here holds a sum wider than 16 bits, so the
+proofs run on Yices. The six proof tasks also passed on Z3 at the same
+depth, lists192 in 405 s and the others in 6 to 109 s each. Z3 had not
+found the lists' cover trace at step 7 after ten minutes, where Yices takes
+seconds.
+
+Bad inputs
+----------
+
+Each row ran SBY on a scratch copy of the job in the build folder, with the
+RTL copied beside it.
+
+=====================================================  ==========================================
+Bad input                                              Result
+=====================================================  ==========================================
+stream lists copy loading a new third from             lists192 FAIL at step 4 (5 s), on the
+``alloc_start`` instead of ``alloc_tag``               third tag's invariant
+scoreboard copy whose timeout scan runs to             scoreboard192 UNKNOWN (rc 4), induction
+``NUM_TAGS`` instead of ``NUM_TAGS - 1``               fails on the scan assertion (7 s)
+``alloc_tag`` assumption removed                       lists192 FAIL at step 2 on the head tag
+                                                       and tail rows (4 s)
+``end_tag`` assumption removed on the bank array       bank192 FAIL at step 2 on end queue
+                                                       entry 0 (2 s)
+written-link assumption removed                        lists192 UNKNOWN (rc 4), induction fails
+                                                       on the ``rel_rd_tag`` and third tag rows
+                                                       (6 s)
+``bind`` removed from the lists checker                ``selection contains 0 elements instead of
+                                                       the asserted 266``, ERROR (rc 16)
+=====================================================  ==========================================
+
+The widened scan reaches tag 192 only after 192 cycles, beyond the base
+case, so it ends undecided, which fails the target as well. The first copy
+was also put in a scratch copy of the tree, where ``make
+proof-stream-lists`` failed with ``DONE (FAIL, rc=2)`` and ``make: ***
+[Makefile:106: proof-stream-lists] Error 2``.
+
+Not covered
+-----------
+
+That a refill follows only links written since reset is assumed, as above.
+The proofs are on each unit alone with free inputs, so they also hold for
+neighbours that break the interface, but the bound on ``alloc_tag`` at 192
+tags rests on the tag allocator's proof, and the pop rules on the release's.
