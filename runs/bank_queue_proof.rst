@@ -40,9 +40,12 @@ release rows are the pop rules that the stream lists' proof assumes
 (runs/stream_lists_proof.rst).
 
 The bank macros are replaced by a stub of ``cre_bank_ram`` in
-``formal/bank_queue`` whose read data is free in every cycle. Write data is
-then unused and removed, and the buffers' valid bits, pointers and tags
-remain. The SBY job counts the checkers' statements after ``prep`` (six on
+``formal/bank_queue`` that leaves ``rdata`` undriven, and SBY gives every
+undriven wire a free value in every cycle. Write data is then unused and
+removed, and the buffers' valid bits, pointers and tags remain. The stub
+first carried an ``anyseq`` attribute, which ``read_slang`` ignores, so the
+model was the same, and the attribute was then taken out; ``make
+proof-bank-queue`` on the stub without it passed in 73.1 s. The SBY job counts the checkers' statements after ``prep`` (six on
 the bank array, seven on the release), so a frontend that drops a ``bind``
 fails instead of passing with nothing to prove.
 

@@ -69,7 +69,8 @@ bank read) and is not proved. Without the assumption the induction fails,
 so it carries real weight. The checker keeps a bit per tag, set when that
 tag's link is written and cleared by reset, to state it.
 
-The bank macros are the stub of ``formal/bank_queue``, with free read data.
+The bank macros are the stub of ``formal/bank_queue``, with free read data
+(``make proof-stream-lists`` passed in 10.9 s on its final form).
 The job counts each checker's statements after ``prep`` (266 at 192 tags
 and 330 at 256 on the lists, nine on the scoreboard, eight on the bank
 array), so a frontend that drops a ``bind`` fails.

@@ -7,9 +7,6 @@ module cre_bank_ram (
   output wire [127:0] rdata
 );
 
-  // the macro is left out, its read data is free in every cycle
-  (* anyseq *) wire [127:0] any_data;
-
-  assign rdata = any_data;
-
+  // the macro is left out and rdata is left undriven, which the formal flow
+  // turns into a free value in every cycle
 endmodule
