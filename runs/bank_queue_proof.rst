@@ -4,8 +4,8 @@ Bank array: end queue depth
 The bank array holds an end of a read in its four-entry end queue while a
 granule of that tag is still in a bank's write buffer. A buffered granule is
 written in the next cycle in which its bank is not read, and the release
-never reads a bank that was busy when it picked the beat, so a granule waits
-at most two cycles and the queue holds at most two ends. A free entry is
+never reads a bank that was busy when it picked the beat. With that rule the
+queue holds at most two ends, which the proof below shows. A free entry is
 chosen before the leaving one is cleared, so an end that arrives while
 entries 0 and 1 are held and entry 0 leaves takes entry 2. Entry 3 is never
 used. This is why the mutant ``out_sel[3]`` stuck at 0 in the retire term
@@ -44,8 +44,8 @@ The bank macros are replaced by a stub of ``cre_bank_ram`` in
 undriven wire a free value in every cycle. Write data is then unused and
 removed, and the buffers' valid bits, pointers and tags remain. The stub
 first carried an ``anyseq`` attribute, which ``read_slang`` ignores, so the
-model was the same, and the attribute was then taken out; ``make
-proof-bank-queue`` on the stub without it passed in 73.1 s. The SBY job counts the checkers' statements after ``prep`` (six on
+model was the same when the attribute was taken out. ``make
+proof-bank-queue`` on the final stub passed in 73.1 s. The SBY job counts the checkers' statements after ``prep`` (six on
 the bank array, seven on the release), so a frontend that drops a ``bind``
 fails instead of passing with nothing to prove.
 
@@ -68,14 +68,15 @@ cover_release  release          read beside a busy bank at      2 s
 =============  ===============  ==============================  =======
 
 The whole target took 58.1, 66.2 and 76.9 s, nearly all of it the PDR
-task, so it sits at the limit of what ``make ci`` can take. SBY's own time-out is 600 s, and any result but PASS fails the
-target. The release task on smtbmc with Z3 at the same depth also passed,
+task, so it sits at the limit of what ``make ci`` can take. SBY's own
+time-out is 600 s, and any result but PASS fails the target. The release task on smtbmc with Z3 at the same depth also passed,
 in 83 s. No unit here holds a wide sum.
 
 The cover of entry 2 is kept in the job. The first form of the assertion,
-that entries 2 and 3 are never used, failed on the unchanged RTL at step 4:
-one end entered entry 0, one entry 1, and a third arrived in the cycle in
-which entry 0 left, which put it in entry 2 with two entries held.
+that entries 2 and 3 are never used, failed on the unchanged RTL at step 4.
+In that trace one end entered entry 0, one entry 1, and a third arrived in
+the cycle in which entry 0 left, which put it in entry 2 with two entries
+held.
 
 Bad inputs
 ----------

@@ -44,8 +44,8 @@ The writes of ``done_bit`` at ``alloc_tag`` and of the slot bits at
 ``slot_done_tag`` take those tags straight from the inputs, so their bound
 is the bound of the inputs. Reads whose result is not used (the link at
 ``refill_index`` and the slot bits at ``rel_rd_tag`` while no refill or
-metadata read is in flight) are not bounded, since both registers load in
-every cycle.
+metadata read is in flight) are not bounded, because ``refill_index``
+loads in every cycle and ``rel_rd_tag`` has no reset.
 
 The assumptions, and where each is proved:
 
