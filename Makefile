@@ -11,7 +11,7 @@ test:
 	signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
-CI_STEPS := test proof-tag-alloc gate-sim-rtl place check-floorplan equiv early
+CI_STEPS := test proof-tag-alloc proof-stream-lists gate-sim-rtl place check-floorplan equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -29,7 +29,7 @@ ci:
 
 # sign-off: the layout from a clean checkout to gds, the sign-off command on it, then the project's own checks;
 # every step runs, and the summary counts them
-OWN_CHECKS := scan-sim reset-sim switch-sim gate-sim check-clk-mux measure
+OWN_CHECKS := proof-bank-queue scan-sim reset-sim switch-sim gate-sim check-clk-mux measure
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
 
 signoff:
