@@ -43,8 +43,11 @@ Four survivors remain, within the bar:
 - The scoreboard's root gate held open (``wake_scoreboard`` stuck at 1). It
   shifts only the timeout's timing within the specification's window.
 
-The bank array's end queue has four entries of which two can be used. The RTL
-is frozen and nothing fails because of it, so it stays as it is.
+The bank array's end queue has four entries of which two are held at most at
+once. The RTL is frozen and nothing fails because of it, so it stays as it is.
+The proof of runs/bank_queue_proof.rst later showed that entry 2 is used
+(a third end that arrives in the cycle in which entry 0 leaves takes it), so
+three of the four entries can be used and only entry 3 never is.
 
 The extended errors run also passes on the netlists: ``signoff run --only
 gatesim,bench`` at commit 14dba8d, on the layout of runs/clean_signoff.rst,
