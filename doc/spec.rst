@@ -904,6 +904,109 @@ from the power of the idle run and the workload run on the routed netlist.
 SLVT cells are at most 35% of all cells. RVT and LVT carry the design and SLVT
 is kept for the paths that need it.
 
+Macro enables
+-------------
+
+A macro is enabled only in a cycle in which it is written or read, and its
+enabled cycles are the sum of the two. A data bank's chip enable is the OR of
+its release read, a granule held in its write buffer and a granule arriving
+from stage 4, and the held or arriving granule is written only in a cycle
+without a read. A metadata copy's chip enable is the OR of its lookup and a
+queued write, and the queue writes only in a cycle without a lookup. A lookup
+that hits a queued write of the same tag still reads the macro, and the
+forwarded word replaces the macro's output one cycle later.
+
+Counted from a point at which the engine holds nothing in flight, the counts
+of each macro are exact functions of the traffic at the ports:
+
+=====================  ==================================  ==================================
+Macro                  Writes                              Reads
+=====================  ==================================  ==================================
+Data bank b            every granule g of a completion     every granule g of a release beat
+                       that reaches the banks, with        that is not an error beat, with
+                       (g + t[3:0]) mod 16 = b             (g + t[3:0]) mod 16 = b
+Ingress copy           one per accepted request            one per start of packet whose tag
+                                                           has had no start of packet since
+                                                           its hand-out
+Release copy           one per accepted request            one per tag that moves up to third
+                                                           place in its stream list
+=====================  ==================================  ==================================
+
+A completion reaches the banks when its first beat finds its tag open and its
+header passes the checks of the section Ingress. All its granules are then
+written, from the granule of its place to the last granule before the next
+block, or to the read's last granule for the last completion. If its beat
+count disagrees with Length, only the beats before its closing beat are
+written, four granules each, and a completion cut by the next start of packet
+writes four granules for each beat that it sent. Every other completion writes
+nothing. A release beat k of a read that starts at offset s covers granules
+(s + 64k)/16 to (s + 64k)/16 + 3, one more if s is not a multiple of 16, and
+the last beat ends at the read's last granule. An ended read's error beat
+reads no bank.
+
+Three counts cannot be exact from the ports alone, and the bench holds them
+to bounds:
+
+* A tag is read from the release copy when it moves up to third place, which
+  happens only if at least three tags were ahead of it in its list when it
+  was appended. A tag leaves its list at its last bank read, a few cycles
+  before its last beat is on the pins. The count therefore lies between the
+  requests that found at least three reads of their stream still waiting for
+  completions and those that found at least three reads not yet fully
+  released.
+* A completion that meets the timeout of its tag writes its granules only if
+  the engine takes it before the timeout ends the tag.
+* Across an engine reset in mid-traffic, writes and reads in flight may or may
+  not reach their macro. Bank writes then lie between those of the reads
+  already released and all that were sent, bank reads between those of the
+  beats taken by the hub and those plus every beat still due, metadata writes
+  within four (the queue) of the accepted requests, ingress copy reads within
+  two of the count, and release copy reads between zero and the upper count.
+
+Root clock gates
+----------------
+
+Every root gate except the always-on branch closes when its units have nothing
+left to do. Its enable flop takes the OR of the synchronized reset and the
+wakes of the units that the gate serves and of those that feed them, and its
+value during cycle n lets edge n+1 through (section Root-gate enables). Let
+E0 be the eng_clk edge that takes the last port event: a completion beat, a
+cycle with ``req_valid`` high, the hub taking the last release beat, a change
+of the synchronized ``pause_req`` as ``pause_ack`` follows it, or the
+application of a new configuration. The last wakes to end are these:
+
+* A completion beat that ends no read is in stage 1 of the ingress and the
+  scoreboard from E1 to E2.
+* The last release beat taken at E0 sets the release's accepted flop until
+  E1, and its credit returns at E1.
+* A change of ``pause`` toggles the release's idle flag for one cycle, and a
+  new configuration lets the tag allocator make a new offer in one cycle.
+
+Every wake is therefore 0 from E2, every enable flop is 0 from E3, and the
+last edge that any gate passes is E3. The bound is
+
+   C_stop = 3 eng_clk edges after E0.
+
+While the engine stays idle no wake rises, so no gate opens. Two consequences
+can be seen from outside the engine's logic:
+
+* The clock pins of the data banks (``clk_bank``) and of the metadata copies
+  (``clk_meta``) have no rising edge later than C_stop edges after E0.
+* The scoreboard's clock stops while idle, so its tick interval count and its
+  scan pointer hold. From the same state, such as right after an engine reset
+  and its configuration, a read handed out after an idle period times out the
+  same number of cycles after its hand-out, whatever the length of the idle
+  period.
+
+In the pause before a rate switch with reads outstanding no gate closes. The
+scoreboard stays awake while any tag is open, because the ages must advance,
+and its wake holds the ingress and bank gates. The stream lists stay awake
+while any list holds a head, and their wake holds the list, release and
+metadata gates. No macro is enabled in such a pause from the rise of
+``pause_ack``, because no completion arrives, no request is taken and no
+release beat is issued. With nothing outstanding every gate closes within
+C_stop edges of the rise of ``pause_ack``.
+
 Verification
 ============
 
@@ -981,7 +1084,8 @@ Reference model
 ---------------
 
 The reference model predicts, from the port inputs, every release beat of each
-stream, every error beat, the counters and the register reads. It admits each
+stream, every error beat, the counters, the register reads and the writes and
+reads of every macro. It admits each
 outcome that the cre Interface Specification leaves free and checks the rest
 as given.
 
@@ -1043,13 +1147,28 @@ Testbench runs
        clear at saturation
      - reset values, register effects and their timing
    * - idle
-     - long idle periods, then bursts whose first beat follows an idle cycle
-     - no beat lost. Its activity gives the idle power.
+     - long idle periods, then bursts whose first beat follows an idle cycle,
+       then three reads whose completions are dropped, each after an engine
+       reset and an idle period of 150, 173 or 209 cycles at a tick interval
+       of 40
+     - no beat lost. Its activity gives the idle power. The three reads time
+       out the same number of cycles after their hand-out.
    * - rateswitch
      - 50 switches from full to half and back with reads outstanding, through
        the pause handshake
      - no completion, request or release beat lost or duplicated, and every
        registered output changes only on a rising edge of a link clock
+
+The SRAM models count, for each macro, its enabled cycles, writes, reads and
+rising clock edges, and the testbench reads the counts without reaching into
+the design. Every run compares each macro's counts with those that the
+reference model derives from the traffic (section Macro enables), at its end
+and at each engine reset, where the bounds of a reset in mid-traffic apply.
+Every run checks at its end that no macro clock rose later than C_stop edges
+after the last port event. The idle run checks the same over its idle window,
+and the rate-switch run over each pause with nothing outstanding, while in the
+pauses with reads outstanding it checks that no macro is enabled after
+``pause_ack`` rises.
 
 Project scripts
 ---------------
