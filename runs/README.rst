@@ -67,5 +67,7 @@ Records
 - results_measurements.rst: the rate-switch and idle measurements, and the
   eng_clk phases after the tree.
 - release_1_0.rst: ``make release`` of release 1.0 from a clean checkout.
+- bench_power_checks.rst: the bench's checks of the macro enables, the macro
+  clock stop and the timeout after idle, and the three mutants they catch.
 - worst_paths.rst: the worst path of each mode at the slow corner (setup) and
   the fast corner (hold) in the final sign-off run.
