@@ -96,7 +96,8 @@ design,bench,coverage -j 4 --out build/so-bench`` at commit 9b21515 gave:
 =================================  ====================  ====================
 Figure                             Release 1.0           Commit 9b21515
 =================================  ====================  ====================
-Mutants caught, all modules        26 of 30              see below
+Mutants caught, all modules        26 of 30              29 of 30
+Mutants caught, control logic      20 of 20              20 of 20
 Ten runs, simulated time           184 us                186 us
 Ten runs, Verilator wall time      7.9 s                 7.9 s
 Coverage, lines and branches       912 of 912, 381 of    912 of 912, 381 of
@@ -106,6 +107,12 @@ Coverage, lines and branches       912 of 912, 381 of    912 of 912, 381 of
 The idle run's ``idle_start_ns`` (1118) and ``idle_end_ns`` (3118) are
 unchanged, because the new experiments run after the idle window. One figure
 is new: ``timeout_after_idle_cycles`` 199.
+
+``signoff run signoff/cre.toml --only mutants -j 5 --out build/so-mutants``
+at the same commit took 270 s and gave ``PASS mutants 2 of 2 items passed``:
+29 of 30 caught over all modules and 20 of 20 in control logic. Mutants 6, 8
+and 10 are caught, each first by the idle run. The one survivor is the bank
+array's end queue entry 3 (runs/mutants_queue.rst).
 
 On the netlists, the simulator ran the idle and reset runs on the synthesized
 netlist (``build/cre/synth/cre.v``) and the routed one

@@ -59,7 +59,7 @@ on the same layout (the record check passed 51 of 51).
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (26 of 30 at release 1.0) | sign-off `mutants` at commit 9b21515 (runs/bench_power_checks.rst) |
 | Coverage of lines and branches | 90% | 100% (912 lines, 381 branches) | sign-off `coverage` |
 | Setup, full, SS / TT / FF | >= 0 | +44.7 / +190.3 / +233.3 ps | sign-off `slack` |
 | Setup, half, SS / TT / FF | >= 0 | +330.8 / +375.6 / +403.3 ps | sign-off `slack` |
@@ -129,11 +129,15 @@ figure leaves out.
   of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
-- Four mutants survive the bench, within the bar of 26 in 30: a read data
-  retire select of the bank array stuck at 0 (entry 3 of its end queue, which
-  no input reaches), a release head bit inverted (one extra bank read), bank
-  14's chip enable stuck at 1 and the scoreboard's clock gate held open
-  (runs/mutants_queue.rst).
+- One mutant survives the bench: a read data retire select of the bank array
+  stuck at 0 (entry 3 of its end queue, which no input reaches,
+  runs/mutants_queue.rst). Three others of the release 1.0 draw, an extra bank
+  read, a bank chip enable stuck at 1 and the scoreboard's clock gate held
+  open, are caught by the bench's checks of the macro enables, the macro clock
+  stop and the timeout after idle (runs/bench_power_checks.rst).
+- In a pause before a rate switch with reads outstanding no root gate closes,
+  because the scoreboard's live tags and the stream lists' heads hold their
+  wakes. Only an idle engine has its gates closed.
 - The equivalence job takes an unknown value of the RTL as any value, because
   the stream lists' per-tag arrays of 192 entries are read with 8-bit tags.
   `make proof-tag-alloc` proves in CI that the tag allocator never offers or
