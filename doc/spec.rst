@@ -973,19 +973,32 @@ value during cycle n lets edge n+1 through (section Root-gate enables). Let
 E0 be the eng_clk edge that takes the last port event: a completion beat, a
 cycle with ``req_valid`` high, the hub taking the last release beat, a change
 of the synchronized ``pause_req`` as ``pause_ack`` follows it, or the
-application of a new configuration. The last wakes to end are these:
+application of a new configuration. A gate passes its last edge two edges
+after the last cycle in which a wake that it serves is 1, and the last wakes
+to end are these:
 
-* A completion beat that ends no read is in stage 1 of the ingress and the
-  scoreboard from E1 to E2.
-* The last release beat taken at E0 sets the release's accepted flop until
-  E1, and its credit returns at E1.
-* A change of ``pause`` toggles the release's idle flag for one cycle, and a
-  new configuration lets the tag allocator make a new offer in one cycle.
+========================================  ======================================  ==================  =====
+Last port event                           Wake that ends last                     Gates               Edge
+========================================  ======================================  ==================  =====
+hub takes the last release beat           the release's accepted flop and credit  rel, lst, bank      E2
+                                          return, until E1
+completion beat that ends no read         stage 1 of the ingress and the          ing, sb, bank,      E3
+                                          scoreboard, until E2                    meta
+end of an engine reset, new               the tag allocator's offer, one cycle    all six             E3
+configuration
+change of ``pause_req``                   two synchronizer stages, then the       rel, lst, bank      E4
+                                          release's idle flag, which its own
+                                          gate must clock
+first completion of a tag while requests  up to four metadata writes queued       sb, lst, meta       E6
+queue behind its lookups                  behind the ingress copy's lookups,
+                                          written one a cycle
+========================================  ======================================  ==================  =====
 
-Every wake is therefore 0 from E2, every enable flop is 0 from E3, and the
-last edge that any gate passes is E3. The bound is
+The bound is set by the metadata write queue (four entries) and is
 
-   C_stop = 3 eng_clk edges after E0.
+   C_stop = 6 eng_clk edges after E0.
+
+Away from queued metadata writes every gate closes by E4.
 
 While the engine stays idle no wake rises, so no gate opens. Two consequences
 can be seen from outside the engine's logic:

@@ -33,7 +33,7 @@ Writes, reads and enabled cycles  end of every run, exact or within the stated
 of each of the 18 macros against  bounds; at every engine reset, within the
 the reference model               bounds of a reset in mid-traffic
 No macro clock edge later than    end of every run, the idle window of the
-C_stop = 3 edges after the last   idle run, the pauses of the rate-switch run
+C_stop = 6 edges after the last   idle run, the pauses of the rate-switch run
 port event                        with nothing outstanding
 No macro enabled after            the 50 pauses of the rate-switch run with
 ``pause_ack`` rises               reads outstanding
@@ -43,8 +43,14 @@ cycles                            completion after each
 ================================  ============================================
 
 The largest closing delay measured over all ten runs is 2 edges for the bank
-clocks and 0 for the metadata clocks, against the derived bound of 3 (the
-bench prints it at the end of each run). The read after each idle period timed
+clocks and 0 for the metadata clocks (the bench prints it at the end of each
+run). The bound was first derived as 3 edges. The root-gate monitor of
+runs/root_gates.rst then saw the metadata, list and scoreboard gates pass an
+edge 6 cycles after the last port event in the errors run, where up to four
+request writes wait in the ingress copy's queue behind its lookups and drain
+one a cycle. The specification and the bench now give C_stop = 6 edges, the
+monitor's bound, and the bench's checks, which never fall in such a stretch,
+pass at either value. The read after each idle period timed
 out 199 cycles after its hand-out (``FIGURE timeout_after_idle_cycles``).
 
 Checks seen failing
