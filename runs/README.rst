@@ -69,5 +69,15 @@ Records
 - release_1_0.rst: ``make release`` of release 1.0 from a clean checkout.
 - bench_power_checks.rst: the bench's checks of the macro enables, the macro
   clock stop and the timeout after idle, and the three mutants they catch.
+- root_gates.rst: the root-gate monitor beside the bench's runs, the closing
+  bound of six cycles and the closing delay of each gate.
+- clk_mux_timing.rst: timing of the glitch-free multiplexer's enables against
+  their own link clocks, why data checks stand in for gating checks, and the
+  rising-edge enables failing.
+- bank_queue_proof.rst: the bank array's end queue holds at most two ends and
+  never uses entry 3, with the release's rule on bank reads proved.
+- stream_lists_proof.rst: the stream lists index their per-tag arrays only
+  with tags below NUM_TAGS, from the bounds proved on the units that feed
+  them.
 - worst_paths.rst: the worst path of each mode at the slow corner (setup) and
   the fast corner (hold) in the final sign-off run.
