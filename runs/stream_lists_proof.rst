@@ -142,3 +142,36 @@ That a refill follows only links written since reset is assumed, as above.
 The proofs are on each unit alone with free inputs, so they also hold for
 neighbours that break the interface, but the bound on ``alloc_tag`` at 192
 tags rests on the tag allocator's proof, and the pop rules on the release's.
+
+An attempt to prove the assumption did not converge. A formal top joined the
+tag allocator, the stream lists and the release as ``rtl/cre.v`` connects
+them, with a checker that kept per tag a bit for "in a list", "link written
+since it was appended" and "link written since reset". Its invariants were
+that a tag in the pool, the offer register, ``alloc_tag`` or being freed is
+in no list, that the head, second, third and tail of every stream are in
+that stream's list and linked in order, that a listed tag with no link
+written is its stream's tail, and that a written link names a listed tag of
+the same stream that names it back and is not the head.
+
+======================================================  ==========================================
+Run                                                     Result
+======================================================  ==========================================
+192 tags, k-induction depth 2 (smtbmc, Yices)           base case passed in about 40 s, induction
+                                                        undecided at the 1,200 s time-out
+8 and 16 tags                                           induction undecided after about a minute
+PDR at 8 tags, memories as flops                        per-assertion time-outs, stopped after 30 s
+release replaced by a stub with its proved pop rules,   undecided in 100 to 400 s at every size
+4 to 192 tags                                           but 2 tags
+the same without the "names it back" or "not the        counterexample to induction in 1 to 45 s,
+head" rule                                              so both rules are needed
+the allocator's invariants alone                        PASS in about 60 s at 192 tags
+the list position and link invariants, each group       time-out at 300 s
+with the others assumed
+======================================================  ==========================================
+
+Even at four tags the per-tag link rules with the position rules stayed
+undecided, which points at counting arguments that the solvers handle
+badly rather than at the model's size. None of this was committed. Ideas
+not tried: a per-stream position index in place of the "names it back" rule,
+and a proof of the release's return of a tag one cycle after its pop,
+composed against the stub.
