@@ -266,8 +266,8 @@ lags the rising edge through the input buffer, the trunk and the cell, and
 the figures equal those at the link multiplexer in section Phases after the
 tree. No limit is applied to them.
 
-The figures come from ``make check-clk-mux`` at commit 2d44441 (and the same
-figures at commit 44c8736, whose constraint set differs in a comment), on the
+The figures come from ``make check-clk-mux`` at commit 5739887 (and the same
+figures at commit a29021f, whose constraint set differs in a comment), on the
 final layout of release 1.0
 (``6_final.v`` and ``6_final.spef`` in ``build/cre/results``). The check
 covers the real delays of the enable and clock paths at the cell under the
@@ -383,7 +383,7 @@ Command                             Result                                Time
 ``make measure-power``              PASS, idle ratio 4.7%                 8 min 40 s,
                                                                           one thread
 ``make check-clk-mux``              PASS at both corners at commit        2 min 47 s,
-                                    2d44441, least gating slack +33.59    four threads
+                                    5739887, least gating slack +33.59    four threads
                                     ps (lnk4 hold, fast)
 ==================================  ====================================  ==========
 

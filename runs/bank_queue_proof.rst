@@ -52,8 +52,8 @@ fails instead of passing with nothing to prove.
 Results
 -------
 
-Three runs of ``make proof-bank-queue`` at commit ef89422 (the job is that
-of d2ca0dc), four solver processes at a time, on a machine shared with other
+Three runs of ``make proof-bank-queue`` at commit df336d6 (the job is that
+of c3d8ce1), four solver processes at a time, on a machine shared with other
 work (load about 5), gave the times below as ranges.
 
 =============  ===============  ==============================  =======

@@ -1,5 +1,5 @@
 Bench: macro enables, macro clock stop and the timeout after idle
-================================================================
+=================================================================
 
 Three of the four mutants that survived the release 1.0 draw changed only what
 the engine does inside: one extra bank read by the release for stream 10
@@ -93,14 +93,14 @@ Results
 
 The unchanged RTL passes all ten runs, and the figures that the runs printed
 before are unchanged. ``signoff run signoff/cre.toml --only
-design,bench,coverage -j 4 --out build/so-bench`` at commit 9b21515 gave:
+design,bench,coverage -j 4 --out build/so-bench`` at commit 1f74bb8 gave:
 
   PASS  design       14 of 14 items passed, 28 s
   PASS  bench        16 of 16 items passed, 148 s
   PASS  coverage     3 of 3 items passed, 150 s
 
 =================================  ====================  ====================
-Figure                             Release 1.0           Commit 9b21515
+Figure                             Release 1.0           Commit 1f74bb8
 =================================  ====================  ====================
 Mutants caught, all modules        26 of 30              29 of 30
 Mutants caught, control logic      20 of 20              20 of 20

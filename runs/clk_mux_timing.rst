@@ -8,8 +8,8 @@ hold both by case analysis, and the switch simulation runs without cell
 delays, so no run had timed that each enable changes only while its own clock
 is low at the cell. ``make check-clk-mux`` now does, on the final layout of
 release 1.0, with the constraint set ``constraints/cre_switch.sdc`` and the
-script ``flow/check_clk_mux.tcl``. The runs below were made at commit 44c8736,
-and the passing run again at commit 2d44441, which changes a comment of the
+script ``flow/check_clk_mux.tcl``. The runs below were made at commit a29021f,
+and the passing run again at commit 5739887, which changes a comment of the
 set, with the same figures. The figures are in the cre Results, section
 Enable timing at the multiplexer.
 

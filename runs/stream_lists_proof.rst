@@ -78,7 +78,7 @@ array), so a frontend that drops a ``bind`` fails.
 Results
 -------
 
-Three runs of ``make proof-stream-lists`` at commit ef89422, four solver
+Three runs of ``make proof-stream-lists`` at commit df336d6, four solver
 processes at a time, gave the times below as ranges. Proofs are
 k-induction to depth 5 on smtbmc with Yices, covers go to depth 10.
 

@@ -59,7 +59,7 @@ on the same layout (the record check passed 51 of 51).
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (26 of 30 at release 1.0) | sign-off `mutants` at commit 9b21515 (runs/bench_power_checks.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (26 of 30 at release 1.0) | sign-off `mutants` at commit 1f74bb8 (runs/bench_power_checks.rst) |
 | Coverage of lines and branches | 90% | 100% (912 lines, 381 branches) | sign-off `coverage` |
 | Setup, full, SS / TT / FF | >= 0 | +44.7 / +190.3 / +233.3 ps | sign-off `slack` |
 | Setup, half, SS / TT / FF | >= 0 | +330.8 / +375.6 / +403.3 ps | sign-off `slack` |
@@ -87,8 +87,14 @@ on the same layout (the record check passed 51 of 51).
 | Reset, four states | no control output unknown | none unknown in 400 eng_clk and 175 fab_clk cycles | `make reset-sim` |
 | Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,338 requests, 8,066 of 8,066 release beats, error counters 0 | `make switch-sim` on the final netlist |
 | eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
+| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +362.8 / +416.1 ps, hold +71.9 / +34.0 ps (lnk5, SS / FF); lnk4 +831.0 / +885.8 and +72.3 / +33.6 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
+| Macro enabled cycles, writes and reads | as the specification's count per macro | equal to the reference model's counts, or within its stated bounds, for all 18 macros in every run | sign-off `bench` (runs/bench_power_checks.rst) |
+| Root gates closed when idle | within 6 edges of the last port event | 346 idle periods on the RTL, longest close 6 edges (sb, lst, meta); the same on both netlists | `make gate-sim-rtl`, `make gate-sim` (runs/root_gates.rst) |
+| Timeout after idle periods of 150, 173 and 209 cycles | equal | 199 cycles after hand-out in all three | sign-off `bench`, `test=idle` |
 | Cells | about 50,000 | 90,094 synthesized at NUM_TAGS 192, 103,692 routed | sign-off `size`, `make measure` |
 | Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
+| Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with one assumption left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
+| Bank array end queue: at most two ends, entry 3 never used | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
 | Protocol models | no error | both pass (95,164 and 7,101,102 states) | `make model` in the release |
 
 The worst path of each mode is in runs/worst_paths.rst. The timer's eng_clk
@@ -130,8 +136,10 @@ figure leaves out.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
 - One mutant survives the bench: a read data retire select of the bank array
-  stuck at 0 (entry 3 of its end queue, which no input reaches,
-  runs/mutants_queue.rst). Three others of the release 1.0 draw, an extra bank
+  stuck at 0 at entry 3 of its end queue, which `make proof-bank-queue`
+  proves is never used (runs/bank_queue_proof.rst). The same proof shows that
+  entry 2 is used, so three of the four entries can be used, at most two at
+  once. Three others of the release 1.0 draw, an extra bank
   read, a bank chip enable stuck at 1 and the scoreboard's clock gate held
   open, are caught by the bench's checks of the macro enables, the macro clock
   stop and the timeout after idle (runs/bench_power_checks.rst).
@@ -140,11 +148,26 @@ figure leaves out.
   wakes. Only an idle engine has its gates closed.
 - The equivalence job takes an unknown value of the RTL as any value, because
   the stream lists' per-tag arrays of 192 entries are read with 8-bit tags.
-  `make proof-tag-alloc` proves in CI that the tag allocator never offers or
-  passes on a tag at or above NUM_TAGS, and the bench checks every accepted
-  tag against the ID register (runs/tag_alloc_proof.rst). That the stream
-  lists index those arrays only with tags from the allocator is read from the
-  RTL, not proved.
+  `make proof-tag-alloc` and `make proof-stream-lists` prove in CI that every
+  array access that takes effect uses a tag below NUM_TAGS, but the second
+  proof assumes that a refill follows only a link written since reset, which
+  holds while the allocator never hands out a tag that is still in a list.
+  That assumption is not proved: an induction over the allocator, the lists
+  and the release together stayed undecided (runs/stream_lists_proof.rst), so
+  the equivalence job's treatment of unknown values rests on the proofs and
+  that one assumption.
+- The bank array proof and the release's rule on bank reads are proved on
+  each unit alone, and the stream lists proof on the lists, the scoreboard and
+  the bank array one at a time, each with the others' proved outputs assumed.
+- The enables of the clock multiplexer are timed by data checks at the AO22,
+  because the timer infers no clock gating check on an AND-OR whose two
+  halves carry a clock each (runs/clk_mux_timing.rst). The synchronizers of
+  the switch are covered by the zero-delay switch simulation only.
+- The root gates are watched by the project's own monitor beside the bench,
+  since the sign-off bench sees only the ports. The sign-off bench sees the
+  bank and metadata gates through the macros' clock pins and the scoreboard's
+  through the timeout after idle, and not the ingress, stream list and
+  release gates.
 - The timing models leave the 5% derate off their delay arcs, so the chip must
   derate the cre instance's cell delays (doc/integration.rst).
 - The ingress input registers load only with `cpl_valid`. Synthesis maps that
@@ -177,6 +200,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 |---|---|
 | `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage` |
 | `make proof-tag-alloc` | proves on the tag allocator that no tag at or above NUM_TAGS is offered or passed on (SBY, k-induction, about 6 s) |
+| `make proof-stream-lists` | proves that the stream lists index their per-tag arrays only below NUM_TAGS, with the scoreboard's and bank array's end tags (SBY, about 11 s) |
+| `make gate-sim-rtl` | the bench's ten runs on the RTL with the root-gate monitor (about 15 s) |
 | `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid, global placement and scan stitching, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the placed netlist equal to the RTL |
@@ -184,8 +209,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 `make signoff` builds the layout to GDS (`make gds`: clock tree, routing,
 final report, netlist, parasitics, GDS) and then runs, counting each step:
-the whole sign-off run with `--record`, `scan-sim`, `reset-sim`, `switch-sim`
-and `measure`. `make release` runs `make signoff` with the release bars
+the whole sign-off run with `--record`, `proof-bank-queue` (the end queue
+proof, about 75 s), `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim` (the
+root-gate monitor on the final netlist), `check-clk-mux` (the multiplexer's
+enables at the slow and fast corners) and `measure`. `make release` runs `make signoff` with the release bars
 (which compare the figures with runs/signoff.csv and so record nothing), then
 `make views`, `tb/run_1us_256.sh` and `make model`, and counts each step.
 `make model` runs the two Murphi models (outside CI, about two minutes).
@@ -206,8 +233,8 @@ compares the models' port timing with the flat layout
 | `rtl/` | the RTL, one module per file, top `cre` |
 | `tb/` | the self-checking testbench, the netlist benches (`tb/gate/`) and the project's SRAM models |
 | `model/` | the reference model and the Murphi models |
-| `formal/` | the formal proof of the tag allocator's tag bound |
-| `constraints/` | SDC for the modes full, half and shift, and the layout's own set |
+| `formal/` | the formal proofs of the tag bounds and of the end queue's depth |
+| `constraints/` | SDC for the modes full, half and shift, the layout's own set and the clock multiplexer's switch set |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock, check and measurement scripts |
 | `tools/` | the make includes, the synthesis script and notes that name the tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
