@@ -33,6 +33,7 @@ cre,bench_requests_accepted,4913
 cre,bench_tag_return_cycles,-1
 cre,bench_throughput_1us_pct,75.3
 cre,bench_throughput_pct,99.8
+cre,bench_timeout_after_idle_cycles,199
 cre,bench_timeout_sweep_ended,4
 cre,bench_unaligned128_pct,99.8
 cre,cell_area_um2,16557.6
@@ -43,7 +44,7 @@ cre,exceptions,21
 cre,hold_slack_ns,0.006023
 cre,max_delays_ns,3
 cre,period_ns,1
-cre,power_mw,167.507
+cre,power_mw,167.18
 cre,setup_slack_ns,0.044699
 cre,synth_cells,90094
 cre,timed_endpoints,173213
