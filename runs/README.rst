@@ -26,6 +26,8 @@ routed cell area (macros apart) for the routed rows.
    placement aim 0.9 and M6 straps 0.16 um 1c2439d, 192, "routed (sign-off, slack only)", +66.5, 0, n/a, "+9.3 (full, FF)", 0, 0, n/a
    final layout 67deb1f (clean clone), 192, routed (sign-off with --record), +44.7, 0, +330.8, "+6.0 (shift, FF)", 0, 0, "16,558 (103,692)"
    release 1.0 6f24320 (clean checkout), 192, routed (sign-off with the release bars), +44.7, 0, +330.8, "+6.0 (shift, FF)", 0, 0, "16,558 (103,692)"
+   record run 9ed5851 (release 1.0 layout), 192, routed (sign-off with --record), +44.7, 0, +330.8, "+6.0 (shift, FF)", 0, 0, "16,558 (103,692)"
+   release 1.1 c1163bb (clean checkout), 192, routed (sign-off with the release bars), +44.7, 0, +330.8, "+6.0 (shift, FF)", 0, 0, "16,558 (103,692)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -67,6 +69,8 @@ Records
 - results_measurements.rst: the rate-switch and idle measurements, and the
   eng_clk phases after the tree.
 - release_1_0.rst: ``make release`` of release 1.0 from a clean checkout.
+- release_1_1.rst: ``make release`` of release 1.1 from a clean checkout, its
+  record run and the layout compared with release 1.0's.
 - bench_power_checks.rst: the bench's checks of the macro enables, the macro
   clock stop and the timeout after idle, and the three mutants they catch.
 - root_gates.rst: the root-gate monitor beside the bench's runs, the closing

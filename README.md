@@ -27,12 +27,23 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 
 ## Status
 
-**Release 1.0 is commit 6f24320, and the design is signed off there.**
+**Release 1.1 is commit c1163bb, and the design is signed off there.**
 `make release` from a clean checkout of that commit, with an empty build
 folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 51 of
-51), then every project check (`scan-sim`, `reset-sim`, `switch-sim`, `measure`), `make views`,
-`tb/run_1us_256.sh` and `make model`, all passing (runs/release_1_0.rst).
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 52 of
+52), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
+`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), `make views`,
+`tb/run_1us_256.sh` and `make model`, all passing (runs/release_1_1.rst).
+Release 1.1 changes no RTL and no input of the layout flow. Its synthesized
+netlist, final DEF and final netlist are byte for byte those of release 1.0
+(commit 6f24320), and its GDS differs only in the dates that the GDS headers
+carry. What it adds is in the bench, the proofs and the project's checks: the
+bench now checks each macro's enabled cycles, the macro clock stop and the
+timeout after idle periods, which catch three mutants that survived release
+1.0, a monitor beside the bench's runs checks that the root gates close, the
+clock multiplexer's enables are timed with the layout's delays, and two
+proofs cover the bank array's end queue and the stream lists' tag bound.
+
 The pending list [signoff/pending](signoff/pending) is empty. The RTL is
 frozen at commit bf5f5dc; the layout changed after the freeze in its clock
 tree, placement aim, M6 straps and port inverters only (runs/clock_lockup.rst,
@@ -42,15 +53,18 @@ What is closed: every mode (full, half, shift) at the slow, typical and fast
 corners, every target of the table below, both results of the requirements,
 and the hand-off views. Nothing stands in the pending list. The cell count is
 far above the requirements' figure of about 50,000, for the reason given
-below the table, and the known weaknesses below stand.
+below the table, and the known weaknesses below stand. One of them is new in
+this release: the stream lists' proof rests on one assumption that is not
+proved.
 
-`make ci` on a clean clone of commit 56f1a21 passed all six steps in 18 min
-28 s, with a whole sign-off run and `make views` running beside it.
+`make ci` on a clean clone of commit c1163bb passed all eight steps in 16 min
+56 s, with the release's sign-off run beside it.
 
-Figures come from `make release` at commit 6f24320 (the sign-off command's
-checks, the project's checks, the 1 us run and the models). Its sign-off
-figures equal those that the run with `--record` wrote into runs/signoff.csv
-on the same layout (the record check passed 51 of 51).
+Figures come from `make release` at commit c1163bb (the sign-off command's
+checks, the project's checks, the 1 us run and the models) unless the row
+names another run. Its sign-off figures equal those that the run with
+`--record` at commit 9ed5851 wrote into runs/signoff.csv on the same layout
+(the record check passed 52 of 52).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -59,7 +73,7 @@ on the same layout (the record check passed 51 of 51).
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (26 of 30 at release 1.0) | sign-off `mutants` at commit 1f74bb8 (runs/bench_power_checks.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (26 of 30 at release 1.0) | sign-off `mutants` (runs/bench_power_checks.rst) |
 | Coverage of lines and branches | 90% | 100% (912 lines, 381 branches) | sign-off `coverage` |
 | Setup, full, SS / TT / FF | >= 0 | +44.7 / +190.3 / +233.3 ps | sign-off `slack` |
 | Setup, half, SS / TT / FF | >= 0 | +330.8 / +375.6 / +403.3 ps | sign-off `slack` |
