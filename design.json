@@ -6,6 +6,8 @@
     "rtl/cre_clk_mux.v",
     "rtl/cre_scan_clk_mux.v",
     "rtl/cre_clk_gate.v",
+    "rtl/cre_leaf_gate.v",
+    "rtl/cre_gated_reg.v",
     "rtl/cre_bank_ram.v",
     "rtl/cre_meta_ram.v",
     "rtl/cre_regs.v",

@@ -207,6 +207,7 @@ module cre #(
   ) u_regs (
     .clk_fab          (clk_fab),
     .fab_rst          (fab_rst),
+    .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -249,6 +250,7 @@ module cre #(
   ) u_tag_alloc (
     .clk              (clk_lst),
     .rst              (rst),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_stream       (req_stream),
     .req_addr         (req_addr),
@@ -289,6 +291,7 @@ module cre #(
   cre_meta_store u_meta_store (
     .clk           (clk_meta),
     .rst           (rst),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid),
     .alloc_tag     (alloc_tag),
     .alloc_stream  (alloc_stream),
@@ -336,6 +339,7 @@ module cre #(
     .clk_aon          (clk_aon),
     .clk              (clk_ing),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cpl_valid        (cpl_valid),
     .cpl_sop          (cpl_sop),
     .cpl_eop          (cpl_eop),
@@ -370,6 +374,7 @@ module cre #(
   ) u_scoreboard (
     .clk              (clk_sb),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cpl_q_valid      (cpl_q_valid),
     .cpl_q_sop        (cpl_q_sop),
     .cpl_q_eop        (cpl_q_eop),
@@ -414,6 +419,7 @@ module cre #(
   cre_bank_array u_bank_array (
     .clk              (clk_bank),
     .rst              (rst),
+    .scan_en          (scan_en),
     .bw_valid         (bw_valid),
     .bw_addr          (bw_addr),
     .bw_data          (bw_data),
@@ -455,6 +461,7 @@ module cre #(
   ) u_stream_lists (
     .clk              (clk_lst),
     .rst              (rst),
+    .scan_en          (scan_en),
     .alloc_valid      (alloc_valid),
     .alloc_tag        (alloc_tag),
     .alloc_stream     (alloc_stream),
@@ -489,6 +496,7 @@ module cre #(
   cre_release u_release (
     .clk         (clk_rel),
     .rst         (rst),
+    .scan_en     (scan_en),
     .pause       (pause),
     .head_valid  (head_valid),
     .head_done   (head_done),

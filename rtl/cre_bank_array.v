@@ -1,6 +1,7 @@
 module cre_bank_array (
   input  wire          clk,
   input  wire          rst,
+  input  wire          scan_en,
   input  wire [15:0]   bw_valid,
   input  wire [127:0]  bw_addr,
   input  wire [2047:0] bw_data,
@@ -19,7 +20,7 @@ module cre_bank_array (
   output wire          wake
 );
 
-  localparam PENDING = 4;
+  localparam PENDING = 3;
 
   wire [2047:0] ram_rdata;
   wire [15:0]   bank_held;
@@ -34,10 +35,10 @@ module cre_bank_array (
       reg         buf_valid1;
       reg         rd_ptr;
       reg         wr_ptr;
-      reg [7:0]   buf_tag0;
-      reg [7:0]   buf_tag1;
-      reg [127:0] buf_data0;
-      reg [127:0] buf_data1;
+      wire [7:0]   buf_tag0;
+      wire [7:0]   buf_tag1;
+      wire [127:0] buf_data0;
+      wire [127:0] buf_data1;
 
       wire         read = br_valid[b];
       wire         write = bw_valid[b];
@@ -81,16 +82,25 @@ module cre_bank_array (
         end
       end
 
-      always @(posedge clk) begin
-        if (enter & ~wr_ptr) begin
-          buf_tag0 <= write_tag;
-          buf_data0 <= write_data;
-        end
-        if (enter & wr_ptr) begin
-          buf_tag1 <= write_tag;
-          buf_data1 <= write_data;
-        end
-      end
+      cre_gated_reg #(
+        .WIDTH (136)
+      ) u_buf0 (
+        .clk     (clk),
+        .en      (enter & ~wr_ptr),
+        .scan_en (scan_en),
+        .d       ({write_tag, write_data}),
+        .q       ({buf_tag0, buf_data0})
+      );
+
+      cre_gated_reg #(
+        .WIDTH (136)
+      ) u_buf1 (
+        .clk     (clk),
+        .en      (enter & wr_ptr),
+        .scan_en (scan_en),
+        .d       ({write_tag, write_data}),
+        .q       ({buf_tag1, buf_data1})
+      );
 
       // granules of the ending tag still buffered after this edge
       wire stay0 = buf_valid0 & ~(drain & ~rd_ptr);

@@ -4,6 +4,7 @@ module cre_ingress #(
   input clk_aon,
   input clk,
   input rst,
+  input scan_en,
 
   input cpl_valid,
   input cpl_sop,
@@ -17,11 +18,11 @@ module cre_ingress #(
   output reg cpl_q_valid,
   output reg cpl_q_sop,
   output reg cpl_q_eop,
-  output reg [7:0] cpl_q_tag,
-  output reg [2:0] cpl_q_status,
-  output reg [11:0] cpl_q_byte_count,
-  output reg [6:0] cpl_q_lower_addr,
-  output reg [9:0] cpl_q_length,
+  output wire [7:0] cpl_q_tag,
+  output wire [2:0] cpl_q_status,
+  output wire [11:0] cpl_q_byte_count,
+  output wire [6:0] cpl_q_lower_addr,
+  output wire [9:0] cpl_q_length,
 
   output ing_rd_valid,
   output [7:0] ing_rd_tag,
@@ -41,8 +42,6 @@ module cre_ingress #(
 );
 
   // stage 0: input registers on the always-on clock
-  reg [511:0] data0;
-
   always @(posedge clk_aon) begin
     if (rst)
       cpl_q_valid <= 1'b0;
@@ -55,17 +54,18 @@ module cre_ingress #(
     cpl_q_eop <= cpl_eop;
   end
 
-  // header and payload load only with a beat, for leaf gating in idle
-  always @(posedge clk_aon) begin
-    if (cpl_valid) begin
-      cpl_q_length <= cpl_hdr[9:0];
-      cpl_q_byte_count <= cpl_hdr[43:32];
-      cpl_q_status <= cpl_hdr[47:45];
-      cpl_q_lower_addr <= cpl_hdr[70:64];
-      cpl_q_tag <= cpl_hdr[79:72];
-      data0 <= cpl_data;
-    end
-  end
+  // header and payload load only with a beat, behind leaf gates along the west pins
+  wire [511:0] data0;
+
+  cre_gated_reg #(
+    .WIDTH (552)
+  ) u_beat_q (
+    .clk     (clk_aon),
+    .en      (cpl_valid),
+    .scan_en (scan_en),
+    .d       ({cpl_data, cpl_hdr[79:72], cpl_hdr[70:64], cpl_hdr[47:45], cpl_hdr[43:32], cpl_hdr[9:0]}),
+    .q       ({data0, cpl_q_tag, cpl_q_lower_addr, cpl_q_status, cpl_q_byte_count, cpl_q_length})
+  );
 
   // stage 1: metadata read for the first completion of a tag
   wire [NUM_TAGS-1:0] started;
@@ -130,7 +130,7 @@ module cre_ingress #(
   end
 
   // stage 3: realign to granules and merge the held partial granule
-  reg [95:0] held;
+  wire [95:0] held;
   reg [95:0] held_mask;
 
   always @(*) begin
@@ -145,10 +145,15 @@ module cre_ingress #(
   wire [639:0] shifted = {128'd0, data2} << {sb_beat_shift, 5'b00000};
   wire [639:0] aligned = shifted | {544'd0, held & held_mask};
 
-  always @(posedge clk) begin
-    if (sb_beat_valid)
-      held <= aligned[607:512];
-  end
+  cre_gated_reg #(
+    .WIDTH (96)
+  ) u_held (
+    .clk     (clk),
+    .en      (sb_beat_valid),
+    .scan_en (scan_en),
+    .d       (aligned[607:512]),
+    .q       (held)
+  );
 
   // stage 3: steer granule m to bank (first bank + m) mod 16
   genvar b;

@@ -1,6 +1,7 @@
 module cre_meta_store (
   input clk,
   input rst,
+  input scan_en,
 
   input alloc_valid,
   input [7:0] alloc_tag,
@@ -42,8 +43,8 @@ module cre_meta_store (
   genvar e;
   generate
     for (c = 0; c < 2; c = c + 1) begin : g_copy
-      reg [7:0] entry_tag [0:3];
-      reg [19:0] entry_word [0:3];
+      wire [7:0] entry_tag [0:3];
+      wire [19:0] entry_word [0:3];
       reg [1:0] head;
       reg [1:0] tail;
       reg [2:0] count;
@@ -69,11 +70,18 @@ module cre_meta_store (
         end
       end
 
-      always @(posedge clk) begin
-        if (alloc_valid) begin
-          entry_tag[tail] <= alloc_tag;
-          entry_word[tail] <= alloc_word;
-        end
+      for (e = 0; e < 4; e = e + 1) begin : g_entry
+        localparam [1:0] ENTRY = e;
+
+        cre_gated_reg #(
+          .WIDTH (28)
+        ) u_entry (
+          .clk     (clk),
+          .en      (alloc_valid & (tail == ENTRY)),
+          .scan_en (scan_en),
+          .d       ({alloc_word, alloc_tag}),
+          .q       ({entry_word[e], entry_tag[e]})
+        );
       end
 
       // newest queued write of the tag wins

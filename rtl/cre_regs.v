@@ -3,6 +3,7 @@ module cre_regs #(
 ) (
   input  wire         clk_fab,
   input  wire         fab_rst,
+  input  wire         scan_en,
   input  wire         ahb_hsel,
   input  wire [11:0]  ahb_haddr,
   input  wire [1:0]   ahb_htrans,
@@ -22,17 +23,16 @@ module cre_regs #(
   input  wire         ev_timeout,
   input  wire [8:0]   stat_outstanding,
   input  wire [8:0]   stat_retired,
-  output reg          cfg_valid,
-  output reg  [15:0]  cfg_stream_en,
-  output reg  [143:0] cfg_stream_quota,
-  output reg  [8:0]   cfg_tag_limit,
-  output reg  [15:0]  cfg_timeout_tick
+  output wire         cfg_valid,
+  output wire [15:0]  cfg_stream_en,
+  output wire [143:0] cfg_stream_quota,
+  output wire [8:0]   cfg_tag_limit,
+  output wire [15:0]  cfg_timeout_tick
 );
 
   localparam [8:0] TAGS = NUM_TAGS[8:0];
 
   integer s;
-  integer k;
 
   // ahb address phase
   wire access;
@@ -90,22 +90,29 @@ module cre_regs #(
 
   // fab side configuration registers
   reg [8:0]   tag_limit_q;
-  reg [15:0]  timeout_q;
+  wire [15:0] timeout_q;
   reg [15:0]  stream_en_q;
   reg [143:0] stream_quota_q;
+
+  // gated groups of the fabric side take the bus reset into their enables
+  cre_gated_reg #(
+    .WIDTH (16)
+  ) u_timeout_q (
+    .clk     (clk_fab),
+    .en      (fab_rst | wr_timeout),
+    .scan_en (scan_en),
+    .d       (fab_rst ? 16'hffff : ahb_hwdata[15:0]),
+    .q       (timeout_q)
+  );
 
   always @(posedge clk_fab) begin
     if (fab_rst) begin
       tag_limit_q <= TAGS;
-      timeout_q <= 16'hffff;
       stream_en_q <= 16'hffff;
       stream_quota_q <= {16{TAGS}};
     end else begin
       if (wr_tag_limit) begin
         tag_limit_q <= ahb_hwdata[8:0];
-      end
-      if (wr_timeout) begin
-        timeout_q <= ahb_hwdata[15:0];
       end
       for (s = 0; s < 16; s = s + 1) begin
         if (wr_stream[s]) begin
@@ -151,23 +158,22 @@ module cre_regs #(
   end
 
   // held data: no reset, so that a fab reset never changes it under a capture
-  reg         hold_apply_q;
-  reg [3:0]   hold_clear_q;
-  reg [8:0]   hold_tag_limit_q;
-  reg [15:0]  hold_timeout_q;
-  reg [15:0]  hold_stream_en_q;
-  reg [143:0] hold_stream_quota_q;
+  wire         hold_apply_q;
+  wire [3:0]   hold_clear_q;
+  wire [8:0]   hold_tag_limit_q;
+  wire [15:0]  hold_timeout_q;
+  wire [15:0]  hold_stream_en_q;
+  wire [143:0] hold_stream_quota_q;
 
-  always @(posedge clk_fab) begin
-    if (launch) begin
-      hold_apply_q <= send_pend_q;
-      hold_clear_q <= clear_pend_q;
-      hold_tag_limit_q <= tag_limit_q;
-      hold_timeout_q <= timeout_q;
-      hold_stream_en_q <= stream_en_q;
-      hold_stream_quota_q <= stream_quota_q;
-    end
-  end
+  cre_gated_reg #(
+    .WIDTH (190)
+  ) u_hold_q (
+    .clk     (clk_fab),
+    .en      (launch),
+    .scan_en (scan_en),
+    .d       ({stream_quota_q, stream_en_q, timeout_q, tag_limit_q, clear_pend_q, send_pend_q}),
+    .q       ({hold_stream_quota_q, hold_stream_en_q, hold_timeout_q, hold_tag_limit_q, hold_clear_q, hold_apply_q})
+  );
 
   // four-phase handshake, engine side
   wire req_sync;
@@ -202,79 +208,86 @@ module cre_regs #(
     end
   end
 
-  // engine configuration, taken from the held data
-  always @(posedge clk_eng) begin
-    if (rst) begin
-      cfg_valid <= 1'b0;
-      cfg_tag_limit <= TAGS;
-      cfg_timeout_tick <= 16'hffff;
-      cfg_stream_en <= 16'hffff;
-      cfg_stream_quota <= {16{TAGS}};
-    end else if (apply) begin
-      cfg_valid <= 1'b1;
-      cfg_tag_limit <= hold_tag_limit_q;
-      cfg_timeout_tick <= hold_timeout_q;
-      cfg_stream_en <= hold_stream_en_q;
-      cfg_stream_quota <= hold_stream_quota_q;
-    end
-  end
+  // engine configuration, taken from the held data; gated groups of the engine side take the engine reset
+  cre_gated_reg #(
+    .WIDTH (186)
+  ) u_cfg_q (
+    .clk     (clk_eng),
+    .en      (rst | apply),
+    .scan_en (scan_en),
+    .d       (rst ? {{16{TAGS}}, 16'hffff, 16'hffff, TAGS, 1'b0} : {hold_stream_quota_q, hold_stream_en_q, hold_timeout_q, hold_tag_limit_q, 1'b1}),
+    .q       ({cfg_stream_quota, cfg_stream_en, cfg_timeout_tick, cfg_tag_limit, cfg_valid})
+  );
 
   // event counters, saturating
   wire [3:0] event_in;
   wire [3:0] counter_clear;
 
-  reg [63:0] count_q;
+  wire [63:0] count_q;
+  wire [63:0] snap_count_q;
+  wire [8:0]  snap_outstanding_q;
+  wire [8:0]  snap_retired_q;
+  wire [63:0] copy_count_q;
+  wire [8:0]  copy_outstanding_q;
+  wire [8:0]  copy_retired_q;
+  wire [63:0] snap_count_next;
 
   assign event_in = {ev_timeout, ev_errstatus, ev_malformed, ev_unexpected};
   assign counter_clear = hold_clear_q & {4{capture}};
 
-  always @(posedge clk_eng) begin
-    for (k = 0; k < 4; k = k + 1) begin
-      if (rst | counter_clear[k]) begin
-        count_q[16*k +: 16] <= 16'd0;
-      end else if (event_in[k] & (count_q[16*k +: 16] != 16'hffff)) begin
-        count_q[16*k +: 16] <= count_q[16*k +: 16] + 16'd1;
-      end
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_counter
+      wire [15:0] count = count_q[16*c +: 16];
+      wire        count_clear = rst | counter_clear[c];
+      wire        copy_clear = fab_rst | wr_clear[c];
+
+      cre_gated_reg #(
+        .WIDTH (16)
+      ) u_count_q (
+        .clk     (clk_eng),
+        .en      (count_clear | (event_in[c] & (count != 16'hffff))),
+        .scan_en (scan_en),
+        .d       (count_clear ? 16'd0 : count + 16'd1),
+        .q       (count_q[16*c +: 16])
+      );
+
+      assign snap_count_next[16*c +: 16] = counter_clear[c] ? 16'd0 : count;
+
+      // a snapshot taken before a pending clear reached the engine is not used
+      cre_gated_reg #(
+        .WIDTH (16)
+      ) u_copy_count_q (
+        .clk     (clk_fab),
+        .en      (copy_clear | (done & ~clear_pend_q[c])),
+        .scan_en (scan_en),
+        .d       (copy_clear ? 16'd0 : snap_count_q[16*c +: 16]),
+        .q       (copy_count_q[16*c +: 16])
+      );
     end
-  end
+  endgenerate
 
   // snapshot returned with the acknowledge, held until the next capture
-  reg [63:0] snap_count_q;
-  reg [8:0]  snap_outstanding_q;
-  reg [8:0]  snap_retired_q;
+  cre_gated_reg #(
+    .WIDTH (82)
+  ) u_snap_q (
+    .clk     (clk_eng),
+    .en      (capture),
+    .scan_en (scan_en),
+    .d       ({stat_retired, stat_outstanding, snap_count_next}),
+    .q       ({snap_retired_q, snap_outstanding_q, snap_count_q})
+  );
 
-  always @(posedge clk_eng) begin
-    if (capture) begin
-      for (k = 0; k < 4; k = k + 1) begin
-        snap_count_q[16*k +: 16] <= counter_clear[k] ? 16'd0 : count_q[16*k +: 16];
-      end
-      snap_outstanding_q <= stat_outstanding;
-      snap_retired_q <= stat_retired;
-    end
-  end
-
-  // fab copies of the counters and status
-  reg [63:0] copy_count_q;
-  reg [8:0]  copy_outstanding_q;
-  reg [8:0]  copy_retired_q;
-
-  // a snapshot taken before a pending clear reached the engine is not used
-  always @(posedge clk_fab) begin
-    for (k = 0; k < 4; k = k + 1) begin
-      if (fab_rst | wr_clear[k]) begin
-        copy_count_q[16*k +: 16] <= 16'd0;
-      end else if (done & ~clear_pend_q[k]) begin
-        copy_count_q[16*k +: 16] <= snap_count_q[16*k +: 16];
-      end
-    end
-    if (fab_rst) begin
-      copy_outstanding_q <= 9'd0;
-      copy_retired_q <= 9'd0;
-    end else if (done) begin
-      copy_outstanding_q <= snap_outstanding_q;
-      copy_retired_q <= snap_retired_q;
-    end
-  end
+  // fab copies of the status
+  cre_gated_reg #(
+    .WIDTH (18)
+  ) u_copy_status_q (
+    .clk     (clk_fab),
+    .en      (fab_rst | done),
+    .scan_en (scan_en),
+    .d       (fab_rst ? 18'd0 : {snap_retired_q, snap_outstanding_q}),
+    .q       ({copy_retired_q, copy_outstanding_q})
+  );
 
   // read data, data phase
   always @(*) begin

@@ -1,6 +1,7 @@
 module cre_release (
   input  wire          clk,
   input  wire          rst,
+  input  wire          scan_en,
   input  wire          pause,
   input  wire [15:0]   head_valid,
   input  wire [15:0]   head_done,
@@ -18,21 +19,21 @@ module cre_release (
   input  wire [15:0]   pop_ok,
   output wire [15:0]   pop,
   output reg  [15:0]   br_valid,
-  output reg  [7:0]    br_addr,
+  output wire [7:0]    br_addr,
   input  wire [2047:0] br_data,
   input  wire [15:0]   bank_busy,
   output reg           free_valid,
-  output reg  [7:0]    free_tag,
-  output reg  [3:0]    free_stream,
-  output reg           free_retire,
+  output wire [7:0]    free_tag,
+  output wire [3:0]    free_stream,
+  output wire          free_retire,
   input  wire          rel_ready,
   output reg           rel_valid,
-  output reg  [511:0]  rel_data,
-  output reg  [7:0]    rel_tag,
-  output reg  [3:0]    rel_stream,
+  output wire [511:0]  rel_data,
+  output wire [7:0]    rel_tag,
+  output wire [3:0]    rel_stream,
   output reg           rel_sop,
   output reg           rel_eop,
-  output reg  [5:0]    rel_last,
+  output wire [5:0]    rel_last,
   output reg           rel_err,
   output reg           rel_idle,
   output wire          wake
@@ -81,9 +82,9 @@ module cre_release (
 
   // next beat of each stream head
   reg [31:0]  beat;
-  reg [255:0] plan_mask;
-  reg [63:0]  plan_rotate;
-  reg [15:0]  plan_last;
+  wire [255:0] plan_mask;
+  wire [63:0]  plan_rotate;
+  wire [15:0]  plan_last;
   reg [15:0]  plan_ok;
 
   reg [20:0] head_next [0:15];
@@ -105,7 +106,7 @@ module cre_release (
   // credits and arbitration
   reg [2:0]  credit;
   reg        accepted;
-  reg [15:0] last_grant;
+  wire [15:0] last_grant;
   reg [15:0] rr_above;
 
   wire        allow = ~pause & (|credit | accepted);
@@ -192,42 +193,51 @@ module cre_release (
     end
   end
 
-  always @(posedge clk) begin : plan_registers
-    integer s;
-
-    for (s = 0; s < 16; s = s + 1) begin
-      if (pop[s]) begin
-        {plan_last[s], plan_rotate[4*s +: 4], plan_mask[16*s +: 16]} <= sec_first[s];
-      end else if (grant[s] | ~plan_ok[s]) begin
-        {plan_last[s], plan_rotate[4*s +: 4], plan_mask[16*s +: 16]} <= head_next[s];
-      end
+  genvar p;
+  generate
+    for (p = 0; p < 16; p = p + 1) begin : g_plan
+      cre_gated_reg #(
+        .WIDTH (21)
+      ) u_plan (
+        .clk     (clk),
+        .en      (pop[p] | grant[p] | ~plan_ok[p]),
+        .scan_en (scan_en),
+        .d       (pop[p] ? sec_first[p] : head_next[p]),
+        .q       ({plan_last[p], plan_rotate[4*p +: 4], plan_mask[16*p +: 16]})
+      );
     end
-  end
+  endgenerate
+
+  cre_gated_reg #(
+    .WIDTH (16)
+  ) u_last_grant (
+    .clk     (clk),
+    .en      (rst | issue),
+    .scan_en (scan_en),
+    .d       (rst ? 16'd0 : grant),
+    .q       (last_grant)
+  );
 
   always @(posedge clk) begin
     if (rst) begin
-      last_grant <= 16'd0;
       credit <= CREDITS;
       accepted <= 1'b0;
     end else begin
-      if (issue) begin
-        last_grant <= grant;
-      end
       credit <= credit - {2'd0, issue} + {2'd0, accepted};
       accepted <= rel_valid & rel_ready;
     end
   end
 
   // bank read and free
-  reg       read_valid;
-  reg [7:0] read_tag;
-  reg [3:0] read_stream;
-  reg [3:0] read_rotate;
-  reg [3:0] read_shift;
-  reg       read_sop;
-  reg       read_eop;
-  reg [5:0] read_last;
-  reg       read_err;
+  reg        read_valid;
+  wire [7:0] read_tag;
+  wire [3:0] read_stream;
+  wire [3:0] read_rotate;
+  wire [3:0] read_shift;
+  wire       read_sop;
+  wire       read_eop;
+  wire [5:0] read_last;
+  wire       read_err;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -241,22 +251,15 @@ module cre_release (
     end
   end
 
-  always @(posedge clk) begin
-    if (issue) begin
-      br_addr <= pick_tag;
-      read_tag <= pick_tag;
-      read_stream <= pick_stream;
-      read_rotate <= pick_rotate;
-      read_shift <= pick_shift;
-      read_sop <= pick_sop;
-      read_eop <= pick_eop;
-      read_last <= pick_last;
-      read_err <= pick_err;
-      free_tag <= pick_tag;
-      free_stream <= pick_stream;
-      free_retire <= pick_retire;
-    end
-  end
+  cre_gated_reg #(
+    .WIDTH (50)
+  ) u_read (
+    .clk     (clk),
+    .en      (issue),
+    .scan_en (scan_en),
+    .d       ({pick_retire, pick_stream, pick_tag, pick_err, pick_last, pick_eop, pick_sop, pick_shift, pick_rotate, pick_stream, pick_tag, pick_tag}),
+    .q       ({free_retire, free_stream, free_tag, read_err, read_last, read_eop, read_sop, read_shift, read_rotate, read_stream, read_tag, br_addr})
+  );
 
   // macro access and read data register
   reg       wait_valid;
@@ -374,7 +377,7 @@ module cre_release (
   wire [532:0] pack_beat = {pack_err, pack_last, pack_eop, pack_sop, pack_stream, pack_tag, packed_data};
 
   // skid entries behind the output register
-  reg [532:0] skid [0:SKID-1];
+  wire [532:0] skid [0:SKID-1];
   reg [2:0]   skid_count;
   reg [2:0]   skid_read;
   reg [2:0]   skid_write;
@@ -399,15 +402,22 @@ module cre_release (
 
   wire [532:0] next_beat = skid_any ? skid_head : pack_beat;
 
-  always @(posedge clk) begin : skid_entries
-    integer e;
+  genvar e;
+  generate
+    for (e = 0; e < SKID; e = e + 1) begin : g_skid
+      localparam [2:0] ENTRY = e;
 
-    for (e = 0; e < SKID; e = e + 1) begin
-      if (pack_valid & (skid_write == e[2:0])) begin
-        skid[e] <= pack_beat;
-      end
+      cre_gated_reg #(
+        .WIDTH (533)
+      ) u_entry (
+        .clk     (clk),
+        .en      (pack_valid & (skid_write == ENTRY)),
+        .scan_en (scan_en),
+        .d       (pack_beat),
+        .q       (skid[e])
+      );
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -435,12 +445,15 @@ module cre_release (
   wire next_sop = next_beat[524];
   wire [523:0] next_payload = next_beat[523:0];
 
-  always @(posedge clk) begin
-    if (load) begin
-      rel_last <= next_last;
-      {rel_stream, rel_tag, rel_data} <= next_payload;
-    end
-  end
+  cre_gated_reg #(
+    .WIDTH (530)
+  ) u_out (
+    .clk     (clk),
+    .en      (load),
+    .scan_en (scan_en),
+    .d       ({next_last, next_payload}),
+    .q       ({rel_last, rel_stream, rel_tag, rel_data})
+  );
 
   // framing bits are reset, so that no control output is unknown after reset
   always @(posedge clk) begin

@@ -3,6 +3,7 @@ module cre_scoreboard #(
 ) (
   input clk,
   input rst,
+  input scan_en,
 
   input cpl_q_valid,
   input cpl_q_sop,
@@ -241,15 +242,15 @@ module cre_scoreboard #(
 
   // open completion
   reg ctx_open;
-  reg [7:0] ctx_tag;
-  reg [1:0] ctx_class;
-  reg ctx_live;
-  reg ctx_last;
-  reg [8:0] ctx_remaining;
-  reg [1:0] ctx_block;
-  reg [1:0] ctx_shift;
+  wire [7:0] ctx_tag;
+  wire [1:0] ctx_class;
+  wire ctx_live;
+  wire ctx_last;
+  wire [8:0] ctx_remaining;
+  wire [1:0] ctx_block;
+  wire [1:0] ctx_shift;
   reg [3:0] ctx_granule;
-  reg [3:0] ctx_end_granule;
+  wire [3:0] ctx_end_granule;
   reg [5:0] ctx_beats;
   reg ctx_final;
 
@@ -299,17 +300,20 @@ module cre_scoreboard #(
       ctx_open <= ~closing;
   end
 
+  // the read's context, loaded with its first beat
+  cre_gated_reg #(
+    .WIDTH (29)
+  ) u_ctx (
+    .clk     (clk),
+    .en      (beat_sop),
+    .scan_en (scan_en),
+    .d       ({end_granule, place[3:2], block_next, remaining_next, last_now, live_now, class_sop, s1_tag}),
+    .q       ({ctx_end_granule, ctx_shift, ctx_block, ctx_remaining, ctx_last, ctx_live, ctx_class, ctx_tag})
+  );
+
   always @(posedge clk) begin
     if (beat_sop) begin
-      ctx_tag <= s1_tag;
-      ctx_class <= class_sop;
-      ctx_live <= live_now;
-      ctx_last <= last_now;
-      ctx_remaining <= remaining_next;
-      ctx_block <= block_next;
-      ctx_shift <= place[3:2];
       ctx_granule <= place[7:4] + 4'd4;
-      ctx_end_granule <= end_granule;
       ctx_beats <= s1_beats_after;
       ctx_final <= s1_two_beats;
     end else if (beat_more) begin

@@ -3,6 +3,7 @@ module cre_stream_lists #(
 ) (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
   input  wire         alloc_valid,
   input  wire [7:0]   alloc_tag,
   input  wire [3:0]   alloc_stream,
@@ -24,15 +25,15 @@ module cre_stream_lists #(
   output reg  [15:0]  head_done,
   output reg  [15:0]  head_err,
   output reg  [15:0]  head_retire,
-  output reg  [127:0] head_tag,
-  output reg  [127:0] head_start,
-  output reg  [127:0] head_lenm1,
-  output reg  [63:0]  head_endg,
+  output wire [127:0] head_tag,
+  output wire [127:0] head_start,
+  output wire [127:0] head_lenm1,
+  output wire [63:0]  head_endg,
   output reg  [15:0]  sec_valid,
   output reg  [63:0]  sec_bank0,
-  output reg  [127:0] sec_start,
-  output reg  [31:0]  sec_lastk,
-  output reg  [63:0]  sec_endg,
+  output wire [127:0] sec_start,
+  output wire [31:0]  sec_lastk,
+  output wire [63:0]  sec_endg,
   output wire         wake
 );
 
@@ -44,7 +45,7 @@ module cre_stream_lists #(
 
   // per stream, beside the head outputs
   reg [127:0] sec_tag;
-  reg [127:0] sec_lenm1;
+  wire [127:0] sec_lenm1;
   reg [15:0]  sec_meta;
   reg [15:0]  sec_done;
   reg [15:0]  sec_err;
@@ -53,9 +54,9 @@ module cre_stream_lists #(
   reg [15:0]  third_wait;
   reg [127:0] third_tag;
   reg [15:0]  third_meta;
-  reg [127:0] third_start;
-  reg [127:0] third_lenm1;
-  reg [63:0]  third_endg;
+  wire [127:0] third_start;
+  wire [127:0] third_lenm1;
+  wire [63:0]  third_endg;
   reg [15:0]  third_done;
   reg [15:0]  third_err;
   reg [15:0]  third_retire;
@@ -217,7 +218,77 @@ module cre_stream_lists #(
     end
   end
 
-  // tags and metadata in each position
+  // loads of each position
+  reg [15:0] head_from_sec;
+  reg [15:0] head_from_alloc;
+  reg [15:0] sec_from_third;
+  reg [15:0] sec_from_alloc;
+  reg [15:0] sec_meta_load;
+  reg [15:0] third_from_alloc;
+  reg [15:0] third_refill;
+  reg [15:0] third_meta_load;
+
+  always @(*) begin : position_loads
+    integer s;
+
+    for (s = 0; s < 16; s = s + 1) begin
+      head_from_sec[s] = pop[s] & sec_valid[s];
+      head_from_alloc[s] = append[s] & (pop[s] | ~head_valid[s]);
+      sec_from_third[s] = pop[s] & third_valid[s];
+      sec_from_alloc[s] = append[s] & (pop[s] ? sec_valid[s] & ~third_valid[s] : head_valid[s] & ~sec_valid[s]);
+      sec_meta_load[s] = sec_from_third[s] | sec_from_alloc[s] | (meta_here[s] & ~sec_meta[s]);
+      third_from_alloc[s] = append[s] & (pop[s] ? third_valid[s] & ~beyond_third[s] : sec_valid[s] & ~third_valid[s] & ~third_wait[s]);
+      third_refill[s] = refill_valid & (refill_stream == s[3:0]);
+      third_meta_load[s] = third_from_alloc[s] | (~third_refill[s] & meta_here[s] & ~third_meta[s]);
+    end
+  end
+
+  // tags and metadata of each position, behind leaf gates
+  genvar g;
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_stream
+      wire [27:0] head_sec = {sec_endg[4*g +: 4], sec_lenm1[8*g +: 8], sec_start[8*g +: 8], sec_tag[8*g +: 8]};
+      wire [27:0] head_alloc = {alloc_endg, alloc_lenm1, alloc_start, alloc_tag};
+      wire [21:0] sec_third = {third_endg[4*g +: 4], third_lenm1[8*g+6 +: 2], third_lenm1[8*g +: 8], third_start[8*g +: 8]};
+      wire [21:0] sec_alloc = {alloc_endg, alloc_lenm1[7:6], alloc_lenm1, alloc_start};
+      wire [21:0] sec_read = {meta_endg, rel_rd_lenm1[7:6], rel_rd_lenm1, rel_rd_start};
+      wire [19:0] third_alloc = {alloc_endg, alloc_lenm1, alloc_start};
+      wire [19:0] third_read = {meta_endg, rel_rd_lenm1, rel_rd_start};
+
+      cre_gated_reg #(
+        .WIDTH (28)
+      ) u_head (
+        .clk     (clk),
+        .en      (head_from_sec[g] | head_from_alloc[g]),
+        .scan_en (scan_en),
+        .d       (head_from_sec[g] ? head_sec : head_alloc),
+        .q       ({head_endg[4*g +: 4], head_lenm1[8*g +: 8], head_start[8*g +: 8], head_tag[8*g +: 8]})
+      );
+
+      // the third's metadata comes from the flops or from the read in flight
+      cre_gated_reg #(
+        .WIDTH (22)
+      ) u_sec_meta (
+        .clk     (clk),
+        .en      (sec_meta_load[g]),
+        .scan_en (scan_en),
+        .d       (sec_from_third[g] ? (third_meta[g] ? sec_third : sec_read) : (sec_from_alloc[g] ? sec_alloc : sec_read)),
+        .q       ({sec_endg[4*g +: 4], sec_lastk[2*g +: 2], sec_lenm1[8*g +: 8], sec_start[8*g +: 8]})
+      );
+
+      cre_gated_reg #(
+        .WIDTH (20)
+      ) u_third_meta (
+        .clk     (clk),
+        .en      (third_meta_load[g]),
+        .scan_en (scan_en),
+        .d       (third_from_alloc[g] ? third_alloc : third_read),
+        .q       ({third_endg[4*g +: 4], third_lenm1[8*g +: 8], third_start[8*g +: 8]})
+      );
+    end
+  endgenerate
+
+  // tags and slot state of each position
   always @(posedge clk) begin : position_fields
     integer s;
 
@@ -227,19 +298,11 @@ module cre_stream_lists #(
       end
 
       // head
-      if (pop[s] & sec_valid[s]) begin
-        head_tag[8*s +: 8] <= sec_tag[8*s +: 8];
-        head_start[8*s +: 8] <= sec_start[8*s +: 8];
-        head_lenm1[8*s +: 8] <= sec_lenm1[8*s +: 8];
-        head_endg[4*s +: 4] <= sec_endg[4*s +: 4];
+      if (head_from_sec[s]) begin
         head_done[s] <= sec_done[s] | sec_hit[s];
         head_err[s] <= sec_hit[s] ? slot_done_err : sec_err[s];
         head_retire[s] <= sec_hit[s] ? slot_done_retire : sec_retire[s];
-      end else if (append[s] & (pop[s] | ~head_valid[s])) begin
-        head_tag[8*s +: 8] <= alloc_tag;
-        head_start[8*s +: 8] <= alloc_start;
-        head_lenm1[8*s +: 8] <= alloc_lenm1;
-        head_endg[4*s +: 4] <= alloc_endg;
+      end else if (head_from_alloc[s]) begin
         head_done[s] <= 1'b0;
         head_err[s] <= 1'b0;
         head_retire[s] <= 1'b0;
@@ -249,21 +312,10 @@ module cre_stream_lists #(
         head_retire[s] <= slot_done_retire;
       end
 
-      // second, from the third with its metadata from the flops or from the read in flight
-      if (pop[s] & third_valid[s]) begin
+      // second, from the third
+      if (sec_from_third[s]) begin
         sec_tag[8*s +: 8] <= third_tag[8*s +: 8];
         sec_bank0[4*s +: 4] <= third_tag[8*s +: 4];
-        if (third_meta[s]) begin
-          sec_start[8*s +: 8] <= third_start[8*s +: 8];
-          sec_lenm1[8*s +: 8] <= third_lenm1[8*s +: 8];
-          sec_lastk[2*s +: 2] <= third_lenm1[8*s+6 +: 2];
-          sec_endg[4*s +: 4] <= third_endg[4*s +: 4];
-        end else begin
-          sec_start[8*s +: 8] <= rel_rd_start;
-          sec_lenm1[8*s +: 8] <= rel_rd_lenm1;
-          sec_lastk[2*s +: 2] <= rel_rd_lenm1[7:6];
-          sec_endg[4*s +: 4] <= meta_endg;
-        end
         if (fetch_here[s]) begin
           sec_done[s] <= fetch_done;
           sec_err[s] <= fetch_err;
@@ -273,56 +325,34 @@ module cre_stream_lists #(
           sec_err[s] <= third_hit[s] ? slot_done_err : third_err[s];
           sec_retire[s] <= third_hit[s] ? slot_done_retire : third_retire[s];
         end
-      end else if (append[s] & (pop[s] ? sec_valid[s] & ~third_valid[s] : head_valid[s] & ~sec_valid[s])) begin
+      end else if (sec_from_alloc[s]) begin
         sec_tag[8*s +: 8] <= alloc_tag;
         sec_bank0[4*s +: 4] <= alloc_tag[3:0];
-        sec_start[8*s +: 8] <= alloc_start;
-        sec_lenm1[8*s +: 8] <= alloc_lenm1;
-        sec_lastk[2*s +: 2] <= alloc_lenm1[7:6];
-        sec_endg[4*s +: 4] <= alloc_endg;
         sec_done[s] <= 1'b0;
         sec_err[s] <= 1'b0;
         sec_retire[s] <= 1'b0;
-      end else begin
-        if (meta_here[s] & ~sec_meta[s]) begin
-          sec_start[8*s +: 8] <= rel_rd_start;
-          sec_lenm1[8*s +: 8] <= rel_rd_lenm1;
-          sec_lastk[2*s +: 2] <= rel_rd_lenm1[7:6];
-          sec_endg[4*s +: 4] <= meta_endg;
-        end
-        if (sec_hit[s]) begin
-          sec_done[s] <= 1'b1;
-          sec_err[s] <= slot_done_err;
-          sec_retire[s] <= slot_done_retire;
-        end
+      end else if (sec_hit[s]) begin
+        sec_done[s] <= 1'b1;
+        sec_err[s] <= slot_done_err;
+        sec_retire[s] <= slot_done_retire;
       end
 
       // third
-      if (append[s] & (pop[s] ? third_valid[s] & ~beyond_third[s] : sec_valid[s] & ~third_valid[s] & ~third_wait[s])) begin
+      if (third_from_alloc[s]) begin
         third_tag[8*s +: 8] <= alloc_tag;
-        third_start[8*s +: 8] <= alloc_start;
-        third_lenm1[8*s +: 8] <= alloc_lenm1;
-        third_endg[4*s +: 4] <= alloc_endg;
         third_done[s] <= 1'b0;
         third_err[s] <= 1'b0;
         third_retire[s] <= 1'b0;
-      end else if (refill_valid & (refill_stream == s[3:0])) begin
+      end else if (third_refill[s]) begin
         third_tag[8*s +: 8] <= refill_tag;
-      end else begin
-        if (meta_here[s] & ~third_meta[s]) begin
-          third_start[8*s +: 8] <= rel_rd_start;
-          third_lenm1[8*s +: 8] <= rel_rd_lenm1;
-          third_endg[4*s +: 4] <= meta_endg;
-        end
-        if (fetch_here[s]) begin
-          third_done[s] <= fetch_done;
-          third_err[s] <= fetch_err;
-          third_retire[s] <= fetch_retire;
-        end else if (third_hit[s]) begin
-          third_done[s] <= 1'b1;
-          third_err[s] <= slot_done_err;
-          third_retire[s] <= slot_done_retire;
-        end
+      end else if (fetch_here[s]) begin
+        third_done[s] <= fetch_done;
+        third_err[s] <= fetch_err;
+        third_retire[s] <= fetch_retire;
+      end else if (third_hit[s]) begin
+        third_done[s] <= 1'b1;
+        third_err[s] <= slot_done_err;
+        third_retire[s] <= slot_done_retire;
       end
     end
   end

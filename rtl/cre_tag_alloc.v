@@ -3,6 +3,7 @@ module cre_tag_alloc #(
 ) (
   input clk,
   input rst,
+  input scan_en,
 
   input req_valid,
   input [3:0] req_stream,
@@ -24,10 +25,10 @@ module cre_tag_alloc #(
   input free_retire,
 
   output reg alloc_valid,
-  output reg [7:0] alloc_tag,
-  output reg [3:0] alloc_stream,
-  output reg [7:0] alloc_start,
-  output reg [8:0] alloc_len,
+  output wire [7:0] alloc_tag,
+  output wire [3:0] alloc_stream,
+  output wire [7:0] alloc_start,
+  output wire [8:0] alloc_len,
 
   output reg [8:0] stat_outstanding,
   output reg [8:0] stat_retired,
@@ -183,14 +184,15 @@ module cre_tag_alloc #(
       alloc_valid <= take;
   end
 
-  always @(posedge clk) begin
-    if (take) begin
-      alloc_tag <= offer_tag;
-      alloc_stream <= req_stream;
-      alloc_start <= req_addr;
-      alloc_len <= req_len;
-    end
-  end
+  cre_gated_reg #(
+    .WIDTH (29)
+  ) u_alloc_q (
+    .clk     (clk),
+    .en      (take),
+    .scan_en (scan_en),
+    .d       ({req_len, req_addr, req_stream, offer_tag}),
+    .q       ({alloc_len, alloc_start, alloc_stream, alloc_tag})
+  );
 
   // tag limit, held at 0 until a configuration is held, so that the port
   // never takes a request on terms registered from the reset values

@@ -105,5 +105,5 @@ reason = "four-phase request and acknowledge of the configuration and counter ha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hold_*", "u_regs.snap_*"]
+from = ["u_regs.u_hold_q.*", "u_regs.u_snap_q.*"]
 reason = "configuration held on the fabric side and counter snapshot held on the engine side, each captured only once the synchronized request or acknowledge arrives"
