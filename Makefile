@@ -111,3 +111,8 @@ include tools/views.mk
 
 clean:
 	rm -rf $(BUILD)/cre $(BUILD)/signoff
+
+# hold multiplexers of the synthesized netlist, by unit and register group
+.PHONY: count-hold-mux
+count-hold-mux: $(NETLIST)
+	python3 flow/count_hold_mux.py --groups $(NETLIST)
