@@ -5,8 +5,8 @@ module cre_bank_array_tags #(
   input       rst,
   input       end_valid,
   input [7:0] end_tag,
-  input [3:0] pend_valid,
-  input [7:0] pend_tag [0:3],
+  input [2:0] pend_valid,
+  input [7:0] pend_tag [0:2],
   input       slot_done_valid,
   input [7:0] slot_done_tag
 );
@@ -39,8 +39,6 @@ module cre_bank_array_tags #(
         assert (pend_tag[1] < NUM_TAGS);
       if (pend_valid[2])
         assert (pend_tag[2] < NUM_TAGS);
-      if (pend_valid[3])
-        assert (pend_tag[3] < NUM_TAGS);
     end
 
   always @(*)

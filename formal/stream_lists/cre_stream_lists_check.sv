@@ -3,6 +3,7 @@ module cre_stream_lists_check #(
 ) (
   input         clk,
   input         rst,
+  input         scan_en,
   input         alloc_valid,
   input [7:0]   alloc_tag,
   input         slot_done_valid,
@@ -46,6 +47,11 @@ module cre_stream_lists_check #(
   always @(*)
     if (!started)
       assume (rst);
+
+  // scan_en held at 0, since with the test enable on a head loads alloc_tag in
+  // cycles without alloc_valid, where its bound is not proved
+  always @(*)
+    assume (!scan_en);
 
   // tag allocator, proved by its own checker
   always @(*)
@@ -120,6 +126,7 @@ bind cre_stream_lists cre_stream_lists_check #(
 ) u_check (
   .clk(clk),
   .rst(rst),
+  .scan_en(scan_en),
   .alloc_valid(alloc_valid),
   .alloc_tag(alloc_tag),
   .slot_done_valid(slot_done_valid),

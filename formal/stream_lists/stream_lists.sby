@@ -20,30 +20,31 @@ cover: depth 10
 smtbmc yices
 
 [script]
-lists192_files: read_slang -G NUM_TAGS=192 --top cre_stream_lists cre_stream_lists.v cre_stream_lists_check.sv
-lists256_files: read_slang -G NUM_TAGS=256 --top cre_stream_lists cre_stream_lists.v cre_stream_lists_check.sv
-scoreboard192_files: read_slang -G NUM_TAGS=192 --top cre_scoreboard cre_scoreboard.v cre_scoreboard_check.sv
-scoreboard256_files: read_slang -G NUM_TAGS=256 --top cre_scoreboard cre_scoreboard.v cre_scoreboard_check.sv
-bank192_files: read_slang -D TAGS=192 --top cre_bank_array cre_bank_array.v cre_bank_ram.v cre_bank_array_tags.sv
-bank256_files: read_slang -D TAGS=256 --top cre_bank_array cre_bank_array.v cre_bank_ram.v cre_bank_array_tags.sv
+lists192_files: read_slang -G NUM_TAGS=192 --top cre_stream_lists cre_stream_lists.v cre_gated_reg.v cre_stream_lists_check.sv
+lists256_files: read_slang -G NUM_TAGS=256 --top cre_stream_lists cre_stream_lists.v cre_gated_reg.v cre_stream_lists_check.sv
+scoreboard192_files: read_slang -G NUM_TAGS=192 --top cre_scoreboard cre_scoreboard.v cre_gated_reg.v cre_scoreboard_check.sv
+scoreboard256_files: read_slang -G NUM_TAGS=256 --top cre_scoreboard cre_scoreboard.v cre_gated_reg.v cre_scoreboard_check.sv
+bank192_files: read_slang -D TAGS=192 --top cre_bank_array cre_bank_array.v cre_bank_ram.v cre_gated_reg.v cre_bank_array_tags.sv
+bank256_files: read_slang -D TAGS=256 --top cre_bank_array cre_bank_array.v cre_bank_ram.v cre_gated_reg.v cre_bank_array_tags.sv
 lists: prep -top cre_stream_lists
 scoreboard: prep -top cre_scoreboard
 bank: prep -top cre_bank_array
 # a frontend that drops a bind would leave nothing to prove and pass, so each
-# checker's statements are counted: on the lists six assumptions, 67 assertions,
-# a cover and one assertion per link entry, on the scoreboard one assumption,
-# seven assertions and a cover, on the bank array two assumptions, five
-# assertions and a cover
-lists192_files: select -assert-count 266 t:$check
-lists256_files: select -assert-count 330 t:$check
+# checker's statements are counted: on the lists seven assumptions, 67
+# assertions, a cover and one assertion per link entry, on the scoreboard one
+# assumption, seven assertions and a cover, on the bank array two assumptions,
+# four assertions and a cover
+lists192_files: select -assert-count 267 t:$check
+lists256_files: select -assert-count 331 t:$check
 scoreboard: select -assert-count 9 t:$check
-bank: select -assert-count 8 t:$check
+bank: select -assert-count 7 t:$check
 
 [files]
 ../../rtl/cre_stream_lists.v
 ../../rtl/cre_scoreboard.v
 ../../rtl/cre_bank_array.v
 ../bank_queue/cre_bank_ram.v
+../cre_gated_reg.v
 cre_stream_lists_check.sv
 cre_scoreboard_check.sv
 cre_bank_array_tags.sv
