@@ -92,7 +92,8 @@ proof-tag-alloc:
 	@mkdir -p $(BUILD)/formal
 	cd formal/tag_alloc && sby -f -j 2 --prefix $(abspath $(BUILD))/formal/tag_alloc tag_alloc.sby
 
-# the bank array's end queue never holds more than two ends, given the release's proved rule on bank reads
+# an end arriving at the bank array always finds one of its three queue entries free and at most two are held,
+# given the release's proved rule on bank reads
 .PHONY: proof-bank-queue
 proof-bank-queue:
 	@mkdir -p $(BUILD)/formal

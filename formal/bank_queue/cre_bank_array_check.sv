@@ -3,7 +3,11 @@ module cre_bank_array_check (
   input        rst,
   input [15:0] br_valid,
   input [15:0] bank_busy,
-  input [3:0]  pend_valid
+  input        enqueue,
+  input        free_found,
+  input [2:0]  pend_valid,
+  input [2:0]  alloc_sel,
+  input [2:0]  out_sel
 );
 
   reg        started = 1'b0;
@@ -24,11 +28,12 @@ module cre_bank_array_check (
     if (started)
       assume ((br_valid & busy_before) == 16'd0);
 
-  // end queue, at most two entries held and entry 3 never used
+  // end queue, an arriving end always finds a free entry and at most two are held
   always @(*)
     if (started) begin
-      assert (pend_valid[0] + pend_valid[1] + pend_valid[2] + pend_valid[3] <= 3'd2);
-      assert (!pend_valid[3]);
+      if (enqueue)
+        assert (free_found);
+      assert (pend_valid[0] + pend_valid[1] + pend_valid[2] <= 2'd2);
     end
 
   // entry 2 takes an end when one arrives while entries 0 and 1 are held and
@@ -36,6 +41,7 @@ module cre_bank_array_check (
   always @(*)
     if (started) begin
       cover (pend_valid[0] && pend_valid[1]);
+      cover (enqueue && alloc_sel[2] && out_sel[0]);
       cover (pend_valid[2]);
     end
 
@@ -46,5 +52,9 @@ bind cre_bank_array cre_bank_array_check u_check (
   .rst(rst),
   .br_valid(br_valid),
   .bank_busy(bank_busy),
-  .pend_valid(pend_valid)
+  .enqueue(enqueue),
+  .free_found(free_found),
+  .pend_valid(pend_valid),
+  .alloc_sel(alloc_sel),
+  .out_sel(out_sel)
 );
