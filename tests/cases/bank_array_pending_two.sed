@@ -1,0 +1,1 @@
+s/^\(  localparam PENDING = \)3;$/\12;/
