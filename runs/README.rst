@@ -78,8 +78,9 @@ Records
 - clk_mux_timing.rst: timing of the glitch-free multiplexer's enables against
   their own link clocks, why data checks stand in for gating checks, and the
   rising-edge enables failing.
-- bank_queue_proof.rst: the bank array's end queue holds at most two ends and
-  never uses entry 3, with the release's rule on bank reads proved.
+- bank_queue_proof.rst: an end arriving at the bank array's three-entry end
+  queue always finds a free entry and at most two are held, with the
+  release's rule on bank reads proved.
 - stream_lists_proof.rst: the stream lists index their per-tag arrays only
   with tags below NUM_TAGS, from the bounds proved on the units that feed
   them.

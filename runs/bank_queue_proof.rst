@@ -1,28 +1,31 @@
 Bank array: end queue depth
 ===========================
 
-The bank array holds an end of a read in its four-entry end queue while a
-granule of that tag is still in a bank's write buffer. A buffered granule is
-written in the next cycle in which its bank is not read, and the release
-never reads a bank that was busy when it picked the beat. With that rule the
-queue holds at most two ends, which the proof below shows. A free entry is
-chosen before the leaving one is cleared, so an end that arrives while
-entries 0 and 1 are held and entry 0 leaves takes entry 2. Entry 3 is never
-used. This is why the mutant ``out_sel[3]`` stuck at 0 in the retire term
-survives the bench (runs/mutants_queue.rst).
+The bank array holds the end of a read in its end queue while a granule of
+that tag is still in a bank's write buffer. A buffered granule is written in
+the next cycle in which its bank is not read, and the release never reads a
+bank that was busy when it picked the beat. With that rule the queue holds at
+most two ends. A free entry is chosen before the leaving one is cleared, so
+an end that arrives while entries 0 and 1 are held and entry 0 leaves takes
+entry 2. Release 1.1 had four entries, and its proof showed that entry 3 was
+never used. Release 1.2 (commit fcf02ea) cuts the queue to three entries
+(``PENDING`` in ``rtl/cre_bank_array.v``), and the proof below shows that an
+arriving end always finds one of them free, so no end is lost.
 
 Proof
 -----
 
 ``make proof-bank-queue`` runs SBY on two units, each with a checker bound
 into it and read with ``read_slang``. Reset is held in the first cycle and
-every input is free after it, but for the assumption below.
+every input is free after it, ``scan_en`` included, but for the assumption
+below.
 
 ==================  ================================================  ==============
 Unit                Assertion, from the cycle after reset on          Engine
 ==================  ================================================  ==============
-``cre_bank_array``  at most two of the four ``pend_valid`` bits set   abc pdr
-``cre_bank_array``  ``pend_valid[3]`` never set                       abc pdr
+``cre_bank_array``  an end that enters the queue finds a free entry   abc pdr
+                    (``enqueue`` gives ``free_found``)
+``cre_bank_array``  at most two of the three ``pend_valid`` bits set  abc pdr
 ``cre_release``     no ``br_valid`` bit set whose ``bank_busy`` bit   smtbmc yices,
                     was set in the cycle before                       depth 4
 ``cre_release``     ``br_valid`` is 0 in a cycle after a reset cycle  smtbmc yices,
@@ -34,80 +37,87 @@ Unit                Assertion, from the cycle after reset on          Engine
 The bank array's proof assumes the release's first assertion in every cycle
 after the first. The release proves it with every input free, including
 ``bank_busy``, so the two proofs compose in ``cre`` without a circular
-argument. The bank array needs no assumption on reads in a reset cycle,
-because its buffers and end queue are cleared by that reset. The last two
-release rows are the pop rules that the stream lists' proof assumes
-(runs/stream_lists_proof.rst).
+argument. The last two release rows are the pop rules that the stream lists'
+proof assumes (runs/stream_lists_proof.rst).
 
-The bank macros are replaced by a stub of ``cre_bank_ram`` in
-``formal/bank_queue`` that leaves ``rdata`` undriven, and SBY gives every
-undriven wire a free value in every cycle. Write data is then unused and
-removed, and the buffers' valid bits, pointers and tags remain. The stub
-first carried an ``anyseq`` attribute, which ``read_slang`` ignores, so the
-model was the same when the attribute was taken out. ``make
-proof-bank-queue`` on the final stub passed in 73.1 s. The SBY job counts the checkers' statements after ``prep`` (six on
-the bank array, seven on the release), so a frontend that drops a ``bind``
-fails instead of passing with nothing to prove.
+Release 1.2 puts the conditionally loaded register groups behind leaf clock
+gates (``rtl/cre_gated_reg.v`` and ``rtl/cre_leaf_gate.v``). The proofs have
+one clock, so the job reads ``formal/cre_gated_reg.v`` in their place, a
+module with the same ports in which each slice loads when ``en`` or
+``scan_en`` is 1, the load enable that the gate stands for. The bank macros
+are replaced by the stub of ``formal/bank_queue``, whose read data is free in
+every cycle. The job counts the checkers' statements after ``prep`` (seven on
+the bank array and seven on the release), so a frontend that drops a
+``bind`` fails instead of passing with nothing to prove.
 
 Results
 -------
 
-Three runs of ``make proof-bank-queue`` at commit df336d6 (the job is that
-of c3d8ce1), four solver processes at a time, on a machine shared with other
-work (load about 5), gave the times below as ranges.
+Three runs of ``make proof-bank-queue`` at commit ca7e78e, on the RTL of
+commit fcf02ea, four solver processes at a time on a machine shared with
+other work (load 6 to 8 on 15 processors), gave the times below as ranges.
 
 =============  ===============  ==============================  =======
 Task           Unit             Result                          Time
 =============  ===============  ==============================  =======
-queue          bank array       PASS (abc pdr)                  57-76 s
-release        release          PASS (k-induction, depth 4)     2 s
-cover_queue    bank array       entries 0 and 1 held at step    2-3 s
-                                3, entry 2 used at step 4
-cover_release  release          read beside a busy bank at      2 s
+queue          bank array       PASS (abc pdr)                  82-89 s
+release        release          PASS (k-induction, depth 4)     2-3 s
+cover_queue    bank array       entries 0 and 1 held and a      3-4 s
+                                third end taking entry 2 as
+                                entry 0 leaves at step 3,
+                                entry 2 held at step 4
+cover_release  release          read beside a busy bank at      2-3 s
                                 step 3, pop at step 2
 =============  ===============  ==============================  =======
 
-The whole target took 58.1, 66.2 and 76.9 s, nearly all of it the PDR
-task, so it sits at the limit of what ``make ci`` can take. SBY's own
-time-out is 600 s, and any result but PASS fails the target. The release task on smtbmc with Z3 at the same depth also passed,
-in 83 s. No unit here holds a wide sum.
+The whole target took 83.4, 86.9 and 90.2 s, nearly all of it the PDR task.
+An earlier run of the same job on a less loaded machine took 64.6 s. The PDR
+log ends with::
 
-The cover of entry 2 is kept in the job. The first form of the assertion,
-that entries 2 and 3 are never used, failed on the unchanged RTL at step 4.
-In that trace one end entered entry 0, one entry 1, and a third arrived in
-the cycle in which entry 0 left, which put it in entry 2 with two entries
-held.
+  Proved output 1 in frame 2 (converged).
+  Proved output 0 in frame 0.
+  Property proved.  Time =    79.91 sec
+
+SBY's own time-out is 600 s, and any result but PASS fails the target.
 
 Bad inputs
 ----------
 
 Each row ran SBY on a scratch copy of the job in the build folder, with the
-RTL copied beside it. The last column is SBY's verdict.
+RTL copied beside it. The two-entry queue is
+``tests/cases/bank_array_pending_two.sed`` applied to
+``rtl/cre_bank_array.v``.
 
 ==========================================================  =========================================
 Bad input                                                   Result
 ==========================================================  =========================================
-release assumption removed                                  queue FAIL at step 10 (4 s)
-assertion "entry 2 never used"                              queue FAIL at step 5 (3 s)
-``bind`` removed from the bank array checker                ``selection contains 0 elements instead
-                                                            of the asserted 6``, ERROR (rc 16)
-bank array copy with ``bank_busy = full``                   queue FAIL at step 12 (4 s)
-release copy with the conflict term of ``ready`` removed    release FAIL at step 3 (3 s)
-release copy without the reset of ``br_valid``              release FAIL at step 1 (2 s)
+bank array with a two-entry queue                           queue FAIL at step 5 on the free-entry
+                                                            assertion (4 s), cover_queue FAIL with
+                                                            the two covers of entry 2 unreached
+release assumption removed                                  queue ERROR (rc 16), since the witness
+                                                            converter stopped on PDR's counterexample;
+                                                            bounded check on Yices to depth 14 FAIL
+                                                            at step 4 on the two-entry bound
 ==========================================================  =========================================
 
-The bank array copy with ``bank_busy = full`` was also put in a scratch copy
-of the tree, where ``make proof-bank-queue`` failed with ``DONE (FAIL,
-rc=2)`` and ``make: *** [Makefile:99: proof-bank-queue] Error 2``. An early
-run of the first two rows replayed the PDR counterexample on Yices, which
-had not finished a replay of 10 steps after three minutes, so the queue task
-replays on Z3 (``aigsmt z3``).
+In the two-entry trace one end entered entry 0 at step 3 and one entry 1 at
+step 4, and at step 5 a third end arrived while entry 0 left, with no entry
+free. That is the case in which the three-entry queue uses entry 2. The
+same copy in a scratch copy of the tree made ``make proof-bank-queue`` fail
+with ``DONE (FAIL, rc=2)`` and ``make: *** [Makefile:100:
+proof-bank-queue] Error 2`` in 4.9 s.
+
+The release 1.1 runs (commit df336d6, four entries) also failed on a bank
+array copy with ``bank_busy = full``, on a release copy without the conflict
+term of ``ready`` or without the reset of ``br_valid``, and with the ``bind``
+removed. Those were not repeated on release 1.2.
 
 Not covered
 -----------
 
-The proof is on the bank array alone, with writes and ends free, so it
-holds for any ingress and scoreboard. Whether the whole engine ever puts an
-end in entry 2 was not checked. In the first cycle of a reset the release
-may still drive a read issued before it, which the proof allows. The bank
-macros' contents and timing are not part of the proof.
+The proof is on the bank array alone, with writes and ends free, so it holds
+for any ingress and scoreboard. Whether the whole engine ever puts an end in
+entry 2 was not checked. That each leaf gate of the RTL behaves as the load
+enable of ``formal/cre_gated_reg.v`` is not proved here. In the first cycle
+of a reset the release may still drive a read issued before it, which the
+proof allows. The bank macros' contents and timing are not part of the proof.

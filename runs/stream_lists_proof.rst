@@ -18,7 +18,12 @@ Proof
 bound into it and read with ``read_slang``, at ``NUM_TAGS`` 192 and 256.
 Reset is held in the first cycle and every input is free after it, but for
 the assumptions listed below. Every assertion holds from the cycle after
-reset on.
+reset on. Since release 1.2 (commit fcf02ea) the lists, the scoreboard and
+the bank array keep their conditionally loaded registers behind leaf clock
+gates, and the job reads ``formal/cre_gated_reg.v`` in place of
+``rtl/cre_gated_reg.v`` and ``rtl/cre_leaf_gate.v``, since the proofs have
+one clock. In that model each slice loads when ``en`` or ``scan_en`` is 1,
+the load enable that the gate stands for.
 
 ================  ===========================================================
 Unit              Assertion
@@ -37,7 +42,7 @@ scoreboard        ``end_valid``: ``end_tag`` below ``NUM_TAGS``, and the
                   stage 1 and open completion while live, timeout
                   candidate), and the timeout scan below ``NUM_TAGS``
 bank array        ``slot_done_valid``: ``slot_done_tag`` below ``NUM_TAGS``,
-                  and every held end queue entry
+                  and every held entry of the three-entry end queue
 ================  ===========================================================
 
 The writes of ``done_bit`` at ``alloc_tag`` and of the slot bits at
@@ -59,6 +64,7 @@ Assumption                                               Proved by
 at most one bit of ``pop`` set, and only where           ``make proof-bank-queue`` (release task)
 ``head_valid`` and ``pop_ok``
 a refill follows only a link written since reset         not proved
+``scan_en`` is 0 (lists task only)                       not proved, the functional modes hold it
 =======================================================  ==========================================
 
 The links have no reset. The last assumption says that the tag in third
@@ -67,53 +73,67 @@ holds while the tag allocator never hands out a tag that is still in a list,
 which rests on the whole engine (the release returns a tag only at its last
 bank read) and is not proved. Without the assumption the induction fails,
 so it carries real weight. The checker keeps a bit per tag, set when that
-tag's link is written and cleared by reset, to state it.
+tag's link is written and cleared by reset, to state it. This assumption
+still stands on release 1.2, unchanged and still unproved.
 
-The bank macros are the stub of ``formal/bank_queue``, with free read data
-(``make proof-stream-lists`` passed in 10.9 s on its final form).
-The job counts each checker's statements after ``prep`` (266 at 192 tags
-and 330 at 256 on the lists, nine on the scoreboard, eight on the bank
+The lists task holds ``scan_en`` at 0, which release 1.2 adds. With the test
+enable at 1 a head's gated register loads ``alloc_tag`` in a cycle without
+``alloc_valid``, where its bound is not assumed, so the head tag row fails
+(see the bad inputs). In full and half ``scan_en`` is 0. The scoreboard and
+bank array tasks take ``scan_en`` free, as every other input.
+
+The bank macros are the stub of ``formal/bank_queue``, with free read data.
+The job counts each checker's statements after ``prep`` (267 at 192 tags
+and 331 at 256 on the lists, nine on the scoreboard, seven on the bank
 array), so a frontend that drops a ``bind`` fails.
 
 Results
 -------
 
-Three runs of ``make proof-stream-lists`` at commit df336d6, four solver
-processes at a time, gave the times below as ranges. Proofs are
+Three runs of ``make proof-stream-lists`` at commit ca7e78e, on the RTL of
+commit fcf02ea, four solver processes at a time on a machine shared with
+other work (load 5 to 8), gave the times below as ranges. Proofs are
 k-induction to depth 5 on smtbmc with Yices, covers go to depth 10.
 
 ================  =========  ======================================  ======
 Task              NUM_TAGS   Result                                  Time
 ================  =========  ======================================  ======
-lists192          192        PASS                                    5-6 s
-lists256          256        PASS                                    6 s
-scoreboard192     192        PASS                                    5-7 s
-scoreboard256     256        PASS                                    7-8 s
-bank192           192        PASS                                    4-6 s
-bank256           256        PASS                                    5-6 s
-cover_lists       192        refill reads tag 191, step 7            9 s
-cover_scoreboard  192        end of tag 191, step 5                  8-9 s
-cover_bank        192        slot done for tag 191, step 2           6-7 s
+lists192          192        PASS                                    7-8 s
+lists256          256        PASS                                    6-7 s
+scoreboard192     192        PASS                                    6-9 s
+scoreboard256     256        PASS                                    9 s
+bank192           192        PASS                                    5-7 s
+bank256           256        PASS                                    6-8 s
+cover_lists       192        refill reads tag 191, step 7            11 s
+cover_scoreboard  192        end of tag 191, step 5                  10-11 s
+cover_bank        192        slot done for tag 191, step 2           7-8 s
 ================  =========  ======================================  ======
 
-The whole target took 9.8, 10.3 and 10.7 s. At 256 tags every 8-bit tag is below
-``NUM_TAGS``, so the 256 tasks check that the job builds and runs at that
-size rather than a bound. SBY's own time-out is 600 s, and any result but
-PASS fails the target. No unit here holds a sum wider than 16 bits, so the
-proofs run on Yices. The six proof tasks also passed on Z3 at the same
-depth, lists192 in 405 s and the others in 6 to 109 s each. Z3 had not
-found the lists' cover trace at step 7 after ten minutes, where Yices takes
-seconds.
+Each proof task ends with ``successful proof by k-induction`` and ``DONE
+(PASS, rc=0)``. The whole target took 11.9, 12.7 and 12.5 s, against 9.8 to
+10.7 s for release 1.1 at commit df336d6 on a quieter machine. At 256 tags
+every 8-bit tag is below ``NUM_TAGS``, so the 256 tasks check that the job
+builds and runs at that size rather than a bound. SBY's own time-out is
+600 s, and any result but PASS fails the target. No unit here holds a sum
+wider than 16 bits, so the proofs run on Yices. On release 1.1 the six proof
+tasks also passed on Z3 at the same depth (lists192 in 405 s, the others in
+6 to 109 s), which was not repeated on release 1.2.
 
 Bad inputs
 ----------
 
 Each row ran SBY on a scratch copy of the job in the build folder, with the
-RTL copied beside it.
+RTL copied beside it. The first two rows are on release 1.2, the others on
+release 1.1 at commit df336d6.
 
 =====================================================  ==========================================
 Bad input                                              Result
 =====================================================  ==========================================
+written-link assumption removed (release 1.2)          lists192 UNKNOWN (rc 4), induction fails
+                                                       on the ``rel_rd_tag`` and third tag rows
+                                                       (6 s)
+``scan_en`` assumption removed (release 1.2)           lists192 FAIL at step 3 on the head tag
+                                                       row, the other eight tasks PASS (12 s)
 stream lists copy loading a new third from             lists192 FAIL at step 4 (5 s), on the
 ``alloc_start`` instead of ``alloc_tag``               third tag's invariant
 scoreboard copy whose timeout scan runs to             scoreboard192 UNKNOWN (rc 4), induction
@@ -122,9 +142,6 @@ scoreboard copy whose timeout scan runs to             scoreboard192 UNKNOWN (rc
                                                        and tail rows (4 s)
 ``end_tag`` assumption removed on the bank array       bank192 FAIL at step 2 on end queue
                                                        entry 0 (2 s)
-written-link assumption removed                        lists192 UNKNOWN (rc 4), induction fails
-                                                       on the ``rel_rd_tag`` and third tag rows
-                                                       (6 s)
 ``bind`` removed from the lists checker                ``selection contains 0 elements instead of
                                                        the asserted 266``, ERROR (rc 16)
 =====================================================  ==========================================
@@ -138,7 +155,9 @@ proof-stream-lists`` failed with ``DONE (FAIL, rc=2)`` and ``make: ***
 Not covered
 -----------
 
-That a refill follows only links written since reset is assumed, as above.
+That a refill follows only links written since reset is assumed, as above,
+and the lists task holds ``scan_en`` at 0. That each leaf gate of the RTL
+behaves as the load enable of ``formal/cre_gated_reg.v`` is not proved here.
 The proofs are on each unit alone with free inputs, so they also hold for
 neighbours that break the interface, but the bound on ``alloc_tag`` at 192
 tags rests on the tag allocator's proof, and the pop rules on the release's.

@@ -13,12 +13,11 @@ record gives the proof of that reasoning and the bench check beside it.
 Proof
 -----
 
-``make proof-tag-alloc BUILD=/var/cache/cre-h1`` at commit efc8b71 runs SBY on
-``cre_tag_alloc`` alone, with the checker of ``formal/tag_alloc`` bound into
-it. Reset is held in the first cycle and every input is free after it, so no
-rule of the tag port, the configuration or the release is assumed. The
-checker asserts the rows below, those on registers from the cycle after reset
-on.
+``make proof-tag-alloc`` runs SBY on ``cre_tag_alloc`` alone, with the
+checker of ``formal/tag_alloc`` bound into it. Reset is held in the first
+cycle and every input is free after it, ``scan_en`` included, so no rule of
+the tag port, the configuration or the release is assumed. The checker
+asserts the rows below, those on registers from the cycle after reset on.
 
 =====================================  ====================================
 Condition                              Assertion
@@ -37,23 +36,34 @@ k-induction to depth 4. A cover task at 192 tags reaches an offer of tag 1 at
 step 3 and its copy on ``alloc_tag`` at step 4, so the assertions are not
 vacuous.
 
-============  =======================  =======  ====================
-Task          NUM_TAGS                 Result   Time
-============  =======================  =======  ====================
-prove192      192 (the project value)  PASS     2 s
-prove256      256                      PASS     2 s
-cover192      192                      PASS     3 s
-============  =======================  =======  ====================
+In release 1.2 (commit fcf02ea) ``alloc_tag`` and the request fields beside
+it load through a leaf-gated register group (``u_alloc_q``). The proofs have
+one clock, so the job reads ``formal/cre_gated_reg.v`` in place of
+``rtl/cre_gated_reg.v`` and ``rtl/cre_leaf_gate.v``, a model in which each
+slice loads when ``en`` or ``scan_en`` is 1, the load enable that the gate
+stands for. The checker is unchanged. Three runs of ``make proof-tag-alloc``
+at commit ca7e78e, on the RTL of commit fcf02ea, gave:
 
-The whole target took 4.2 to 4.9 s in three runs, two solver processes at a
-time, so it runs in ``make ci``. SBY's own time-out is 300 s, and any result
-but PASS fails the target.
+============  =======================  =======================  ====================
+Task          NUM_TAGS                 Result                   Time
+============  =======================  =======================  ====================
+prove192      192 (the project value)  PASS (k-induction)       2-3 s
+prove256      256                      PASS (k-induction)       2-3 s
+cover192      192                      offer of tag 1 at step   3-4 s
+                                       3, its copy at step 4
+============  =======================  =======================  ====================
+
+The whole target took 4.7, 5.0 and 5.2 s, two solver processes at a time on
+a machine shared with other work, so it runs in ``make ci``. At release 1.1
+(commit efc8b71) it took 4.2 to 4.9 s. SBY's own time-out is 300 s, and any
+result but PASS fails the target.
 
 Bad inputs
 ----------
 
-Copies of the module in a scratch folder had the pool's flop range widened
-to ``g < NUM_TAGS + 1``, so that tag 192 enters the pool at reset.
+These were run on release 1.1 (commit efc8b71) and not repeated on release
+1.2. Copies of the module in a scratch folder had the pool's flop range
+widened to ``g < NUM_TAGS + 1``, so that tag 192 enters the pool at reset.
 
 - The make target on a tree holding that copy failed in 4.6 s:
   ``Assert failed in cre_tag_alloc: cre_tag_alloc_check.sv:50.5-50.43``
@@ -100,7 +110,9 @@ Not covered
 -----------
 
 The proof covers the allocator's outputs only. That the stream lists index
-their links and flags only with tags that came from ``alloc_tag`` (through
-their head, second, third and tail registers and the links) is read from the
-RTL, not proved. The sign-off command's netlist runs of the whole bench
-(``gatesim``) were not run for this change, and neither were mutants.
+their links and flags only with tags below ``NUM_TAGS`` is proved by ``make
+proof-stream-lists``, with one assumption (runs/stream_lists_proof.rst).
+That each leaf gate of the RTL behaves as the load enable of
+``formal/cre_gated_reg.v`` is not proved here. The sign-off command's
+netlist runs of the whole bench (``gatesim``) and its mutants were not part
+of these runs.
