@@ -44,6 +44,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# leaf gates in the size of the root gates
+set leaf_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set leaf_gates 0
+foreach inst [$block getInsts] {
+  if {[string match "*.u_gate.u_icg" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $leaf_master
+    incr leaf_gates
+  }
+}
+
+puts "clock trunk: $leaf_gates leaf gates"
+
 # the tree builder and the repairs keep the trunk as built, wires included
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets [lmap {port net} $trunk_nets { $net getName }]]

@@ -56,7 +56,11 @@ proc clock_root {buffer} {
     if {[string match u_gate_* [$buffer getName]] || [string match u_scan_mux_* [$buffer getName]]} {
       return [$buffer getName]
     }
+    # leaf clock gates pass through to the root gate above them
     set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+      set input [$buffer findITerm CLK]
+    }
     if {$input eq "NULL" || $input eq ""} {
       return ""
     }
@@ -65,12 +69,29 @@ proc clock_root {buffer} {
   return ""
 }
 
+# a leaf that feeds leaf gates is clocked a gate and a buffer ahead of the registers, so only leaves that
+# drive registers alone take a latch
+proc drives_registers {buffer} {
+  set registers 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
 set lockups {}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} {
     lappend lockups $inst
-  } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+  } elseif {[string match clkbuf_leaf_* [$inst getName]] && [drives_registers $inst]} {
     lappend leaves $inst
   }
 }
