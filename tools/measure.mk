@@ -127,6 +127,11 @@ module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   always_latch if (!CLK) state = ENA | SE;
   assign GCLK = CLK & state;
 endmodule
+module ICGx2_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
+  reg state;
+  always_latch if (!CLK) state = ENA | SE;
+  assign GCLK = CLK & state;
+endmodule
 endef
 
 # prints the bench's steady window in ns, which the workload measures its throughput over
