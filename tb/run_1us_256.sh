@@ -49,6 +49,11 @@ module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   always_latch if (!CLK) state = ENA | SE;
   assign GCLK = CLK & state;
 endmodule
+module ICGx2_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
+  reg state;
+  always_latch if (!CLK) state = ENA | SE;
+  assign GCLK = CLK & state;
+endmodule
 EOF
 
 files=$(python3 -c "
