@@ -86,3 +86,6 @@ Records
   them.
 - worst_paths.rst: the worst path of each mode at the slow corner (setup) and
   the fast corner (hold) in the final sign-off run.
+- leaf_gating_before.rst: the hold multiplexers of release 1.1 and of the
+  gated RTL, and the idle ratio and SLVT share derived for the leaf gates from
+  the release 1.1 layout and activity.
