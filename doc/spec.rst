@@ -59,6 +59,9 @@ Module                  Clock branch       Function
 ``cre_clk_mux``         link clocks        Glitch-free link clock multiplexer.
 ``cre_scan_clk_mux``    none               Scan clock multiplexer of each tree.
 ``cre_clk_gate``        none               Root clock gate.
+``cre_gated_reg``       its group's        Register group behind leaf clock
+                        branch             gates, in slices of at most 32.
+``cre_leaf_gate``       none               Leaf clock gate.
 ``cre_sync``            receiving clock    Synchronizer.
 ``cre_reset_sync``      ``clk_aon``        Engine reset synchronizer.
 ======================  =================  ===================================
@@ -150,10 +153,11 @@ Ingress
 
 The ingress registers every input beat at the west edge (stage 0), on the
 always-on clock branch, because completions are never back-pressured and a beat
-that follows an idle cycle must be taken before any gate can open. The header
-registers and the 512 data registers must load only in cycles with
-``cpl_valid``, so that synthesis gates them at the leaf with ``cpl_valid`` as
-the enable.
+that follows an idle cycle must be taken before any gate can open. The 40
+header registers and the 512 data registers load only in cycles with
+``cpl_valid``. They sit behind 18 leaf gates along the west pins, whose enable
+is ``cpl_valid`` (section Leaf clock gates), so in idle their clock stops
+below the always-on branch.
 
 In the next cycle (stage 1) the started bit of the beat's tag is selected from
 the 256 started bits, and for a first beat whose tag has not started the
@@ -585,9 +589,21 @@ Segment                                      Budget  Arrival
 Input buffer and trunk to the centre         60 ps   60 ps
 Link multiplexer and scan multiplexer cells  40 ps   100 ps
 Root gate                                    30 ps   130 ps
-Distribution tree                            180 ps  310 ps
-Margin                                       40 ps   350 ps
+Distribution tree above the leaves           134 ps  264 ps
+Leaf gate, or buffer of an ungated leaf      63 ps   327 ps
+Margin                                       23 ps   350 ps
 ===========================================  ======  =======
+
+The distribution tree of release 1.1 was budgeted at 180 ps with a leaf
+buffer at its end. On the routed layout of release 1.1 the leaf buffer and its
+wire take 44 ps of the 172 ps between the root gate and the latest sink, so
+46 ps of the 180 ps are the leaf. A leaf gate takes the place of a leaf
+buffer and is estimated at 17 ps more, which gives 327 ps. The tree builder
+balances gated and ungated sinks, so the leaf of an ungated sink takes the
+same row. A probe of the kit's gate at the load of a full slice puts it 28 to
+35 ps above a leaf buffer at the same load, which would leave 5 to 12 ps of
+margin (run record Leaf clock gating before the change). The limit is judged
+on the routed layout by ``make measure``.
 
 The distribution tree reaches from the centre of the band to the far corners
 of the channels, about 100 um across and 157 um along the core. Skew is held
@@ -615,10 +631,10 @@ OR of the synchronized engine reset and the wake term of the units behind the
 gate. The flop's value during cycle n lets edge n+1 through, so a unit raises
 its wake one cycle before any of its registers must change. The enable travels
 from its flop, a sink of the tree, to the gate, which sits before the tree.
-The latest launch is at 310 ps, or 326 ps with the late derate, and the gate
+The latest launch is at 327 ps, or 343 ps with the late derate, and the gate
 takes it at its clock pin at 100 ps, or 95 ps with the early derate. With the
-uncertainty of 30 ps the enable has 1,000 + 95 - 326 - 30 = 739 ps in full,
-less the gate's setup, so about 700 ps. In half it has 1,709 ps less setup.
+uncertainty of 30 ps the enable has 1,000 + 95 - 343 - 30 = 722 ps in full,
+less the gate's setup, so about 700 ps. In half it has 1,692 ps less setup.
 The enable pin of every root gate is driven straight from its flop, and the
 wake logic runs in the cycle before, as an ordinary one-cycle path. A gate's
 wake is the OR of the wakes of its own units and of the units that feed them,
@@ -630,6 +646,287 @@ the previous edge, which makes sure that the gated clock runs at the edge that
 takes the request. The first request after a cycle with ``req_valid`` at 0
 waits one cycle, and a requester that holds ``req_valid`` at 1 can still have a
 request taken in every cycle while every stream has room.
+
+Leaf clock gates
+----------------
+
+Every register group of 16 bits or more that loads under one condition and
+otherwise holds its value is clocked through leaf clock gates, in place of a
+hold multiplexer that feeds its output back. The wrapper ``cre_gated_reg``
+cuts a group of W registers into ceil(W / 32) slices with the bits split
+evenly, and gives each slice its own ``cre_leaf_gate``, which holds one
+``ICGx2_ASAP7_75t_SL``. A slice is about one leaf buffer's load, so a group
+that runs along an edge (the ingress input registers along the west pins, the
+skid entries and the output register along the east pins) has gates along its
+length, and the tree builder balances the gated sinks against the ungated
+ones. Every slice of a group takes the same enable, which is the condition
+that selected the load input of the multiplexer it replaces, so each register
+holds the same values in every cycle as before.
+
+The gate's latch is open while its clock is low, so the enable must settle
+before the rising edge at the gate's clock pin. That edge comes one leaf gate
+delay before the edge at the registers, which an enable path loses against an
+ordinary register-to-register path. Every leaf gate takes ``scan_en`` on its
+test enable, so every slice is clocked in shift.
+
+A group whose registers have a synchronous reset takes the reset of its own
+domain into its enable, and selects its reset value on its data: ``rst`` on the
+eng_clk branches, and ``fab_rst``, which is ``ahb_hresetn`` inverted, on
+``clk_fab``. The reset of the other domain never reaches a leaf enable, and a
+group without a reset takes no reset term.
+
+The table lists the gated groups. Groups of the same form are one row, with
+their count. The enable column gives the share of cycles in which the enable
+is 1 in the workload run, T1 of the group's enable net over the run's
+3,000-cycle window in ``make measure-activity`` on the RTL of release 1.2,
+with the mean and the range over the groups of the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 6 6 6 19 8 8 14
+
+   * - Unit
+     - Registers
+     - Width
+     - Groups
+     - Slices each
+     - Enable
+     - Reset term
+     - Branch
+     - Enable high in the workload
+   * - Ingress
+     - input registers (``u_beat_q``): ``cpl_data`` and the header fields
+       ``cpl_q_tag``, ``cpl_q_lower_addr``, ``cpl_q_status``,
+       ``cpl_q_byte_count``, ``cpl_q_length``
+     - 552
+     - 1
+     - 18
+     - ``cpl_valid``
+     - none
+     - ``clk_aon``
+     - 100.0%
+   * - Ingress
+     - held partial granule (``u_held``)
+     - 96
+     - 1
+     - 3
+     - ``sb_beat_valid``
+     - none
+     - ``clk_ing``
+     - 100.0%
+   * - Scoreboard
+     - context of the open completion (``u_ctx``)
+     - 29
+     - 1
+     - 1
+     - ``beat_sop``
+     - none
+     - ``clk_sb``
+     - 61.8%
+   * - Bank array
+     - write buffer entries 0 and 1 of each bank (``u_buf0``, ``u_buf1``),
+       tag and granule
+     - 136
+     - 32
+     - 5
+     - ``enter`` and the write pointer
+     - none
+     - ``clk_bank``
+     - 3.6% (3.2 to 4.0)
+   * - Metadata store
+     - write queue entries of each copy (``u_entry``), word and tag
+     - 28
+     - 8
+     - 1
+     - ``alloc_valid`` and the tail
+     - none
+     - ``clk_meta``
+     - 6.2%
+   * - Tag allocator
+     - request to the lists and copies (``u_alloc_q``)
+     - 29
+     - 1
+     - 1
+     - ``take``
+     - none
+     - ``clk_lst``
+     - 25.0%
+   * - Stream lists
+     - head tag and metadata of each stream (``u_head``)
+     - 28
+     - 16
+     - 1
+     - load from the second or from the request
+     - none
+     - ``clk_lst``
+     - 1.6% (1.1 to 2.0)
+   * - Stream lists
+     - metadata of the second of each stream (``u_sec_meta``)
+     - 22
+     - 16
+     - 1
+     - ``sec_meta_load``
+     - none
+     - ``clk_lst``
+     - 1.6% (1.1 to 2.0)
+   * - Stream lists
+     - metadata of the third of each stream (``u_third_meta``)
+     - 20
+     - 16
+     - 1
+     - ``third_meta_load``
+     - none
+     - ``clk_lst``
+     - 1.6% (1.2 to 2.0)
+   * - Release
+     - next beat plan of each stream (``u_plan``): mask, rotate, last
+     - 21
+     - 16
+     - 1
+     - pop, grant or plan not valid
+     - none
+     - ``clk_rel``
+     - 6.2% (4.5 to 8.2)
+   * - Release
+     - last grant (``u_last_grant``)
+     - 16
+     - 1
+     - 1
+     - ``issue``
+     - ``rst``
+     - ``clk_rel``
+     - 99.8%
+   * - Release
+     - bank read stage (``u_read``): read address, beat fields, freed tag
+     - 50
+     - 1
+     - 2
+     - ``issue``
+     - none
+     - ``clk_rel``
+     - 99.8%
+   * - Release
+     - skid entries (``u_entry``)
+     - 533
+     - 5
+     - 17
+     - ``pack_valid`` and the write pointer
+     - none
+     - ``clk_rel``
+     - 20.0% (entry 0 99.8%, the others 0%)
+   * - Release
+     - output register (``u_out``): ``rel_data``, ``rel_tag``,
+       ``rel_stream``, ``rel_last``
+     - 530
+     - 1
+     - 17
+     - ``load``
+     - none
+     - ``clk_rel``
+     - 99.8%
+   * - Registers, fabric side
+     - timeout tick (``u_timeout_q``)
+     - 16
+     - 1
+     - 1
+     - AHB-Lite write of the register
+     - ``ahb_hresetn``
+     - ``clk_fab``
+     - 0.0%
+   * - Registers, fabric side
+     - held data of a configuration round (``u_hold_q``)
+     - 190
+     - 1
+     - 6
+     - ``launch``
+     - none
+     - ``clk_fab``
+     - 12.5%
+   * - Registers, fabric side
+     - copies of the counters (``u_copy_count_q``)
+     - 16
+     - 4
+     - 1
+     - clear, or ``done`` without a pending clear
+     - ``ahb_hresetn``
+     - ``clk_fab``
+     - 12.5%
+   * - Registers, fabric side
+     - copies of the outstanding and retired counts (``u_copy_status_q``)
+     - 18
+     - 1
+     - 1
+     - ``done``
+     - ``ahb_hresetn``
+     - ``clk_fab``
+     - 12.5%
+   * - Registers, engine side
+     - configuration in force (``u_cfg_q``)
+     - 186
+     - 1
+     - 6
+     - ``apply``
+     - ``rst``
+     - ``clk_aon``
+     - 0.0%
+   * - Registers, engine side
+     - event counters (``u_count_q``)
+     - 16
+     - 4
+     - 1
+     - clear, or an event below saturation
+     - ``rst``
+     - ``clk_aon``
+     - 0.0%
+   * - Registers, engine side
+     - counter and status snapshot (``u_snap_q``)
+     - 82
+     - 1
+     - 3
+     - ``capture``
+     - none
+     - ``clk_aon``
+     - 5.0%
+
+The fabric-side shares are of fab_clk cycles. In all there are 129 groups of
+10,619 registers behind 385 leaf gates. The synthesized netlist holds the 385
+gates and 10,617 of the registers: synthesis removes ``last_grant[15]``, which
+no logic reads, and the top bit of the context's end granule, as it did in
+release 1.1.
+
+Groups narrower than 16 bits keep their hold multiplexers. The groups that
+load in every cycle (the bank write and read data and the ingress and release
+stage registers) are not gated in this release. They have no multiplexer, so
+gating them by their valid would save clock power only and no cells.
+
+Expected effect of the leaf gates
+---------------------------------
+
+The synthesized netlist of release 1.1 has 14,611 registers with a hold
+multiplexer and 2,329 whose own output reaches D one cell further back, 9,939
+and 582 of them in the groups above. The synthesized netlist of this release
+has 5,685 and 864. The idle ratio and the SLVT share are derived from the
+routed layout and the activity of release 1.1, as follows
+(run record Leaf clock gating before the change).
+
+=============================  ====================  ====================  =====
+Figure                         Release 1.1,          Release 1.2,          Limit
+                               measured              expected
+=============================  ====================  ====================  =====
+Workload standard-cell power   56.270 mW             44.5 mW
+Idle standard-cell power       2.662 mW              1.19 mW
+Idle ratio                     4.7%                  2.7%                  15%
+SLVT share                     2.7% of 103,692       3.2% of about 94,000  35%
+                               cells                 cells
+=============================  ====================  ====================  =====
+
+The expected figures are estimates. They take the release 1.1 clock tree above
+the leaves, its repair buffers and its placement, and a probe of the leaf
+gate's power. The idle ratio falls because the gated groups on the always-on
+and fabric branches stop their clocks in idle too. The SLVT share rises
+because the multiplexers removed are RVT and LVT cells and the leaf gates are
+SLVT. ``make measure`` on the routed layout of this release gives the
+figures that are judged.
 
 Rate switch
 -----------
@@ -895,11 +1192,14 @@ control, the gate-enable flops, the engine side of the registers and the
 pause logic. The fabric side runs on its own tree.
 
 The idle standard-cell power, the clock tree included, must be at most 15% of
-the workload's in full. About 900 of the 25,075 registers of the first
-synthesis at 256 tags are on the always-on branch, and the ingress input
-registers among them are gated at the leaf by ``cpl_valid``, so clock power
-near the root and leakage make most of the idle figure. The ratio is computed
-from the power of the idle run and the workload run on the routed netlist.
+the workload's in full. About 900 registers are on the always-on branch. The
+ingress input registers and the engine side's configuration, counters and
+snapshot, 884 of them, sit behind leaf gates whose enables are low in idle,
+apart from the snapshot's, which loads once in each configuration round. The
+fabric side's timeout tick, held data and copies are gated in the same way on
+``clk_fab``. Clock power near the root, the leaf gates and leakage
+therefore make most of the idle figure. The ratio is computed from the power
+of the idle run and the workload run on the routed netlist.
 
 SLVT cells are at most 35% of all cells. RVT and LVT carry the design and SLVT
 is kept for the paths that need it.
