@@ -168,3 +168,88 @@ row names the testbench run or sign-off check that covers it.
        and capture are both timed at 10 ns and hold between the trees is
        repaired there.
      - sign-off timing of shift
+
+Release 1.2
+===========
+
+The plan of release 1.2 (cre Specification, section Leaf clock gates) was
+read against the requirements and the released specification in one further
+pass, with those two as its only inputs. It worked cases in ordinary
+operation, at resets, mode changes and scan, and against the clock, timing,
+power and area budgets. Rows R16 to R19 are its faults, and the
+specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 11 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R16
+     - The plan ORed the synchronized engine reset into every leaf enable.
+       ``timeout_q`` (16 bits on ``clk_fab``, reset to 0xFFFF by
+       ``ahb_hresetn``, loaded by an AHB-Lite write) then gets no edge in a
+       fabric reset alone, so the first read after the reset returns the
+       value written before it (0x0100 in the case worked), and the counter
+       copies keep their counts. In an engine
+       reset alone its gate opens on every fab_clk edge and loads whatever
+       ``ahb_hwdata`` holds, which the next configuration round carries into
+       the timeout tick, and ``rst`` reaches a fab_clk enable without a
+       synchronizer.
+     - serious
+     - A gated group takes only the reset of its own domain into its leaf
+       enable: ``rst`` on the eng_clk branches, ``ahb_hresetn`` on
+       ``clk_fab``. Groups without a reset take none.
+     - resets (each reset alone and in mid-traffic, an access in the first
+       cycle after it), ``make reset-sim``, sign-off ``crossings`` (no
+       unlisted crossing)
+   * - R17
+     - The plan gave each group one leaf gate, driving its registers through
+       at most one buffer level. The 552 ingress input registers follow the
+       west pins over 165 um, and the skid entries and output register the
+       east pins, so a gate in the middle of such a group drives buffers
+       82 um away on one net, and the tree builder has nothing below the
+       gate to balance against 16.4 ps of skew margin.
+     - serious
+     - A wide group is cut into slices of at most 32 registers, about one
+       leaf buffer's load, with a gate for each slice and one enable for
+       the whole group.
+     - ``make measure`` (skew within 80 ps and insertion within 350 ps in
+       full and half, routed)
+   * - R18
+     - The plan counted the bank write registers, the bank read data and the
+       ingress and release stage registers among the groups with hold
+       multiplexers. They load in every cycle and have none (about 6,100
+       flops), so gating them saves clock power and no cells, and the groups
+       that do hold come to about 10,600 bits.
+     - minor
+     - The hold multiplexers of the release 1.1 netlist are counted before
+       any change, and the groups that load in every cycle are left ungated
+       in this release.
+     - the before-and-after table of release 1.2 (hold multiplexers, cells,
+       cell area)
+   * - R19
+     - In the workload the change stops the clocks of about 8,500 rarely
+       loaded flops, but in idle only those of the 552 ingress input
+       registers, so the idle ratio rises. Removing about 10,600
+       multiplexers raises the SLVT share by a factor of about 1.13. The plan
+       gave both only as figures after the change and budgeted neither.
+     - minor
+     - Both are derived before the change from the release 1.1 layout and
+       activity, and the groups on the always-on and fabric branches (the
+       engine and fabric sides of ``cre_regs``) are gated as well, with the
+       resets of R16.
+     - ``make measure`` (idle ratio within 15%, SLVT share within 35%)
+
+The same pass worked these cases through the plan and found them holding:
+``cpl_valid`` at its 45% input delay to a stage-0 leaf gate (about 350 ps of
+slack in full), ``rel_ready`` to the output register's gates (about 210 ps),
+``req_valid`` to the tag allocator's gates (about 420 ps), hold at the leaf
+gates at the fast corner, the insertion delay with a leaf gate in place of a
+leaf buffer (about 327 ps), back-to-back completions to one tag, the bank read
+data gated by its valid, the three-entry end queue, the outline (a core about
+213 um wide), an engine reset from idle, a rate switch with reads outstanding,
+and scan shift and capture.
