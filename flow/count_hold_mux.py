@@ -42,6 +42,11 @@ for match in instance_re.finditer(text):
 if not cells or len(cells) != declared:
     print(f"FAIL input: read {len(cells)} of {declared} instances in {args.netlist}")
     sys.exit(1)
+modules = len(re.findall(r"^module ", text, re.M))
+ends = len(re.findall(r"^endmodule", text, re.M))
+if modules == 0 or modules != ends or not text.rstrip().endswith("endmodule"):
+    print(f"FAIL input: {args.netlist} opens {modules} modules and closes {ends}, or does not end with endmodule")
+    sys.exit(1)
 
 
 def inputs(name):
