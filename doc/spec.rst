@@ -140,10 +140,11 @@ in its stream's quota. The tag allocator never offers a tag at or above
 stream lists' links and slot bits, and every read whose result is used, takes
 a tag below ``NUM_TAGS``, which ``make proof-stream-lists`` proves at 192 and
 256 tags on the lists, the scoreboard and the bank array, taking as given that
-a refill follows only a link written since reset. The bank array's end queue holds at most two ends
-and never uses entry 3, which ``make proof-bank-queue`` proves together with
-the release's rule that it never reads a bank that was busy when it picked
-the beat.
+a refill follows only a link written since reset and, in the lists' own
+proof, with ``scan_en`` at 0. The bank array's end queue has three entries.
+An arriving end always finds one free and at most two ends are held at once,
+which ``make proof-bank-queue`` proves together with the release's rule that
+it never reads a bank that was busy when it picked the beat.
 
 Data flow
 =========
@@ -222,7 +223,7 @@ now in stage 4 would then fill it.
 The end of a read reaches the bank array with the tag's last granule write
 (stage 4). If no buffer holds a granule of the tag, the slot is reported
 complete (slot done) in the next cycle. Otherwise the end waits in a
-four-entry queue, with a mask of the buffer entries that hold the tag's
+three-entry queue, with a mask of the buffer entries that hold the tag's
 granules, until they have drained. One slot done leaves per cycle, waiting ends
 first. A release read is never issued for a slot that is not complete, so it
 never finds its granule still buffered. Read data is registered in the bank
