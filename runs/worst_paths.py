@@ -9,6 +9,7 @@ import sys
 
 LARGEST_ARCS = 5
 ARC = re.compile(r"^\s+(\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+-?[\d.]+ [\^v] (\S+)")
+TIME = re.compile(r"^.*?(-?[\d.]+) [\^v] \S+")
 
 
 def paths(report):
@@ -29,6 +30,14 @@ def excerpt(block):
     arrival = next(i for i, line in enumerate(lines) if "data arrival time" in line)
     launch = next((i for i, line in enumerate(lines)
                    if ARC.match(line) and ARC.match(line).group(3) in (start, ) + tuple([start + "/" + pin for pin in ("CLK", "clk")])), None)
+    if launch is None and "(input port" in lines[0]:
+        # an input counted from the mean clock arrival: the launch is the reference pin, the line before the
+        # step in time that the input delay makes
+        timed = [i for i in range(arrival) if ARC.match(lines[i])]
+        steps = [(float(TIME.match(lines[b]).group(1)) - float(TIME.match(lines[a]).group(1))
+                  - float(ARC.match(lines[b]).group(2)), a) for a, b in zip(timed, timed[1:])]
+        if steps:
+            launch = max(steps)[1]
     if launch is None:
         sys.exit(f"FAIL: no launch line for {start}")
     data = [i for i in range(launch + 1, arrival) if ARC.match(lines[i])]
