@@ -3,7 +3,7 @@ cre Integration Notes
 =====================
 
 The cre block is handed to chip integration as one flat hard block of
-220.644 by 353.160 um in ASAP7, with 1,290 signal pins and the supply pins
+216.324 by 346.140 um in ASAP7, with 1,290 signal pins and the supply pins
 ``VDD`` and ``VSS``. The accelerator has four host ports, and each port gets
 its own engine, placed from the same views. Each engine takes its own link
 clocks, link reset, rate select and pause handshake from its port's
@@ -14,10 +14,10 @@ every engine is an ordinary slave.
 The ports and their timing are specified in the cre Interface Specification,
 and the outline, pins and power grid in the cre Specification, section
 Floorplan. Every figure names the run that gave it. Unless a sentence says
-otherwise, a figure comes from the layout of commit 67deb1f, ``make views`` in
-a clean clone, which is the run for the views, the pin map and the timing
-comparison. The other measurements on that layout come from the earlier steps
-of ``make release`` in the same clone, which runs ``make views`` after them.
+otherwise, a figure comes from the layout of release 1.2 at commit c4bddba,
+``make views`` after ``make signoff`` there, which is the run for the views,
+the pin map and the timing comparison. The other measurements on that layout
+come from the steps of ``make signoff`` before it.
 
 Views
 =====
@@ -88,14 +88,14 @@ count along the edge from the die's south-west corner, in um.
 ===============  ==========  =====  ======  ==================  =================================
 Interface        Edge        Layer  Pins    Span                Ports
 ===============  ==========  =====  ======  ==================  =================================
-Ingress          west        M4     611     90.300 to 262.860   ``cpl_*``
-Link             west        M4     6       176.316 to 177.708  link clocks, ``rate_sel``,
+Ingress          west        M4     611     90.300 to 255.852   ``cpl_*``
+Link             west        M4     6       172.812 to 174.156  link clocks, ``rate_sel``,
                                                                 ``eng_rst_n``, ``pause_req``,
                                                                 ``pause_ack``
-Tag port         north       M5     31      98.700 to 121.932   ``req_*``
-Release          east        M4     535     90.300 to 262.860   ``rel_*``
-AHB-Lite         south       M5     88      86.748 to 135.564   ``fab_clk``, ``ahb_*``
-Scan             south       M5     19      80.604 to 140.028   ``scan_*``
+Tag port         north       M5     31      96.540 to 119.772   ``req_*``
+Release          east        M4     535     90.300 to 255.804   ``rel_*``
+AHB-Lite         south       M5     88      84.588 to 133.404   ``fab_clk``, ``ahb_*``
+Scan             south       M5     19      78.444 to 137.868   ``scan_*``
 ===============  ==========  =====  ======  ==================  =================================
 
 The link pins sit at mid-height among the ingress pins, and the scan pins at
@@ -106,14 +106,14 @@ north edge (31) and 0.528 to 0.576 um on the south edge (107).
 ==============  =====  =====  =========
 Pin             Edge   Layer  Place, um
 ==============  =====  =====  =========
-``eng_rst_n``   west   M4     176.316
-``rate_sel``    west   M4     176.604
-``lnk5_clk``    west   M4     176.844
-``lnk4_clk``    west   M4     177.132
-``pause_req``   west   M4     177.420
-``pause_ack``   west   M4     177.708
-``scan_clk``    south  M5     86.220
-``fab_clk``     south  M5     86.748
+``eng_rst_n``   west   M4     172.812
+``rate_sel``    west   M4     173.052
+``lnk5_clk``    west   M4     173.340
+``lnk4_clk``    west   M4     173.628
+``pause_req``   west   M4     173.868
+``pause_ack``   west   M4     174.156
+``scan_clk``    south  M5     84.060
+``fab_clk``     south  M5     84.588
 ==============  =====  =====  =========
 
 Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh.
@@ -149,19 +149,19 @@ flat timing of ``make views`` gives these means.
 ===========  =====  ===========  ===========
 Clock        Mode   Slow (ps)    Fast (ps)
 ===========  =====  ===========  ===========
-eng_clk      full   251.7        167.3
-eng_clk      half   248.4        164.4
-fab_clk      both   186.9        129.5
-scan_clk     shift  251.4        171.9
+eng_clk      full   254.3        165.9
+eng_clk      half   252.9        164.7
+fab_clk      both   193.2        133.1
+scan_clk     shift  255.3        171.7
 ===========  =====  ===========  ===========
 
-``make measure-clock`` in the same release run gives an eng_clk insertion
-delay of 298.3 ps in full and 294.5 ps in half, with 64.5 and 63.3 ps of
-skew, at the slow corner with the late derate and the driving cell of the
-constraints on the pin. In both modes the latest sink is the register
-``u_bank_array.br_data[1672]$_DFF_P_`` and the earliest
-``u_bank_array.br_data[1800]$_DFF_P_``, so neither figure is read at an SRAM
-clock pin.
+``make measure-clock`` in ``make signoff`` gives an eng_clk insertion delay
+of 303.8 ps in full and 302.2 ps in half, with 72.3 and 71.3 ps of skew, at
+the slow corner with the late derate and the driving cell of the constraints
+on the pin. In both modes the latest sink is the register
+``u_bank_array.g_bank[11].u_buf1.g_slice[1].q_reg[2]$_DFF_P_``, behind a leaf
+gate, and the earliest ``u_bank_array.br_data[2020]$_DFF_P_``, so neither
+figure is read at an SRAM clock pin.
 
 Port budgets
 ============
@@ -190,9 +190,9 @@ The tag port inputs are ``req_valid``, ``req_stream``, ``req_addr`` and
 ``req_len``, and the scan data ports ``scan_in`` and ``scan_out``, which are
 idle in full and half. In shift every synchronous port is timed against ``scan_clk``
 with a budget of 5,000 ps. Counted from the edge at the clock pin,
-``cpl_data`` must therefore be valid within 251.7 + 450 = 701.7 ps of the
+``cpl_data`` must therefore be valid within 254.3 + 450 = 704.3 ps of the
 ``lnk5_clk`` edge at the west pin at the slow corner in full, and must keep
-its value until 251.7 ps after that edge at the slow corner and 167.3 ps at
+its value until 254.3 ps after that edge at the slow corner and 165.9 ps at
 the fast corner. ``pause_ack`` is read asynchronously and
 ``rate_sel``, ``eng_rst_n`` and ``pause_req`` are asynchronous inputs. The
 constraints bound each of them by a maximum delay of 1,000 ps with no hold
@@ -216,7 +216,7 @@ must therefore derate the cre instance's cell delays by 0.95 early and 1.05
 late, as it does its own cells, and must not derate its timing checks. A top
 whose ``set_timing_derate -cell_delay`` covers every cell does this unasked.
 The clock tree path of the engine clock pin (``lnk5_clk`` in the full model)
-reads 28.55 to 267.99 ps at the slow corner for a rising edge with no
+reads 26.78 to 273.76 ps at the slow corner for a rising edge with no
 transition, without the derate.
 
 Comparison with the flat layout
@@ -246,62 +246,73 @@ Port                 Arc     Slow                          Fast
 -------------------  ------  --------------------------  --------------------------
 \                    \       Model    Flat     Diff      Model    Flat     Diff
 ===================  ======  =======  =======  ========  =======  =======  ========
-``cpl_valid``        setup   148.2    148.0    +0.2      44.0     43.9     +0.1
-``cpl_valid``        hold    188.3    183.8    +4.5 (1)  123.4    121.5    +1.9
-``cpl_sop``          setup   -81.0    -80.9    -0.1      -74.6    -74.5    -0.1
-``cpl_sop``          hold    160.9    161.6    -0.7      124.4    124.7    -0.3
-``cpl_hdr[72]``      setup   -109.0   -109.0   +0.0      -87.1    -87.0    -0.1
-``cpl_hdr[72]``      hold    202.7    203.1    -0.4      138.1    138.3    -0.2
-``cpl_data[0]``      setup   -6.9     -6.8     -0.1      -53.8    -53.7    -0.1
-``cpl_data[0]``      hold    111.7    111.8    -0.1      112.6    112.6    +0.0
-``cpl_data[511]``    setup   -95.4    -95.3    -0.1      -81.3    -81.2    -0.1
-``cpl_data[511]``    hold    190.7    190.7    +0.0      137.1    137.1    +0.0
-``req_valid``        setup   126.2    125.9    +0.3      40.3     40.2     +0.1
-``req_valid``        hold    188.4    189.1    -0.7      131.5    131.8    -0.3
-``req_stream[3]``    setup   78.8     77.3     +1.5      10.7     10.3     +0.4
-``req_stream[3]``    hold    146.3    147.1    -0.8      107.9    108.3    -0.4
-``req_len[8]``       setup   -84.0    -83.9    -0.1      -78.4    -78.3    -0.1
-``req_len[8]``       hold    179.9    180.4    -0.5      134.4    134.6    -0.2
-``req_ready``        late    639.7    639.3    +0.4      359.2    359.2    +0.0
-``req_ready``        early   413.6    413.6    +0.0      243.7    243.7    +0.0
-``req_tag[0]``       late    575.1    575.9    -0.8      313.8    313.8    +0.0
-``req_tag[0]``       early   470.0    470.0    +0.0      268.3    268.2    +0.1
-``req_tag[7]``       late    553.4    554.1    -0.7      306.9    307.0    -0.1
-``req_tag[7]``       early   456.0    456.2    -0.2      262.4    262.4    +0.0
-``rel_ready``        setup   50.9     51.0     -0.1      8.3      8.3      +0.0
-``rel_ready``        hold    171.2    171.9    -0.7      128.8    129.0    -0.2
-``rel_valid``        late    428.7    429.2    -0.5      260.0    259.9    +0.1
-``rel_valid``        early   359.8    360.0    -0.2      219.7    219.8    -0.1
-``rel_sop``          late    427.0    427.5    -0.5      254.0    254.0    +0.0
-``rel_sop``          early   357.2    357.3    -0.1      217.2    217.2    +0.0
-``rel_tag[7]``       late    443.7    444.2    -0.5      263.1    263.1    +0.0
-``rel_tag[7]``       early   369.5    369.5    +0.0      224.6    224.6    +0.0
-``rel_data[0]``      late    431.9    432.4    -0.5      259.8    259.9    -0.1
-``rel_data[0]``      early   362.5    362.5    +0.0      221.7    221.8    -0.1
-``rel_data[511]``    late    443.6    444.0    -0.4      262.9    262.7    +0.2
-``rel_data[511]``    early   369.3    369.3    +0.0      224.4    224.4    +0.0
-``ahb_hresetn``      setup   362.9    362.8    +0.1      179.4    179.4    +0.0
-``ahb_hresetn``      hold    -1.1     -5.8     +4.7 (1)  19.2     15.9     +3.3 (1)
-``ahb_hsel``         setup   248.7    248.5    +0.2      99.6     99.6     +0.0
-``ahb_hsel``         hold    -20.1    -20.1    +0.0      22.2     22.2     +0.0
-``ahb_haddr[2]``     setup   95.3     95.2     +0.1      25.7     25.7     +0.0
-``ahb_haddr[2]``     hold    14.8     14.5     +0.3      31.3     31.3     +0.0
-``ahb_hwdata[0]``    setup   214.1    214.0    +0.1      79.5     79.4     +0.1
-``ahb_hwdata[0]``    hold    -21.5    -21.1    -0.4      20.2     20.4     -0.2
-``ahb_hrdata[0]``    late    1053.0   1052.7   +0.3      573.8    573.4    +0.4
-``ahb_hrdata[0]``    early   526.9    527.0    -0.1      305.2    305.2    +0.0
-``ahb_hrdata[24]``   late    786.1    786.1    +0.0      425.0    425.0    +0.0
-``ahb_hrdata[24]``   early   508.3    509.0    -0.7      284.9    285.0    -0.1
+``cpl_valid``        setup   86.5     86.6     -0.1      14.4     14.5     -0.1
+``cpl_valid``        hold    150.2    150.7    -0.5      110.1    110.3    -0.2
+``cpl_sop``          setup   -53.3    -53.3    +0.0      -61.9    -61.8    -0.1
+``cpl_sop``          hold    136.9    137.5    -0.6      111.2    111.4    -0.2
+``cpl_hdr[72]``      setup   -71.5    -71.4    -0.1      -72.3    -72.2    -0.1
+``cpl_hdr[72]``      hold    157.8    158.3    -0.5      120.9    121.1    -0.2
+``cpl_data[0]``      setup   -88.5    -88.5    +0.0      -79.5    -79.5    +0.0
+``cpl_data[0]``      hold    167.8    168.3    -0.5      126.6    126.9    -0.3
+``cpl_data[511]``    setup   -52.3    -52.3    +0.0      -64.8    -64.7    -0.1
+``cpl_data[511]``    hold    141.8    142.3    -0.5      122.1    122.4    -0.3
+``req_valid``        setup   142.4    131.1    +11.3 (2)  47.6     45.7     +1.9
+``req_valid``        hold    191.8    192.3    -0.5      132.7    133.0    -0.3
+``req_stream[3]``    setup   158.7    150.5    +8.2 (2)  65.7     61.1     +4.6 (2)
+``req_stream[3]``    hold    203.3    203.8    -0.5      134.8    135.0    -0.2
+``req_len[8]``       setup   -72.0    -71.9    -0.1      -70.5    -70.4    -0.1
+``req_len[8]``       hold    156.6    157.1    -0.5      123.5    123.7    -0.2
+``req_ready``        late    629.5    629.2    +0.3      358.4    358.2    +0.2
+``req_ready``        early   398.9    398.8    +0.1      240.2    240.1    +0.1
+``req_tag[0]``       late    554.0    554.5    -0.5      308.1    308.1    +0.0
+``req_tag[0]``       early   459.3    459.6    -0.3      262.5    262.5    +0.0
+``req_tag[7]``       late    569.7    570.1    -0.4      312.7    312.8    -0.1
+``req_tag[7]``       early   468.7    468.8    -0.1      267.2    267.2    +0.0
+``rel_ready``        setup   41.0     48.4     -7.4 (2)  -1.2     2.8      -4.0 (2)
+``rel_ready``        hold    178.5    179.0    -0.5      121.3    121.5    -0.2
+``rel_valid``        late    464.7    465.0    -0.3      270.9    270.8    +0.1
+``rel_valid``        early   393.1    393.2    -0.1      232.8    232.8    +0.0
+``rel_sop``          late    449.4    449.7    -0.3      258.0    258.0    +0.0
+``rel_sop``          early   375.4    375.6    -0.2      221.7    221.7    +0.0
+``rel_tag[7]``       late    428.7    429.3    -0.6      254.6    254.8    -0.2
+``rel_tag[7]``       early   359.7    360.0    -0.3      218.0    218.0    +0.0
+``rel_data[0]``      late    431.4    431.6    -0.2      254.4    254.3    +0.1
+``rel_data[0]``      early   362.5    362.6    -0.1      217.5    217.5    +0.0
+``rel_data[511]``    late    414.1    414.6    -0.5      248.3    248.4    -0.1
+``rel_data[511]``    early   348.7    348.7    +0.0      213.0    212.9    +0.1
+``ahb_hresetn``      setup   251.2    250.8    +0.4      117.1    117.0    +0.1
+``ahb_hresetn``      hold    61.2     61.0     +0.2      64.5     64.4     +0.1
+``ahb_hsel``         setup   293.7    293.6    +0.1      110.1    109.7    +0.4
+``ahb_hsel``         hold    -53.5    -53.7    +0.2      7.9      7.9      +0.0
+``ahb_haddr[2]``     setup   209.9    210.1    -0.2      61.1     61.2     -0.1
+``ahb_haddr[2]``     hold    -84.8    -85.2    +0.4      0.3      0.1      +0.2
+``ahb_hwdata[0]``    setup   190.1    182.7    +7.4 (2)  68.1     67.5     +0.6
+``ahb_hwdata[0]``    hold    3.3      3.5      -0.2      32.8     32.8     +0.0
+``ahb_hrdata[0]``    late    960.2    960.0    +0.2      528.9    528.5    +0.4
+``ahb_hrdata[0]``    early   510.3    510.7    -0.4      300.7    300.7    +0.0
+``ahb_hrdata[24]``   late    861.6    861.5    +0.1      469.4    468.9    +0.5
+``ahb_hrdata[24]``   early   561.5    561.9    -0.4      309.9    310.1    -0.2
 ===================  ======  =======  =======  ========  =======  =======  ========
 
-(1) The shortest path from ``cpl_valid`` and from ``ahb_hresetn`` passes an
-AO32x1 whose arcs have conditions. The layout tool, which writes the model,
-takes the fastest conditional arc on the early side, and the sign-off timer
-takes the unconditional arc, so the model asks up to 5.0 ps more hold of the
-top than the layout needs. The difference is on the safe side. The check
-accepts it for these two ports only, within 0 to 6 ps, and only where the flat
-path passes an AO32x1. The ``cpl_valid`` hold row at the fast corner in full
-has the same cause but stays within the tolerance, so it carries no mark.
+(1) The check accepts a difference of 0 to 6 ps on the hold of ``cpl_valid``
+and ``ahb_hresetn`` where the flat path passes an AO32x1 whose arcs have
+conditions: the layout tool, which writes the model, takes the fastest
+conditional arc on the early side, and the sign-off timer the unconditional
+one, so the model would ask more hold of the top than the layout needs. On
+the layout of release 1.2 neither row differs by more than 2 ps.
+
+(2) The setup of ``req_valid``, ``req_stream[3]``, ``rel_ready`` and
+``ahb_hwdata[0]`` differs by more than 2 ps, so ``make views`` fails on this
+layout: in full by +11.3, +8.2, -7.4 and +7.4 ps at the slow corner and by
++4.6 and -4.0 ps (``req_stream[3]``, ``rel_ready``) at the fast corner, in
+half by the same amounts, and in shift by +11.0 ps on ``req_valid``. The flat
+paths of these figures end at registers without leaf gates, and the clock
+gating checks of the leaf gates that these ports reach have 169 ps of slack
+or more in the flat timing, so those checks are not what the model has. The
+cause was not found. Until it is, the top must add 7.4 ps at the slow corner
+and 4.0 ps at the fast corner to the setup that the models give for
+``rel_ready``, where the model is the less demanding, and it may take the
+flat figures for the other three.
 
 In shift the scan ports are compared against ``scan_clk``, with one port of
 each functional interface.
@@ -311,26 +322,26 @@ Port                 Arc     Slow                          Fast
 -------------------  ------  --------------------------  --------------------------
 \                    \       Model    Flat     Diff      Model    Flat     Diff
 ===================  ======  =======  =======  ========  =======  =======  ========
-``scan_en``          setup   1143.5   1143.7   -0.2      535.7    536.1    -0.4
-``scan_en``          hold    123.0    123.2    -0.2      115.8    115.9    -0.1
-``scan_in[0]``       setup   -83.5    -83.1    -0.4      -86.3    -86.0    -0.3
-``scan_in[0]``       hold    176.8    177.1    -0.3      138.0    138.0    +0.0
-``scan_in[7]``       setup   -96.1    -95.7    -0.4      -83.8    -83.5    -0.3
-``scan_in[7]``       hold    183.2    183.5    -0.3      135.9    135.9    +0.0
-``scan_out[0]``      late    501.0    501.4    -0.4      314.3    314.2    +0.1
-``scan_out[0]``      early   428.1    427.9    +0.2      272.0    271.8    +0.2
-``scan_out[7]``      late    457.3    457.3    +0.0      300.3    300.0    +0.3
-``scan_out[7]``      early   389.2    388.9    +0.3      258.3    258.1    +0.2
-``cpl_valid``        setup   146.5    146.7    -0.2      38.5     38.6     -0.1
-``cpl_valid``        hold    189.4    184.4    +5.0 (1)  129.2    127.0    +2.2 (1)
-``req_valid``        setup   124.5    124.5    +0.0      34.7     34.9     -0.2
-``req_valid``        hold    189.5    189.8    -0.3      137.2    137.3    -0.1
-``rel_valid``        late    429.8    429.8    +0.0      265.8    265.4    +0.4
-``rel_valid``        early   361.5    361.3    +0.2      225.2    225.2    +0.0
-``ahb_hsel``         setup   242.3    242.3    +0.0      96.1     96.2     -0.1
-``ahb_hsel``         hold    -12.3    -12.4    +0.1      26.7     26.7     +0.0
-``ahb_hrdata[0]``    late    1060.8   1060.3   +0.5      578.3    577.8    +0.5
-``ahb_hrdata[0]``    early   533.3    533.2    +0.1      308.7    308.7    +0.0
+``scan_en``          setup   1108.3   1108.8   -0.5      511.9    512.0    -0.1
+``scan_en``          hold    156.0    156.3    -0.3      109.3    109.5    -0.2
+``scan_in[0]``       setup   -61.9    -61.6    -0.3      -67.6    -67.5    -0.1
+``scan_in[0]``       hold    163.9    164.2    -0.3      121.9    122.0    -0.1
+``scan_in[7]``       setup   -19.0    -18.6    -0.4      -44.7    -44.5    -0.2
+``scan_in[7]``       hold    121.0    121.4    -0.4      102.1    102.3    -0.2
+``scan_out[0]``      late    476.9    477.5    -0.6      297.5    297.4    +0.1
+``scan_out[0]``      early   408.6    408.5    +0.1      257.5    257.4    +0.1
+``scan_out[7]``      late    435.5    435.6    -0.1      272.0    271.8    +0.2
+``scan_out[7]``      early   366.9    366.9    +0.0      232.1    232.0    +0.1
+``cpl_valid``        setup   83.8     84.1     -0.3      7.9      8.1      -0.2
+``cpl_valid``        hold    152.4    152.6    -0.2      116.9    117.0    -0.1
+``req_valid``        setup   139.7    128.7    +11.0 (2)  41.2     39.3     +1.9
+``req_valid``        hold    193.9    194.2    -0.3      139.6    139.6    +0.0
+``rel_valid``        late    466.8    466.9    -0.1      277.8    277.5    +0.3
+``rel_valid``        early   395.9    395.7    +0.2      239.1    239.1    +0.0
+``ahb_hsel``         setup   286.1    286.1    +0.0      105.3    105.0    +0.3
+``ahb_hsel``         hold    -44.2    -44.6    +0.4      13.9     13.7     +0.2
+``ahb_hrdata[0]``    late    969.5    969.0    +0.5      534.8    534.3    +0.5
+``ahb_hrdata[0]``    early   518.0    518.2    -0.2      305.5    305.4    +0.1
 ===================  ======  =======  =======  ========  =======  =======  ========
 
 Half mode compares the same 46 figures as full against ``lnk4_clk``. Its

@@ -8,14 +8,14 @@ which must lose no completion and produce no eng_clk pulse shorter than half
 a lnk5_clk period (0.5 ns). The second is the measured ratio of the idle to
 the full-load standard-cell power in full, which must be at most 15%.
 
-Every figure below was taken on the layout of commit 67deb1f, built by
-``make gds`` in a clean clone of that commit as the first step of
-``make release`` (``6_final.def``, ``.odb``, ``.v``, ``.spef`` and ``.sdc``),
-with the testbench and the measurement scripts of the same commit. Each table
-names the make target that gives its figures (``make switch-sim``,
-``make measure-pulse`` and ``make measure-power`` at commit 67deb1f). The
-targets read the layout from ``RESULTS`` (``NETLIST`` for ``switch-sim``),
-which is ``build/cre/results`` unless given.
+Every figure below was taken on the layout of release 1.2 (``6_final.def``,
+``.odb``, ``.v``, ``.spef`` and ``.sdc``), with the testbench and the
+measurement scripts of commit c4bddba, by the project's checks of
+``make signoff`` at that commit. Each table names the make target that gives
+its figures (``make switch-sim``, ``make measure-pulse``,
+``make check-clk-mux`` and ``make measure-power``). The targets read the
+layout from ``RESULTS`` (``NETLIST`` for ``switch-sim``), which is
+``build/cre/results`` unless given.
 
 Rate switch
 ===========
@@ -69,12 +69,12 @@ Switches with reads        50
 outstanding
 Phases of the switches     10 of 10         tenths of a lnk5_clk period at which lnk4_clk rose
                                             at a switch
-eng_clk pulses             24,714           shortest high 0.501 ns, shortest low 0.501 ns,
+eng_clk pulses             24,744           shortest high 0.501 ns, shortest low 0.501 ns,
                                             longest low 5.962 ns (the switch itself)
 =========================  ===============  ====================================================
 
-The run passes (``BENCH PASS`` and ``PASS switch-sim``). It took 20 s on four
-threads. The shortest pulse is a whole phase of lnk5_clk at 1.002 ns, and the
+The run passes (``BENCH PASS`` and ``PASS switch-sim``). It took 125 s on
+four threads. The shortest pulse is a whole phase of lnk5_clk at 1.002 ns, and the
 longest low phase is within the 12 ns of T_sw. With zero-delay cells a pulse
 at the multiplexer output lasts from one link clock edge or enable change to
 the next, so 0.501 ns is the width that the switching logic allows. Cell
@@ -87,7 +87,7 @@ Phases after the tree
 ``make measure-pulse`` reads the routed layout with its SPEF in each
 functional mode at the slow and the fast corner, one corner per session, with
 the mode's constraints and the clock tree propagated. For every register and
-SRAM clock pin that eng_clk reaches (23,041 registers and 18 SRAMs) it takes
+SRAM clock pin that eng_clk reaches (22,998 registers and 18 SRAMs) it takes
 the rise and fall arrivals, late and early, and computes the high phase as the
 fall arrival less the rise arrival and the low phase as the period less the
 high phase, for the late pair and the early pair. The table gives the
@@ -99,30 +99,30 @@ cannot read an input or a report, or when a pin has no arrival or no check.
 =====  ======  =====================  ==========  =========
 Mode   Corner  Place                  High (ps)   Low (ps)
 =====  ======  =====================  ==========  =========
-full   slow    link multiplexer       503.2       494.0
-full   slow    scan multiplexer       502.8       488.3
-full   slow    register clock pins    504.4       475.1
-full   slow    SRAM clock pins        507.3       478.2
-full   fast    link multiplexer       502.3       496.0
-full   fast    scan multiplexer       501.6       492.8
-full   fast    register clock pins    502.7       484.5
-full   fast    SRAM clock pins        503.2       484.8
-half   slow    link multiplexer       1,004.6     989.0
-half   slow    scan multiplexer       1,004.2     983.2
-half   slow    register clock pins    1,005.8     970.1
-half   slow    SRAM clock pins        1,008.7     973.2
-half   fast    link multiplexer       1,003.9     991.4
-half   fast    scan multiplexer       1,003.2     988.2
-half   fast    register clock pins    1,004.4     979.8
-half   fast    SRAM clock pins        1,004.9     980.2
+full   slow    link multiplexer       502.8       494.3
+full   slow    scan multiplexer       501.8       489.4
+full   slow    register clock pins    499.4       476.3
+full   slow    SRAM clock pins        506.9       479.7
+full   fast    link multiplexer       501.9       496.4
+full   fast    scan multiplexer       501.1       493.3
+full   fast    register clock pins    501.8       485.0
+full   fast    SRAM clock pins        503.9       484.9
+half   slow    link multiplexer       1,004.5     989.1
+half   slow    scan multiplexer       1,003.4     984.2
+half   slow    register clock pins    1,001.0     971.1
+half   slow    SRAM clock pins        1,008.6     974.5
+half   fast    link multiplexer       1,003.8     991.5
+half   fast    scan multiplexer       1,003.1     988.4
+half   fast    register clock pins    1,003.8     980.0
+half   fast    SRAM clock pins        1,005.9     979.9
 =====  ======  =====================  ==========  =========
 
 The SRAM rows rest on the typical-only SRAM views, whose clock pin
 capacitance loads the last buffer, so they are estimates.
 
 The timer's own pulse-width check on the same pins gives the figures below,
-against the minimum pulse width of the library (51.62 ps at the pin with the
-least slack at the slow corner, 30.04 ps at the fast corner). The SRAM views
+against the minimum pulse width of the library (52.43 ps at the pin with the
+least slack at the slow corner, 30.78 ps at the fast corner). The SRAM views
 have no pulse-width limit, so the SRAM clock pins get their minimum-period
 check instead (157 ps in the views).
 
@@ -130,13 +130,13 @@ check instead (157 ps in the views).
 Mode   Corner  Pulse-width slack (ps)   Shortest phase of   SRAM minimum-period
                against the library      the check (ps)      slack (ps), estimate
 =====  ======  =======================  ==================  ======================
-full   slow    +424.01                  475.12              +843.00
-full   fast    +455.77                  484.47              +843.00
-half   slow    +919.00                  970.11              +1,843.00
-half   fast    +951.12                  979.82              +1,843.00
+full   slow    +425.13                  476.32              +843.00
+full   fast    +454.83                  485.00              +843.00
+half   slow    +919.89                  971.09              +1,843.00
+half   fast    +949.87                  980.04              +1,843.00
 =====  ======  =======================  ==================  ======================
 
-In half every phase is at least 970 ps.
+In half every phase is at least 971 ps.
 
 The bound of half a lnk5_clk period in the requirements is on the pulses that
 a rate switch produces, and the switch simulation judges it (0.501 ns, section
@@ -147,20 +147,19 @@ delays can keep both phases at exactly 0.5 ns. The phases at the sinks
 therefore show the duty-cycle distortion of the path, and the limit that
 applies to them is the minimum pulse width of the library. The sign-off run
 judges it in its slack check: on this layout, in the run with ``--record``,
-the worst pulse-width slack is +422.7 ps (full, slow corner) and every mode
-and corner passes, and ``make measure-pulse`` gives +424.01 ps at the same
+the worst pulse-width slack is +424.7 ps (full, slow corner) and every mode
+and corner passes, and ``make measure-pulse`` gives +425.13 ps at the same
 place.
 
 Read strictly against 0.5 ns, the low phase at the register clock pins in full
-is 475.1 ps at the slow corner (484.5 ps at the fast corner), 24.9 ps short,
-from that distortion. At the worst register pin at the slow corner
-(``en_lst_q``) the rising edge arrives 280.2 ps after its clock edge and the
-falling edge 305.1 ps after its own, so the fall lags by 24.9 ps. The lag
-builds up along the path. It is 6.0 ps at the link multiplexer output (the
-modelled driver of the pin, the input buffer, the trunk and the multiplexer
-cell), 11.7 ps after the scan multiplexer and 24.9 ps at the sinks after the
-root gates and the distribution tree. At the fast corner it is 15.5 ps at the
-sinks.
+is 476.3 ps at the slow corner (485.0 ps at the fast corner), 23.7 ps short,
+from that distortion: the falling edge reaches the pins later than the rising
+edge after its own clock edge. The lag builds up along the path. It is 5.7 ps
+at the link multiplexer output (the modelled driver of the pin, the input
+buffer, the trunk and the multiplexer cell), 10.6 ps after the scan
+multiplexer and 23.7 ps at the sinks after the root gates, the distribution
+tree and the leaf gates. At the fast corner it is 15.0 ps at the sinks. In
+release 1.1, without leaf gates, it was 24.9 ps at the slow corner.
 
 The timer leaves out the pulse-width checks at the sinks of any clock that a
 path exception starts from (false paths and max delays alike), so the script
@@ -227,17 +226,16 @@ negative slack.
 =======  ======  ============  ============  ========================================
 Enable   Check   Slow (ps)     Fast (ps)     Edges
 =======  ======  ============  ============  ========================================
-lnk5     setup   +362.84       +416.10       falling launch, next rising edge at A1
-lnk5     hold    +71.89        +33.96        falling launch, same falling edge at A1
-lnk4     setup   +831.02       +885.80       falling launch, next rising edge at B1
-lnk4     hold    +72.31        +33.59        falling launch, same falling edge at B1
+lnk5     setup   +363.95       +417.22       falling launch, next rising edge at A1
+lnk5     hold    +71.04        +33.11        falling launch, same falling edge at A1
+lnk4     setup   +831.40       +886.00       falling launch, next rising edge at B1
+lnk4     hold    +71.96        +33.43        falling launch, same falling edge at B1
 =======  ======  ============  ============  ========================================
 
 The setup slack is about half a period less the enable register's
 clock-to-output delay and the setup uncertainty. The hold slack is about the
 clock-to-output delay less the 8 ps uncertainty, because the enable register
-and the clock pin share the trunk net (at the slow corner the lnk5 enable
-reaches A2 at 1,621.11 ps, after the falling edge reaches A1 at 1,547.08 ps).
+and the clock pin share the trunk net.
 
 While both checks are met, the output changes only on an edge of an enabled
 clock. Every high pulse at ``u_clk_mux.u_mux/Y`` is then a whole high phase of
@@ -255,21 +253,20 @@ the shorter, and the low phase as the period less the longer high phase.
 ======  ==================  =================  ==================
 Corner  Shortest high (ps)  Shortest low (ps)  Clock
 ======  ==================  =================  ==================
-slow    503.2               494.0              lnk5_clk
-fast    502.3               496.0              lnk5_clk
+slow    502.8               494.3              lnk5_clk
+fast    501.9               496.4              lnk5_clk
 ======  ==================  =================  ==================
 
-Against half a lnk5_clk period (500 ps) the shortest low pulse is 6.0 ps
-short at the slow corner and 4.0 ps at the fast corner. The link clock's own
+Against half a lnk5_clk period (500 ps) the shortest low pulse is 5.7 ps
+short at the slow corner and 3.6 ps at the fast corner. The link clock's own
 low phase is that short at Y with no switch at all, because the falling edge
 lags the rising edge through the input buffer, the trunk and the cell, and
 the figures equal those at the link multiplexer in section Phases after the
 tree. No limit is applied to them.
 
-The figures come from ``make check-clk-mux`` at commit 5739887 (and the same
-figures at commit a29021f, whose constraint set differs in a comment), on the
-final layout of release 1.0
-(``6_final.v`` and ``6_final.spef`` in ``build/cre/results``). The check
+The figures come from ``make check-clk-mux`` in ``make signoff`` at commit
+c4bddba, on the final layout of release 1.2 (``6_final.v`` and
+``6_final.spef`` in ``build/cre/results``). The check
 covers the real delays of the enable and clock paths at the cell under the
 derates at both corners, which the zero-delay simulation does not have. It
 leaves out the following.
@@ -305,7 +302,7 @@ Idle        ``idle``,         2,000 cycles, 1,118 to  the link up, lnk5_clk, lnk
             seed 9            3,118 ns                running, nothing outstanding (STATUS reads 0
                                                       before the window), the completion inputs held
                                                       still, no request and the AHB-Lite bus idle.
-                                                      Every root gate enable is low and no gated
+                                                      Every root gate enable is low and no root-gated
                                                       branch gets a pulse.
 ==========  ================  ======================  ==================================================
 
@@ -313,12 +310,16 @@ Idle        ``idle``,         2,000 cycles, 1,118 to  the link up, lnk5_clk, lnk
 the layout's SPEF. Each clock branch is the part of the clock network that it
 names: the trunk is the two link clock input buffers with the link and scan
 multiplexers, the always-on branch is the tree between the scan multiplexer
-and the root gates, and each root gate's branch is the gate with the tree
-below it. The fab_clk tree and the scan_clk input buffer are given apart. The
-tree columns hold the clock tree group of the power report, and the script
-fails unless the branches add up to it within 1%. The clocked columns hold the
-standard cells at the branch's sinks (registers and latches) with all their
-power, and they add up to the sequential group.
+and the root gates, each root gate's branch is the gate with the tree below
+it, and each leaf gate's branch is the gate with the buffer behind it. The
+385 leaf branches are one row of the table. The fab_clk tree and the scan_clk
+input buffer are given apart. The tree columns hold the clock tree group of
+the power report, and the script fails unless the branches add up to it
+within 1%. The clocked columns hold the standard cells at the branch's sinks
+with all their power. A leaf gate is a sink of the branch above it as well as
+the head of its own, so its power is in both a clocked column and the leaf
+row's tree column, and the clocked columns add up to the sequential group
+plus the leaf gates (0.48 mW in the workload).
 
 =======================  =====  ======  ========  ========  =========  =========
 Branch                   Tree   Sinks   Tree,     Tree,     Clocked,   Clocked,
@@ -326,37 +327,46 @@ Branch                   Tree   Sinks   Tree,     Tree,     Clocked,   Clocked,
                                         (mW)      (mW)      (mW)       (mW)
 =======================  =====  ======  ========  ========  =========  =========
 trunk and multiplexers   4      10      0.033     0.033     0.007      0.007
-always-on                47     903     0.595     0.595     1.202      0.869
-``u_gate_bank``          191    6,663   3.717     0.111     6.577      0.028
-``u_gate_ing``           101    3,506   1.739     0.058     6.335      0.013
-``u_gate_lst``           115    4,348   2.102     0.069     4.078      0.017
-``u_gate_meta``          20     267     0.223     0.009     0.258      0.001
-``u_gate_rel``           133    4,462   2.199     0.073     5.465      0.030
-``u_gate_sb``            72     2,910   1.447     0.048     2.888      0.013
-fab_clk tree             34     479     0.141     0.141     0.186      0.186
+always-on                16     19      0.168     0.168     0.021      0.019
+``u_gate_bank``          212    2,428   1.939     0.057     2.687      0.055
+``u_gate_ing``           92     3,413   1.437     0.035     5.987      0.013
+``u_gate_lst``           139    3,248   1.891     0.071     3.034      0.026
+``u_gate_meta``          31     51      0.179     0.009     0.056      0.002
+``u_gate_rel``           121    987     0.971     0.039     1.611      0.040
+``u_gate_sb``            67     2,883   1.292     0.038     2.852      0.013
+385 leaf gates           729    10,618  1.558     0.374     4.604      0.081
+fab_clk tree             25     202     0.109     0.109     0.084      0.084
 scan_clk input buffer    1      0       0.001     0.001     0.000      0.000
-All branches             718    23,548  12.197    1.138     26.996     1.164
+All branches             1,437  23,859  9.578     0.934     20.943     0.340
 =======================  =====  ======  ========  ========  =========  =========
 
 The sinks of ``u_gate_bank`` include the 16 data banks and those of
 ``u_gate_meta`` the two metadata SRAMs, whose power is in the macro figure.
+The sinks of the always-on and root branches count their leaf gates, and the
+leaf row's sinks are the 10,618 registers behind them. The leaf row's tree
+figures are the sum of 385 rounded figures, so the tree column adds up to
+9.578 mW against the group's 9.597 mW.
 The trunk's sinks are the multiplexer's own flops, five on each link clock.
 
 =========================  ==============  ==============
 Figure                     Workload (mW)   Idle (mW)
 =========================  ==============  ==============
-Sequential                 26.997          1.164
-Combinational              17.076          0.360
-Clock tree                 12.197          1.137
-Standard cells             56.270          2.662
-of which leakage           0.558           0.827
+Sequential                 20.467          0.270
+Combinational              18.982          0.374
+Clock tree                 9.597           0.849
+Standard cells             49.045          1.493
+of which leakage           0.798           1.023
 SRAMs, apart (estimate)    51.006          2.320
 =========================  ==============  ==============
 
-The idle standard-cell power is 4.7% of the workload's (2.662 of 56.270 mW),
-against the limit of 15%. In idle the six gated branches get no pulse below
-their gates and draw 0.368 mW together, and the rest of the clock tree is the
-always-on branch (0.595 mW), the fab_clk tree (0.141 mW) and the trunk
+The idle standard-cell power is 3.0% of the workload's (1.493 of 49.045 mW),
+against the limit of 15% (4.7% in release 1.1). In idle the six root-gated
+branches get no pulse below their gates and draw 0.249 mW together. The leaf
+gates and their buffers draw 0.374 mW. Of the gates, the 31 on the always-on
+branch (the ingress input registers and the engine side of the registers) and
+the 12 on clk_fab get a clock edge in every cycle while their slices stay
+closed, and the others get none. The rest of the clock tree is the
+always-on branch (0.168 mW), the fab_clk tree (0.109 mW) and the trunk
 (0.033 mW), where the lnk4_clk input buffer and the multiplexer's lnk4_clk
 flops keep running in full. Leakage depends on the state of each cell, which
 the power tool weights by the recorded duty, so it differs between the runs.
@@ -374,30 +384,23 @@ Runs
 ==================================  ====================================  ==========
 Command                             Result                                Time
 ==================================  ====================================  ==========
-``make switch-sim``                 PASS, 52 switches, nothing lost,      20 s, four
+``make switch-sim``                 PASS, 52 switches, nothing lost,      125 s, four
                                     shortest pulse 0.501 ns               threads
-``make measure-pulse``              PASS in both modes at both corners,   9 min 1 s,
-                                    low phase in full 475.1 ps slow and   one thread
-                                    484.5 ps fast, pulse-width slack
-                                    +424.01 ps in full slow
-``make measure-power``              PASS, idle ratio 4.7%                 8 min 40 s,
+``make measure-pulse``              PASS in both modes at both corners,   7 min 36 s,
+                                    low phase in full 476.3 ps slow and   one thread
+                                    485.0 ps fast, pulse-width slack
+                                    +425.13 ps in full slow
+``make measure-power``              PASS, idle ratio 3.0%                 7 min 15 s,
                                                                           one thread
-``make check-clk-mux``              PASS at both corners at commit        2 min 47 s,
-                                    5739887, least gating slack +33.59    four threads
-                                    ps (lnk4 hold, fast)
+``make check-clk-mux``              PASS at both corners, least gating    2 min 12 s,
+                                    slack +33.11 ps (lnk5 hold, fast)     four threads
 ==================================  ====================================  ==========
 
-The four phase sessions took 130 to 140 s each, and the time of
+The four phase sessions took 105 to 131 s each, and the time of
 ``make measure-power`` is that of its power session, after the activity runs.
-The two sessions of ``make check-clk-mux`` took 80 and 87 s.
-``make measure`` ran as one command inside the release, with its five steps
-side by side on one thread each, and all five passed.
-
-The sign-off run in that first ``make release`` stopped before its first
-check, because the release passed it the option that records figures, which
-it refuses there (the option was taken out of the release at commit 56f1a21).
-The whole sign-off run with ``--record`` on the same layout then gave SIGNOFF
-PASS, its slack check with every pulse-width and minimum-period item
-passing (worst pulse-width slack +422.7 ps), and the release of commit
-6f24320 ran on a layout byte for byte the same (runs/release_1_0.rst). Each check was also seen to fail on a bad
-input, as the run record Rate switch and idle ratio measurements lists.
+The two sessions of ``make check-clk-mux`` took 68 and 64 s. All four ran in
+``make signoff`` at commit c4bddba, after its sign-off run with ``--record``
+had given SIGNOFF PASS (runs/release_1_2.rst), and ``make measure`` ran its
+five steps side by side on one thread each, all five passing. Each check was
+seen to fail on a bad input, as the run record Rate switch and idle ratio
+measurements lists.

@@ -332,6 +332,17 @@ layout's die of 220.64 by 353.16 um is 77,923 um2. The area left to standard
 cells is 52,234 um2 in that core, so the cells fill 33% of it, which leaves
 room for the wide buses.
 
+The leaf gates of release 1.2 leave 77,321 cells, 23,483 of them registers,
+and 13,841 um2 with scan flops, so the script gives a core of
+(13,841 x 1.10 + 23,174) / 0.53 = 72,451 um2 and a die of 216.32 by 346.14 um,
+or 74,878 um2. The bank rows need a core of about 181 um (four pairs of
+41.44 um, two back-edge splits and a centre gap of at least 14 um) against
+the 212.0 um that the cell area gives, so the cells and not the macros set
+the width. On the routed layout the cells grew by 1.125 from the scan netlist
+and fill 53.5% of the core with the taps and macros (53.0% without the taps).
+The same flow sized for 1.125 gave 52.9%, but its clock tree had 4.5 ps more
+skew, so the factor stays at 1.10 (run record Clock tree with leaf gates).
+
 Bank rows and centre band
 -------------------------
 
@@ -617,12 +628,16 @@ controller's and the hub's trees within the insertion limit.
 The tree builder can leave a lockup latch alone on a leaf buffer, which then
 drives a single pin and clocks the latch about 20 ps ahead of every other
 sink. After the tree is built, each such latch is moved to the nearest leaf
-below the same root gate or scan multiplexer, and its buffer is removed.
+below the same root gate or scan multiplexer that drives registers alone, and
+its buffer is removed. A leaf that feeds leaf gates is passed over, since it
+is clocked a gate and a buffer ahead of the registers.
 
 The insertion delay counts from the edge at the link clock pin to the latest
-sink, as the timed clock path gives it. On the routed layout of commit 1c2439d
-it is 296.5 ps in full and 294.7 ps in half, with 63.6 and 62.6 ps of skew, so
-the skew has 16.4 ps of margin (``make measure``, runs/clock_lockup.rst).
+sink, as the timed clock path gives it. On the routed layout of release 1.2 it
+is 303.8 ps in full and 302.2 ps in half, with 72.3 and 71.3 ps of skew, so the
+skew has 7.7 ps of margin (``make measure``, runs/release_1_2.rst). The late
+arrivals alone spread over 28.8 ps, and the rest of the skew is the 5% derate
+on the path that every sink shares.
 
 Root-gate enables
 -----------------
@@ -656,7 +671,11 @@ otherwise holds its value is clocked through leaf clock gates, in place of a
 hold multiplexer that feeds its output back. The wrapper ``cre_gated_reg``
 cuts a group of W registers into ceil(W / 32) slices with the bits split
 evenly, and gives each slice its own ``cre_leaf_gate``, which holds one
-``ICGx2_ASAP7_75t_SL``. A slice is about one leaf buffer's load, so a group
+``ICGx2_ASAP7_75t_SL``. Before the clock tree is built the layout gives every
+leaf gate the size of the root gates (``ICGx4_ASAP7_75t_SL``), because an
+``ICGx2`` driving a full slice exceeds the clock slew limit at the typical
+corner. The tree builder puts one buffer behind each leaf gate and balances
+the gate's clock pin against the other sinks. A slice is about one leaf buffer's load, so a group
 that runs along an edge (the ingress input registers along the west pins, the
 skid entries and the output register along the east pins) has gates along its
 length, and the tree builder balances the gated sinks against the ungated
@@ -910,16 +929,16 @@ has 5,685 and 864. The idle ratio and the SLVT share are derived from the
 routed layout and the activity of release 1.1, as follows
 (run record Leaf clock gating before the change).
 
-=============================  ====================  ====================  =====
-Figure                         Release 1.1,          Release 1.2,          Limit
-                               measured              expected
-=============================  ====================  ====================  =====
-Workload standard-cell power   56.270 mW             44.5 mW
-Idle standard-cell power       2.662 mW              1.19 mW
-Idle ratio                     4.7%                  2.7%                  15%
-SLVT share                     2.7% of 103,692       3.2% of about 94,000  35%
-                               cells                 cells
-=============================  ====================  ====================  =====
+=============================  ===============  ===============  ===============  =====
+Figure                         Release 1.1,     Release 1.2,     Release 1.2,     Limit
+                               measured         expected         measured
+=============================  ===============  ===============  ===============  =====
+Workload standard-cell power   56.270 mW        44.5 mW          49.045 mW
+Idle standard-cell power       2.662 mW         1.19 mW          1.493 mW
+Idle ratio                     4.7%             2.7%             3.0%             15%
+SLVT share                     2.7% of 103,692  3.2% of about    4.8% of 92,360   35%
+                               cells            94,000 cells     cells
+=============================  ===============  ===============  ===============  =====
 
 The expected figures are estimates. They take the release 1.1 clock tree above
 the leaves, its repair buffers and its placement, and a probe of the leaf
@@ -927,7 +946,10 @@ gate's power. The idle ratio falls because the gated groups on the always-on
 and fabric branches stop their clocks in idle too. The SLVT share rises
 because the multiplexers removed are RVT and LVT cells and the leaf gates are
 SLVT. ``make measure`` on the routed layout of this release gives the
-figures that are judged.
+figures that are judged. The measured workload power falls less than expected
+because each leaf gate is an ``ICGx4`` with a buffer behind it in the layout
+and the combinational power rose, and the SLVT share rises more because
+repair added SLVT cells (run record Release 1.2).
 
 Rate switch
 -----------

@@ -311,18 +311,21 @@ Not checked
 -----------
 
 * No layout of the gated RTL was built here, so no expected figure above is
-  measured. ``make measure`` on the routed layout of release 1.2 judges them.
+  measured. ``make measure`` on the routed layout of release 1.2 judges them
+  (runs/release_1_2.rst).
 * The structural count on the routed release 1.1 netlist finds 9,463
   multiplexers, 9,460 of them among the 9,939 of the count. Repair buffers sit
   between 477 of the others and their register's output, and 2 are gone from
   the layout. The script took the 477 by their names in the synthesized
   netlist.
-* ``flow/count_hold_mux.py`` fails on an empty or missing netlist, but a
+* ``flow/count_hold_mux.py`` failed on an empty or missing netlist, but a
   netlist cut at 5 MB passed with exit 0 and gave 19 hold multiplexers,
-  because it compares the instances that it parsed with those that it found
-  declared in the same cut text. A truncated netlist is not detected.
+  because it compared the instances that it parsed with those that it found
+  declared in the same cut text. It now also fails on a module that is not
+  closed, and that cut netlist fails (commit 42fbcb9).
 * The synthesis of the gated RTL estimates that the 1,000 ps clock is missed
   by 32 ps on a path from ``ahb_hresetn`` to the status copies
   (``u_copy_status_q``), whose reset term drives both the enable and the data
   select. The release 1.1 estimate met it by 1 ps. Placed timing was not run
-  here.
+  here. The placed layout met eng_clk by 106.9 ps and fab_clk by 269.8 ps in
+  full (runs/leaf_gate_tree.rst).

@@ -36,16 +36,16 @@ cre,bench_throughput_pct,99.8
 cre,bench_timeout_after_idle_cycles,199
 cre,bench_timeout_sweep_ended,4
 cre,bench_unaligned128_pct,99.8
-cre,cell_area_um2,16557.6
-cre,core_area_um2,75462.5
-cre,die_area_um2,77922.6
-cre,excepted_endpoints,1650
+cre,cell_area_um2,15246.8
+cre,core_area_um2,72467.2
+cre,die_area_um2,74878.4
+cre,excepted_endpoints,1686
 cre,exceptions,21
-cre,hold_slack_ns,0.006023
+cre,hold_slack_ns,0.008299
 cre,max_delays_ns,3
 cre,period_ns,1
-cre,power_mw,167.18
-cre,setup_slack_ns,0.044699
-cre,synth_cells,90094
-cre,timed_endpoints,173213
-cre,wire_length_um,1.45681e+06
+cre,power_mw,154.672
+cre,setup_slack_ns,0.064362
+cre,synth_cells,77303
+cre,timed_endpoints,174452
+cre,wire_length_um,1.37584e+06

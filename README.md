@@ -27,44 +27,78 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 
 ## Status
 
-**Release 1.1 is commit c1163bb, and the design is signed off there.**
-`make release` from a clean checkout of that commit, with an empty build
-folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 52 of
-52), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
-`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), `make views`,
-`tb/run_1us_256.sh` and `make model`, all passing (runs/release_1_1.rst).
-Release 1.1 changes no RTL and no input of the layout flow. Its synthesized
-netlist, final DEF and final netlist are byte for byte those of release 1.0
-(commit 6f24320), and its GDS differs only in the dates that the GDS headers
-carry. What it adds is in the bench, the proofs and the project's checks: the
-bench now checks each macro's enabled cycles, the macro clock stop and the
-timeout after idle periods, which catch three mutants that survived release
-1.0, a monitor beside the bench's runs checks that the root gates close, the
-clock multiplexer's enables are timed with the layout's delays, and two
-proofs cover the bank array's end queue and the stream lists' tag bound.
+Release 1.2 recovers area and power without changing what the engine does.
+Every register group of 16 bits or more that loads under one condition is
+clocked through leaf gates in place of a hold multiplexer (129 groups, 10,619
+registers, 385 leaf gates), and the bank array's end queue is cut from four
+entries to three, which a proof shows is enough. The bench of release 1.1 is
+unchanged and passes. The outline follows from the new cell area at 53% and
+1.6:1 with the same floorplan. The RTL is frozen at commit fcf02ea; the
+layout flow changed after it in the leaf gates' size and the lockup latches'
+leaves (runs/leaf_gate_tree.rst).
 
-The pending list [signoff/pending](signoff/pending) is empty. The RTL is
-frozen at commit bf5f5dc; the layout changed after the freeze in its clock
-tree, placement aim, M6 straps and port inverters only (runs/clock_lockup.rst,
-runs/route_overflow.rst).
+**The layout of release 1.2 is signed off at commit c4bddba.** `make signoff`
+there built the layout to GDS and ran the whole sign-off run with `--record`,
+which gave **SIGNOFF PASS** (28 checks, goals 2 of 2), and then every project
+check (`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
+`check-clk-mux`, `measure`), all passing (runs/release_1_2.rst). `make
+release` from a clean checkout is the last step of the release and is
+recorded there. The previous release is 1.1, commit c1163bb.
+
+The pending list [signoff/pending](signoff/pending) holds one row of the
+project's own checks: `make views` fails, because the timing models differ
+from the flat layout by more than 2 ps on the setup of four ports (up to
++11.3 ps, and -7.4 ps on `rel_ready`, where the model is the less demanding).
+The cause was not found, and doc/integration.rst gives the margin that the
+top must add. The sign-off command does not judge the views.
 
 What is closed: every mode (full, half, shift) at the slow, typical and fast
-corners, every target of the table below, both results of the requirements,
-and the hand-off views. Nothing stands in the pending list. The cell count is
-far above the requirements' figure of about 50,000, for the reason given
-below the table, and the known weaknesses below stand. One of them is new in
-this release: the stream lists' proof rests on one assumption that is not
-proved.
+corners, every target of the table below and both results of the
+requirements. What is open: the timing models' agreement with the flat
+layout (`make views`). The cell count is far above the requirements' figure of about
+50,000, for the reason given below the table, and the known weaknesses below
+stand. Four of them are new in this release: three mutants of the new draw
+survive the held bench, the stream lists' proof holds `scan_en` at 0, the
+skew has 7.7 ps of margin, and the timing models miss the flat layout on four
+ports.
 
-`make ci` on a clean clone of commit c1163bb passed all eight steps in 16 min
-56 s, with the release's sign-off run beside it.
+`make ci` on a clean clone of commit c4bddba passed all eight steps in 18 min
+3 s, with the sign-off run of that commit beside it.
 
-Figures come from `make release` at commit c1163bb (the sign-off command's
-checks, the project's checks, the 1 us run and the models) unless the row
-names another run. Its sign-off figures equal those that the run with
-`--record` at commit 9ed5851 wrote into runs/signoff.csv on the same layout
-(the record check passed 52 of 52).
+Figures come from `make signoff` at commit c4bddba (the sign-off command's
+checks with `--record`, and the project's checks) unless the row names
+another run.
+
+### Release 1.2 against release 1.1
+
+| Figure | Release 1.1 (c1163bb) | Release 1.2 (c4bddba) |
+|---|---|---|
+| Synthesized cells (standard cells) | 90,094 | 77,303 |
+| Registers | 23,526 | 23,483 |
+| Hold multiplexers (`make count-hold-mux`) | 14,611 | 5,685 |
+| Leaf gates | 0 | 385 |
+| Synthesized cell area (standard cells) | 13,551 um2 | 12,130 um2 |
+| Routed cells, cell area | 103,692, 16,558 um2 | 92,360, 15,247 um2 |
+| Die area, utilization | 77,923 um2 (220.64 x 353.16 um), 53.1% | 74,878 um2 (216.32 x 346.14 um), 53.5% |
+| Workload power, standard cells (`make measure`) | 56.270 mW | 49.045 mW |
+| Workload power, sign-off (typical, macros in) | 167.18 mW | 154.67 mW |
+| Idle power, ratio | 2.662 mW, 4.7% | 1.493 mW, 3.0% |
+| eng_clk insertion, full / half | 298.3 / 294.5 ps | 303.8 / 302.2 ps |
+| eng_clk skew, full / half | 64.5 / 63.3 ps | 72.3 / 71.3 ps |
+| eng_clk low phase at the register pins, full, SS / FF | 475.1 / 484.5 ps | 476.3 / 485.0 ps |
+| Setup, full / half / shift, SS | +44.7 / +330.8 / +60.8 ps | +89.0 / +334.4 / +64.4 ps |
+| Setup, full / half / shift, FF | +233.3 / +403.3 / +133.3 ps | +236.4 / +404.6 / +134.6 ps |
+| Hold, full / half / shift, SS | +27.2 / +27.2 / +27.0 ps | +27.0 / +27.0 / +27.0 ps |
+| Hold, full / half / shift, FF | +9.7 / +9.7 / +6.0 ps | +8.3 / +8.3 / +8.3 ps |
+| SLVT share | 2.7% | 4.8% |
+| Static IR drop, VDD / VSS | 0.99% / 0.84% | 0.89% / 0.83% |
+| Mutants caught, all / control | 29 of 30 / 20 of 20 | 29 of 30 / 18 of 20 (a new draw) |
+| `make ci` | 16 min 56 s | 18 min 3 s |
+
+The workload power fell by 12.8%, against the 21% that the derivation before
+the change expected (runs/leaf_gating_before.rst), and the idle ratio fell
+where the plan's review expected it to rise. runs/release_1_2.rst gives the
+reasons.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -72,51 +106,51 @@ names another run. Its sign-off figures equal those that the run with
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | sign-off `bench`, `test=b2b` |
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
-| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (26 of 30 at release 1.0) | sign-off `mutants` (runs/bench_power_checks.rst) |
-| Coverage of lines and branches | 90% | 100% (912 lines, 381 branches) | sign-off `coverage` |
-| Setup, full, SS / TT / FF | >= 0 | +44.7 / +190.3 / +233.3 ps | sign-off `slack` |
-| Setup, half, SS / TT / FF | >= 0 | +330.8 / +375.6 / +403.3 ps | sign-off `slack` |
-| Setup, shift, SS / TT / FF | >= 0 | +60.8 / +105.6 / +133.3 ps | sign-off `slack` |
-| Hold, full, SS / TT / FF | >= 0 | +27.2 / +15.7 / +9.7 ps | sign-off `slack` |
-| Hold, half, SS / TT / FF | >= 0 | +27.2 / +15.7 / +9.7 ps | sign-off `slack` |
-| Hold, shift, SS / TT / FF | >= 0 | +27.0 / +13.8 / +6.0 ps | sign-off `slack` |
-| Output setup / hold, worst of all modes | >= 0 | +214.2 / +47.5 ps | sign-off `slack` |
-| Pulse width, worst of all modes | >= 0 | +422.7 ps (full, SS) | sign-off `slack` |
+| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` at commit 06b080c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/release_1_2.rst) |
+| Coverage of lines and branches | 90% | 100% (773 lines, 332 branches) | sign-off `coverage` |
+| Setup, full, SS / TT / FF | >= 0 | +89.0 / +186.2 / +236.4 ps | sign-off `slack` |
+| Setup, half, SS / TT / FF | >= 0 | +334.4 / +377.5 / +404.6 ps | sign-off `slack` |
+| Setup, shift, SS / TT / FF | >= 0 | +64.4 / +107.5 / +134.6 ps | sign-off `slack` |
+| Hold, full, SS / TT / FF | >= 0 | +27.0 / +15.6 / +8.3 ps | sign-off `slack` |
+| Hold, half, SS / TT / FF | >= 0 | +27.0 / +15.6 / +8.3 ps | sign-off `slack` |
+| Hold, shift, SS / TT / FF | >= 0 | +27.0 / +15.6 / +8.3 ps | sign-off `slack` |
+| Output setup / hold, worst of all modes | >= 0 | +226.0 / +39.4 ps | sign-off `slack` |
+| Pulse width, worst of all modes | >= 0 | +424.7 ps (full, SS) | sign-off `slack` |
 | Netlist equal to synthesis and to the RTL | proved | 6 of 6 (scan held off) | sign-off `equiv`, `rtl` |
-| Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 589 crossings | sign-off `crossings` |
-| Timing exceptions | each with a reason | 21, each with a reason and a path; 1,650 endpoints excepted | sign-off `exceptions` |
-| Static IR drop, VDD / VSS | <= 2.5% | 0.99% / 0.84% (6.93 / 5.87 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's classes | 0 judged markers (258 rules, 166 of 828 windows) | sign-off `drc` |
-| Router violations | 0 | 0 (0 opens, 0 shorts of 106,620 nets, none above M7) | sign-off `routing` |
-| Global routing overflow | 0 | 0 tracks | `make gds` in the release, global route log (runs/route_overflow.rst) |
-| Clock pin slew at typical | <= 60 ps | 46.4 ps | sign-off `clocks` |
-| eng_clk insertion delay, full / half | <= 350 ps | 298.3 / 294.5 ps | `make measure` |
-| eng_clk skew, full / half | <= 80 ps | 64.5 / 63.3 ps | `make measure` (runs/clock_lockup.rst) |
-| Idle standard-cell power | <= 15% of full load | 4.7% (2.662 of 56.270 mW) | `make measure` (doc/results.rst) |
-| SLVT share | <= 35% of cells | 2.7% of 103,692 cells | `make measure` |
-| Utilization, 1.6:1 outline | 53% | 53.1% of a 220.64 x 353.16 um die (1.601:1) | `make measure` |
-| Die area (outline goal) | <= 78,200 um2 | 77,923 um2 | sign-off `goals` |
-| Scan | eight chains within 5% | 8 chains of 2,939 to 2,940 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
+| Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 413 crossings | sign-off `crossings` |
+| Timing exceptions | each with a reason | 21, each with a reason and a path; 1,686 endpoints excepted | sign-off `exceptions` |
+| Static IR drop, VDD / VSS | <= 2.5% | 0.89% / 0.83% (6.25 / 5.80 mV) | sign-off `ir` |
+| DRC | no marker beyond a stock block's classes | 0 judged markers (258 rules, 154 of 770 windows) | sign-off `drc` |
+| Router violations | 0 | 0 (0 opens, 0 shorts of 95,295 nets, none above M7) | sign-off `routing` |
+| Global routing overflow | 0 | 1 track on one M6 edge, cleared by the detailed router | `make gds`, global route log (runs/leaf_gate_tree.rst) |
+| Clock pin slew at typical | <= 60 ps | 42.5 ps | sign-off `clocks` |
+| eng_clk insertion delay, full / half | <= 350 ps | 303.8 / 302.2 ps | `make measure` |
+| eng_clk skew, full / half | <= 80 ps | 72.3 / 71.3 ps | `make measure` (runs/leaf_gate_tree.rst) |
+| Idle standard-cell power | <= 15% of full load | 3.0% (1.493 of 49.045 mW) | `make measure` (doc/results.rst) |
+| SLVT share | <= 35% of cells | 4.8% of 92,360 cells | `make measure` |
+| Utilization, 1.6:1 outline | 53% | 53.5% of a 216.32 x 346.14 um die (1.600:1) | `make measure` |
+| Die area (outline goal) | <= 78,200 um2 | 74,878 um2 | sign-off `goals` |
+| Scan | eight chains within 5% | 8 chains of 2,934 to 2,935 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
 | Reset, four states | no control output unknown | none unknown in 400 eng_clk and 175 fab_clk cycles | `make reset-sim` |
 | Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,338 requests, 8,066 of 8,066 release beats, error counters 0 | `make switch-sim` on the final netlist |
 | eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
-| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +362.8 / +416.1 ps, hold +71.9 / +34.0 ps (lnk5, SS / FF); lnk4 +831.0 / +885.8 and +72.3 / +33.6 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
+| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +364.0 / +417.2 ps, hold +71.0 / +33.1 ps (lnk5, SS / FF); lnk4 +831.4 / +886.0 and +72.0 / +33.4 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
 | Macro enabled cycles, writes and reads | as the specification's count per macro | equal to the reference model's counts, or within its stated bounds, for all 18 macros in every run | sign-off `bench` (runs/bench_power_checks.rst) |
-| Root gates closed when idle | within 6 edges of the last port event | 346 idle periods on the RTL, longest close 6 edges (sb, lst, meta); the same on both netlists | `make gate-sim-rtl`, `make gate-sim` (runs/root_gates.rst) |
+| Root gates closed when idle | within 6 edges of the last port event | 346 idle periods on the final netlist, longest close 6 edges (sb, lst, meta) | `make gate-sim`, `make gate-sim-rtl` in CI (runs/root_gates.rst) |
 | Timeout after idle periods of 150, 173 and 209 cycles | equal | 199 cycles after hand-out in all three | sign-off `bench`, `test=idle` |
-| Cells | about 50,000 | 90,094 synthesized at NUM_TAGS 192, 103,692 routed | sign-off `size`, `make measure` |
+| Cells | about 50,000 | 77,303 synthesized at NUM_TAGS 192, 92,360 routed | sign-off `size`, `make measure` |
 | Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
-| Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with one assumption left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
-| Bank array end queue: at most two ends, entry 3 never used | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
-| Protocol models | no error | both pass (95,164 and 7,101,102 states) | `make model` in the release |
+| Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with two assumptions left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
+| Bank array end queue of three entries: an arriving end finds a free entry, at most two ends held | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
+| Protocol models | no error | both pass (95,164 and 7,101,102 states) | `make model` in release 1.1 (no protocol change) |
 
 The worst path of each mode is in runs/worst_paths.rst. The timer's eng_clk
 phases after the tree, which the zero-delay simulation cannot show, are in
 doc/results.rst: in half every phase is at least 970 ps, and in full the low
-phase at the register clock pins is 475.1 ps at the slow corner, because the
-falling edge reaches them 24.9 ps later than the rising one; the library's
-pulse-width check, which the sign-off run judges, has 422.7 ps of slack.
+phase at the register clock pins is 476.3 ps at the slow corner, because the
+falling edge reaches them 23.7 ps later than the rising one; the library's
+pulse-width check, which the sign-off run judges, has 424.7 ps of slack.
 
 The cell count is far above the plan's estimate of 50,000 at every accepted
 tag count (96,059 at 256), so NUM_TAGS is set to 192, the accepted value
@@ -132,31 +166,40 @@ half, 50 times with reads outstanding, and loses or duplicates nothing: 4,338
 requests accepted and 4,338 reads released, 6,901 completions in 8,914 beats,
 8,066 of 8,066 release beats, error counters 0, and the shortest eng_clk
 pulse at the multiplexer is 0.501 ns. The idle standard-cell power, with the
-link up and nothing outstanding, is 4.7% of the workload's in full (2.662 of
-56.270 mW, the clock tree included), against 15%. doc/results.rst gives the
+link up and nothing outstanding, is 3.0% of the workload's in full (1.493 of
+49.045 mW, the clock tree included), against 15%. doc/results.rst gives the
 definitions, activity windows, the power of each clock branch and what each
 figure leaves out.
 
 ## Known weaknesses
 
-- The eng_clk skew has 15.5 ps of margin in full (64.5 ps). About 40 ps of it
-  is the 5% derate on the path that every sink shares, since the measurement
-  takes no credit for the common path. The layout's global routing has one
-  spot at 100% of what detailed routing can fill, so a later placement change
-  can bring back an edge or two of overflow.
+- The eng_clk skew has 7.7 ps of margin in full (72.3 ps). The late arrivals
+  spread over 28.8 ps, mostly between leaf-gated slices of the bank array and
+  the release, and the rest is the 5% derate on the path that every sink
+  shares, since the measurement takes no credit for the common path. The
+  same flow with the measured cell growth (1.125) gave 76.8 ps, so a small
+  change of the placement can take most of the margin (runs/leaf_gate_tree.rst).
+- Global routing ends with one track over the capacity of one M6 edge, where
+  write data of banks 4 to 7 crosses the south-east bank row. The detailed
+  router clears it with no violation, but the layout no longer reaches
+  detailed routing with no overflow, as release 1.1 did.
 - In full, read strictly against half a lnk5_clk period, the timer's low phase
-  at the register clock pins (475.1 ps slow, 484.5 ps fast) is 24.9 ps short
+  at the register clock pins (476.3 ps slow, 485.0 ps fast) is 23.7 ps short
   of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
-- One mutant survives the bench: a read data retire select of the bank array
-  stuck at 0 at entry 3 of its end queue, which `make proof-bank-queue`
-  proves is never used (runs/bank_queue_proof.rst). The same proof shows that
-  entry 2 is used, so three of the four entries can be used, at most two at
-  once. Three others of the release 1.0 draw, an extra bank
-  read, a bank chip enable stuck at 1 and the scoreboard's clock gate held
-  open, are caught by the bench's checks of the macro enables, the macro clock
-  stop and the timeout after idle (runs/bench_power_checks.rst).
+- Three mutants of the draw on the release 1.2 RTL survive the bench, which
+  is held unchanged in this release (runs/release_1_2.rst). The enable of the
+  first slice of the counter snapshot stuck at 1 (the snapshot then follows
+  the counters between a capture and the fabric's copy) is missed because the
+  bench reads no counter while events arrive during a handshake round. The
+  second-place hit of stream 2 stuck at 1 in the logic of its retire bit is
+  missed because no error read of stream 2 sits in second place when another
+  slot ends. The release's wake inverted in the stream lists' root-gate wake
+  keeps that gate open in idle, which the sign-off bench cannot see;
+  `make gate-sim-rtl` on that mutant fails all ten runs
+  (tests/cases/cre_wake_lst_release_inverted.sed). The survivor of entry 3 of
+  the end queue is gone with the entry.
 - In a pause before a rate switch with reads outstanding no root gate closes,
   because the scoreboard's live tags and the stream lists' heads hold their
   wakes. Only an idle engine has its gates closed.
@@ -165,14 +208,19 @@ figure leaves out.
   `make proof-tag-alloc` and `make proof-stream-lists` prove in CI that every
   array access that takes effect uses a tag below NUM_TAGS, but the second
   proof assumes that a refill follows only a link written since reset, which
-  holds while the allocator never hands out a tag that is still in a list.
-  That assumption is not proved: an induction over the allocator, the lists
-  and the release together stayed undecided (runs/stream_lists_proof.rst), so
-  the equivalence job's treatment of unknown values rests on the proofs and
-  that one assumption.
+  holds while the allocator never hands out a tag that is still in a list,
+  and it holds `scan_en` at 0, since a head loaded under the test enable takes
+  an unbounded tag. The first assumption is not proved: an induction over the
+  allocator, the lists and the release together stayed undecided
+  (runs/stream_lists_proof.rst), so the equivalence job's treatment of unknown
+  values rests on the proofs and that assumption.
 - The bank array proof and the release's rule on bank reads are proved on
   each unit alone, and the stream lists proof on the lists, the scoreboard and
   the bank array one at a time, each with the others' proved outputs assumed.
+  The proofs have one clock, so each group behind leaf gates is modelled as a
+  register that loads with its enable or `scan_en` (formal/cre_gated_reg.v);
+  that the gate cell acts so is taken from its Liberty function and not proved
+  by the project.
 - The enables of the clock multiplexer are timed by data checks at the AO22,
   because the timer infers no clock gating check on an AND-OR whose two
   halves carry a clock each (runs/clk_mux_timing.rst). The synchronizers of
@@ -184,8 +232,18 @@ figure leaves out.
   release gates.
 - The timing models leave the 5% derate off their delay arcs, so the chip must
   derate the cre instance's cell delays (doc/integration.rst).
-- The ingress input registers load only with `cpl_valid`. Synthesis maps that
-  to hold multiplexers, since leaf clock gating is not turned on.
+- The timing models of release 1.2 differ from the flat layout by more than
+  the 2 ps of `make views` on the setup of `req_valid`, `req_stream[3]`,
+  `rel_ready` and `ahb_hwdata[0]`, in five of the six views. On `rel_ready`
+  the model asks 7.4 ps (slow) and 4.0 ps (fast) less setup than the layout
+  needs. The flat paths end at registers without leaf gates and the leaf
+  gates' enable checks have 169 ps of slack or more, and the cause was not
+  found (signoff/pending).
+- The RTL's leaf gate wrapper holds `ICGx2_ASAP7_75t_SL`, and the layout
+  swaps every leaf gate to `ICGx4_ASAP7_75t_SL` before the clock tree, since
+  the smaller cell misses the clock slew limit at a full slice. The tree
+  builder then puts one buffer behind each leaf gate, so a gated slice has a
+  gate and a buffer where an ungated one has a leaf buffer.
 - The power grid adds M7 straps between the M5/M6 and M8/M9 layers of the
   plan, because M6 and M8 run the same way in ASAP7. The IR drop is computed
   with ideal supplies at the 20 pin shapes of each rail on M9.
@@ -195,7 +253,7 @@ figure leaves out.
 - The ASAP7 kit has no antenna rules and no LVS deck; the sign-off command
   traces the GDS's metal to the cells' pins instead, and the SRAMs are black
   boxes with abstract, typical-only timing, so every path through them is an
-  estimate. The DRC deck ran on 166 of the die's 828 windows.
+  estimate. The DRC deck ran on 154 of the die's 770 windows.
 - The platform has one RC corner, so the slow and fast SPEF views are the same
   extraction under two names.
 - No metal fill is added: the platform has no fill rules for it.
