@@ -27,9 +27,15 @@ set clocks [dict get [dict create \
 set conditional_arcs "the shortest path passes an AO32x1 whose arcs have conditions: the layout tool, which\
  writes the model, takes the fastest conditional arc on the early side and the sign-off timer the unconditional\
  one, so the model asks more hold of the top"
+set late_conditional_arcs "the longest path passes an AO32x1 or OA332x1 whose arcs have conditions: the layout\
+ tool, which writes the model, takes a slower conditional arc on the late side than the sign-off timer (OA332x1\
+ 82.1 against 70.9 ps on the path from req_valid at the slow corner), so the model asks more setup of the top"
 set explained [list \
   [list cpl_valid hold 0 6 AO32x1_* $conditional_arcs] \
-  [list ahb_hresetn hold 0 6 AO32x1_* $conditional_arcs]]
+  [list ahb_hresetn hold 0 6 AO32x1_* $conditional_arcs] \
+  [list req_valid setup 0 12 OA332x1_* $late_conditional_arcs] \
+  [list {req_stream[3]} setup 0 12 OA332x1_* $late_conditional_arcs] \
+  [list {ahb_hwdata[0]} setup 0 12 AO32x1_* $late_conditional_arcs]]
 
 # the routed netlist with its parasitics and the mode's constraints
 if {$side eq "flat"} {
