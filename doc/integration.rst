@@ -241,108 +241,112 @@ the clock edge at the pin, and a negative setup allows the input to arrive
 after the edge. Late and early are the clock-to-output in ps. No compared path
 passes an SRAM.
 
-===================  ======  =======  =======  ========  =======  =======  ========
-Port                 Arc     Slow                          Fast
--------------------  ------  --------------------------  --------------------------
-\                    \       Model    Flat     Diff      Model    Flat     Diff
-===================  ======  =======  =======  ========  =======  =======  ========
-``cpl_valid``        setup   86.5     86.6     -0.1      14.4     14.5     -0.1
-``cpl_valid``        hold    150.2    150.7    -0.5      110.1    110.3    -0.2
-``cpl_sop``          setup   -53.3    -53.3    +0.0      -61.9    -61.8    -0.1
-``cpl_sop``          hold    136.9    137.5    -0.6      111.2    111.4    -0.2
-``cpl_hdr[72]``      setup   -71.5    -71.4    -0.1      -72.3    -72.2    -0.1
-``cpl_hdr[72]``      hold    157.8    158.3    -0.5      120.9    121.1    -0.2
-``cpl_data[0]``      setup   -88.5    -88.5    +0.0      -79.5    -79.5    +0.0
-``cpl_data[0]``      hold    167.8    168.3    -0.5      126.6    126.9    -0.3
-``cpl_data[511]``    setup   -52.3    -52.3    +0.0      -64.8    -64.7    -0.1
-``cpl_data[511]``    hold    141.8    142.3    -0.5      122.1    122.4    -0.3
-``req_valid``        setup   142.4    131.1    +11.3 (2)  47.6     45.7     +1.9
-``req_valid``        hold    191.8    192.3    -0.5      132.7    133.0    -0.3
-``req_stream[3]``    setup   158.7    150.5    +8.2 (2)  65.7     61.1     +4.6 (2)
-``req_stream[3]``    hold    203.3    203.8    -0.5      134.8    135.0    -0.2
-``req_len[8]``       setup   -72.0    -71.9    -0.1      -70.5    -70.4    -0.1
-``req_len[8]``       hold    156.6    157.1    -0.5      123.5    123.7    -0.2
-``req_ready``        late    629.5    629.2    +0.3      358.4    358.2    +0.2
-``req_ready``        early   398.9    398.8    +0.1      240.2    240.1    +0.1
-``req_tag[0]``       late    554.0    554.5    -0.5      308.1    308.1    +0.0
-``req_tag[0]``       early   459.3    459.6    -0.3      262.5    262.5    +0.0
-``req_tag[7]``       late    569.7    570.1    -0.4      312.7    312.8    -0.1
-``req_tag[7]``       early   468.7    468.8    -0.1      267.2    267.2    +0.0
-``rel_ready``        setup   41.0     48.4     -7.4 (2)  -1.2     2.8      -4.0 (2)
-``rel_ready``        hold    178.5    179.0    -0.5      121.3    121.5    -0.2
-``rel_valid``        late    464.7    465.0    -0.3      270.9    270.8    +0.1
-``rel_valid``        early   393.1    393.2    -0.1      232.8    232.8    +0.0
-``rel_sop``          late    449.4    449.7    -0.3      258.0    258.0    +0.0
-``rel_sop``          early   375.4    375.6    -0.2      221.7    221.7    +0.0
-``rel_tag[7]``       late    428.7    429.3    -0.6      254.6    254.8    -0.2
-``rel_tag[7]``       early   359.7    360.0    -0.3      218.0    218.0    +0.0
-``rel_data[0]``      late    431.4    431.6    -0.2      254.4    254.3    +0.1
-``rel_data[0]``      early   362.5    362.6    -0.1      217.5    217.5    +0.0
-``rel_data[511]``    late    414.1    414.6    -0.5      248.3    248.4    -0.1
-``rel_data[511]``    early   348.7    348.7    +0.0      213.0    212.9    +0.1
-``ahb_hresetn``      setup   251.2    250.8    +0.4      117.1    117.0    +0.1
-``ahb_hresetn``      hold    61.2     61.0     +0.2      64.5     64.4     +0.1
-``ahb_hsel``         setup   293.7    293.6    +0.1      110.1    109.7    +0.4
-``ahb_hsel``         hold    -53.5    -53.7    +0.2      7.9      7.9      +0.0
-``ahb_haddr[2]``     setup   209.9    210.1    -0.2      61.1     61.2     -0.1
-``ahb_haddr[2]``     hold    -84.8    -85.2    +0.4      0.3      0.1      +0.2
-``ahb_hwdata[0]``    setup   190.1    182.7    +7.4 (2)  68.1     67.5     +0.6
-``ahb_hwdata[0]``    hold    3.3      3.5      -0.2      32.8     32.8     +0.0
-``ahb_hrdata[0]``    late    960.2    960.0    +0.2      528.9    528.5    +0.4
-``ahb_hrdata[0]``    early   510.3    510.7    -0.4      300.7    300.7    +0.0
-``ahb_hrdata[24]``   late    861.6    861.5    +0.1      469.4    468.9    +0.5
-``ahb_hrdata[24]``   early   561.5    561.9    -0.4      309.9    310.1    -0.2
-===================  ======  =======  =======  ========  =======  =======  ========
+===================  ======  =======  =======  =========  =======  =======  =========
+Port                 Arc     Slow                           Fast
+-------------------  ------  ---------------------------  ---------------------------
+\                    \       Model    Flat     Diff       Model    Flat     Diff
+===================  ======  =======  =======  =========  =======  =======  =========
+``cpl_valid``        setup   86.5     86.6     -0.1       14.4     14.5     -0.1
+``cpl_valid``        hold    150.2    150.7    -0.5       110.1    110.3    -0.2
+``cpl_sop``          setup   -53.3    -53.3    +0.0       -61.9    -61.8    -0.1
+``cpl_sop``          hold    136.9    137.5    -0.6       111.2    111.4    -0.2
+``cpl_hdr[72]``      setup   -71.5    -71.4    -0.1       -72.3    -72.2    -0.1
+``cpl_hdr[72]``      hold    157.8    158.3    -0.5       120.9    121.1    -0.2
+``cpl_data[0]``      setup   -88.5    -88.5    +0.0       -79.5    -79.5    +0.0
+``cpl_data[0]``      hold    167.8    168.3    -0.5       126.6    126.9    -0.3
+``cpl_data[511]``    setup   -52.3    -52.3    +0.0       -64.8    -64.7    -0.1
+``cpl_data[511]``    hold    141.8    142.3    -0.5       122.1    122.4    -0.3
+``req_valid``        setup   142.4    131.1    +11.3 (1)  47.6     45.7     +1.9
+``req_valid``        hold    191.8    192.3    -0.5       132.7    133.0    -0.3
+``req_stream[3]``    setup   158.7    150.5    +8.2 (1)   65.7     61.1     +4.6 (1)
+``req_stream[3]``    hold    203.3    203.8    -0.5       134.8    135.0    -0.2
+``req_len[8]``       setup   -72.0    -71.9    -0.1       -70.5    -70.4    -0.1
+``req_len[8]``       hold    156.6    157.1    -0.5       123.5    123.7    -0.2
+``req_ready``        late    629.5    629.2    +0.3       358.4    358.2    +0.2
+``req_ready``        early   398.9    398.8    +0.1       240.2    240.1    +0.1
+``req_tag[0]``       late    554.0    554.5    -0.5       308.1    308.1    +0.0
+``req_tag[0]``       early   459.3    459.6    -0.3       262.5    262.5    +0.0
+``req_tag[7]``       late    569.7    570.1    -0.4       312.7    312.8    -0.1
+``req_tag[7]``       early   468.7    468.8    -0.1       267.2    267.2    +0.0
+``rel_ready``        setup   41.0     48.4     -7.4 (2)   -1.2     2.8      -4.0 (2)
+``rel_ready``        hold    178.5    179.0    -0.5       121.3    121.5    -0.2
+``rel_valid``        late    464.7    465.0    -0.3       270.9    270.8    +0.1
+``rel_valid``        early   393.1    393.2    -0.1       232.8    232.8    +0.0
+``rel_sop``          late    449.4    449.7    -0.3       258.0    258.0    +0.0
+``rel_sop``          early   375.4    375.6    -0.2       221.7    221.7    +0.0
+``rel_tag[7]``       late    428.7    429.3    -0.6       254.6    254.8    -0.2
+``rel_tag[7]``       early   359.7    360.0    -0.3       218.0    218.0    +0.0
+``rel_data[0]``      late    431.4    431.6    -0.2       254.4    254.3    +0.1
+``rel_data[0]``      early   362.5    362.6    -0.1       217.5    217.5    +0.0
+``rel_data[511]``    late    414.1    414.6    -0.5       248.3    248.4    -0.1
+``rel_data[511]``    early   348.7    348.7    +0.0       213.0    212.9    +0.1
+``ahb_hresetn``      setup   251.2    250.8    +0.4       117.1    117.0    +0.1
+``ahb_hresetn``      hold    61.2     61.0     +0.2       64.5     64.4     +0.1
+``ahb_hsel``         setup   293.7    293.6    +0.1       110.1    109.7    +0.4
+``ahb_hsel``         hold    -53.5    -53.7    +0.2       7.9      7.9      +0.0
+``ahb_haddr[2]``     setup   209.9    210.1    -0.2       61.1     61.2     -0.1
+``ahb_haddr[2]``     hold    -84.8    -85.2    +0.4       0.3      0.1      +0.2
+``ahb_hwdata[0]``    setup   190.1    182.7    +7.4 (1)   68.1     67.5     +0.6
+``ahb_hwdata[0]``    hold    3.3      3.5      -0.2       32.8     32.8     +0.0
+``ahb_hrdata[0]``    late    960.2    960.0    +0.2       528.9    528.5    +0.4
+``ahb_hrdata[0]``    early   510.3    510.7    -0.4       300.7    300.7    +0.0
+``ahb_hrdata[24]``   late    861.6    861.5    +0.1       469.4    468.9    +0.5
+``ahb_hrdata[24]``   early   561.5    561.9    -0.4       309.9    310.1    -0.2
+===================  ======  =======  =======  =========  =======  =======  =========
 
 (1) The check accepts a difference of 0 to 6 ps on the hold of ``cpl_valid``
 and ``ahb_hresetn`` where the flat path passes an AO32x1 whose arcs have
 conditions: the layout tool, which writes the model, takes the fastest
 conditional arc on the early side, and the sign-off timer the unconditional
 one, so the model would ask more hold of the top than the layout needs. On
-the layout of release 1.2 neither row differs by more than 2 ps.
+the layout of release 1.2 neither row differs by more than 2 ps. The check
+also accepts 0 to 12 ps more setup in the model for ``req_valid`` and
+``req_stream[3]`` where the flat path passes an OA332x1, and
+for ``ahb_hwdata[0]`` where it passes an AO32x1. These cells' arcs have
+conditions too, and on the late side the layout tool takes a slower one than
+the sign-off timer: on the path from ``req_valid`` to
+``u_tag_alloc.limit_ok`` the OA332x1 takes 82.1 ps in the layout tool's timer
+against 70.9 ps in the sign-off timer, and the AO32x1 on the path from
+``ahb_hwdata[0]`` 67.2 against 58.1 ps. The difference is on the safe side.
 
-(2) The setup of ``req_valid``, ``req_stream[3]``, ``rel_ready`` and
-``ahb_hwdata[0]`` differs by more than 2 ps, so ``make views`` fails on this
-layout: in full by +11.3, +8.2, -7.4 and +7.4 ps at the slow corner and by
-+4.6 and -4.0 ps (``req_stream[3]``, ``rel_ready``) at the fast corner, in
-half by the same amounts, and in shift by +11.0 ps on ``req_valid``. The flat
-paths of these figures end at registers without leaf gates, and the clock
-gating checks of the leaf gates that these ports reach have 169 ps of slack
-or more in the flat timing, so those checks are not what the model has. The
-cause was not found. Until it is, the top must add 7.4 ps at the slow corner
-and 4.0 ps at the fast corner to the setup that the models give for
-``rel_ready``, where the model is the less demanding, and it may take the
-flat figures for the other three.
+(2) The setup of ``rel_ready`` in full and half is 7.4 ps less in the model
+than in the flat layout at the slow corner and 4.0 ps less at the fast corner,
+so ``make views`` fails on this layout. The flat path ends at
+``u_release.skid_count[1]``, without a leaf gate, and the layout tool's own
+timer gives that path within 0.6 ps of the sign-off timer, so the difference
+arises where the model is written. The cause was not found. The top must add
+7.4 ps at the slow corner and 4.0 ps at the fast corner to the setup that the
+models give for ``rel_ready``, where the model is the less demanding.
 
 In shift the scan ports are compared against ``scan_clk``, with one port of
 each functional interface.
 
-===================  ======  =======  =======  ========  =======  =======  ========
-Port                 Arc     Slow                          Fast
--------------------  ------  --------------------------  --------------------------
-\                    \       Model    Flat     Diff      Model    Flat     Diff
-===================  ======  =======  =======  ========  =======  =======  ========
-``scan_en``          setup   1108.3   1108.8   -0.5      511.9    512.0    -0.1
-``scan_en``          hold    156.0    156.3    -0.3      109.3    109.5    -0.2
-``scan_in[0]``       setup   -61.9    -61.6    -0.3      -67.6    -67.5    -0.1
-``scan_in[0]``       hold    163.9    164.2    -0.3      121.9    122.0    -0.1
-``scan_in[7]``       setup   -19.0    -18.6    -0.4      -44.7    -44.5    -0.2
-``scan_in[7]``       hold    121.0    121.4    -0.4      102.1    102.3    -0.2
-``scan_out[0]``      late    476.9    477.5    -0.6      297.5    297.4    +0.1
-``scan_out[0]``      early   408.6    408.5    +0.1      257.5    257.4    +0.1
-``scan_out[7]``      late    435.5    435.6    -0.1      272.0    271.8    +0.2
-``scan_out[7]``      early   366.9    366.9    +0.0      232.1    232.0    +0.1
-``cpl_valid``        setup   83.8     84.1     -0.3      7.9      8.1      -0.2
-``cpl_valid``        hold    152.4    152.6    -0.2      116.9    117.0    -0.1
-``req_valid``        setup   139.7    128.7    +11.0 (2)  41.2     39.3     +1.9
-``req_valid``        hold    193.9    194.2    -0.3      139.6    139.6    +0.0
-``rel_valid``        late    466.8    466.9    -0.1      277.8    277.5    +0.3
-``rel_valid``        early   395.9    395.7    +0.2      239.1    239.1    +0.0
-``ahb_hsel``         setup   286.1    286.1    +0.0      105.3    105.0    +0.3
-``ahb_hsel``         hold    -44.2    -44.6    +0.4      13.9     13.7     +0.2
-``ahb_hrdata[0]``    late    969.5    969.0    +0.5      534.8    534.3    +0.5
-``ahb_hrdata[0]``    early   518.0    518.2    -0.2      305.5    305.4    +0.1
-===================  ======  =======  =======  ========  =======  =======  ========
+===================  ======  =======  =======  =========  =======  =======  =========
+Port                 Arc     Slow                           Fast
+-------------------  ------  ---------------------------  ---------------------------
+\                    \       Model    Flat     Diff       Model    Flat     Diff
+===================  ======  =======  =======  =========  =======  =======  =========
+``scan_en``          setup   1108.3   1108.8   -0.5       511.9    512.0    -0.1
+``scan_en``          hold    156.0    156.3    -0.3       109.3    109.5    -0.2
+``scan_in[0]``       setup   -61.9    -61.6    -0.3       -67.6    -67.5    -0.1
+``scan_in[0]``       hold    163.9    164.2    -0.3       121.9    122.0    -0.1
+``scan_in[7]``       setup   -19.0    -18.6    -0.4       -44.7    -44.5    -0.2
+``scan_in[7]``       hold    121.0    121.4    -0.4       102.1    102.3    -0.2
+``scan_out[0]``      late    476.9    477.5    -0.6       297.5    297.4    +0.1
+``scan_out[0]``      early   408.6    408.5    +0.1       257.5    257.4    +0.1
+``scan_out[7]``      late    435.5    435.6    -0.1       272.0    271.8    +0.2
+``scan_out[7]``      early   366.9    366.9    +0.0       232.1    232.0    +0.1
+``cpl_valid``        setup   83.8     84.1     -0.3       7.9      8.1      -0.2
+``cpl_valid``        hold    152.4    152.6    -0.2       116.9    117.0    -0.1
+``req_valid``        setup   139.7    128.7    +11.0 (1)  41.2     39.3     +1.9
+``req_valid``        hold    193.9    194.2    -0.3       139.6    139.6    +0.0
+``rel_valid``        late    466.8    466.9    -0.1       277.8    277.5    +0.3
+``rel_valid``        early   395.9    395.7    +0.2       239.1    239.1    +0.0
+``ahb_hsel``         setup   286.1    286.1    +0.0       105.3    105.0    +0.3
+``ahb_hsel``         hold    -44.2    -44.6    +0.4       13.9     13.7     +0.2
+``ahb_hrdata[0]``    late    969.5    969.0    +0.5       534.8    534.3    +0.5
+``ahb_hrdata[0]``    early   518.0    518.2    -0.2       305.5    305.4    +0.1
+===================  ======  =======  =======  =========  =======  =======  =========
 
 Half mode compares the same 46 figures as full against ``lnk4_clk``. Its
 largest difference outside the explained rows is 1.9 ps (``cpl_valid`` hold,

@@ -183,15 +183,19 @@ Not run or open
      fab_clk   ahb_hwdata[0]  setup     190.1    182.7    +7.4  FAIL
      FAIL cre_full_ss: 4 of 46 figures differ from the flat layout by more than 2 ps
 
-  The flat paths of these figures end at ``u_tag_alloc.limit_ok``,
-  ``u_release.skid_count[1]`` and ``u_regs.stream_en_q[1]``, registers
-  without leaf gates, and the clock gating checks of the leaf gates behind
-  ``req_valid`` and ``rel_ready`` have 300.2 and 169.1 ps of slack in the
-  flat timing. Release 1.1's models agreed within 0.5 ps on the same ports,
-  so the leaf gates are the likely cause, but how the model writer arrives
-  at its figures was not found. The item stands in signoff/pending, and
+  The layout tool's own timer on the same layout gives three of them: an
+  OA332x1 on the paths from ``req_valid`` and ``req_stream[3]`` takes 82.1
+  and 72.3 ps there against 70.9 and 64.2 ps in the sign-off timer, and an
+  AO32x1 on the path from ``ahb_hwdata[0]`` 67.2 against 58.1 ps, from the
+  cells' conditional arcs. That is on the safe side, like the AO32x1 hold
+  case that the comparison already accepted, so ``flow/compare_views.tcl``
+  now accepts 0 to 12 ps more setup on those three ports where the flat path
+  passes such a cell. With it, four sessions still fail, on ``rel_ready``
+  alone (-7.4 ps slow, -4.0 ps fast, in full and half). There the layout
+  tool's timer gives the path to ``u_release.skid_count[1]`` within 0.6 ps of
+  the sign-off timer, so the difference arises in the model writer, and the
+  cause was not found. The item stands in signoff/pending, and
   doc/integration.rst gives the margin for the top.
-
 * Global routing ends with one track over the capacity of one M6 edge
   (runs/leaf_gate_tree.rst). The detailed router clears it.
 * No ECO was needed: the routed layout met every mode at every corner, so the

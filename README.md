@@ -46,11 +46,11 @@ release` from a clean checkout is the last step of the release and is
 recorded there. The previous release is 1.1, commit c1163bb.
 
 The pending list [signoff/pending](signoff/pending) holds one row of the
-project's own checks: `make views` fails, because the timing models differ
-from the flat layout by more than 2 ps on the setup of four ports (up to
-+11.3 ps, and -7.4 ps on `rel_ready`, where the model is the less demanding).
-The cause was not found, and doc/integration.rst gives the margin that the
-top must add. The sign-off command does not judge the views.
+project's own checks: `make views` fails, because the timing models ask
+7.4 ps (slow) and 4.0 ps (fast) less setup for `rel_ready` than the flat
+layout in full and half, more than the 2 ps that the comparison allows. The
+cause was not found, and doc/integration.rst gives the margin that the top
+must add. The sign-off command does not judge the views.
 
 What is closed: every mode (full, half, shift) at the slow, typical and fast
 corners, every target of the table below and both results of the
@@ -59,8 +59,8 @@ layout (`make views`). The cell count is far above the requirements' figure of a
 50,000, for the reason given below the table, and the known weaknesses below
 stand. Four of them are new in this release: three mutants of the new draw
 survive the held bench, the stream lists' proof holds `scan_en` at 0, the
-skew has 7.7 ps of margin, and the timing models miss the flat layout on four
-ports.
+skew has 7.7 ps of margin, and the timing models miss the flat layout on
+`rel_ready`.
 
 `make ci` on a clean clone of commit c4bddba passed all eight steps in 18 min
 3 s, with the sign-off run of that commit beside it.
@@ -232,13 +232,15 @@ figure leaves out.
   release gates.
 - The timing models leave the 5% derate off their delay arcs, so the chip must
   derate the cre instance's cell delays (doc/integration.rst).
-- The timing models of release 1.2 differ from the flat layout by more than
-  the 2 ps of `make views` on the setup of `req_valid`, `req_stream[3]`,
-  `rel_ready` and `ahb_hwdata[0]`, in five of the six views. On `rel_ready`
-  the model asks 7.4 ps (slow) and 4.0 ps (fast) less setup than the layout
-  needs. The flat paths end at registers without leaf gates and the leaf
-  gates' enable checks have 169 ps of slack or more, and the cause was not
-  found (signoff/pending).
+- The timing models of release 1.2 ask 7.4 ps (slow) and 4.0 ps (fast) less
+  setup for `rel_ready` than the layout needs, in full and half, so `make
+  views` fails in four of its six comparisons. The layout tool's own timer
+  agrees with the flat layout on that path, so the difference arises where
+  the model is written, and its cause was not found (signoff/pending). Three
+  more ports (`req_valid`, `req_stream[3]`, `ahb_hwdata[0]`) get up to
+  11.3 ps more setup in the models than the layout needs, from the
+  conditional arcs of OA332x1 and AO32x1 cells, which the comparison accepts
+  as on the safe side.
 - The RTL's leaf gate wrapper holds `ICGx2_ASAP7_75t_SL`, and the layout
   swaps every leaf gate to `ICGx4_ASAP7_75t_SL` before the clock tree, since
   the smaller cell misses the clock slew limit at a full slice. The tree
