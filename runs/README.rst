@@ -31,6 +31,7 @@ routed cell area (macros apart) for the routed rows.
    release 1.2 gated RTL fcf02ea, 192, synthesis, n/a, n/a, n/a, n/a, n/a, n/a, "34,833 (77,321)"
    leaf gates as synthesized (ICGx2), 192, routed (own measure only), n/a, n/a, n/a, n/a, 1 track, 0, n/a
    record run c4bddba (release 1.2 layout), 192, routed (sign-off with --record), +89.0, 0, +334.4, "+8.3 (FF)", 1 track, 0, "15,247 (92,360)"
+   release 1.2 53344a8 (clean checkout), 192, routed (sign-off with the release bars), +89.0, 0, +334.4, "+8.3 (FF)", 1 track, 0, "15,247 (92,360)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -76,8 +77,9 @@ Records
   record run and the layout compared with release 1.0's.
 - leaf_gate_tree.rst: the floorplan of the gated RTL and the clock tree
   trials with leaf gates.
-- release_1_2.rst: the record run of release 1.2, its figures against release
-  1.1 and the mutants that survive the held bench.
+- release_1_2.rst: the record run and ``make release`` of release 1.2, its
+  figures against release 1.1, the mutants that survive the held bench and
+  the timing models' miss on ``rel_ready``.
 - bench_power_checks.rst: the bench's checks of the macro enables, the macro
   clock stop and the timeout after idle, and the three mutants they catch.
 - root_gates.rst: the root-gate monitor beside the bench's runs, the closing

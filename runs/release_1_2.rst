@@ -153,6 +153,47 @@ known weakness of the README:
 
 The survivor of release 1.1, entry 3 of the end queue, went with the entry.
 
+Release run
+-----------
+
+``make release THREADS=8`` ran in a clean clone of commit 53344a8, with
+``build/`` a link to an empty folder, in 84 minutes. It built the layout from
+the RTL to GDS: the synthesized netlist, the final DEF and the final netlist
+are byte for byte those of the record run, and the GDS differs only in dates,
+since a comparison of its 17,016,299 records found 280 library and structure
+headers apart and nothing else. The sign-off command ran with the release
+bars::
+
+   PASS  bench        16 of 16 items passed, 500 s
+   PASS  slack        54 of 54 items passed, 751 s
+   PASS  gatesim      20 of 20 items passed, 1462 s
+   PASS  routing      5 of 5 items passed, 2140 s
+   PASS  drc          3 of 3 items passed, 2388 s
+   PASS  mutants      2 of 2 items passed, 2468 s
+   PASS  clocks       21 of 21 items passed, 2604 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       52 of 52 items passed, 0 s
+   SIGNOFF PASS cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project checks then passed (``8 passed, 0 failed``), with the figures of
+the record run, and so did the 1 us run and the models::
+
+   PASS: throughput 100.0% at 1 us of read latency with NUM_TAGS 256
+   PASS cre_msg: 95164 states, 2165052 rules fired in 6s. (6 s wall, 2 threads)
+   PASS cre_pipe: 7101102 states, 28791989 rules fired in 95s. (96 s wall, 2 threads)
+
+``make views`` wrote every view and passed every check of the views' files,
+models and constraints, and failed the models' comparison at its first
+session on the open item of the pending list::
+
+   lnk5_clk  rel_ready      setup      41.0     48.4    -7.4  FAIL
+   FAIL cre_full_ss: 1 of 46 figures differ from the flat layout by more than 2 ps
+   release: 3 passed, 1 failed
+
+The same comparison with ``make -k`` on the record run's layout fails the
+full and half sessions at both corners on ``rel_ready`` alone and passes the
+shift sessions.
+
 Project checks
 --------------
 
@@ -200,5 +241,5 @@ Not run or open
   (runs/leaf_gate_tree.rst). The detailed router clears it.
 * No ECO was needed: the routed layout met every mode at every corner, so the
   scripted repair after routing had nothing to do.
-* ``make model`` was not run for this record, since no protocol changed; the
-  release runs it.
+* ``make model`` was not run for the record, since no protocol changed; it
+  passed in the release run.

@@ -37,13 +37,19 @@ unchanged and passes. The outline follows from the new cell area at 53% and
 layout flow changed after it in the leaf gates' size and the lockup latches'
 leaves (runs/leaf_gate_tree.rst).
 
-**The layout of release 1.2 is signed off at commit c4bddba.** `make signoff`
-there built the layout to GDS and ran the whole sign-off run with `--record`,
-which gave **SIGNOFF PASS** (28 checks, goals 2 of 2), and then every project
-check (`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
-`check-clk-mux`, `measure`), all passing (runs/release_1_2.rst). `make
-release` from a clean checkout is the last step of the release and is
-recorded there. The previous release is 1.1, commit c1163bb.
+**Release 1.2 is commit 53344a8, and the design is signed off there.**
+`make release` from a clean checkout of that commit, with an empty build
+folder, built the layout to GDS and ran the sign-off command with the release
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 52 of
+52), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
+`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, and
+`tb/run_1us_256.sh` and `make model`, both passing. Its `make views` wrote
+every view but failed the timing models' comparison on `rel_ready`, the one
+open item below, so the release counted 3 steps passed and 1 failed
+(runs/release_1_2.rst). Its netlists and DEF are byte for byte those of the
+record run at commit c4bddba, and its GDS differs only in header dates. The
+previous release is 1.1, commit c1163bb. The RTL freeze of release 1.2 is
+commit fcf02ea.
 
 The pending list [signoff/pending](signoff/pending) holds one row of the
 project's own checks: `make views` fails, because the timing models ask
@@ -67,7 +73,8 @@ skew has 7.7 ps of margin, and the timing models miss the flat layout on
 
 Figures come from `make signoff` at commit c4bddba (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
-another run.
+another run. `make release` at commit 53344a8 gave the same figures on the
+same layout (the record check passed 52 of 52).
 
 ### Release 1.2 against release 1.1
 
@@ -106,7 +113,7 @@ reasons.
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | sign-off `bench`, `test=b2b` |
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
-| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` at commit 06b080c |
+| Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/release_1_2.rst) |
 | Coverage of lines and branches | 90% | 100% (773 lines, 332 branches) | sign-off `coverage` |
 | Setup, full, SS / TT / FF | >= 0 | +89.0 / +186.2 / +236.4 ps | sign-off `slack` |
@@ -143,7 +150,7 @@ reasons.
 | Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
 | Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with two assumptions left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
 | Bank array end queue of three entries: an arriving end finds a free entry, at most two ends held | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
-| Protocol models | no error | both pass (95,164 and 7,101,102 states) | `make model` in release 1.1 (no protocol change) |
+| Protocol models | no error | both pass (95,164 and 7,101,102 states) | `make model` in the release |
 
 The worst path of each mode is in runs/worst_paths.rst. The timer's eng_clk
 phases after the tree, which the zero-delay simulation cannot show, are in
