@@ -30,7 +30,7 @@ SLOW_LIBS := $(foreach vt,$(CRE_VTS),$(foreach group,AO OA INVBUF SIMPLE,$(wildc
   $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_256x32.lib
 SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(CRE_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* FAx1_*
 
 GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr

@@ -17,8 +17,9 @@ VIEW_FILES := $(addprefix $(VIEWS)/cre.,gds lef v) $(VIEWS)/cre_ss.spef $(VIEWS)
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/cre_$(mode).sdc) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/cre_$(mode)_ss.lib $(VIEWS)/cre_$(mode)_ff.lib)
 VIEW_COMPARES := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/compare_$(mode)_$(corner).pass))
+VIEW_BAD_COMPARE := $(VIEWS_WORK)/compare_bad_full_ss.pass
 VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/model_$(mode)_$(corner).pass $(VIEWS_WORK)/sdc_$(mode)_$(corner).pass)) \
-  $(VIEW_COMPARES)
+  $(VIEW_COMPARES) $(VIEW_BAD_COMPARE)
 
 # a model figure may differ from the flat layout's by this much (ps) before it needs an explanation
 COMPARE_TOLERANCE := 2
@@ -42,10 +43,11 @@ views:
 	done; \
 	if [ $$status -eq 0 ] && [ $$missing -eq 0 ]; then \
 	  cat $(VIEWS_WORK)/pins.txt; \
-	  grep -h -E '^(PASS|clock-to-output)' $(patsubst %.pass,%.log,$(filter-out $(VIEW_COMPARES),$(VIEW_CHECKS))); \
+	  grep -h -E '^(PASS|clock-to-output)' $(patsubst %.pass,%.log,$(filter-out $(VIEW_COMPARES) $(VIEW_BAD_COMPARE),$(VIEW_CHECKS))); \
 	  grep -H '^mean arrival' $(VIEW_FLAT_FIGURES:.txt=.log) | sed 's|^.*/||'; \
 	  for check in $(VIEW_COMPARES); do echo "== $$(basename $$check .pass), tolerance $(COMPARE_TOLERANCE) ps"; \
 	    grep -v ' figures of the model side' $${check%.pass}.log; done; \
+	  echo "== the comparison on a bad model"; grep -E '^lnk5_clk +rel_ready +setup|^FAIL' $(VIEW_BAD_COMPARE:.pass=.log); \
 	  echo "views: every file written and every check passed after $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "views: FAIL, make exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; \
@@ -108,11 +110,11 @@ $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 	@if grep -q set_driving_cell $@; then echo "$@ keeps a driving cell"; rm -f $@; exit 1; fi
 
 # timing models, one corner per session, since with both loaded the fast model takes the slow clock-to-output
-$(VIEWS)/cre_%_ss.lib: $(FINAL_DEF) $(MODEL_SDC) flow/write_views.tcl
-	$(call view_session,lib,slow,VIEW_SDC=$(VIEWS_WORK)/constraints/cre_$*.sdc VIEW_LIBRARY=cre_$*_ss,$(VIEWS_WORK)/lib_$*_ss.log)
+$(VIEWS)/cre_%_ss.lib: $(FINAL_DEF) $(MODEL_SDC) flow/write_views.tcl tools/views_timing.tcl
+	$(call view_session,lib,slow,VIEW_SDC=$(VIEWS_WORK)/constraints/cre_$*.sdc VIEW_LIBRARY=cre_$*_ss VIEW_TIMING=tools/views_timing.tcl,$(VIEWS_WORK)/lib_$*_ss.log)
 
-$(VIEWS)/cre_%_ff.lib: $(FINAL_DEF) $(MODEL_SDC) flow/write_views.tcl
-	$(call view_session,lib,fast,VIEW_SDC=$(VIEWS_WORK)/constraints/cre_$*.sdc VIEW_LIBRARY=cre_$*_ff,$(VIEWS_WORK)/lib_$*_ff.log)
+$(VIEWS)/cre_%_ff.lib: $(FINAL_DEF) $(MODEL_SDC) flow/write_views.tcl tools/views_timing.tcl
+	$(call view_session,lib,fast,VIEW_SDC=$(VIEWS_WORK)/constraints/cre_$*.sdc VIEW_LIBRARY=cre_$*_ff VIEW_TIMING=tools/views_timing.tcl,$(VIEWS_WORK)/lib_$*_ff.log)
 
 # each model against the ports, with the fast one's clock-to-output below the slow one's
 define model_check
@@ -189,3 +191,20 @@ $(VIEWS_WORK)/compare_%_ss.pass: $(VIEWS)/cre_%_ss.lib $(VIEWS_WORK)/flat_%_ss.t
 
 $(VIEWS_WORK)/compare_%_ff.pass: $(VIEWS)/cre_%_ff.lib $(VIEWS_WORK)/flat_%_ff.txt flow/compare_views.tcl cre-force
 	$(call compare_check,ff)
+
+# the comparison seen to fail: a copy of the full-rate slow model whose rel_ready setup asks 7 ps less must fail on
+# that figure alone
+VIEW_BAD_MODEL := $(VIEWS_WORK)/bad/cre_full_ss.lib
+
+$(VIEW_BAD_COMPARE): $(VIEWS)/cre_full_ss.lib $(VIEWS_WORK)/flat_full_ss.txt flow/compare_views.tcl \
+  tests/cases/model_rel_ready_setup_less.awk cre-force
+	@rm -f $@
+	@mkdir -p $(dir $(VIEW_BAD_MODEL))
+	@awk -f tests/cases/model_rel_ready_setup_less.awk $< > $(VIEW_BAD_MODEL) || { echo "$(@F:.pass=): no bad model"; exit 1; }
+	@COMPARE_SIDE=model COMPARE_MODE=full COMPARE_MODEL=$(VIEW_BAD_MODEL) COMPARE_FIGURES=$(dir $(VIEW_BAD_MODEL))model_figures_full_ss.txt \
+	  COMPARE_FLAT_FIGURES=$(VIEWS_WORK)/flat_full_ss.txt COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+	  $(STA) -no_splash -threads 1 -exit flow/compare_views.tcl > $(@:.pass=.log) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || grep -q '^Error' $(@:.pass=.log) || ! grep -qE '^lnk5_clk +rel_ready +setup .*FAIL' $(@:.pass=.log) \
+	  || ! grep -qE '^FAIL cre_full_ss: 1 of ' $(@:.pass=.log); then \
+	  echo "$(@F:.pass=): the comparison did not fail on rel_ready alone, log $(@:.pass=.log)"; exit 1; fi
+	@touch $@
