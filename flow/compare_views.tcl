@@ -22,21 +22,6 @@ set clocks [dict get [dict create \
   half [list [list lnk4_clk 2000 $engine_ports] [list fab_clk 2500 $fabric_ports]] \
   shift [list [list scan_clk 10000 $scan_ports]]] $mode]
 
-# differences that are understood: port, arc, the range of model less flat in ps, a cell that the flat path must
-# pass for the cause to hold, and the cause
-set conditional_arcs "the shortest path passes an AO32x1 whose arcs have conditions: the layout tool, which\
- writes the model, takes the fastest conditional arc on the early side and the sign-off timer the unconditional\
- one, so the model asks more hold of the top"
-set late_conditional_arcs "the longest path passes an AO32x1 or OA332x1 whose arcs have conditions: the layout\
- tool, which writes the model, takes a slower conditional arc on the late side than the sign-off timer (OA332x1\
- 82.1 against 70.9 ps on the path from req_valid at the slow corner), so the model asks more setup of the top"
-set explained [list \
-  [list cpl_valid hold 0 6 AO32x1_* $conditional_arcs] \
-  [list ahb_hresetn hold 0 6 AO32x1_* $conditional_arcs] \
-  [list req_valid setup 0 12 OA332x1_* $late_conditional_arcs] \
-  [list {req_stream[3]} setup 0 12 OA332x1_* $late_conditional_arcs] \
-  [list {ahb_hwdata[0]} setup 0 12 AO32x1_* $late_conditional_arcs]]
-
 # the routed netlist with its parasitics and the mode's constraints
 if {$side eq "flat"} {
   foreach lib $::env(COMPARE_LIBS) {
@@ -123,16 +108,22 @@ if {$side eq "flat"} {
 # without uncertainty an arc is the block's own figure
 set_clock_uncertainty 0 [all_clocks]
 
-# cells that a path passes
-proc path_cells {path} {
-  set masters {}
+# arcs that a path passes, as cell/input/output
+proc path_arcs {path} {
+  set arcs {}
+  set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {![get_property $pin is_port]} {
-      lappend masters [get_property [get_cells -of_objects $pin] ref_name]
+    if {$previous ne "" && ![get_property $pin is_port] && ![get_property $previous is_port]
+        && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      if {[get_full_name [get_cells -of_objects $previous]] eq [get_full_name $cell]} {
+        lappend arcs [get_property $cell ref_name]/[get_property $previous lib_pin_name]/[get_property $pin lib_pin_name]
+      }
     }
+    set previous $pin
   }
-  lsort -unique $masters
+  lsort -unique $arcs
 }
 
 # setup and hold of an input as the time before and after the edge at the clock port, clock-to-output of an
@@ -159,7 +150,7 @@ foreach entry $clocks {
         hold { set value [expr {$start - [get_property $path slack]}] }
         default { set value [get_property [lindex $points end] arrival] }
       }
-      lappend figures [list $clock $port $kind [format %.1f $value] [path_cells $path]]
+      lappend figures [list $clock $port $kind [format %.1f $value] [path_arcs $path]]
     }
   }
 }
@@ -189,7 +180,6 @@ close $channel
 
 set library [file rootname [file tail $::env(COMPARE_MODEL)]]
 set failures 0
-set causes {}
 set row "%-9s %-14s %-6s %8s %8s %7s  %s"
 puts [format $row clock port arc model flat diff note]
 foreach figure $figures {
@@ -198,7 +188,7 @@ foreach figure $figures {
   if {![dict exists $flat $key]} {
     error "$key has no flat figure"
   }
-  lassign [dict get $flat $key] flat_value flat_cells
+  lassign [dict get $flat $key] flat_value flat_arcs
   if {$value eq "none" || $flat_value eq "none"} {
     puts [format $row $clock $port $kind $value $flat_value - "FAIL, no path"]
     incr failures
@@ -207,37 +197,17 @@ foreach figure $figures {
 
   set diff [expr {$value - $flat_value}]
   set notes {}
-  if {[lsearch -glob $flat_cells fakeram*] >= 0} {
+  if {[lsearch -glob $flat_arcs fakeram*] >= 0} {
     lappend notes "estimate, through an sram"
   }
   if {abs($diff) > $tolerance} {
-    set cause ""
-    foreach entry $explained {
-      lassign $entry explained_port explained_kind low high through reason
-      if {$port eq $explained_port && $kind eq $explained_kind && $diff >= $low && $diff <= $high
-          && [lsearch -glob $flat_cells $through] >= 0} {
-        set cause $reason
-      }
-    }
-    if {$cause eq ""} {
-      set notes [linsert $notes 0 FAIL]
-      incr failures
-    } else {
-      if {$cause ni $causes} {
-        lappend causes $cause
-      }
-      lappend notes "explained ([expr {[lsearch $causes $cause] + 1}])"
-    }
+    set notes [linsert $notes 0 FAIL]
+    incr failures
   }
   puts [format $row $clock $port $kind $value $flat_value [format %+.1f $diff] [join $notes {, }]]
 }
-set index 0
-foreach cause $causes {
-  puts "([incr index]) $cause"
-}
-
 if {$failures} {
   puts "FAIL $library: $failures of [llength $figures] figures differ from the flat layout by more than $tolerance ps"
   exit 1
 }
-puts "PASS $library: [llength $figures] figures within $tolerance ps of the flat layout or explained"
+puts "PASS $library: [llength $figures] figures within $tolerance ps of the flat layout"

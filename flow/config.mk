@@ -11,8 +11,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# flops with Q or an asynchronous set or reset have no scan twin; the platform's own list stays
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+# flops with Q or an asynchronous set or reset have no scan twin; the platform's own list stays. The full
+# adder's sum has an arc from its carry output, which the timing model writer drops, so a block model would
+# miss every path through it
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* FAx1_*
 
 # constraints: full rate binds every path that half rate has, and scan is left free so that shift gets hold repair
 export SDC_FILE = constraints/cre_layout.sdc

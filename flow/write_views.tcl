@@ -142,6 +142,12 @@ read_sdc $::env(VIEW_SDC)
 need_file $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
+# timer settings of the tool that writes the views
+if {[info exists ::env(VIEW_TIMING)]} {
+  need_file $::env(VIEW_TIMING)
+  source $::env(VIEW_TIMING)
+}
+
 if {$view eq "sdc"} {
   write_sdc -digits 3 $output
 } elseif {$view eq "lib"} {
