@@ -48,7 +48,9 @@
       "+test=resets +seed=7",
       "+test=regs +seed=8",
       "+test=idle +seed=9",
-      "+test=rateswitch +seed=10"
+      "+test=rateswitch +seed=10",
+      "+test=snapshot +seed=11",
+      "+test=secondplace +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
