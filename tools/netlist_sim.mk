@@ -25,7 +25,7 @@ SWITCH_SEED ?= 10
 SWITCH_PERIOD_NS ?= 1.002
 
 # root-gate runs: the bench's runs with their seeds from design.json, on the netlist or on the RTL
-GATE_RUNS ?= workload latency1us onestream unaligned b2b errors resets regs idle rateswitch
+GATE_RUNS ?= $(shell python3 -c 'import json; print(" ".join(a.split()[0][len("+test="):] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_PLUSARGS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
