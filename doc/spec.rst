@@ -1494,6 +1494,21 @@ Testbench runs
        the pause handshake
      - no completion, request or release beat lost or duplicated, and every
        registered output changes only on a rising edge of a link clock
+   * - snapshot
+     - 600 reads ended by an Unsupported Request completion, each followed
+       by an unexpected completion, then 600 with the two in the other order,
+       while CNT_UNEXPECTED and CNT_ERRSTATUS are read back to back in every
+       configuration round
+     - a counter read first never shows more of its events than the other
+       counter read after it shows of its own, since one round's copy holds
+       every counter of one engine cycle. No copy goes back, and the counters
+       end as the model predicts.
+   * - secondplace
+     - on every stream, a read held at the head while the read behind it ends
+       malformed or with error status, then a read of another stream ends
+       with the other retire state, then the head completes
+     - error beats in order and STATUS, whose retired count shows whether
+       each error read's tag was retired or returned
 
 The SRAM models count, for each macro, its enabled cycles, writes, reads and
 rising clock edges, and the testbench reads the counts without reaching into

@@ -98,3 +98,6 @@ Records
 - leaf_gating_before.rst: the hold multiplexers of release 1.1 and of the
   gated RTL, and the idle ratio and SLVT share derived for the leaf gates from
   the release 1.1 layout and activity.
+- mutants_1_3.rst: the runs snapshot and secondplace, written for two
+  survivors of the release 1.2 draw, and the third survivor, which no port
+  shows and the root-gate monitor catches.

@@ -282,7 +282,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage` |
 | `make proof-tag-alloc` | proves on the tag allocator that no tag at or above NUM_TAGS is offered or passed on (SBY, k-induction, about 6 s) |
 | `make proof-stream-lists` | proves that the stream lists index their per-tag arrays only below NUM_TAGS, with the scoreboard's and bank array's end tags (SBY, about 11 s) |
-| `make gate-sim-rtl` | the bench's ten runs on the RTL with the root-gate monitor (about 15 s) |
+| `make gate-sim-rtl` | every run of the bench on the RTL with the root-gate monitor (about 20 s) |
 | `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid, global placement and scan stitching, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the placed netlist equal to the RTL |
