@@ -126,8 +126,11 @@ The release 1.2 column comes from the same commands on a copy of commit
 The run times were taken on a shared machine with the bench binaries that
 the sign-off command built, one run after another. The snapshot run takes
 0.5 s and the secondplace run 0.15 s. The mutants item's time counts from the
-start of the command, as the report gives it, at ``-j 4``. ``make ci`` took
-18 min 3 s at release 1.2, and its mutants step is no longer now.
+start of the command, as the report gives it, at ``-j 4``. ``make test``
+(the lock, bench, mutants and coverage) took 9 min 23 s, and the same checks
+on the release 1.2 copy, without the lock, took 10 min 14 s right after it.
+Both figures move with the machine's load by more than the two new runs
+cost. ``make ci`` took 18 min 3 s at release 1.2.
 
 ``signoff run signoff/cre.toml --only lock,design,bench,coverage -j 4`` gave
 ``PASS coverage 3 of 3 items passed``, with 773 of 773 lines and 332 of 332
