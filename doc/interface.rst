@@ -662,7 +662,9 @@ Counters and status
 
 The counters and STATUS live in the engine and are copied to the fabric side
 without pause. A read returns the last copy, whose age the cre Specification,
-section Configuration handshake, bounds. Each counter counts its events and
+section Configuration handshake, bounds. One copy holds the counters and
+STATUS of one engine cycle, so a counter read after another never shows an
+older cycle than the first. Each counter counts its events and
 stops at 0xFFFF. A write to a counter, whatever its data, sets its fabric
 copy to 0 at once and clears it in the engine when the next round takes the
 clear. An event in the engine cycle that takes the clear is not counted. Until
