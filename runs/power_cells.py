@@ -299,9 +299,12 @@ def main():
         for cell in cells.values():
             cell["unit and loads"] = f"{cell['unit']}, {cell['drives']}"
             cell["unit and origin"] = f"{cell['unit']}, {cell['origin']}"
+            cell["unit, origin and loads"] = f"{cell['unit']}, {cell['origin']}, {cell['drives']}"
     compare(before, after, "unit and loads", "combinational", "Combinational group by unit and what the cell drives",
             12)
     compare(before, after, "unit and origin", "combinational", "Combinational group by unit and origin", 12)
+    compare(before, after, "unit, origin and loads", "combinational",
+            "Combinational group by unit, origin and what the cell drives", 16)
 
     # the same with the bank macros' inputs at their recorded activity
     for label, directory, netlist, gated in (("1.1", sys.argv[1], sys.argv[2], gated_before),
