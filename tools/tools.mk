@@ -64,7 +64,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth floorplan place place-timing cts route gds eqcheck equiv early picture check-floorplan cre-force
+.PHONY: synth floorplan place place-timing cts route grt gds eqcheck equiv early picture check-floorplan cre-force
 
 cre-force:
 
@@ -132,6 +132,17 @@ $(ROUTED_ODB): $(CTS_ODB) $(CRE_BUILD)/keys/route
 	test -s $@
 
 route: $(ROUTED_ODB)
+
+# global routing alone, to judge a change of the floorplan or placement before detailed routing; make route
+# then runs it again with detailed routing
+GRT_ODB := $(CRE_BUILD)/results/5_1_grt.odb
+
+$(GRT_ODB): $(CTS_ODB) $(CRE_BUILD)/keys/route
+	rm -f $(CRE_BUILD)/results/5_* $(CRE_BUILD)/results/6_*
+	$(ORFS) do-5_1_grt
+	test -s $@
+
+grt: $(GRT_ODB)
 
 # metal fill, final reports, netlist, parasitics and the merged gds
 $(CRE_BUILD)/keys/finish: $(CRE_BUILD)/keys/route cre-force
