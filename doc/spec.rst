@@ -1130,6 +1130,18 @@ the port paths stay short. The rows in the channels are narrower than 14 um,
 so the floorplan script places their tap cells itself, because the stock tap
 insertion leaves such rows beside a macro without taps.
 
+Each bank's two write buffer entries and the cells that drive its write data
+pins are placed in a region of the band directly above (south row) or below
+(north row) the bank, as wide as the bank and as deep as those cells' area at
+45% fill. The write data then reaches the pins over its own bank. The read
+data registers of the pair at the west end of each row (banks 0 and 1, 14 and
+15) are placed in the same regions, because their read data would otherwise
+cross the pin edges of the next pair on its way to the release. Over a bank,
+M6 is the only horizontal layer, so a net that crosses another bank's pin edge
+takes an M6 track from that bank's pin access. The buffers' valid bits and
+pointers, the ingress's write registers and the other read data registers are
+placed freely.
+
 Pins
 ----
 
@@ -1156,8 +1168,9 @@ macros block M1 to M4, so the buses cross the rows on M5 to M7.
 The read buses of all sixteen banks meet in the release's selection logic, east
 of the clock root, whose cells have up to eight inputs. Global placement aims
 at 90% of the routing tracks there instead of 100%, because the clock tree and
-the repairs after placement add wires. Global routing then ends with no
-overflow (runs/route_overflow.rst).
+the repairs after placement add wires. With the bank regions above, global
+routing ends with no overflow (run records Global routing overflow and Global
+routing overflow of release 1.3).
 
 Power grid
 ----------
