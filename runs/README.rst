@@ -32,6 +32,17 @@ routed cell area (macros apart) for the routed rows.
    leaf gates as synthesized (ICGx2), 192, routed (own measure only), n/a, n/a, n/a, n/a, 1 track, 0, n/a
    record run c4bddba (release 1.2 layout), 192, routed (sign-off with --record), +89.0, 0, +334.4, "+8.3 (FF)", 1 track, 0, "15,247 (92,360)"
    release 1.2 53344a8 (clean checkout), 192, routed (sign-off with the release bars), +89.0, 0, +334.4, "+8.3 (FF)", 1 track, 0, "15,247 (92,360)"
+   "write buffers, valid bits and pointers of a pair in a region", 192, global route, n/a, n/a, n/a, not run, 15 tracks, n/a, n/a
+   "write buffers of each bank in a region", 192, global route, n/a, n/a, n/a, not run, 28 tracks, n/a, n/a
+   "bank regions with write data drivers and every read data register", 192, global route, n/a, n/a, n/a, not run, 23 tracks, n/a, n/a
+   "bank regions with write data drivers", 192, global route, n/a, n/a, n/a, not run, 1 track, n/a, n/a
+   "the same with the read data of both west pairs", 192, global route, n/a, n/a, n/a, not run, 11 tracks, n/a, n/a
+   "bank regions with write data drivers, over the bank alone", 192, global route, n/a, n/a, n/a, not run, 19 tracks, n/a, n/a
+   "bank regions with the read data of the north-west pairs", 192, global route, n/a, n/a, n/a, not run, 26 tracks, n/a, n/a
+   "bank regions over the bank alone, east pairs only", 192, global route, n/a, n/a, n/a, not run, 30 tracks, n/a, n/a
+   "bank regions with the ingress's write registers", 192, global route, n/a, n/a, n/a, not run, 13 tracks, n/a, n/a
+   "bank regions with the read data of the west end pairs", 192, global route, n/a, n/a, n/a, not run, 2 tracks, n/a, n/a
+   "bank regions over the bank alone, west end read data (wip-gr)", 192, "routed (sign-off, slack only)", +42.9, 0, +328.5, "+8.7 (FF)", 0, 0, "15,634 (98,128)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -70,6 +81,9 @@ Records
 - route_overflow.rst: the global routing overflow at the release's selection
   logic and the banks' pin edges, and the placement aim and M6 straps that
   remove it.
+- route_overflow_1_3.rst: the M6 overflow of release 1.2 at bank 4's pin
+  edge, the write side and west-end read data placed over each bank, and the
+  eleven trials at global route.
 - results_measurements.rst: the rate-switch and idle measurements, and the
   eng_clk phases after the tree.
 - release_1_0.rst: ``make release`` of release 1.0 from a clean checkout.
