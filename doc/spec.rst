@@ -1166,11 +1166,16 @@ Signals are routed on M1 to M7. M8 and M9 carry only the power mesh. The
 macros block M1 to M4, so the buses cross the rows on M5 to M7.
 
 The read buses of all sixteen banks meet in the release's selection logic, east
-of the clock root, whose cells have up to eight inputs. Global placement aims
-at 90% of the routing tracks there instead of 100%, because the clock tree and
-the repairs after placement add wires. With the bank regions above, global
-routing ends with no overflow (run records Global routing overflow and Global
-routing overflow of release 1.3).
+of the clock root, whose cells have up to eight inputs, and the read and write
+buses of banks 4, 5, 10 and 11 cross the band there below their channels.
+Global placement aims at 85% of the routing tracks instead of 100%, because
+its own estimate ends a few percent above the aim and the clock tree and the
+repairs after placement add wires. The ingress's bank write registers
+(``bw_data``, 2,048 flops) are placed with two sites of padding on each side,
+because they form one cluster west of the centre from which the write data of
+every bank leaves, and packed there they overflowed an M4 edge. With these
+and the bank regions above, global routing ends with no overflow (run records
+Global routing overflow and Global routing overflow of release 1.3).
 
 Power grid
 ----------

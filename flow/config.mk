@@ -44,9 +44,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# the release's eight-input selection cells sit where the read buses of all sixteen banks meet; an aim of 90%
-# of the tracks there leaves room for the clock tree and the repairs that come after placement
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# the read and write buses of the east banks cross the band below their channels, beside the release's
+# selection cells; placement's own estimate ends about 3% above its aim there, and the clock tree and the
+# repairs add wires after it, so it aims at 85% of the tracks
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export PRE_GLOBAL_PLACE_TCL = flow/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
 
 # clock tree: the trunk by script, the tree in low-threshold buffers, root cells kept single
