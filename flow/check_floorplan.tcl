@@ -194,10 +194,10 @@ proc enable_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINVDC)} [[$driver getMaster] getName] -> kind]} {
       return [list "" 0]
     }
-    if {$kind eq "INV"} {
+    if {$kind in {INV CKINVDC}} {
       incr inversions
     }
     foreach iterm [$driver getITerms] {
