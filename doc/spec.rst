@@ -632,12 +632,29 @@ below the same root gate or scan multiplexer that drives registers alone, and
 its buffer is removed. A leaf that feeds leaf gates is passed over, since it
 is clocked a gate and a buffer ahead of the registers.
 
+After detailed routing the leaves that the tree builder left far ahead of the
+rest are moved up. The routed wires are extracted and the slow corner alone is
+timed, so that each register's early arrival is that corner's. A leaf whose
+earliest register takes the edge more than 75 ps before the latest late
+arrival gets one more buffer (``BUFx4_ASAP7_75t_SL``) ahead of its leaf driver,
+placed beside it, and the nets that changed are routed again. Such a buffer
+delays its leaf by 20 to 26 ps late. A leaf that would then pass the latest
+arrival keeps its place, and a buffer that makes its leaf the latest is taken
+out again. Up to four rounds run, because a parent that drives a buffer in
+place of a leaf driver carries less load, and its other leaves take the edge
+earlier. The bank rows and the west end of the band gain most. A moved leaf
+takes the edge later at its registers, so a scan path into it from a register
+of a neighbouring slice can miss hold at the fast corner. The ends under 5 ps
+of hold at the fast corner are therefore repaired on the extracted wires
+after the balance, with both corners loaded.
+
 The insertion delay counts from the edge at the link clock pin to the latest
-sink, as the timed clock path gives it. On the routed layout of release 1.2 it
-is 303.8 ps in full and 302.2 ps in half, with 72.3 and 71.3 ps of skew, so the
-skew has 7.7 ps of margin (``make measure``, runs/release_1_2.rst). The late
-arrivals alone spread over 28.8 ps, and the rest of the skew is the 5% derate
-on the path that every sink shares.
+sink, as the timed clock path gives it. On the routed layout of release 1.3 it
+is 321.9 ps in full and 319.7 ps in half, with 76.0 and 75.0 ps of skew, so the
+skew has 4.0 ps of margin (``make measure-clock``, run record Global routing
+overflow of release 1.3). The late arrivals alone spread over 31.9 ps, and the
+rest of the skew is the 5% derate on the path that every sink shares. Without
+the balance the same layout had 87.0 ps of skew in full.
 
 Root-gate enables
 -----------------
