@@ -123,12 +123,28 @@ $(CTS_ODB): $(PLACED_DEF) $(CRE_BUILD)/keys/cts
 cts: $(CTS_ODB)
 
 # global and detailed routing, antenna repair and filler
-$(CRE_BUILD)/keys/route: $(CRE_BUILD)/keys/cts cre-force
-	$(call key_recipe,$(CRE_BUILD)/keys/cts $(ROUTE_FILES),route)
+# laypnr's hold repair pads only the ends under the margin, where by default it keeps some in hand at every end
+CRE_HOLD_TOOL_ARGS := -hold_missed_only
 
+$(CRE_BUILD)/keys/route: $(CRE_BUILD)/keys/cts cre-force
+	$(call key_recipe,$(CRE_BUILD)/keys/cts $(ROUTE_FILES),route $(CRE_HOLD_TOOL_ARGS))
+
+# the clock balance of flow/route_clock_balance.tcl and the hold repair after it run between detailed routing
+# and the filler cells
 $(ROUTED_ODB): $(CTS_ODB) $(CRE_BUILD)/keys/route
 	rm -f $(CRE_BUILD)/results/5_* $(CRE_BUILD)/results/6_*
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
+	rm -f $(CRE_BUILD)/results/5_2_route_balanced.odb
+	$(ORFS) run RUN_SCRIPT=flow/route_clock_balance.tcl RUN_LOG_NAME_STEM=5_2_clock_balance CRE_BALANCE_LIBS='$(SLOW_LIBS)' > /dev/null
+	@grep -E "^clock balance:" $(CRE_BUILD)/logs/5_2_clock_balance.log
+	@test -s $(CRE_BUILD)/results/5_2_route_balanced.odb || { tail -20 $(CRE_BUILD)/logs/5_2_clock_balance.log; exit 1; }
+	rm -f $(CRE_BUILD)/results/5_2_route_repaired.odb
+	$(ORFS) run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold CRE_HOLD_TOOL_ARGS='$(CRE_HOLD_TOOL_ARGS)' > /dev/null
+	@grep -E "RSZ-00(46|32)|^worst slack" $(CRE_BUILD)/logs/5_2_route_hold.log
+	@test -s $(CRE_BUILD)/results/5_2_route_repaired.odb || { tail -20 $(CRE_BUILD)/logs/5_2_route_hold.log; exit 1; }
+	mv $(CRE_BUILD)/results/5_2_route.odb $(CRE_BUILD)/results/5_2_route_unbalanced.odb
+	mv $(CRE_BUILD)/results/5_2_route_repaired.odb $(CRE_BUILD)/results/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	test -s $@
 
 route: $(ROUTED_ODB)
