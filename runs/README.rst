@@ -42,7 +42,7 @@ routed cell area (macros apart) for the routed rows.
    "bank regions over the bank alone, east pairs only", 192, global route, n/a, n/a, n/a, not run, 30 tracks, n/a, n/a
    "bank regions with the ingress's write registers", 192, global route, n/a, n/a, n/a, not run, 13 tracks, n/a, n/a
    "bank regions with the read data of the west end pairs", 192, global route, n/a, n/a, n/a, not run, 2 tracks, n/a, n/a
-   "bank regions over the bank alone, west end read data (wip-gr)", 192, "routed (sign-off, slack only)", +42.9, 0, +328.5, "+8.7 (FF)", 0, 0, "15,634 (98,128)"
+   "bank regions over the bank alone, west end read data (release 1.2 netlist)", 192, "routed (sign-off, slack only)", +42.9, 0, +328.5, "+8.7 (FF)", 0, 0, "15,634 (98,128)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
