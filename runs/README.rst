@@ -43,6 +43,15 @@ routed cell area (macros apart) for the routed rows.
    "bank regions with the ingress's write registers", 192, global route, n/a, n/a, n/a, not run, 13 tracks, n/a, n/a
    "bank regions with the read data of the west end pairs", 192, global route, n/a, n/a, n/a, not run, 2 tracks, n/a, n/a
    "bank regions over the bank alone, west end read data (release 1.2 netlist)", 192, "routed (sign-off, slack only)", +42.9, 0, +328.5, "+8.7 (FF)", 0, 0, "15,634 (98,128)"
+   "no bank regions, netlist without full adders", 192, global route, n/a, n/a, n/a, not run, 16 tracks, n/a, n/a
+   "bank regions alone, netlist without full adders", 192, global route, n/a, n/a, n/a, not run, 1 track, n/a, n/a
+   "no bank regions, write registers padded, aim 0.85", 192, global route, n/a, n/a, n/a, not run, 1 track, n/a, n/a
+   "bank regions, padding, aim 0.9", 192, global route, n/a, n/a, n/a, not run, 1 track, n/a, n/a
+   "bank regions, padding, aim 0.85, no clock balance", 192, "routed (own measure only)", "+57.6 (global route)", n/a, n/a, n/a, 0, 0, n/a
+   "bank regions of the write side only, padding, aim 0.85", 192, clock tree, n/a, n/a, n/a, not run, 2 tracks, n/a, n/a
+   "bank regions of the west end read data only, padding, aim 0.85", 192, clock tree, n/a, n/a, n/a, not run, 24 tracks, n/a, n/a
+   "clock balance after routing, hold repair at 5 ps", 192, "routed (sign-off, slack only)", "+62.3 (worst of all modes)", 0, n/a, "+2.9 (FF)", 0, 0, n/a
+   record run d507909 (release 1.3 layout), 192, routed (sign-off with --record), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -82,8 +91,14 @@ Records
   logic and the banks' pin edges, and the placement aim and M6 straps that
   remove it.
 - route_overflow_1_3.rst: the M6 overflow of release 1.2 at bank 4's pin
-  edge, the write side and west-end read data placed over each bank, and the
-  eleven trials at global route.
+  edge, the write side and west-end read data placed over each bank, the
+  trials at global route on both netlists, and the clock balance and hold
+  repair on the routed layout.
+- timing_models_1_3.rst: the timing models' miss on ``rel_ready`` traced to
+  the full adder's arcs from an output pin, the full adder left out, and the
+  joint-input timing that the models' sessions turn off.
+- power_release_1_2.rst: the cells behind the combinational power rise of
+  release 1.2 and the flops' recovery below the derived figure.
 - results_measurements.rst: the rate-switch and idle measurements, and the
   eng_clk phases after the tree.
 - release_1_0.rst: ``make release`` of release 1.0 from a clean checkout.
@@ -91,6 +106,8 @@ Records
   record run and the layout compared with release 1.0's.
 - leaf_gate_tree.rst: the floorplan of the gated RTL and the clock tree
   trials with leaf gates.
+- release_1_3.rst: the record run and ``make release`` of release 1.3 and
+  its figures against release 1.2.
 - release_1_2.rst: the record run and ``make release`` of release 1.2, its
   figures against release 1.1, the mutants that survive the held bench and
   the timing models' miss on ``rel_ready``.

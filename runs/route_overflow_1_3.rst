@@ -227,3 +227,114 @@ layout; the grid is unchanged. ``make measure-power`` and ``measure-pulse``,
 the netlist simulations and ``make views`` were not run, so workload and idle
 power and the eng_clk phases are not measured. No trial changed the global
 routing settings, the placement density or the routability aim.
+
+The netlist without full adders
+-------------------------------
+
+The timing models of release 1.3 drop the full adder ``FAx1`` from synthesis
+and layout (run record Timing models of release 1.3), so the netlist changed
+after the trials above, and they were judged again on the new netlist. Each
+row ran from the floorplan to global routing at eight threads. The skew is the
+tree builder's own figure at the clock tree stage, which on the chosen layout
+came within 0.1 ps of ``make measure-clock`` on the routed one.
+
+=====  ===================================================  ========  =========  =========
+Trial  Placement                                            Overflow  Tightest   Skew at
+                                                                                 the tree
+=====  ===================================================  ========  =========  =========
+12     no bank regions (the flow of release 1.2)            16        n/a        n/a
+13     bank regions of trial 11 alone                       1 (M4)    n/a        n/a
+14     no bank regions, write registers padded by two       1 (M6)    n/a        76.2 ps
+       sites a side, placement aimed at 85% of the tracks
+15     as 13 with the padding, aimed at 90%                 1 (M3)    n/a        n/a
+16     as 13 with the padding, aimed at 85% (chosen)        0         97%        86.9 ps
+17     as 16 with the regions of the write side only        2         n/a        88.6 ps
+18     as 16 with the regions of the west end read data     24        n/a        77.1 ps
+       only
+=====  ===================================================  ========  =========  =========
+
+The regions alone left one M4 edge over among the ingress's bank write
+registers (``bw_data``, at 77.5, 147 um), where the new netlist's mapping of
+the adders put more cells. Two sites of padding on each side of those
+registers in global placement (``flow/place_padding.tcl``) and a placement
+aimed at 85% of the routing tracks (``-routability_target_rc_metric 0.85``)
+cleared it. Without the regions the read data of banks 13 to 15 again filled
+bank 12's pin edge on M6 (68.4, 332.9 um), and at 90% one M3 edge below the
+channel of banks 10 and 11 stayed over.
+
+Trial 16 routes with no overflow and no detailed routing violation, but its
+eng_clk skew was 87.0 ps in full on the routed layout, over the 80 ps limit
+(insertion 321.9 ps, late arrivals over 40.7 ps). The latest registers are
+the forwarding words of the release's metadata copy at the east end of the
+band (``u_meta_store.g_copy[1].fwd_word``, 321.9 ps), three small leaves at
+the end of a chain of ``BUFx4`` below the metadata root gate. The earliest
+are read data registers of the bank array (``br_data``) at the west ends of
+the rows, whose branch leaves the scan multiplexer without a buffer level,
+at 234.9 ps early. Within a leaf the arrivals lie at most 4.3 ps apart, so the
+spread lies between leaves.
+
+The tree builder's own means did not close it on this layout:
+
+=====================================================  ===============================
+Change at the clock tree stage                         Skew, full (routed unless noted)
+=====================================================  ===============================
+none (trial 16)                                        87.0 ps
+skew bound 58 ps instead of 30 ps                      92.1 ps
+skew bound 0                                           90.7 ps
+no ``BUFx4`` among the tree's buffers                  95.8 ps, and 6 tracks of overflow
+the layout tool's tree repair, at the tree and routed  no change, its rounds were undone
+one buffer ahead of each leaf more than 30 ps before   81.0 ps (22 buffers)
+the latest, by placement parasitics
+the same at 22 ps                                      81.1 ps (520 buffers), 1 track
+the same at 30 ps, by global route parasitics          81.0 ps (73 buffers)
+=====================================================  ===============================
+
+The balance at the clock tree stage judged the leaves by estimated wires and
+by late arrivals alone, since the flow's session there holds both corners and
+its early arrival is the fast corner's. Between a leaf's latest late and
+earliest early arrival the derates leave 43 to 52 ps, so a late window left
+the earliest early arrival uncertain by about 9 ps, and the estimated wires
+misjudged the leaves by several ps more.
+
+The balance therefore moved to the routed layout
+(``flow/route_clock_balance.tcl``). After detailed routing the wires are
+extracted and only the slow corner's libraries are read, so each leaf is
+judged by the same early and late arrivals as ``make measure-clock``. Each
+leaf whose earliest early arrival lies more than 75 ps before the latest late
+arrival gets a ``BUFx4_ASAP7_75t_SL`` ahead of its leaf driver, placed beside
+it, and the changed nets are routed again (a few seconds). A buffer delays its
+leaf by 20 to 26 ps late. A leaf within 20 ps of the latest arrival gets
+none, and a buffer that makes its leaf the latest is removed again::
+
+   clock balance: routed, latest late arrival 321.3 ps, earliest early arrival 234.9 ps, skew 86.4 ps
+   clock balance: round 1, 67 buffers kept, 1 taken out, latest late arrival 321.3 ps, earliest early arrival 242.8 ps, skew 78.6 ps
+   clock balance: round 2, 18 buffers kept, 0 taken out, latest late arrival 321.3 ps, earliest early arrival 243.5 ps, skew 77.8 ps
+   clock balance: round 3, 2 buffers kept, 0 taken out, latest late arrival 321.3 ps, earliest early arrival 245.9 ps, skew 75.4 ps
+   clock balance: round 4, 0 leaves to move up
+
+The later rounds find leaves that took the edge earlier after their parent
+lost the load of a leaf driver. The first build of this step, without a hold
+repair after it, failed sign-off hold at the fast corner by 0.2 ps on two
+scan paths (``u_meta_store.g_copy[0].g_entry[3]`` to ``g_entry[2]``, from
+``QN`` straight to ``SI``), whose capturing leaf had been moved up by 15.1 ps
+at that corner. ``flow/route_hold.tcl`` now repairs the ends under the flow's
+hold margin of 10 ps at the fast corner on the extracted wires, with both
+corners loaded. A margin of 5 ps added 45 hold buffers and gave +2.9 ps of
+hold in the sign-off run (``--only slack,electrical``); the flow's margin of
+10 ps adds 316 and is kept.
+
+The layout of release 1.3 against release 1.2, from the record runs of both
+(runs/release_1_2.rst and runs/release_1_3.rst, which gives the reason for
+each figure that moved by more than 5 ps):
+
+=============================================  ======================  ======================
+Figure                                         Release 1.2             Release 1.3
+=============================================  ======================  ======================
+Global routing overflow, tightest area         1 track, 99%            0, 97%
+Detailed routing violations                    0                       0
+Setup, full / half / shift, SS                 +89.0 / +334.4 /        +77.8 / +332.3 /
+                                               +64.4 ps                +62.3 ps
+Hold, full / half / shift, FF                  +8.3 / +8.3 / +8.3 ps   +7.0 / +7.0 / +7.0 ps
+eng_clk insertion, full / half                 303.8 / 302.2 ps        321.9 / 319.7 ps
+eng_clk skew, full / half                      72.3 / 71.3 ps          76.0 / 75.0 ps
+=============================================  ======================  ======================

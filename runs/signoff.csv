@@ -30,22 +30,24 @@ cre,bench_ready_after_reset_ns,24
 cre,bench_release_beats,9235
 cre,bench_release_beats_due,9235
 cre,bench_requests_accepted,4913
+cre,bench_secondplace_retired,32
+cre,bench_snapshot_reads_in_flight,240
 cre,bench_tag_return_cycles,-1
 cre,bench_throughput_1us_pct,75.3
 cre,bench_throughput_pct,99.8
 cre,bench_timeout_after_idle_cycles,199
 cre,bench_timeout_sweep_ended,4
 cre,bench_unaligned128_pct,99.8
-cre,cell_area_um2,15246.8
-cre,core_area_um2,72467.2
-cre,die_area_um2,74878.4
+cre,cell_area_um2,15636.5
+cre,core_area_um2,72561.4
+cre,die_area_um2,74974.2
 cre,excepted_endpoints,1686
 cre,exceptions,21
-cre,hold_slack_ns,0.008299
+cre,hold_slack_ns,0.006982
 cre,max_delays_ns,3
 cre,period_ns,1
-cre,power_mw,154.672
-cre,setup_slack_ns,0.064362
-cre,synth_cells,77303
+cre,power_mw,156.754
+cre,setup_slack_ns,0.06234
+cre,synth_cells,77674
 cre,timed_endpoints,174452
-cre,wire_length_um,1.37584e+06
+cre,wire_length_um,1.4436e+06
