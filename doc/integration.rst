@@ -3,7 +3,7 @@ cre Integration Notes
 =====================
 
 The cre block is handed to chip integration as one flat hard block of
-216.324 by 346.140 um in ASAP7, with 1,290 signal pins and the supply pins
+216.432 by 346.410 um in ASAP7, with 1,290 signal pins and the supply pins
 ``VDD`` and ``VSS``. The accelerator has four host ports, and each port gets
 its own engine, placed from the same views. Each engine takes its own link
 clocks, link reset, rate select and pause handshake from its port's
@@ -14,10 +14,10 @@ every engine is an ordinary slave.
 The ports and their timing are specified in the cre Interface Specification,
 and the outline, pins and power grid in the cre Specification, section
 Floorplan. Every figure names the run that gave it. Unless a sentence says
-otherwise, a figure comes from the layout of release 1.2 at commit c4bddba,
-``make views`` after ``make signoff`` there, which is the run for the views,
-the pin map and the timing comparison. The other measurements on that layout
-come from the steps of ``make signoff`` before it.
+otherwise, a figure comes from the layout of release 1.3 built at commit
+d507909: ``make views`` on it is the run for the views, the pin map and the
+timing comparison, and the other measurements come from the steps of ``make
+signoff`` on the same layout.
 
 Views
 =====
@@ -88,14 +88,14 @@ count along the edge from the die's south-west corner, in um.
 ===============  ==========  =====  ======  ==================  =================================
 Interface        Edge        Layer  Pins    Span                Ports
 ===============  ==========  =====  ======  ==================  =================================
-Ingress          west        M4     611     90.300 to 255.852   ``cpl_*``
-Link             west        M4     6       172.812 to 174.156  link clocks, ``rate_sel``,
+Ingress          west        M4     611     90.300 to 256.092   ``cpl_*``
+Link             west        M4     6       172.956 to 174.300  link clocks, ``rate_sel``,
                                                                 ``eng_rst_n``, ``pause_req``,
                                                                 ``pause_ack``
-Tag port         north       M5     31      96.540 to 119.772   ``req_*``
-Release          east        M4     535     90.300 to 255.804   ``rel_*``
-AHB-Lite         south       M5     88      84.588 to 133.404   ``fab_clk``, ``ahb_*``
-Scan             south       M5     19      78.444 to 137.868   ``scan_*``
+Tag port         north       M5     31      96.588 to 119.820   ``req_*``
+Release          east        M4     535     90.300 to 256.092   ``rel_*``
+AHB-Lite         south       M5     88      84.684 to 133.452   ``fab_clk``, ``ahb_*``
+Scan             south       M5     19      78.492 to 137.916   ``scan_*``
 ===============  ==========  =====  ======  ==================  =================================
 
 The link pins sit at mid-height among the ingress pins, and the scan pins at
@@ -106,14 +106,14 @@ north edge (31) and 0.528 to 0.576 um on the south edge (107).
 ==============  =====  =====  =========
 Pin             Edge   Layer  Place, um
 ==============  =====  =====  =========
-``eng_rst_n``   west   M4     172.812
-``rate_sel``    west   M4     173.052
-``lnk5_clk``    west   M4     173.340
-``lnk4_clk``    west   M4     173.628
-``pause_req``   west   M4     173.868
-``pause_ack``   west   M4     174.156
-``scan_clk``    south  M5     84.060
-``fab_clk``     south  M5     84.588
+``eng_rst_n``   west   M4     172.956
+``rate_sel``    west   M4     173.196
+``lnk5_clk``    west   M4     173.484
+``lnk4_clk``    west   M4     173.724
+``pause_req``   west   M4     174.012
+``pause_ack``   west   M4     174.300
+``scan_clk``    south  M5     84.108
+``fab_clk``     south  M5     84.684
 ==============  =====  =====  =========
 
 Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh.
@@ -149,19 +149,19 @@ flat timing of ``make views`` gives these means.
 ===========  =====  ===========  ===========
 Clock        Mode   Slow (ps)    Fast (ps)
 ===========  =====  ===========  ===========
-eng_clk      full   254.3        165.9
-eng_clk      half   252.9        164.7
-fab_clk      both   193.2        133.1
-scan_clk     shift  255.3        171.7
+eng_clk      full   265.3        173.7
+eng_clk      half   263.6        172.1
+fab_clk      both   174.8        120.6
+scan_clk     shift  265.7        179.3
 ===========  =====  ===========  ===========
 
 ``make measure-clock`` in ``make signoff`` gives an eng_clk insertion delay
-of 303.8 ps in full and 302.2 ps in half, with 72.3 and 71.3 ps of skew, at
+of 321.9 ps in full and 319.7 ps in half, with 76.0 and 75.0 ps of skew, at
 the slow corner with the late derate and the driving cell of the constraints
 on the pin. In both modes the latest sink is the register
-``u_bank_array.g_bank[11].u_buf1.g_slice[1].q_reg[2]$_DFF_P_``, behind a leaf
-gate, and the earliest ``u_bank_array.br_data[2020]$_DFF_P_``, so neither
-figure is read at an SRAM clock pin.
+``u_meta_store.g_copy[1].fwd_word[3]$_DFF_P_``, in the release's metadata
+copy, and the earliest ``u_scoreboard.g_tag[166].remaining_q[5]$_DFFE_PP_``,
+so neither figure is read at an SRAM clock pin.
 
 Port budgets
 ============
@@ -190,9 +190,9 @@ The tag port inputs are ``req_valid``, ``req_stream``, ``req_addr`` and
 ``req_len``, and the scan data ports ``scan_in`` and ``scan_out``, which are
 idle in full and half. In shift every synchronous port is timed against ``scan_clk``
 with a budget of 5,000 ps. Counted from the edge at the clock pin,
-``cpl_data`` must therefore be valid within 254.3 + 450 = 704.3 ps of the
+``cpl_data`` must therefore be valid within 265.3 + 450 = 715.3 ps of the
 ``lnk5_clk`` edge at the west pin at the slow corner in full, and must keep
-its value until 254.3 ps after that edge at the slow corner and 165.9 ps at
+its value until 265.3 ps after that edge at the slow corner and 173.7 ps at
 the fast corner. ``pause_ack`` is read asynchronously and
 ``rate_sel``, ``eng_rst_n`` and ``pause_req`` are asynchronous inputs. The
 constraints bound each of them by a maximum delay of 1,000 ps with no hold
@@ -216,13 +216,14 @@ must therefore derate the cre instance's cell delays by 0.95 early and 1.05
 late, as it does its own cells, and must not derate its timing checks. A top
 whose ``set_timing_derate -cell_delay`` covers every cell does this unasked.
 The clock tree path of the engine clock pin (``lnk5_clk`` in the full model)
-reads 26.78 to 273.76 ps at the slow corner for a rising edge with no
+reads 27.03 to 290.60 ps at the slow corner for a rising edge with no
 transition, without the derate.
 
 Comparison with the flat layout
 -------------------------------
 
-``make views`` times each model in an instance of its own, with the clocks at
+The figures of this section are those of ``make views`` on the layout built
+at commit d507909. ``make views`` times each model in an instance of its own, with the clocks at
 their pins, the ports without external delay, 5 fF on each output and the
 derate above, and compares it port by port with the flat layout at the same
 corner and mode. The flat side reads ``cre.v`` with its corner's SPEF and the
@@ -246,77 +247,65 @@ Port                 Arc     Slow                           Fast
 -------------------  ------  ---------------------------  ---------------------------
 \                    \       Model    Flat     Diff       Model    Flat     Diff
 ===================  ======  =======  =======  =========  =======  =======  =========
-``cpl_valid``        setup   86.5     86.6     -0.1       14.4     14.5     -0.1
-``cpl_valid``        hold    150.2    150.7    -0.5       110.1    110.3    -0.2
-``cpl_sop``          setup   -53.3    -53.3    +0.0       -61.9    -61.8    -0.1
-``cpl_sop``          hold    136.9    137.5    -0.6       111.2    111.4    -0.2
-``cpl_hdr[72]``      setup   -71.5    -71.4    -0.1       -72.3    -72.2    -0.1
-``cpl_hdr[72]``      hold    157.8    158.3    -0.5       120.9    121.1    -0.2
-``cpl_data[0]``      setup   -88.5    -88.5    +0.0       -79.5    -79.5    +0.0
-``cpl_data[0]``      hold    167.8    168.3    -0.5       126.6    126.9    -0.3
-``cpl_data[511]``    setup   -52.3    -52.3    +0.0       -64.8    -64.7    -0.1
-``cpl_data[511]``    hold    141.8    142.3    -0.5       122.1    122.4    -0.3
-``req_valid``        setup   142.4    131.1    +11.3 (1)  47.6     45.7     +1.9
-``req_valid``        hold    191.8    192.3    -0.5       132.7    133.0    -0.3
-``req_stream[3]``    setup   158.7    150.5    +8.2 (1)   65.7     61.1     +4.6 (1)
-``req_stream[3]``    hold    203.3    203.8    -0.5       134.8    135.0    -0.2
-``req_len[8]``       setup   -72.0    -71.9    -0.1       -70.5    -70.4    -0.1
-``req_len[8]``       hold    156.6    157.1    -0.5       123.5    123.7    -0.2
-``req_ready``        late    629.5    629.2    +0.3       358.4    358.2    +0.2
-``req_ready``        early   398.9    398.8    +0.1       240.2    240.1    +0.1
-``req_tag[0]``       late    554.0    554.5    -0.5       308.1    308.1    +0.0
-``req_tag[0]``       early   459.3    459.6    -0.3       262.5    262.5    +0.0
-``req_tag[7]``       late    569.7    570.1    -0.4       312.7    312.8    -0.1
-``req_tag[7]``       early   468.7    468.8    -0.1       267.2    267.2    +0.0
-``rel_ready``        setup   41.0     48.4     -7.4 (2)   -1.2     2.8      -4.0 (2)
-``rel_ready``        hold    178.5    179.0    -0.5       121.3    121.5    -0.2
-``rel_valid``        late    464.7    465.0    -0.3       270.9    270.8    +0.1
-``rel_valid``        early   393.1    393.2    -0.1       232.8    232.8    +0.0
-``rel_sop``          late    449.4    449.7    -0.3       258.0    258.0    +0.0
-``rel_sop``          early   375.4    375.6    -0.2       221.7    221.7    +0.0
-``rel_tag[7]``       late    428.7    429.3    -0.6       254.6    254.8    -0.2
-``rel_tag[7]``       early   359.7    360.0    -0.3       218.0    218.0    +0.0
-``rel_data[0]``      late    431.4    431.6    -0.2       254.4    254.3    +0.1
-``rel_data[0]``      early   362.5    362.6    -0.1       217.5    217.5    +0.0
-``rel_data[511]``    late    414.1    414.6    -0.5       248.3    248.4    -0.1
-``rel_data[511]``    early   348.7    348.7    +0.0       213.0    212.9    +0.1
-``ahb_hresetn``      setup   251.2    250.8    +0.4       117.1    117.0    +0.1
-``ahb_hresetn``      hold    61.2     61.0     +0.2       64.5     64.4     +0.1
-``ahb_hsel``         setup   293.7    293.6    +0.1       110.1    109.7    +0.4
-``ahb_hsel``         hold    -53.5    -53.7    +0.2       7.9      7.9      +0.0
-``ahb_haddr[2]``     setup   209.9    210.1    -0.2       61.1     61.2     -0.1
-``ahb_haddr[2]``     hold    -84.8    -85.2    +0.4       0.3      0.1      +0.2
-``ahb_hwdata[0]``    setup   190.1    182.7    +7.4 (1)   68.1     67.5     +0.6
-``ahb_hwdata[0]``    hold    3.3      3.5      -0.2       32.8     32.8     +0.0
-``ahb_hrdata[0]``    late    960.2    960.0    +0.2       528.9    528.5    +0.4
-``ahb_hrdata[0]``    early   510.3    510.7    -0.4       300.7    300.7    +0.0
-``ahb_hrdata[24]``   late    861.6    861.5    +0.1       469.4    468.9    +0.5
-``ahb_hrdata[24]``   early   561.5    561.9    -0.4       309.9    310.1    -0.2
+``cpl_valid``        setup   85.0     85.0     +0.0       17.0     17.1     -0.1
+``cpl_valid``        hold    173.2    173.7    -0.5       121.2    121.6    -0.4
+``cpl_sop``          setup   -66.9    -66.9    +0.0       -73.6    -73.5    -0.1
+``cpl_sop``          hold    155.6    156.1    -0.5       123.2    123.6    -0.4
+``cpl_hdr[72]``      setup   -85.1    -85.0    -0.1       -76.0    -75.9    -0.1
+``cpl_hdr[72]``      hold    164.6    165.1    -0.5       125.7    126.1    -0.4
+``cpl_data[0]``      setup   -77.0    -77.0    +0.0       -74.6    -74.6    +0.0
+``cpl_data[0]``      hold    162.5    163.0    -0.5       127.2    127.6    -0.4
+``cpl_data[511]``    setup   -114.2   -114.2   +0.0       -88.3    -88.2    -0.1
+``cpl_data[511]``    hold    198.2    198.8    -0.6       142.9    143.4    -0.5
+``req_valid``        setup   134.8    134.7    +0.1       43.9     44.0     -0.1
+``req_valid``        hold    205.3    205.9    -0.6       135.1    135.6    -0.5
+``req_stream[3]``    setup   157.1    157.0    +0.1       55.1     55.1     +0.0
+``req_stream[3]``    hold    165.6    166.2    -0.6       125.5    125.9    -0.4
+``req_len[8]``       setup   -75.6    -75.6    +0.0       -77.0    -77.0    +0.0
+``req_len[8]``       hold    162.2    162.8    -0.6       131.6    132.0    -0.4
+``req_ready``        late    675.7    675.5    +0.2       390.3    390.4    -0.1
+``req_ready``        early   494.6    494.7    -0.1       294.4    294.5    -0.1
+``req_tag[0]``       late    540.7    541.2    -0.5       304.8    305.0    -0.2
+``req_tag[0]``       early   444.6    444.9    -0.3       259.9    260.1    -0.2
+``req_tag[7]``       late    558.9    559.5    -0.6       312.9    313.1    -0.2
+``req_tag[7]``       early   459.5    459.6    -0.1       267.0    267.1    -0.1
+``rel_ready``        setup   19.8     19.9     -0.1       -5.7     -5.6     -0.1
+``rel_ready``        hold    190.8    191.2    -0.4       133.1    133.4    -0.3
+``rel_valid``        late    479.8    480.3    -0.5       279.1    279.1    +0.0
+``rel_valid``        early   398.0    398.0    +0.0       239.7    239.5    +0.2
+``rel_sop``          late    462.5    462.9    -0.4       269.9    270.1    -0.2
+``rel_sop``          early   387.0    387.2    -0.2       231.8    231.7    +0.1
+``rel_tag[7]``       late    414.2    414.5    -0.3       244.5    244.5    +0.0
+``rel_tag[7]``       early   352.5    352.6    -0.1       210.4    210.4    +0.0
+``rel_data[0]``      late    453.7    454.0    -0.3       267.1    267.0    +0.1
+``rel_data[0]``      early   382.8    382.9    -0.1       228.8    228.8    +0.0
+``rel_data[511]``    late    431.2    431.5    -0.3       252.9    252.9    +0.0
+``rel_data[511]``    early   366.7    366.9    -0.2       218.2    218.2    +0.0
+``ahb_hresetn``      setup   282.8    282.8    +0.0       135.3    135.3    +0.0
+``ahb_hresetn``      hold    2.1      2.7      -0.6       20.9     21.1     -0.2
+``ahb_hsel``         setup   281.0    280.8    +0.2       114.1    113.9    +0.2
+``ahb_hsel``         hold    -137.3   -136.5   -0.8       -41.9    -41.6    -0.3
+``ahb_haddr[2]``     setup   206.2    206.4    -0.2       63.1     63.1     +0.0
+``ahb_haddr[2]``     hold    -97.2    -96.8    -0.4       -5.0     -4.8     -0.2
+``ahb_hwdata[0]``    setup   201.5    201.6    -0.1       91.6     91.5     +0.1
+``ahb_hwdata[0]``    hold    -24.5    -23.9    -0.6       15.9     16.2     -0.3
+``ahb_hrdata[0]``    late    924.1    924.3    -0.2       502.3    502.5    -0.2
+``ahb_hrdata[0]``    early   524.9    525.6    -0.7       300.1    300.3    -0.2
+``ahb_hrdata[24]``   late    787.6    787.4    +0.2       446.9    446.8    +0.1
+``ahb_hrdata[24]``   early   557.9    558.1    -0.2       302.1    302.4    -0.3
 ===================  ======  =======  =======  =========  =======  =======  =========
 
-(1) The check accepts a difference of 0 to 6 ps on the hold of ``cpl_valid``
-and ``ahb_hresetn`` where the flat path passes an AO32x1 whose arcs have
-conditions: the layout tool, which writes the model, takes the fastest
-conditional arc on the early side, and the sign-off timer the unconditional
-one, so the model would ask more hold of the top than the layout needs. On
-the layout of release 1.2 neither row differs by more than 2 ps. The check
-also accepts 0 to 12 ps more setup in the model for ``req_valid`` and
-``req_stream[3]`` where the flat path passes an OA332x1, and
-for ``ahb_hwdata[0]`` where it passes an AO32x1. These cells' arcs have
-conditions too, and on the late side the layout tool takes a slower one than
-the sign-off timer: on the path from ``req_valid`` to
-``u_tag_alloc.limit_ok`` the OA332x1 takes 82.1 ps in the layout tool's timer
-against 70.9 ps in the sign-off timer, and the AO32x1 on the path from
-``ahb_hwdata[0]`` 67.2 against 58.1 ps. The difference is on the safe side.
-
-(2) The setup of ``rel_ready`` in full and half is 7.4 ps less in the model
-than in the flat layout at the slow corner and 4.0 ps less at the fast corner,
-so ``make views`` fails on this layout. The flat path ends at
-``u_release.skid_count[1]``, without a leaf gate, and the layout tool's own
-timer gives that path within 0.6 ps of the sign-off timer, so the difference
-arises where the model is written. The cause was not found. The top must add
-7.4 ps at the slow corner and 4.0 ps at the fast corner to the setup that the
-models give for ``rel_ready``, where the model is the less demanding.
+Every figure of the six comparisons lies within 0.8 ps of the flat layout.
+The models are written with the timer's joint-input timing off. With it on,
+the layout tool's timer adds the switching of a multi-input cell's other
+inputs to an input's delay, so the models of release 1.2 asked up to 11.3 ps
+more setup than the flat layout on ``req_valid``, ``req_stream[3]`` and
+``ahb_hwdata[0]``, through OA332x1 and AO32x1 cells. They asked 7.4 ps (slow)
+and 4.0 ps (fast) less on ``rel_ready``, because the model writer dropped the
+arcs of the full adder ``FAx1`` whose related pin is an output (run record
+Timing models of release 1.3). Synthesis and the layout no longer use
+``FAx1``. The flat layout and the sign-off command do not count joint-input
+switching either, which the section Known limits notes.
 
 In shift the scan ports are compared against ``scan_clk``, with one port of
 each functional interface.
@@ -326,33 +315,31 @@ Port                 Arc     Slow                           Fast
 -------------------  ------  ---------------------------  ---------------------------
 \                    \       Model    Flat     Diff       Model    Flat     Diff
 ===================  ======  =======  =======  =========  =======  =======  =========
-``scan_en``          setup   1108.3   1108.8   -0.5       511.9    512.0    -0.1
-``scan_en``          hold    156.0    156.3    -0.3       109.3    109.5    -0.2
-``scan_in[0]``       setup   -61.9    -61.6    -0.3       -67.6    -67.5    -0.1
-``scan_in[0]``       hold    163.9    164.2    -0.3       121.9    122.0    -0.1
-``scan_in[7]``       setup   -19.0    -18.6    -0.4       -44.7    -44.5    -0.2
-``scan_in[7]``       hold    121.0    121.4    -0.4       102.1    102.3    -0.2
-``scan_out[0]``      late    476.9    477.5    -0.6       297.5    297.4    +0.1
-``scan_out[0]``      early   408.6    408.5    +0.1       257.5    257.4    +0.1
-``scan_out[7]``      late    435.5    435.6    -0.1       272.0    271.8    +0.2
-``scan_out[7]``      early   366.9    366.9    +0.0       232.1    232.0    +0.1
-``cpl_valid``        setup   83.8     84.1     -0.3       7.9      8.1      -0.2
-``cpl_valid``        hold    152.4    152.6    -0.2       116.9    117.0    -0.1
-``req_valid``        setup   139.7    128.7    +11.0 (1)  41.2     39.3     +1.9
-``req_valid``        hold    193.9    194.2    -0.3       139.6    139.6    +0.0
-``rel_valid``        late    466.8    466.9    -0.1       277.8    277.5    +0.3
-``rel_valid``        early   395.9    395.7    +0.2       239.1    239.1    +0.0
-``ahb_hsel``         setup   286.1    286.1    +0.0       105.3    105.0    +0.3
-``ahb_hsel``         hold    -44.2    -44.6    +0.4       13.9     13.7     +0.2
-``ahb_hrdata[0]``    late    969.5    969.0    +0.5       534.8    534.3    +0.5
-``ahb_hrdata[0]``    early   518.0    518.2    -0.2       305.5    305.4    +0.1
+``scan_en``          setup   1733.2   1734.0   -0.8       808.1    807.6    +0.5
+``scan_en``          hold    84.2     84.4     -0.2       94.1     94.1     +0.0
+``scan_in[0]``       setup   -49.4    -48.9    -0.5       -68.4    -68.2    -0.2
+``scan_in[0]``       hold    145.1    145.2    -0.1       127.1    127.1    +0.0
+``scan_in[7]``       setup   -88.2    -87.9    -0.3       -77.7    -77.5    -0.2
+``scan_in[7]``       hold    187.9    188.1    -0.2       135.1    135.2    -0.1
+``scan_out[0]``      late    579.3    579.7    -0.4       344.5    344.4    +0.1
+``scan_out[0]``      early   490.3    490.1    +0.2       298.0    298.0    +0.0
+``scan_out[7]``      late    495.7    495.8    -0.1       302.3    302.1    +0.2
+``scan_out[7]``      early   423.0    422.8    +0.2       259.4    259.4    +0.0
+``cpl_valid``        setup   82.2     82.8     -0.6       10.5     10.8     -0.3
+``cpl_valid``        hold    175.3    175.4    -0.1       128.3    128.4    -0.1
+``req_valid``        setup   132.0    132.5    -0.5       37.4     37.7     -0.3
+``req_valid``        hold    207.5    207.6    -0.1       142.2    142.3    -0.1
+``rel_valid``        late    481.8    482.0    -0.2       286.0    285.8    +0.2
+``rel_valid``        early   400.5    400.2    +0.3       246.1    245.8    +0.3
+``ahb_hsel``         setup   265.5    265.6    -0.1       100.3    100.2    +0.1
+``ahb_hsel``         hold    -118.8   -118.4   -0.4       -25.6    -25.4    -0.2
+``ahb_hrdata[0]``    late    942.5    942.4    +0.1       519.0    518.7    +0.3
+``ahb_hrdata[0]``    early   540.4    540.8    -0.4       313.9    313.9    +0.0
 ===================  ======  =======  =======  =========  =======  =======  =========
 
 Half mode compares the same 46 figures as full against ``lnk4_clk``. Its
-largest difference outside the explained rows is 1.9 ps (``cpl_valid`` hold,
-fast, an AO32x1 path within the tolerance), and 1.6 ps on a path without one
-(``req_stream[3]`` setup, slow). The explained rows read +4.7 ps slow and
-+3.3 ps fast at most.
+largest difference is 0.8 ps at the slow corner (``ahb_hsel`` hold) and
+0.5 ps at the fast corner (``cpl_valid`` hold).
 
 The first comparison, on the layout of commit 5050216, took the models
 without the derate on the instance. In full at the slow corner 39 of 46
@@ -377,16 +364,16 @@ estimate.
 ======  ==============  =============  ==============  =============
 Mode    Setup, slow     Hold, slow     Setup, fast     Hold, fast
 ======  ==============  =============  ==============  =============
-full    36.1 ps         27.9 ps        232.9 ps        9.6 ps
-half    323.6 ps        27.9 ps        403.1 ps        9.6 ps
-shift   60.8 ps         27.9 ps        133.1 ps        9.0 ps
+full    74.1 ps         29.4 ps        239.1 ps        10.1 ps
+half    331.9 ps        29.4 ps        403.4 ps        10.1 ps
+shift   61.9 ps         29.4 ps        133.4 ps        7.8 ps
 ======  ==============  =============  ==============  =============
 
 The reference pins of the port delays are the registers nearest the mean
 arrival at both corners:
-``u_scoreboard.g_tag[11].remaining_q[3]$_DFFE_PP_/CLK`` for eng_clk,
-``u_regs.hold_stream_en_q[2]$_DFFE_PP_/CLK`` for fab_clk and
-``u_scoreboard.g_tag[128].block_q[1]$_DFFE_PP_/CLK`` for scan_clk. These names hold for
+``u_release.u_out.g_slice[13].q_reg[0]$_DFF_P_/CLK`` for eng_clk,
+``u_regs.stream_en_q[3]$_SDFFE_PP1P_/CLK`` for fab_clk and
+``u_release.u_out.g_slice[8].q_reg[0]$_DFF_P_/CLK`` for scan_clk. These names hold for
 ``cre.v`` of the same run only.
 
 Rate switch
@@ -419,10 +406,9 @@ that step, and the synchronizers have S = 2 stages.
 ``cpl_valid`` must be 0 while ``pause_ack`` is 1. If ``pause_req`` falls
 before ``pause_ack`` rises, ``rate_sel`` must not change. The bench's
 ``rateswitch`` run made 50 switches with reads outstanding and saw
-``pause_ack`` fall within 4 cycles (sign-off run with ``--record`` on the
-layout of commit 67deb1f). On the
-netlist, ``make switch-sim`` saw no eng_clk pulse under 0.501 ns with
-zero-delay cells (``make release`` in a clean clone of commit 67deb1f).
+``pause_ack`` fall within 4 cycles, and on the netlist ``make switch-sim``
+saw no eng_clk pulse under 0.501 ns with zero-delay cells (both in the record
+run of release 1.3, ``make signoff`` at commit d507909).
 
 Resets
 ======
@@ -454,7 +440,7 @@ multiplexer's own registers take no reset and settle within T_sw.
 ``ahb_hresetn`` is released on a ``fab_clk`` edge, and an AHB-Lite access in
 the first cycle after it is taken. ``make reset-sim`` passed on the netlist
 with resets of exactly 44.0 ns and 3 ``fab_clk`` edges from an unknown state
-(``make release`` in a clean clone of commit 67deb1f).
+(``make signoff`` at commit d507909).
 
 Scan
 ====
@@ -490,8 +476,7 @@ a lockup latch (``DLLx1``) at each crossing, ``scan_lockup_3_0``,
 passes its input unchanged and adds no shift cycle. ``cre_scan_chains.txt``
 gives every element of every chain in shift order. ``make scan-sim`` shifted
 a pattern through all eight chains of the netlist with the lengths and
-polarities of that file (``make release`` in a clean clone of commit
-67deb1f).
+polarities of that file (``make signoff`` at commit d507909).
 
 Power
 =====
@@ -499,8 +484,9 @@ Power
 The block has one supply, ``VDD``, and its ground ``VSS``, with no power
 domains and no switches. The SRAMs take the same supply. The supply pins are
 straps on M9, 1.600 um wide and 10.800 um apart within each net, that run from
-y = 2.151 to 351.009 um. There are 20 of each, with the first ``VSS`` strap
-centred at x = 4.160 um and the first ``VDD`` strap at x = 9.560 um. The top
+y = 2.151 to 344.259 um. There are 20 ``VSS`` straps and 19 ``VDD`` straps,
+with the first ``VSS`` strap centred at x = 4.160 um and the first ``VDD``
+strap at x = 9.560 um. The top
 joins them on M9. Beneath them the grid has an M8 mesh, sparse M7 straps that
 join it to the M5 and M6 straps, and the M1 and M2 rails (cre Specification,
 section Power grid).
@@ -513,10 +499,10 @@ figures come from the SRAMs' typical-only views and are estimates.
 ===================  ==================================  =======================
 Mode                 Standard cells                      SRAMs (estimate)
 ===================  ==================================  =======================
-full, workload       56.27 mW (sequential 27.00,         51.01 mW
-                     combinational 17.08, clock tree
-                     12.20)
-full, idle           2.66 mW (4.7% of the workload)      2.32 mW
+full, workload       50.53 mW (sequential 20.44,         51.00 mW
+                     combinational 19.80, clock tree
+                     10.30)
+full, idle           1.53 mW (3.0% of the workload)      2.32 mW
 half                 not measured                        not measured
 shift                not measured                        not measured
 ===================  ==================================  =======================
@@ -524,9 +510,11 @@ shift                not measured                        not measured
 The grid was sized for 3 mW per data bank and 1 mW per metadata SRAM, 50 mW
 in all, beside the standard cells of the workload. The block takes the whole
 static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) for itself, and the
-sign-off run with ``--record`` on the layout of commit 67deb1f measured a
-static drop of 0.99% on VDD and 0.84% on VSS (6.93 and 5.87 mV), with ideal
-supplies at the 20 M9 pin shapes of each rail. A chip that feeds the block through a grid
+sign-off run with ``--record`` of release 1.3 measured a static drop of
+2.02% on VDD and 0.84% on VSS (14.1 and 5.88 mV), with ideal supplies at the
+19 ``VDD`` and 20 ``VSS`` pin shapes on M9. The worst ``VDD`` point lies at
+the east end of the south row, next to bank 7 (209.7, 87.2 um). A chip that
+feeds the block through a grid
 of its own must share that limit out between the levels. Half mode runs the
 engine at half the clock rate, and neither its power nor that of shift was
 measured.
@@ -536,9 +524,13 @@ Known limits
 
 * The timing models are NLDM tables of timing alone, with no power, leakage or
   noise data, and no typical corner. Their delay arcs leave out the block's 5%
-  derate, so the top must derate the instance's cell delays as its own, and
-  their hold arcs for ``cpl_valid`` and ``ahb_hresetn`` are up to 5.0 ps
-  pessimistic (section Timing models).
+  derate, so the top must derate the instance's cell delays as its own
+  (section Timing models).
+* The models, the flat timing and the sign-off command leave out joint-input
+  switching, in which the other inputs of a multi-input cell change with the
+  one on the path. The layout tool's timer, which counts it, puts some paths
+  of the block up to 11.3 ps later and 9.5 ps earlier at the slow corner
+  (run record Timing models of release 1.3).
 * The comparison covers 46 figures in full and half and 20 in shift at each
   corner, out of 1,290 pins. The other pins are checked only for a pin of the
   right direction and the arcs of their kind. The clock tree paths, minimum
@@ -548,8 +540,8 @@ Known limits
   ordinary clock-to-output arc from the engine clock. The asynchronous
   inputs have a setup arc from their bound and no hold arc.
 * In full the rising and falling delays of the eng_clk tree differ, so the
-  low phase at the register clock pins is 475.1 ps at the slow corner and
-  484.5 ps at the fast corner, under half the 1.0 ns period
+  low phase at the register clock pins is 471.6 ps at the slow corner and
+  484.4 ps at the fast corner, under half the 1.0 ns period
   (``make measure-pulse``, cre Results, section Phases after the tree). The
   switching logic gives no pulse under 0.5 ns in the zero-delay netlist run.
 * There is one RC corner, so both SPEF files are the same extraction.
@@ -558,5 +550,4 @@ Known limits
 * There is no transistor-level netlist for LVS, because the kit has no LVS
   deck, and no metal fill, because the platform has no fill rules.
 * Power was measured in full mode only, and the macros only by their views.
-* The views are of the layout of commit 67deb1f, which is not declared signed
-  off (README, section Status).
+* The views are of the layout of release 1.3, built at commit d507909.

@@ -8,10 +8,10 @@ which must lose no completion and produce no eng_clk pulse shorter than half
 a lnk5_clk period (0.5 ns). The second is the measured ratio of the idle to
 the full-load standard-cell power in full, which must be at most 15%.
 
-Every figure below was taken on the layout of release 1.2 (``6_final.def``,
-``.odb``, ``.v``, ``.spef`` and ``.sdc``), with the testbench and the
-measurement scripts of commit c4bddba, by the project's checks of
-``make signoff`` at that commit. Each table names the make target that gives
+Every figure below was taken on the layout of release 1.3 (``6_final.def``,
+``.odb``, ``.v``, ``.spef`` and ``.sdc``), built at commit d507909, with the
+testbench and the measurement scripts of that commit, by the project's checks
+of ``make signoff`` there. Each table names the make target that gives
 its figures (``make switch-sim``, ``make measure-pulse``,
 ``make check-clk-mux`` and ``make measure-power``). The targets read the
 layout from ``RESULTS`` (``NETLIST`` for ``switch-sim``), which is
@@ -73,7 +73,7 @@ eng_clk pulses             24,744           shortest high 0.501 ns, shortest low
                                             longest low 5.962 ns (the switch itself)
 =========================  ===============  ====================================================
 
-The run passes (``BENCH PASS`` and ``PASS switch-sim``). It took 125 s on
+The run passes (``BENCH PASS`` and ``PASS switch-sim``). It took 122 s on
 four threads. The shortest pulse is a whole phase of lnk5_clk at 1.002 ns, and the
 longest low phase is within the 12 ns of T_sw. With zero-delay cells a pulse
 at the multiplexer output lasts from one link clock edge or enable change to
@@ -99,30 +99,30 @@ cannot read an input or a report, or when a pin has no arrival or no check.
 =====  ======  =====================  ==========  =========
 Mode   Corner  Place                  High (ps)   Low (ps)
 =====  ======  =====================  ==========  =========
-full   slow    link multiplexer       502.8       494.3
-full   slow    scan multiplexer       501.8       489.4
-full   slow    register clock pins    499.4       476.3
-full   slow    SRAM clock pins        506.9       479.7
+full   slow    link multiplexer       502.9       494.3
+full   slow    scan multiplexer       502.0       489.2
+full   slow    register clock pins    501.0       471.6
+full   slow    SRAM clock pins        506.1       476.3
 full   fast    link multiplexer       501.9       496.4
-full   fast    scan multiplexer       501.1       493.3
-full   fast    register clock pins    501.8       485.0
-full   fast    SRAM clock pins        503.9       484.9
+full   fast    scan multiplexer       501.2       493.2
+full   fast    register clock pins    502.1       484.4
+full   fast    SRAM clock pins        502.5       484.9
 half   slow    link multiplexer       1,004.5     989.1
-half   slow    scan multiplexer       1,003.4     984.2
-half   slow    register clock pins    1,001.0     971.1
-half   slow    SRAM clock pins        1,008.6     974.5
-half   fast    link multiplexer       1,003.8     991.5
-half   fast    scan multiplexer       1,003.1     988.4
-half   fast    register clock pins    1,003.8     980.0
-half   fast    SRAM clock pins        1,005.9     979.9
+half   slow    scan multiplexer       1,003.6     984.0
+half   slow    register clock pins    1,002.6     966.3
+half   slow    SRAM clock pins        1,007.7     971.1
+half   fast    link multiplexer       1,003.9     991.5
+half   fast    scan multiplexer       1,003.2     988.3
+half   fast    register clock pins    1,004.0     979.5
+half   fast    SRAM clock pins        1,004.4     980.0
 =====  ======  =====================  ==========  =========
 
 The SRAM rows rest on the typical-only SRAM views, whose clock pin
 capacitance loads the last buffer, so they are estimates.
 
 The timer's own pulse-width check on the same pins gives the figures below,
-against the minimum pulse width of the library (52.43 ps at the pin with the
-least slack at the slow corner, 30.78 ps at the fast corner). The SRAM views
+against the minimum pulse width of the library (50.86 ps at the pin with the
+least slack at the slow corner, 28.97 ps at the fast corner). The SRAM views
 have no pulse-width limit, so the SRAM clock pins get their minimum-period
 check instead (157 ps in the views).
 
@@ -130,13 +130,13 @@ check instead (157 ps in the views).
 Mode   Corner  Pulse-width slack (ps)   Shortest phase of   SRAM minimum-period
                against the library      the check (ps)      slack (ps), estimate
 =====  ======  =======================  ==================  ======================
-full   slow    +425.13                  476.32              +843.00
-full   fast    +454.83                  485.00              +843.00
-half   slow    +919.89                  971.09              +1,843.00
-half   fast    +949.87                  980.04              +1,843.00
+full   slow    +420.69                  471.55              +843.00
+full   fast    +456.19                  484.37              +843.00
+half   slow    +915.47                  966.33              +1,843.00
+half   fast    +951.28                  979.46              +1,843.00
 =====  ======  =======================  ==================  ======================
 
-In half every phase is at least 971 ps.
+In half every phase is at least 966 ps.
 
 The bound of half a lnk5_clk period in the requirements is on the pulses that
 a rate switch produces, and the switch simulation judges it (0.501 ns, section
@@ -147,19 +147,20 @@ delays can keep both phases at exactly 0.5 ns. The phases at the sinks
 therefore show the duty-cycle distortion of the path, and the limit that
 applies to them is the minimum pulse width of the library. The sign-off run
 judges it in its slack check: on this layout, in the run with ``--record``,
-the worst pulse-width slack is +424.7 ps (full, slow corner) and every mode
-and corner passes, and ``make measure-pulse`` gives +425.13 ps at the same
+the worst pulse-width slack is +420.1 ps (full, slow corner) and every mode
+and corner passes, and ``make measure-pulse`` gives +420.69 ps at the same
 place.
 
 Read strictly against 0.5 ns, the low phase at the register clock pins in full
-is 476.3 ps at the slow corner (485.0 ps at the fast corner), 23.7 ps short,
+is 471.6 ps at the slow corner (484.4 ps at the fast corner), 28.4 ps short,
 from that distortion: the falling edge reaches the pins later than the rising
 edge after its own clock edge. The lag builds up along the path. It is 5.7 ps
 at the link multiplexer output (the modelled driver of the pin, the input
-buffer, the trunk and the multiplexer cell), 10.6 ps after the scan
-multiplexer and 23.7 ps at the sinks after the root gates, the distribution
-tree and the leaf gates. At the fast corner it is 15.0 ps at the sinks. In
-release 1.1, without leaf gates, it was 24.9 ps at the slow corner.
+buffer, the trunk and the multiplexer cell), 10.8 ps after the scan
+multiplexer and 28.4 ps at the sinks after the root gates, the distribution
+tree, the leaf gates and the buffers of the clock balance. At the fast corner
+it is 15.6 ps at the sinks. In release 1.2 it was 23.7 ps at the slow corner,
+and in release 1.1, without leaf gates, 24.9 ps.
 
 The timer leaves out the pulse-width checks at the sinks of any clock that a
 path exception starts from (false paths and max delays alike), so the script
@@ -226,10 +227,10 @@ negative slack.
 =======  ======  ============  ============  ========================================
 Enable   Check   Slow (ps)     Fast (ps)     Edges
 =======  ======  ============  ============  ========================================
-lnk5     setup   +363.95       +417.22       falling launch, next rising edge at A1
-lnk5     hold    +71.04        +33.11        falling launch, same falling edge at A1
-lnk4     setup   +831.40       +886.00       falling launch, next rising edge at B1
-lnk4     hold    +71.96        +33.43        falling launch, same falling edge at B1
+lnk5     setup   +363.77       +416.98       falling launch, next rising edge at A1
+lnk5     hold    +71.17        +33.24        falling launch, same falling edge at A1
+lnk4     setup   +831.02       +885.90       falling launch, next rising edge at B1
+lnk4     hold    +72.38        +33.58        falling launch, same falling edge at B1
 =======  ======  ============  ============  ========================================
 
 The setup slack is about half a period less the enable register's
@@ -253,7 +254,7 @@ the shorter, and the low phase as the period less the longer high phase.
 ======  ==================  =================  ==================
 Corner  Shortest high (ps)  Shortest low (ps)  Clock
 ======  ==================  =================  ==================
-slow    502.8               494.3              lnk5_clk
+slow    502.9               494.3              lnk5_clk
 fast    501.9               496.4              lnk5_clk
 ======  ==================  =================  ==================
 
@@ -265,7 +266,7 @@ the figures equal those at the link multiplexer in section Phases after the
 tree. No limit is applied to them.
 
 The figures come from ``make check-clk-mux`` in ``make signoff`` at commit
-c4bddba, on the final layout of release 1.2 (``6_final.v`` and
+d507909, on the final layout of release 1.3 (``6_final.v`` and
 ``6_final.spef`` in ``build/cre/results``). The check
 covers the real delays of the enable and clock paths at the cell under the
 derates at both corners, which the zero-delay simulation does not have. It
@@ -319,7 +320,7 @@ within 1%. The clocked columns hold the standard cells at the branch's sinks
 with all their power. A leaf gate is a sink of the branch above it as well as
 the head of its own, so its power is in both a clocked column and the leaf
 row's tree column, and the clocked columns add up to the sequential group
-plus the leaf gates (0.48 mW in the workload).
+plus the leaf gates (about 0.5 mW in the workload).
 
 =======================  =====  ======  ========  ========  =========  =========
 Branch                   Tree   Sinks   Tree,     Tree,     Clocked,   Clocked,
@@ -327,46 +328,48 @@ Branch                   Tree   Sinks   Tree,     Tree,     Clocked,   Clocked,
                                         (mW)      (mW)      (mW)       (mW)
 =======================  =====  ======  ========  ========  =========  =========
 trunk and multiplexers   4      10      0.033     0.033     0.007      0.007
-always-on                16     19      0.168     0.168     0.021      0.019
-``u_gate_bank``          212    2,428   1.939     0.057     2.687      0.055
-``u_gate_ing``           92     3,413   1.437     0.035     5.987      0.013
-``u_gate_lst``           139    3,248   1.891     0.071     3.034      0.026
-``u_gate_meta``          31     51      0.179     0.009     0.056      0.002
-``u_gate_rel``           121    987     0.971     0.039     1.611      0.040
-``u_gate_sb``            67     2,883   1.292     0.038     2.852      0.013
-385 leaf gates           729    10,618  1.558     0.374     4.604      0.081
-fab_clk tree             25     202     0.109     0.109     0.084      0.084
+always-on                37     18      0.233     0.233     0.020      0.018
+``u_gate_bank``          184    2,412   2.024     0.063     2.732      0.053
+``u_gate_ing``           124    3,413   1.781     0.059     6.120      0.013
+``u_gate_lst``           115    3,247   1.744     0.059     3.032      0.026
+``u_gate_meta``          38     49      0.214     0.011     0.054      0.002
+``u_gate_rel``           140    987     1.165     0.051     1.588      0.038
+``u_gate_sb``            105    2,883   1.375     0.039     2.863      0.013
+385 leaf gates           753    10,620  1.555     0.365     4.432      0.037
+fab_clk tree             29     202     0.108     0.108     0.084      0.084
 scan_clk input buffer    1      0       0.001     0.001     0.000      0.000
-All branches             1,437  23,859  9.578     0.934     20.943     0.340
+All branches             1,530  23,841  10.233    1.022     20.932     0.291
 =======================  =====  ======  ========  ========  =========  =========
 
 The sinks of ``u_gate_bank`` include the 16 data banks and those of
 ``u_gate_meta`` the two metadata SRAMs, whose power is in the macro figure.
 The sinks of the always-on and root branches count their leaf gates, and the
-leaf row's sinks are the 10,618 registers behind them. The leaf row's tree
-figures are the sum of 385 rounded figures, so the tree column adds up to
-9.578 mW against the group's 9.597 mW.
+leaf row's sinks are the 10,620 registers behind them. The leaf row's
+figures are sums of 385 rounded figures, so the tree column adds up to
+10.233 mW against the group's 10.296 mW in the workload and 1.022 mW against
+0.971 mW in idle, where the script's own sum over the unrounded figures gives
+10.297 and 0.972 mW.
 The trunk's sinks are the multiplexer's own flops, five on each link clock.
 
 =========================  ==============  ==============
 Figure                     Workload (mW)   Idle (mW)
 =========================  ==============  ==============
-Sequential                 20.467          0.270
-Combinational              18.982          0.374
-Clock tree                 9.597           0.849
-Standard cells             49.045          1.493
-of which leakage           0.798           1.023
-SRAMs, apart (estimate)    51.006          2.320
+Sequential                 20.437          0.218
+Combinational              19.795          0.344
+Clock tree                 10.296          0.971
+Standard cells             50.525          1.533
+of which leakage           0.759           1.003
+SRAMs, apart (estimate)    51.004          2.320
 =========================  ==============  ==============
 
-The idle standard-cell power is 3.0% of the workload's (1.493 of 49.045 mW),
-against the limit of 15% (4.7% in release 1.1). In idle the six root-gated
-branches get no pulse below their gates and draw 0.249 mW together. The leaf
-gates and their buffers draw 0.374 mW. Of the gates, the 31 on the always-on
+The idle standard-cell power is 3.0% of the workload's (1.533 of 50.525 mW),
+against the limit of 15% (3.0% in release 1.2, 4.7% in release 1.1). In idle
+the six root-gated branches get no pulse below their gates and draw 0.282 mW
+together. The leaf gates and their buffers draw 0.365 mW. Of the gates, the 31 on the always-on
 branch (the ingress input registers and the engine side of the registers) and
 the 12 on clk_fab get a clock edge in every cycle while their slices stay
 closed, and the others get none. The rest of the clock tree is the
-always-on branch (0.168 mW), the fab_clk tree (0.109 mW) and the trunk
+always-on branch (0.233 mW), the fab_clk tree (0.108 mW) and the trunk
 (0.033 mW), where the lnk4_clk input buffer and the multiplexer's lnk4_clk
 flops keep running in full. Leakage depends on the state of each cell, which
 the power tool weights by the recorded duty, so it differs between the runs.
@@ -384,23 +387,23 @@ Runs
 ==================================  ====================================  ==========
 Command                             Result                                Time
 ==================================  ====================================  ==========
-``make switch-sim``                 PASS, 52 switches, nothing lost,      125 s, four
+``make switch-sim``                 PASS, 52 switches, nothing lost,      122 s, four
                                     shortest pulse 0.501 ns               threads
-``make measure-pulse``              PASS in both modes at both corners,   7 min 36 s,
-                                    low phase in full 476.3 ps slow and   one thread
-                                    485.0 ps fast, pulse-width slack
-                                    +425.13 ps in full slow
-``make measure-power``              PASS, idle ratio 3.0%                 7 min 15 s,
+``make measure-pulse``              PASS in both modes at both corners,   6 min 45 s,
+                                    low phase in full 471.6 ps slow and   one thread
+                                    484.4 ps fast, pulse-width slack
+                                    +420.69 ps in full slow
+``make measure-power``              PASS, idle ratio 3.0%                 6 min 58 s,
                                                                           one thread
-``make check-clk-mux``              PASS at both corners, least gating    2 min 12 s,
-                                    slack +33.11 ps (lnk5 hold, fast)     four threads
+``make check-clk-mux``              PASS at both corners, least gating    see below
+                                    slack +33.24 ps (lnk5 hold, fast)
 ==================================  ====================================  ==========
 
-The four phase sessions took 105 to 131 s each, and the time of
+The four phase sessions took 91 to 120 s each, and the time of
 ``make measure-power`` is that of its power session, after the activity runs.
-The two sessions of ``make check-clk-mux`` took 68 and 64 s. All four ran in
-``make signoff`` at commit c4bddba, after its sign-off run with ``--record``
-had given SIGNOFF PASS (runs/release_1_2.rst), and ``make measure`` ran its
+The time of ``make check-clk-mux`` was not kept in this run. All four ran in
+``make signoff`` at commit d507909, after its sign-off run with ``--record``
+had given SIGNOFF PASS (runs/release_1_3.rst), and ``make measure`` ran its
 five steps side by side on one thread each, all five passing. Each check was
 seen to fail on a bad input, as the run record Rate switch and idle ratio
 measurements lists.

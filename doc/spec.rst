@@ -343,6 +343,11 @@ and fill 53.5% of the core with the taps and macros (53.0% without the taps).
 The same flow sized for 1.125 gave 52.9%, but its clock tree had 4.5 ps more
 skew, so the factor stays at 1.10 (run record Clock tree with leaf gates).
 
+Release 1.3 keeps the full adder out of synthesis (run record Timing models
+of release 1.3), which gives 13,877 um2 with scan flops, so the core is
+(13,877 x 1.10 + 23,174) / 0.53 = 72,526 um2 and the die 216.43 by 346.41 um,
+or 74,974 um2.
+
 Bank rows and centre band
 -------------------------
 
@@ -644,9 +649,9 @@ out again. Up to four rounds run, because a parent that drives a buffer in
 place of a leaf driver carries less load, and its other leaves take the edge
 earlier. The bank rows and the west end of the band gain most. A moved leaf
 takes the edge later at its registers, so a scan path into it from a register
-of a neighbouring slice can miss hold at the fast corner. The ends under 5 ps
-of hold at the fast corner are therefore repaired on the extracted wires
-after the balance, with both corners loaded.
+of a neighbouring slice can miss hold at the fast corner. The ends under the
+flow's hold margin of 10 ps at the fast corner are therefore repaired on the
+extracted wires after the balance, with both corners loaded.
 
 The insertion delay counts from the edge at the link clock pin to the latest
 sink, as the timed clock path gives it. On the routed layout of release 1.3 it

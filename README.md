@@ -15,9 +15,11 @@ plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![routed layout](doc/images/cre_routed.png)
 
-The routed layout (220.6 x 353.2 um): the sixteen numbered data banks in
-mirrored pairs along the north and south edges and the two metadata copies at
-the ends of the centre band, with the standard cells coloured by unit
+The routed layout of release 1.3 (216.4 x 346.4 um): the sixteen numbered
+data banks in mirrored pairs along the north and south edges, each with its
+write buffers and write data drivers in a band of the core next to it, and
+the two metadata copies at the ends of the centre band, with the standard
+cells coloured by unit
 (registers by their instance name, other logic by the unit of the cells on its
 nets, so those colours are an estimate). The cyan line is the eng_clk trunk
 from the west clock pins to the labelled clock root at the core centre, and
@@ -27,85 +29,80 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 
 ## Status
 
-Release 1.2 recovers area and power without changing what the engine does.
-Every register group of 16 bits or more that loads under one condition is
-clocked through leaf gates in place of a hold multiplexer (129 groups, 10,619
-registers, 385 leaf gates), and the bank array's end queue is cut from four
-entries to three, which a proof shows is enough. The bench of release 1.1 is
-unchanged and passes. The outline follows from the new cell area at 53% and
-1.6:1 with the same floorplan. The RTL is frozen at commit fcf02ea; the
-layout flow changed after it in the leaf gates' size and the lockup latches'
-leaves (runs/leaf_gate_tree.rst).
+Release 1.3 makes the hand-off views exact and brings the layout back to
+detailed routing with no global routing overflow, with the RTL of release 1.2
+unchanged. The timing models now agree with the flat layout within 0.8 ps on
+every compared figure in all six comparisons, without any allowance: the
+layout tool's model writer dropped the full adder's arcs from an output pin,
+so synthesis and the layout leave out `FAx1`, and the models are written
+with the timer's joint-input timing off (runs/timing_models_1_3.rst). Each
+bank's write buffers and write data drivers, and the read data of the west
+end pairs, are placed in a region over their own bank, and global routing
+ends with no overflow. The tree builder then left 87.0 ps of skew, so the
+engine clock is balanced on the routed layout and hold repaired after it
+(runs/route_overflow_1_3.rst). The two survivors of the release 1.2 mutant
+draw that the ports can show have runs of their own (runs/mutants_1_3.rst),
+and runs/power_release_1_2.rst reads the power that release 1.2 left unread.
+The RTL is frozen at commit fcf02ea.
 
-**Release 1.2 is commit 53344a8, and the design is signed off there.**
-`make release` from a clean checkout of that commit, with an empty build
-folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 52 of
-52), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
-`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, and
-`tb/run_1us_256.sh` and `make model`, both passing. Its `make views` wrote
-every view but failed the timing models' comparison on `rel_ready`, the one
-open item below, so the release counted 3 steps passed and 1 failed
-(runs/release_1_2.rst). Its netlists and DEF are byte for byte those of the
-record run at commit c4bddba, and its GDS differs only in header dates. The
-previous release is 1.1, commit c1163bb. The RTL freeze of release 1.2 is
-commit fcf02ea.
+**Release 1.3 is the commit that adds this text.** `make signoff` at commit
+d507909 (the record run, the layout of this release) gave **SIGNOFF PASS**
+with `--record` (28 checks, goals 2 of 2) and then passed every project check
+(`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
+`check-clk-mux`, `measure`), 8 steps passed and none failed, and `make views` on the same layout
+passed every check and all six model comparisons (runs/release_1_3.rst).
+`make release` from a clean checkout of this commit is recorded in
+runs/release_1_3.rst. The previous release is 1.2, commit 53344a8.
 
-The pending list [signoff/pending](signoff/pending) holds one row of the
-project's own checks: `make views` fails, because the timing models ask
-7.4 ps (slow) and 4.0 ps (fast) less setup for `rel_ready` than the flat
-layout in full and half, more than the 2 ps that the comparison allows. The
-cause was not found, and doc/integration.rst gives the margin that the top
-must add. The sign-off command does not judge the views.
+The pending list [signoff/pending](signoff/pending) is empty.
 
 What is closed: every mode (full, half, shift) at the slow, typical and fast
-corners, every target of the table below and both results of the
-requirements. What is open: the timing models' agreement with the flat
-layout (`make views`). The cell count is far above the requirements' figure of about
-50,000, for the reason given below the table, and the known weaknesses below
-stand. Four of them are new in this release: three mutants of the new draw
-survive the held bench, the stream lists' proof holds `scan_en` at 0, the
-skew has 7.7 ps of margin, and the timing models miss the flat layout on
-`rel_ready`.
+corners, every target of the table below, both results of the requirements
+and the timing models' agreement with the flat layout. Nothing is open. The
+cell count is far above the requirements' figure of about 50,000, for the
+reason given below the table, and the known weaknesses below stand. New in
+this release among them: the skew rests on the clock balance after routing
+and has 4.0 ps of margin, the full adder is left out of the netlist, and
+joint-input switching is counted by neither the models nor the sign-off
+timing.
 
-`make ci` on a clean clone of commit c4bddba passed all eight steps in 18 min
-3 s, with the sign-off run of that commit beside it.
+`make ci` on a clean clone of commit 8f63c43 (the same inputs to every CI
+step as this release) passed all eight steps in 16 min 38 s, with the record
+sign-off run beside it.
 
-Figures come from `make signoff` at commit c4bddba (the sign-off command's
+Figures come from `make signoff` at commit d507909 (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
-another run. `make release` at commit 53344a8 gave the same figures on the
-same layout (the record check passed 52 of 52).
+another run.
 
-### Release 1.2 against release 1.1
+### Release 1.3 against release 1.2
 
-| Figure | Release 1.1 (c1163bb) | Release 1.2 (c4bddba) |
+| Figure | Release 1.2 (c4bddba) | Release 1.3 (d507909) |
 |---|---|---|
-| Synthesized cells (standard cells) | 90,094 | 77,303 |
-| Registers | 23,526 | 23,483 |
-| Hold multiplexers (`make count-hold-mux`) | 14,611 | 5,685 |
-| Leaf gates | 0 | 385 |
-| Synthesized cell area (standard cells) | 13,551 um2 | 12,130 um2 |
-| Routed cells, cell area | 103,692, 16,558 um2 | 92,360, 15,247 um2 |
-| Die area, utilization | 77,923 um2 (220.64 x 353.16 um), 53.1% | 74,878 um2 (216.32 x 346.14 um), 53.5% |
-| Workload power, standard cells (`make measure`) | 56.270 mW | 49.045 mW |
-| Workload power, sign-off (typical, macros in) | 167.18 mW | 154.67 mW |
-| Idle power, ratio | 2.662 mW, 4.7% | 1.493 mW, 3.0% |
-| eng_clk insertion, full / half | 298.3 / 294.5 ps | 303.8 / 302.2 ps |
-| eng_clk skew, full / half | 64.5 / 63.3 ps | 72.3 / 71.3 ps |
-| eng_clk low phase at the register pins, full, SS / FF | 475.1 / 484.5 ps | 476.3 / 485.0 ps |
-| Setup, full / half / shift, SS | +44.7 / +330.8 / +60.8 ps | +89.0 / +334.4 / +64.4 ps |
-| Setup, full / half / shift, FF | +233.3 / +403.3 / +133.3 ps | +236.4 / +404.6 / +134.6 ps |
-| Hold, full / half / shift, SS | +27.2 / +27.2 / +27.0 ps | +27.0 / +27.0 / +27.0 ps |
-| Hold, full / half / shift, FF | +9.7 / +9.7 / +6.0 ps | +8.3 / +8.3 / +8.3 ps |
-| SLVT share | 2.7% | 4.8% |
-| Static IR drop, VDD / VSS | 0.99% / 0.84% | 0.89% / 0.83% |
-| Mutants caught, all / control | 29 of 30 / 20 of 20 | 29 of 30 / 18 of 20 (a new draw) |
-| `make ci` | 16 min 56 s | 18 min 3 s |
+| Synthesized cells (standard cells) | 77,303 | 77,674 |
+| Registers | 23,483 | 23,483 |
+| Hold multiplexers (`make count-hold-mux`) | 5,685 | 5,648 |
+| Synthesized cell area (standard cells) | 12,130 um2 | 12,166 um2 |
+| Routed cells, cell area | 92,360, 15,247 um2 | 97,950, 15,637 um2 |
+| Die area, utilization | 74,878 um2 (216.32 x 346.14 um), 53.5% | 74,974 um2 (216.43 x 346.41 um), 53.9% |
+| Global routing overflow | 1 track on one M6 edge | 0 (tightest area 97%) |
+| Workload power, standard cells (`make measure`) | 49.045 mW | 50.525 mW |
+| Workload power, sign-off (typical, macros in) | 154.67 mW | 156.75 mW |
+| Idle power, ratio | 1.493 mW, 3.0% | 1.533 mW, 3.0% |
+| eng_clk insertion, full / half | 303.8 / 302.2 ps | 321.9 / 319.7 ps |
+| eng_clk skew, full / half | 72.3 / 71.3 ps | 76.0 / 75.0 ps |
+| eng_clk low phase at the register pins, full, SS / FF | 476.3 / 485.0 ps | 471.6 / 484.4 ps |
+| Setup, full / half / shift, SS | +89.0 / +334.4 / +64.4 ps | +77.8 / +332.3 / +62.3 ps |
+| Setup, full / half / shift, FF | +236.4 / +404.6 / +134.6 ps | +237.2 / +403.5 / +133.5 ps |
+| Hold, full / half / shift, SS | +27.0 / +27.0 / +27.0 ps | +28.5 / +28.5 / +28.5 ps |
+| Hold, full / half / shift, FF | +8.3 / +8.3 / +8.3 ps | +7.0 / +7.0 / +7.0 ps |
+| SLVT share | 4.8% | 3.7% |
+| Static IR drop, VDD / VSS | 0.89% / 0.83% | 2.02% / 0.84% |
+| Timing models against the flat layout, largest difference | 11.3 ps (3 allowances), `rel_ready` failing | 0.8 ps, no allowance |
+| Mutants caught, all / control | 29 of 30 / 18 of 20 | 30 of 30 / 19 of 20 (the same draw) |
+| `make ci` | 18 min 3 s | 16 min 38 s |
 
-The workload power fell by 12.8%, against the 21% that the derivation before
-the change expected (runs/leaf_gating_before.rst), and the idle ratio fell
-where the plan's review expected it to rise. runs/release_1_2.rst gives the
-reasons.
+runs/release_1_3.rst gives the reasons for each figure that moved by more
+than 5 ps or a point.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -114,39 +111,40 @@ reasons.
 | One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/release_1_2.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/mutants_1_3.rst) |
 | Coverage of lines and branches | 90% | 100% (773 lines, 332 branches) | sign-off `coverage` |
-| Setup, full, SS / TT / FF | >= 0 | +89.0 / +186.2 / +236.4 ps | sign-off `slack` |
-| Setup, half, SS / TT / FF | >= 0 | +334.4 / +377.5 / +404.6 ps | sign-off `slack` |
-| Setup, shift, SS / TT / FF | >= 0 | +64.4 / +107.5 / +134.6 ps | sign-off `slack` |
-| Hold, full, SS / TT / FF | >= 0 | +27.0 / +15.6 / +8.3 ps | sign-off `slack` |
-| Hold, half, SS / TT / FF | >= 0 | +27.0 / +15.6 / +8.3 ps | sign-off `slack` |
-| Hold, shift, SS / TT / FF | >= 0 | +27.0 / +15.6 / +8.3 ps | sign-off `slack` |
-| Output setup / hold, worst of all modes | >= 0 | +226.0 / +39.4 ps | sign-off `slack` |
-| Pulse width, worst of all modes | >= 0 | +424.7 ps (full, SS) | sign-off `slack` |
+| Setup, full, SS / TT / FF | >= 0 | +77.8 / +193.9 / +237.2 ps | sign-off `slack` |
+| Setup, half, SS / TT / FF | >= 0 | +332.3 / +375.9 / +403.5 ps | sign-off `slack` |
+| Setup, shift, SS / TT / FF | >= 0 | +62.3 / +105.9 / +133.5 ps | sign-off `slack` |
+| Hold, full, SS / TT / FF | >= 0 | +28.5 / +17.6 / +7.0 ps | sign-off `slack` |
+| Hold, half, SS / TT / FF | >= 0 | +28.5 / +17.6 / +7.0 ps | sign-off `slack` |
+| Hold, shift, SS / TT / FF | >= 0 | +28.5 / +17.6 / +7.0 ps | sign-off `slack` |
+| Output setup / hold, worst of all modes | >= 0 | +176.8 / +39.6 ps | sign-off `slack` |
+| Pulse width, worst of all modes | >= 0 | +420.1 ps (full, SS) | sign-off `slack` |
 | Netlist equal to synthesis and to the RTL | proved | 6 of 6 (scan held off) | sign-off `equiv`, `rtl` |
 | Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 413 crossings | sign-off `crossings` |
 | Timing exceptions | each with a reason | 21, each with a reason and a path; 1,686 endpoints excepted | sign-off `exceptions` |
-| Static IR drop, VDD / VSS | <= 2.5% | 0.89% / 0.83% (6.25 / 5.80 mV) | sign-off `ir` |
+| Timing models against the flat layout | within 2 ps | within 0.8 ps on every compared figure, six sessions | `make views` (doc/integration.rst) |
+| Static IR drop, VDD / VSS | <= 2.5% | 2.02% / 0.84% (14.1 / 5.88 mV) | sign-off `ir` |
 | DRC | no marker beyond a stock block's classes | 0 judged markers (258 rules, 154 of 770 windows) | sign-off `drc` |
-| Router violations | 0 | 0 (0 opens, 0 shorts of 95,295 nets, none above M7) | sign-off `routing` |
-| Global routing overflow | 0 | 1 track on one M6 edge, cleared by the detailed router | `make gds`, global route log (runs/leaf_gate_tree.rst) |
-| Clock pin slew at typical | <= 60 ps | 42.5 ps | sign-off `clocks` |
-| eng_clk insertion delay, full / half | <= 350 ps | 303.8 / 302.2 ps | `make measure` |
-| eng_clk skew, full / half | <= 80 ps | 72.3 / 71.3 ps | `make measure` (runs/leaf_gate_tree.rst) |
-| Idle standard-cell power | <= 15% of full load | 3.0% (1.493 of 49.045 mW) | `make measure` (doc/results.rst) |
-| SLVT share | <= 35% of cells | 4.8% of 92,360 cells | `make measure` |
-| Utilization, 1.6:1 outline | 53% | 53.5% of a 216.32 x 346.14 um die (1.600:1) | `make measure` |
-| Die area (outline goal) | <= 78,200 um2 | 74,878 um2 | sign-off `goals` |
+| Router violations | 0 | 0 (0 opens, 0 shorts of 100,766 nets, none above M7) | sign-off `routing` |
+| Global routing overflow | 0 | 0 (tightest area 97% of what detailed routing can fill) | `make gds`, global route log (runs/route_overflow_1_3.rst) |
+| Clock pin slew at typical | <= 60 ps | 41.7 ps | sign-off `clocks` |
+| eng_clk insertion delay, full / half | <= 350 ps | 321.9 / 319.7 ps | `make measure` |
+| eng_clk skew, full / half | <= 80 ps | 76.0 / 75.0 ps, with the clock balance after routing | `make measure` (runs/route_overflow_1_3.rst) |
+| Idle standard-cell power | <= 15% of full load | 3.0% (1.533 of 50.525 mW) | `make measure` (doc/results.rst) |
+| SLVT share | <= 35% of cells | 3.7% of 97,950 cells | `make measure` |
+| Utilization, 1.6:1 outline | 53% | 53.9% of a 216.43 x 346.41 um die (1.601:1) | `make measure` |
+| Die area (outline goal) | <= 78,200 um2 | 74,974 um2 | sign-off `goals` |
 | Scan | eight chains within 5% | 8 chains of 2,934 to 2,935 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
 | Reset, four states | no control output unknown | none unknown in 400 eng_clk and 175 fab_clk cycles | `make reset-sim` |
 | Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,338 requests, 8,066 of 8,066 release beats, error counters 0 | `make switch-sim` on the final netlist |
 | eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
-| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +364.0 / +417.2 ps, hold +71.0 / +33.1 ps (lnk5, SS / FF); lnk4 +831.4 / +886.0 and +72.0 / +33.4 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
+| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +363.8 / +417.0 ps, hold +71.2 / +33.2 ps (lnk5, SS / FF); lnk4 +831.0 / +885.9 and +72.4 / +33.6 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
 | Macro enabled cycles, writes and reads | as the specification's count per macro | equal to the reference model's counts, or within its stated bounds, for all 18 macros in every run | sign-off `bench` (runs/bench_power_checks.rst) |
-| Root gates closed when idle | within 6 edges of the last port event | 346 idle periods on the final netlist, longest close 6 edges (sb, lst, meta) | `make gate-sim`, `make gate-sim-rtl` in CI (runs/root_gates.rst) |
+| Root gates closed when idle | within 6 edges of the last port event | 383 idle periods on the final netlist, longest close 6 edges (sb, lst, meta) | `make gate-sim`, `make gate-sim-rtl` in CI (runs/root_gates.rst) |
 | Timeout after idle periods of 150, 173 and 209 cycles | equal | 199 cycles after hand-out in all three | sign-off `bench`, `test=idle` |
-| Cells | about 50,000 | 77,303 synthesized at NUM_TAGS 192, 92,360 routed | sign-off `size`, `make measure` |
+| Cells | about 50,000 | 77,674 synthesized at NUM_TAGS 192, 97,950 routed | sign-off `size`, `make measure` |
 | Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
 | Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with two assumptions left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
 | Bank array end queue of three entries: an arriving end finds a free entry, at most two ends held | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
@@ -154,10 +152,10 @@ reasons.
 
 The worst path of each mode is in runs/worst_paths.rst. The timer's eng_clk
 phases after the tree, which the zero-delay simulation cannot show, are in
-doc/results.rst: in half every phase is at least 970 ps, and in full the low
-phase at the register clock pins is 476.3 ps at the slow corner, because the
-falling edge reaches them 23.7 ps later than the rising one; the library's
-pulse-width check, which the sign-off run judges, has 424.7 ps of slack.
+doc/results.rst: in half every phase is at least 966 ps, and in full the low
+phase at the register clock pins is 471.6 ps at the slow corner, because the
+falling edge reaches them 28.4 ps later than the rising one; the library's
+pulse-width check, which the sign-off run judges, has 420.1 ps of slack.
 
 The cell count is far above the plan's estimate of 50,000 at every accepted
 tag count (96,059 at 256), so NUM_TAGS is set to 192, the accepted value
@@ -173,40 +171,38 @@ half, 50 times with reads outstanding, and loses or duplicates nothing: 4,338
 requests accepted and 4,338 reads released, 6,901 completions in 8,914 beats,
 8,066 of 8,066 release beats, error counters 0, and the shortest eng_clk
 pulse at the multiplexer is 0.501 ns. The idle standard-cell power, with the
-link up and nothing outstanding, is 3.0% of the workload's in full (1.493 of
-49.045 mW, the clock tree included), against 15%. doc/results.rst gives the
+link up and nothing outstanding, is 3.0% of the workload's in full (1.533 of
+50.525 mW, the clock tree included), against 15%. doc/results.rst gives the
 definitions, activity windows, the power of each clock branch and what each
 figure leaves out.
 
 ## Known weaknesses
 
-- The eng_clk skew has 7.7 ps of margin in full (72.3 ps). The late arrivals
-  spread over 28.8 ps, mostly between leaf-gated slices of the bank array and
-  the release, and the rest is the 5% derate on the path that every sink
-  shares, since the measurement takes no credit for the common path. The
-  same flow with the measured cell growth (1.125) gave 76.8 ps, so a small
-  change of the placement can take most of the margin (runs/leaf_gate_tree.rst).
-- Global routing ends with one track over the capacity of one M6 edge, where
-  write data of banks 4 to 7 crosses the south-east bank row. The detailed
-  router clears it with no violation, but the layout no longer reaches
-  detailed routing with no overflow, as release 1.1 did.
+- The eng_clk skew has 4.0 ps of margin in full (76.0 ps) and rests on a
+  balance step after detailed routing. The tree builder left 87.0 ps on the
+  layout of release 1.3, and 87 buffers ahead of the earliest leaves bring it
+  to 76.0 ps (runs/route_overflow_1_3.rst). The late arrivals spread over
+  31.9 ps, and the rest is the 5% derate on the path that every sink shares,
+  since the measurement takes no credit for the common path. A moved leaf
+  takes the edge later, so the hold repair after the balance added 45 hold
+  buffers, and hold at the fast corner has 2.9 ps of margin (8.3 ps in
+  release 1.2).
+- Global routing ends with no overflow, but its tightest area, in the
+  release's selection logic, is at 97% of what detailed routing can fill, and
+  the placement that reaches it pads the ingress's bank write registers and
+  aims at 85% of the tracks. A change of the placement can bring back an edge
+  or two of overflow (runs/route_overflow_1_3.rst).
 - In full, read strictly against half a lnk5_clk period, the timer's low phase
-  at the register clock pins (476.3 ps slow, 485.0 ps fast) is 23.7 ps short
+  at the register clock pins (471.6 ps slow, 484.4 ps fast) is 28.4 ps short
   of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
-- Three mutants of the draw on the release 1.2 RTL survive the bench, which
-  is held unchanged in this release (runs/release_1_2.rst). The enable of the
-  first slice of the counter snapshot stuck at 1 (the snapshot then follows
-  the counters between a capture and the fabric's copy) is missed because the
-  bench reads no counter while events arrive during a handshake round. The
-  second-place hit of stream 2 stuck at 1 in the logic of its retire bit is
-  missed because no error read of stream 2 sits in second place when another
-  slot ends. The release's wake inverted in the stream lists' root-gate wake
-  keeps that gate open in idle, which the sign-off bench cannot see;
-  `make gate-sim-rtl` on that mutant fails all ten runs
-  (tests/cases/cre_wake_lst_release_inverted.sed). The survivor of entry 3 of
-  the end queue is gone with the entry.
+- One mutant of the draw on the release 1.2 RTL survives the bench: the
+  release's wake inverted in the stream lists' root-gate wake keeps that gate
+  open in idle, which no port shows; `make gate-sim-rtl` on that mutant fails
+  every run (tests/cases/cre_wake_lst_release_inverted.sed). The two other
+  survivors of release 1.2 are caught by the new runs `snapshot` and
+  `secondplace` (runs/mutants_1_3.rst).
 - In a pause before a rate switch with reads outstanding no root gate closes,
   because the scoreboard's live tags and the stream lists' heads hold their
   wakes. Only an idle engine has its gates closed.
@@ -239,15 +235,15 @@ figure leaves out.
   release gates.
 - The timing models leave the 5% derate off their delay arcs, so the chip must
   derate the cre instance's cell delays (doc/integration.rst).
-- The timing models of release 1.2 ask 7.4 ps (slow) and 4.0 ps (fast) less
-  setup for `rel_ready` than the layout needs, in full and half, so `make
-  views` fails in four of its six comparisons. The layout tool's own timer
-  agrees with the flat layout on that path, so the difference arises where
-  the model is written, and its cause was not found (signoff/pending). Three
-  more ports (`req_valid`, `req_stream[3]`, `ahb_hwdata[0]`) get up to
-  11.3 ps more setup in the models than the layout needs, from the
-  conditional arcs of OA332x1 and AO32x1 cells, which the comparison accepts
-  as on the safe side.
+- The timing models, the flat timing that they are compared with and the
+  sign-off command leave out joint-input switching, in which the other inputs
+  of a multi-input cell change with the one on the path. The layout tool's
+  timer, which counts it, puts some paths up to 11.3 ps later and 9.5 ps
+  earlier at the slow corner (runs/timing_models_1_3.rst).
+- Synthesis and the layout leave out the full adder `FAx1`, because the
+  layout tool's model writer drops its arcs from an output pin, which made
+  the models of release 1.2 kind on `rel_ready`. The netlist maps the adders
+  to other cells instead (371 more synthesized cells).
 - The RTL's leaf gate wrapper holds `ICGx2_ASAP7_75t_SL`, and the layout
   swaps every leaf gate to `ICGx4_ASAP7_75t_SL` before the clock tree, since
   the smaller cell misses the clock slew limit at a full slice. The tree
@@ -321,5 +317,4 @@ compares the models' port timing with the flat layout
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, results, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | inputs that the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
-| `eco/` | ECO patches (none yet) |
+| `tests/` | inputs that the project writes (`tests/cases/`) |
