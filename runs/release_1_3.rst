@@ -141,7 +141,8 @@ To be filled in by the release run.
 Not run or open
 ---------------
 
-* ``make ci`` was timed on a clean clone of commit 8f63c43, whose inputs to
-  every CI step equal those of the release commit, while the record run's
-  sign-off ran beside it: 8 passed, 0 failed in 998 s (16 min 38 s).
+* ``make ci`` was timed on a clean clone of commit 8f63c43, which differs
+  from the release commit only in the route stage's hold margin, which no CI
+  step reaches, and in documents and records, while a sign-off run ran
+  beside it: 8 passed, 0 failed in 998 s (16 min 38 s).
 * The IR drop's rise was not traced beyond its worst point.

@@ -66,8 +66,9 @@ and has 4.0 ps of margin, the full adder is left out of the netlist, and
 joint-input switching is counted by neither the models nor the sign-off
 timing.
 
-`make ci` on a clean clone of commit 8f63c43 (the same inputs to every CI
-step as this release) passed all eight steps in 16 min 38 s, with the record
+`make ci` on a clean clone of commit 8f63c43, which differs from this
+release only in the route stage's hold margin, which no CI step reaches, and
+in documents and records, passed all eight steps in 16 min 38 s, with a
 sign-off run beside it.
 
 Figures come from `make signoff` at commit d507909 (the sign-off command's
@@ -184,9 +185,9 @@ figure leaves out.
   to 76.0 ps (runs/route_overflow_1_3.rst). The late arrivals spread over
   31.9 ps, and the rest is the 5% derate on the path that every sink shares,
   since the measurement takes no credit for the common path. A moved leaf
-  takes the edge later, so the hold repair after the balance added 45 hold
-  buffers, and hold at the fast corner has 2.9 ps of margin (8.3 ps in
-  release 1.2).
+  takes the edge later at its registers, so a hold repair up to the flow's
+  margin of 10 ps follows the balance and adds 316 hold buffers. Hold at the
+  fast corner has 7.0 ps in the sign-off run (8.3 ps in release 1.2).
 - Global routing ends with no overflow, but its tightest area, in the
   release's selection logic, is at 97% of what detailed routing can fill, and
   the placement that reaches it pads the ingress's bank write registers and
@@ -251,7 +252,11 @@ figure leaves out.
   gate and a buffer where an ungated one has a leaf buffer.
 - The power grid adds M7 straps between the M5/M6 and M8/M9 layers of the
   plan, because M6 and M8 run the same way in ASAP7. The IR drop is computed
-  with ideal supplies at the 20 pin shapes of each rail on M9.
+  with ideal supplies at the 19 `VDD` and 20 `VSS` pin shapes on M9.
+- The static IR drop on VDD rose to 2.02% against the limit of 2.5% (0.89% in
+  release 1.2). Its worst point lies next to bank 7 at the east end of the
+  south row, beside the region of that bank's write side, and the drop was
+  not traced further (runs/release_1_3.rst).
 - The tag port takes a request whose stream changed while `req_valid` stayed
   1 on the quota of the stream seen before; the interface forbids such a change.
 - A stream whose list holds only error reads releases one per two cycles.
@@ -285,7 +290,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | `make early` | `signoff run --early` on the placed DEF |
 
 `make signoff` builds the layout to GDS (`make gds`: clock tree, routing,
-final report, netlist, parasitics, GDS) and then runs, counting each step:
+the clock balance and hold repair on the routed layout, final report,
+netlist, parasitics, GDS) and then runs, counting each step:
 the whole sign-off run with `--record`, `proof-bank-queue` (the end queue
 proof, about 75 s), `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim` (the
 root-gate monitor on the final netlist), `check-clk-mux` (the multiplexer's
