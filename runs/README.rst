@@ -52,6 +52,7 @@ routed cell area (macros apart) for the routed rows.
    "bank regions of the west end read data only, padding, aim 0.85", 192, clock tree, n/a, n/a, n/a, not run, 24 tracks, n/a, n/a
    "clock balance after routing, hold repair at 5 ps", 192, "routed (sign-off, slack only)", "+62.3 (worst of all modes)", 0, n/a, "+2.9 (FF)", 0, 0, n/a
    record run d507909 (release 1.3 layout), 192, routed (sign-off with --record), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
+   release 1.3 f7ebe10 (clean checkout), 192, routed (sign-off with the release bars), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8

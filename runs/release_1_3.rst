@@ -103,6 +103,7 @@ Static IR drop, VDD / VSS                      0.89% / 0.83%               2.02%
 Models against the flat layout, largest        11.3 ps, 3 allowances,      0.8 ps, no allowance
 difference                                     ``rel_ready`` failing
 Mutants caught, all / control                  29 of 30 / 18 of 20         30 of 30 / 19 of 20
+``make ci``                                    18 min 3 s                  11 min 58 s
 =============================================  ==========================  ==========================
 
 The figures that moved by more than 5 ps or one point:
@@ -136,13 +137,57 @@ so the skew keeps 4.0 ps of margin against 7.7 ps before.
 Release run
 -----------
 
-To be filled in by the release run.
+``make release THREADS=8`` ran in a clean clone of commit f7ebe10, with
+``build/`` a link to an empty folder, in 71 minutes. It built the layout from
+the RTL to GDS: the synthesized netlist, the final DEF, the final netlist and
+the SPEF are byte for byte those of the record run, and the GDS differs only
+in dates, since a comparison of its 17,877,679 records found the library
+header and 285 structure headers apart and nothing else. The sign-off command
+ran with the release bars::
+
+   PASS  bench        18 of 18 items passed, 206 s
+   PASS  slack        54 of 54 items passed, 868 s
+   PASS  routing      5 of 5 items passed, 1529 s
+   PASS  gatesim      24 of 24 items passed, 1542 s
+   PASS  drc          3 of 3 items passed, 2084 s
+   PASS  mutants      2 of 2 items passed, 2169 s
+   PASS  clocks       21 of 21 items passed, 2498 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       54 of 54 items passed, 0 s
+   SIGNOFF PASS cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project checks then passed (``8 passed, 0 failed``) with the figures of
+the record run, ``make views`` passed every check and all six comparisons
+(the bad model failing as it must), and the 1 us run passed::
+
+   PASS cre_full_ss: 46 figures within 2 ps of the flat layout
+   ...
+   PASS cre_shift_ff: 20 figures within 2 ps of the flat layout
+   views: every file written and every check passed after 239 s
+   PASS: throughput 100.0% at 1 us of read latency with NUM_TAGS 256
+
+``make model`` failed in the release, because the machine lacked the
+Debian package ``rumur``, which the README names::
+
+   run_models: rumur not found (rumur is the Debian package rumur)
+   release: 3 passed, 1 failed
+
+After ``apt-get install rumur`` (version 2025.02.02), ``make model`` in the
+same clone passed in 87 s::
+
+   PASS cre_msg: 95164 states, 2165052 rules fired in 5s. (5 s wall, 2 threads)
+   PASS cre_pipe: 7101102 states, 28791989 rules fired in 71s. (71 s wall, 2 threads)
+
+So every step of the release passed at commit f7ebe10 except the models, which
+passed when run alone after the package was installed; ``make release`` was
+not run again as a whole.
 
 Not run or open
 ---------------
 
-* ``make ci`` was timed on a clean clone of commit 8f63c43, which differs
-  from the release commit only in the route stage's hold margin, which no CI
-  step reaches, and in documents and records, while a sign-off run ran
-  beside it: 8 passed, 0 failed in 998 s (16 min 38 s).
+* ``make ci`` (``.ci/run``) on a clean clone of commit f7ebe10, alone on the
+  machine, passed in 718 s (11 min 58 s): 8 passed, 0 failed. A clone of
+  commit 8f63c43 took 998 s with a sign-off run beside it.
+* ``make model`` ran apart from the release, after the package was
+  installed; ``make release`` was not run again as a whole.
 * The IR drop's rise was not traced beyond its worst point.

@@ -313,10 +313,13 @@ none, and a buffer that makes its leaf the latest is removed again::
    clock balance: round 4, 0 leaves to move up
 
 The later rounds find leaves that took the edge earlier after their parent
-lost the load of a leaf driver. The first build of this step, without a hold
+lost the load of a leaf driver. In the log a leaf to move up is one to
+delay. A first version, which kept a leaf back when its late arrival plus
+26 ps passed the latest arrival and took no buffer out, stopped at 78.5 ps
+(65 buffers in three rounds). The first build of this step, without a hold
 repair after it, failed sign-off hold at the fast corner by 0.2 ps on two
 scan paths (``u_meta_store.g_copy[0].g_entry[3]`` to ``g_entry[2]``, from
-``QN`` straight to ``SI``), whose capturing leaf had been moved up by 15.1 ps
+``QN`` straight to ``SI``), whose capturing leaf the balance had delayed by 15.1 ps
 at that corner. ``flow/route_hold.tcl`` now repairs the ends under the flow's
 hold margin of 10 ps at the fast corner on the extracted wires, with both
 corners loaded. A margin of 5 ps added 45 hold buffers and gave +2.9 ps of

@@ -40,7 +40,7 @@ Full, setup at the slow corner: slack 77.8 ps
 
 Bank 4's write buffer valid bit into the release's plan register of stream 7,
 through the arbiter's bank busy terms. The valid bit's leaf is one that the
-clock balance moved up, so it launches about 36 ps later than the tree
+clock balance delayed, so it launches about 36 ps later than the tree
 builder left it.
 
 Full, hold at the fast corner: slack 7.0 ps
