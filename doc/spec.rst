@@ -638,7 +638,7 @@ its buffer is removed. A leaf that feeds leaf gates is passed over, since it
 is clocked a gate and a buffer ahead of the registers.
 
 After detailed routing the leaves that the tree builder left far ahead of the
-rest are moved up. The routed wires are extracted and the slow corner alone is
+rest are held back. The routed wires are extracted and the slow corner alone is
 timed, so that each register's early arrival is that corner's. A leaf whose
 earliest register takes the edge more than 75 ps before the latest late
 arrival gets one more buffer (``BUFx4_ASAP7_75t_SL``) ahead of its leaf driver,
@@ -647,7 +647,8 @@ delays its leaf by 20 to 26 ps late. A leaf that would then pass the latest
 arrival keeps its place, and a buffer that makes its leaf the latest is taken
 out again. Up to four rounds run, because a parent that drives a buffer in
 place of a leaf driver carries less load, and its other leaves take the edge
-earlier. The bank rows and the west end of the band gain most. A moved leaf
+earlier. Most of the delayed leaves lie in the bank rows and at the west end
+of the band. A delayed leaf
 takes the edge later at its registers, so a scan path into it from a register
 of a neighbouring slice can miss hold at the fast corner. The ends under the
 flow's hold margin of 10 ps at the fast corner are therefore repaired on the

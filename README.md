@@ -45,14 +45,20 @@ draw that the ports can show have runs of their own (runs/mutants_1_3.rst),
 and runs/power_release_1_2.rst reads the power that release 1.2 left unread.
 The RTL is frozen at commit fcf02ea.
 
-**Release 1.3 is the commit that adds this text.** `make signoff` at commit
-d507909 (the record run, the layout of this release) gave **SIGNOFF PASS**
-with `--record` (28 checks, goals 2 of 2) and then passed every project check
-(`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
-`check-clk-mux`, `measure`), 8 steps passed and none failed, and `make views` on the same layout
-passed every check and all six model comparisons (runs/release_1_3.rst).
-`make release` from a clean checkout of this commit is recorded in
-runs/release_1_3.rst. The previous release is 1.2, commit 53344a8.
+**Release 1.3 is commit f7ebe10, and the design is signed off there.**
+`make release` from a clean checkout of that commit, with an empty build
+folder, built the layout to GDS and ran the sign-off command with the release
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 54 of
+54), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
+`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, `make
+views`, passing every check and all six model comparisons, and
+`tb/run_1us_256.sh`, passing. Its `make model` failed because the machine
+lacked the Debian package `rumur`; installed, `make model` passed in the same
+clone, and the release was not run again as a whole (runs/release_1_3.rst).
+Its netlists, DEF and SPEF are byte for byte those of the record run,
+`make signoff` at commit d507909, and its GDS differs only in header dates.
+The previous release is 1.2, commit 53344a8. The RTL freeze is commit
+fcf02ea.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -62,14 +68,12 @@ and the timing models' agreement with the flat layout. Nothing is open. The
 cell count is far above the requirements' figure of about 50,000, for the
 reason given below the table, and the known weaknesses below stand. New in
 this release among them: the skew rests on the clock balance after routing
-and has 4.0 ps of margin, the full adder is left out of the netlist, and
-joint-input switching is counted by neither the models nor the sign-off
-timing.
+and has 4.0 ps of margin, the static IR drop on VDD rose to 2.02%, the full
+adder is left out of the netlist, and joint-input switching is counted by
+neither the models nor the sign-off timing.
 
-`make ci` on a clean clone of commit 8f63c43, which differs from this
-release only in the route stage's hold margin, which no CI step reaches, and
-in documents and records, passed all eight steps in 16 min 38 s, with a
-sign-off run beside it.
+`make ci` on a clean clone of commit f7ebe10 passed all eight steps in
+11 min 58 s, with no other run on the machine.
 
 Figures come from `make signoff` at commit d507909 (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
@@ -100,7 +104,7 @@ another run.
 | Static IR drop, VDD / VSS | 0.89% / 0.83% | 2.02% / 0.84% |
 | Timing models against the flat layout, largest difference | 11.3 ps (3 allowances), `rel_ready` failing | 0.8 ps, no allowance |
 | Mutants caught, all / control | 29 of 30 / 18 of 20 | 30 of 30 / 19 of 20 (the same draw) |
-| `make ci` | 18 min 3 s | 16 min 38 s |
+| `make ci` | 18 min 3 s | 11 min 58 s |
 
 runs/release_1_3.rst gives the reasons for each figure that moved by more
 than 5 ps or a point.
@@ -184,7 +188,7 @@ figure leaves out.
   layout of release 1.3, and 87 buffers ahead of the earliest leaves bring it
   to 76.0 ps (runs/route_overflow_1_3.rst). The late arrivals spread over
   31.9 ps, and the rest is the 5% derate on the path that every sink shares,
-  since the measurement takes no credit for the common path. A moved leaf
+  since the measurement takes no credit for the common path. A delayed leaf
   takes the edge later at its registers, so a hold repair up to the flow's
   margin of 10 ps follows the balance and adds 316 hold buffers. Hold at the
   fast corner has 7.0 ps in the sign-off run (8.3 ps in release 1.2).
