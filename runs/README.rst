@@ -53,6 +53,7 @@ routed cell area (macros apart) for the routed rows.
    "clock balance after routing, hold repair at 5 ps", 192, "routed (sign-off, slack only)", "+62.3 (worst of all modes)", 0, n/a, "+2.9 (FF)", 0, 0, n/a
    record run d507909 (release 1.3 layout), 192, routed (sign-off with --record), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
    release 1.3 f7ebe10 (clean checkout), 192, routed (sign-off with the release bars), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
+   release 1.3 f7ebe10 (second clean checkout), 192, routed (sign-off with the release bars), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -107,8 +108,8 @@ Records
   record run and the layout compared with release 1.0's.
 - leaf_gate_tree.rst: the floorplan of the gated RTL and the clock tree
   trials with leaf gates.
-- release_1_3.rst: the record run and ``make release`` of release 1.3 and
-  its figures against release 1.2.
+- release_1_3.rst: the record run and both ``make release`` runs of release
+  1.3, and its figures against release 1.2.
 - release_1_2.rst: the record run and ``make release`` of release 1.2, its
   figures against release 1.1, the mutants that survive the held bench and
   the timing models' miss on ``rel_ready``.

@@ -178,9 +178,27 @@ same clone passed in 87 s::
    PASS cre_msg: 95164 states, 2165052 rules fired in 5s. (5 s wall, 2 threads)
    PASS cre_pipe: 7101102 states, 28791989 rules fired in 71s. (71 s wall, 2 threads)
 
-So every step of the release passed at commit f7ebe10 except the models, which
-passed when run alone after the package was installed; ``make release`` was
-not run again as a whole.
+Second release run
+------------------
+
+``make release THREADS=8`` was then run again as a whole, in a new clean
+clone of commit f7ebe10 with ``build/`` a link to an empty folder, on the
+same machine with ``rumur`` installed. Every step passed, in 62 minutes::
+
+   SIGNOFF PASS cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   8 passed, 0 failed
+   views: every file written and every check passed after 229 s
+   PASS: throughput 100.0% at 1 us of read latency with NUM_TAGS 256
+   PASS cre_msg: 95164 states, 2165052 rules fired in 5s. (5 s wall, 2 threads)
+   PASS cre_pipe: 7101102 states, 28791989 rules fired in 71s. (71 s wall, 2 threads)
+   release: 4 passed, 0 failed
+
+The sign-off command's checks all passed, with ``record`` at 54 of 54, and the
+six model comparisons passed with the bad model failing on ``rel_ready``
+alone. The synthesized netlist, the final DEF, the final netlist and the SPEF
+are byte for byte those of the first release run. The GDS files differ, and
+were not compared record by record this time. The first run found them
+different only in header dates.
 
 Not run or open
 ---------------
@@ -188,6 +206,6 @@ Not run or open
 * ``make ci`` (``.ci/run``) on a clean clone of commit f7ebe10, alone on the
   machine, passed in 718 s (11 min 58 s): 8 passed, 0 failed. A clone of
   commit 8f63c43 took 998 s with a sign-off run beside it.
-* ``make model`` ran apart from the release, after the package was
-  installed; ``make release`` was not run again as a whole.
+* In the first release run ``make model`` failed for the missing package.
+  The second run passed every step, the models included.
 * The IR drop's rise was not traced beyond its worst point.

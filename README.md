@@ -53,8 +53,9 @@ bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 54 of
 `switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, `make
 views`, passing every check and all six model comparisons, and
 `tb/run_1us_256.sh`, passing. Its `make model` failed because the machine
-lacked the Debian package `rumur`; installed, `make model` passed in the same
-clone, and the release was not run again as a whole (runs/release_1_3.rst).
+lacked the Debian package `rumur`. With the package installed, a second
+`make release` from a new clean checkout of the same commit passed every
+step, the models included, in 62 minutes (runs/release_1_3.rst).
 Its netlists, DEF and SPEF are byte for byte those of the record run,
 `make signoff` at commit d507909, and its GDS differs only in header dates.
 The previous release is 1.2, commit 53344a8. The RTL freeze is commit
