@@ -177,3 +177,10 @@ $(ACTIVITY)/%.saif: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/measure.mk
 	  echo "FAIL activity: $@.part does not span $$start to $$end ps"; exit 1; fi; \
 	mv $@.part $@; \
 	echo "activity of the $* run ($$args) from $$start to $$end ps in $@"
+
+# the eng_clk tree cluster by cluster, with one line per sink in $(MEASURE_BUILD)/tree_MODE.tsv
+.PHONY: measure-tree measure-tree-full measure-tree-half
+measure-tree: measure-tree-full measure-tree-half
+
+measure-tree-full measure-tree-half: measure-tree-%:
+	$(call measure_run,flow/measure_tree.tcl,MODE=$* TREE_SINKS=$(abspath $(MEASURE_BUILD))/tree_$*.tsv,$(MEASURE_BUILD)/tree_$*.log)
