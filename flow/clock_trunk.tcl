@@ -36,12 +36,8 @@ foreach port {lnk5_clk lnk4_clk fab_clk scan_clk} {
 }
 global_connect
 
-# link and scan muxes, root gates in the low threshold of the tree
-set mux_master [$db findMaster AO22x2_ASAP7_75t_SL]
-foreach name {u_clk_mux.u_mux u_scan_mux_eng.u_mux u_scan_mux_fab.u_mux} {
-  [$block findInst $name] swapMaster $mux_master
-}
-set gate_master [$db findMaster $::env(CRE_ROOT_GATE)]
+# root gates in the low threshold of the tree
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[string match "u_gate_*" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
@@ -64,5 +60,3 @@ puts "clock trunk: $leaf_gates leaf gates"
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets [lmap {port net} $trunk_nets { $net getName }]]
 puts "clock trunk: [llength $trunk_cells] buffers at the clock pins"
-
-source flow/clock_clusters.tcl

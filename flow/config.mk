@@ -53,34 +53,10 @@ export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
 
 # clock tree: the trunk by script, the tree in low-threshold buffers, root cells kept single
 export PRE_CTS_TCL = flow/clock_trunk.tcl
-# top level of the engine tree: the always-on stage, and one driver for each region of a branch's sinks
-export CRE_ROOT_GATE = ICGx4_ASAP7_75t_SL
-export CRE_AON_STAGE = BUFx24_ASAP7_75t_SL
-export CRE_TOP_BUFFER = BUFx24_ASAP7_75t_SL
-export CRE_CLUSTER_DRIVER = BUFx24_ASAP7_75t_SL
-export CRE_CLUSTER_MIN_SINKS = 16
-export CRE_TOP_REACH = 60
-# a cluster of at most this many leaf gates is driven straight from its driver
-export CRE_GATES_DIRECT = 0
-export CRE_TREE_MODE ?= whole
-export CRE_CLUSTER_BRANCHES ?= meta bank
-export CRE_CLUSTER_KINDS ?= 0
-# the buffer behind each leaf gate, smaller for slices of at most CRE_LEAF_SMALL registers
-export CRE_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
-export CRE_LEAF_BUFFER_SMALL = BUFx8_ASAP7_75t_SL
-export CRE_LEAF_SMALL = 16
 # the layout tool's own tree options come from its make include
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} $(CRE_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-# balance by arrival after the tree: driver sizes from the slowest, the pad buffer and its delay in ps, the
-# margin below the latest cluster that is left alone, and the allowance on the spread of late arrivals
-export CRE_BALANCE_SIZES = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CRE_BALANCE_PAD = BUFx4_ASAP7_75t_SL
-export CRE_BALANCE_PAD_DELAY = 15
-export CRE_BALANCE_MARGIN = 3
-export CRE_BALANCE_ROUNDS = 6
-export CRE_CLOCK_SPREAD ?= 24
 export CRE_SDC = constraints/cre_layout.sdc
 export HOLD_SLACK_MARGIN = 10
 
