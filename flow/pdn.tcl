@@ -33,8 +33,34 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters [$master getName]
   }
 }
+# the core straps stop at the macro grid's halo, and a strap's first via needs room inside the strap; with the
+# rows' halo of 1 um the bottom rail of the band's first row above the south banks lies 1.05 um from them and
+# got no via to any M5 strap, so the halo above and below the macros leaves 0.2 um more than the nearest rail
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rail_gap 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$row_box yMin] >= [$box yMax]} {
+      set rail_gap [expr {min($rail_gap, [$row_box yMin] - [$box yMax])}]
+    } elseif {[$row_box yMax] <= [$box yMin]} {
+      set rail_gap [expr {min($rail_gap, [$box yMin] - [$row_box yMax])}]
+    }
+  }
+}
+set halo_y [expr {min($::env(MACRO_ROWS_HALO_Y), $rail_gap / double($dbu) - 0.2)}]
+puts [format "power grid: rails from %.3f um of the macros, macro grid halo %.3f um above and below" \
+  [expr {$rail_gap / double($dbu)}] $halo_y]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -grid_over_boundary \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) $halo_y $::env(MACRO_ROWS_HALO_X) $halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
