@@ -18,7 +18,7 @@ FLOW_FILES := flow/config.mk $(sort $(wildcard flow/*.tcl))
 # the scripts that each stage sources; the flow configuration counts for every stage
 FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,floorplan.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl floorplan_def.tcl)
 PLACE_FILES := flow/config.mk $(addprefix flow/,place_padding.tcl place_checks.tcl port_buffers.tcl port_keep.tcl endpoints.tcl $(notdir $(wildcard flow/scan_stitch.tcl)))
-CTS_FILES := flow/config.mk $(addprefix flow/,clock_trunk.tcl clock_balance.tcl post_cts.tcl)
+CTS_FILES := flow/config.mk $(addprefix flow/,clock_trunk.tcl post_cts.tcl)
 ROUTE_FILES := flow/config.mk $(wildcard flow/route*.tcl flow/fastroute.tcl)
 FINISH_FILES := flow/config.mk flow/final_report.tcl
 
