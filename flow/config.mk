@@ -57,17 +57,6 @@ export PRE_CTS_TCL = flow/clock_trunk.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} $(CRE_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-# balance by arrival after the tree: the cells that it sizes, from the slowest, the pad buffer and about its
-# delay in ps, the rounds, the largest leaf that may take the smallest buffer, and the aim and allowance on the
-# spread of late arrivals in ps
-export CRE_BALANCE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CRE_BALANCE_GATES = ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-export CRE_BALANCE_PAD = BUFx4_ASAP7_75t_SL
-export CRE_BALANCE_PAD_DELAY = 12
-export CRE_BALANCE_ROUNDS = 4
-export CRE_BALANCE_SMALL_LEAF = 16
-export CRE_CLOCK_AIM = 14
-export CRE_CLOCK_SPREAD ?= 24
 export CRE_SDC = constraints/cre_layout.sdc
 export HOLD_SLACK_MARGIN = 10
 

@@ -140,7 +140,6 @@ puts "clock tree: $moved lockup latches moved off leaves of their own"
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
-source flow/clock_balance.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
