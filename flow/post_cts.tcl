@@ -144,3 +144,26 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# spread of the late arrivals over every engine sink, on the placement's wires. The routed skew came out 45 to
+# 51 ps above this spread on four trees, the library's lower input capacitance in the early arrivals and the
+# derate over the whole path, so a spread of more than 30 ps would leave the 80 ps limit no room
+set spread_allowance 30.0
+set latest -1e9
+set earliest 1e9
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+  if {"eng_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e6} {
+    utl::error FLW 934 "[get_full_name $pin]: no eng_clk arrival"
+  }
+  set latest [expr {max($latest, $late)}]
+  set earliest [expr {min($earliest, $late)}]
+}
+set spread [expr {$latest - $earliest}]
+puts [format "clock tree: late arrivals from %.1f to %.1f ps, %.1f ps apart, allowance %.1f ps" $earliest $latest $spread $spread_allowance]
+if {$spread > $spread_allowance} {
+  utl::error FLW 935 [format "late arrivals of eng_clk spread over %.1f ps, more than the allowance of %.1f ps" $spread $spread_allowance]
+}
