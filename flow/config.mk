@@ -39,6 +39,7 @@ export POST_PDN_TCL = flow/floorplan_def.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
