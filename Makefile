@@ -79,6 +79,15 @@ release:
 	echo "release: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# map of the static drop on both rails from a sign-off run's ir folder; the check runs at the typical corner
+IR_DIR ?= $(BUILD)/signoff/cre/ir
+IR_PNG ?= doc/images/ir_drop.png
+IR_SUPPLY ?= 0.7
+
+.PHONY: ir-map
+ir-map:
+	python3 flow/ir_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv --supply $(IR_SUPPLY) --png $(IR_PNG)
+
 run-1us-256:
 	bash tb/run_1us_256.sh
 

@@ -253,3 +253,106 @@ leaf buffer (about 327 ps), back-to-back completions to one tag, the bank read
 data gated by its valid, the three-entry end queue, the outline (a core about
 213 um wide), an engine reset from idle, a rate switch with reads outstanding,
 and scan shift and capture.
+
+Release 1.4
+===========
+
+The plan of release 1.4, which rebuilds the eng_clk tree so that it is balanced
+by arrival time where it is built and traces the rise of the static drop on
+VDD, was read against the requirements and the released specification in one
+further pass. It worked the routed tree of release 1.3 sink by sink, the
+timing of the root-gate enables at the changed insertion delay, and the power
+grid around the worst point of the drop. Rows R20 to R26 are its faults. The
+tree designs that answer R20 to R24 were built and judged at global routing,
+and none of them reached the 72 ps aim, so the tree of release 1.3 stands with
+its check at the clock tree stage (run record Engine clock tree of release
+1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 11 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - Given several clock nets, the tree builder balances each net on its
+       own and leaves nets of very different size at different depths, so
+       equal level counts do not give equal arrivals. Release 1.3's own tree
+       had 87.1 ps of skew before the balance after routing.
+     - serious
+     - Trees balanced by arrival time were built three ways, with one driver
+       for each region of every branch, and a fourth balanced leaf by leaf.
+       Each was judged at global routing, and none improved on the tree
+       builder's own tree, whose spread lies inside every region and not
+       between regions. The clock tree stage now fails when the late arrivals
+       of all sinks spread over more than 30 ps, the spread that leaves the
+       80 ps limit no room.
+     - the clock tree stage's spread check; ``make measure-tree`` and
+       ``make measure-clock`` on the routed layout
+   * - R21
+     - ``clk_aon`` leaves the scan multiplexer with no root gate, so with
+       equal levels below the gates its registers would arrive a gate delay
+       ahead of the rest.
+     - serious
+     - The tree builder balances by arrival: on release 1.3's tree the
+       always-on sinks take the edge from 286.6 to 307.9 ps, inside the
+       spread of the gated branches, and the earliest sinks are on the bank
+       branch. An always-on stage of a root gate's delay was built in the
+       trials and gained nothing.
+     - per-region arrivals of ``make measure-tree``
+   * - R22
+     - ``u_gate_meta`` drives both metadata copies, about 200 um apart. The
+       east copy's forwarding words, behind six small buffers, are the latest
+       sinks of release 1.3 (321.9 ps), and ``u_gate_bank`` spans both rows
+       in the same way.
+     - serious
+     - A driver for each copy, each bank row half and each quarter of the
+       other branches was placed at its sinks in the trials. The metadata
+       copies then arrived within the rest, but the bank branch set the
+       latest arrival and the skew did not fall. In release 1.4 the tree
+       builder's own tree reaches both copies through eight or nine stages,
+       the latest sink is in the stream lists, and the metadata branch ends
+       2.3 ps before it.
+     - per-region arrivals; insertion delay within 330 ps
+   * - R23
+     - The tree change had no routing check, and the top-level nets leave the
+       clock root through the release's selection logic, the tightest area.
+     - serious
+     - Every trial was global-routed and its overflow and tightest area
+       recorded. Release 1.4 routes with no overflow after M3 keeps a fifth
+       of its tracks in hand in global routing, and detailed routing is
+       clean.
+     - ``make grt``; sign-off ``routing``
+   * - R24
+     - Gated registers sit behind a leaf gate and its buffer and were measured
+       later than the ungated registers of the same unit.
+     - minor
+     - Measured on release 1.3: in each bank region the gated registers take
+       the edge 9 to 13 ps after the ungated ones (medians). The tree builder
+       already puts each leaf gate where a leaf buffer would stand. A leaf
+       balance that slowed the ungated leaves was tried and came out later
+       and no better balanced after routing.
+     - per-region arrivals of ``make measure-tree``
+   * - R25
+     - The plan put the part of the skew beyond the spread of late arrivals
+       on the derate alone, and about 18 ps of it was not explained.
+     - minor
+     - It is the Liberty input capacitance range: the early arrival takes the
+       low end of each pin's range, about three quarters of the high end, so
+       every stage sees less load and a sharper edge. With the derate off,
+       the earliest sink of release 1.3 still takes the edge 20.5 ps earlier
+       in the early analysis. The skew is the spread plus 45 to 51 ps, which
+       gives the 30 ps allowance for 80 ps and about 22 ps for 72 ps.
+     - run record Engine clock tree of release 1.4
+   * - R26
+     - The static drop on VDD rose to 2.02% while VSS stayed at 0.84%, and the
+       same current flows through both rails.
+     - minor
+     - The bottom VDD rail of the band's first row above the south banks had
+       no via to any M5 strap: the straps stopped at the macro grid's halo,
+       one rail above it. The grid script takes that halo from the nearest
+       rail, and VDD falls to the drop of the rest of the core.
+     - sign-off ``ir`` before and after; the drop map of both rails

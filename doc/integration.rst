@@ -14,8 +14,8 @@ every engine is an ordinary slave.
 The ports and their timing are specified in the cre Interface Specification,
 and the outline, pins and power grid in the cre Specification, section
 Floorplan. Every figure names the run that gave it. Unless a sentence says
-otherwise, a figure comes from the layout of release 1.3 built at commit
-d507909: ``make views`` on it is the run for the views, the pin map and the
+otherwise, a figure comes from the layout of release 1.4 built at commit
+5e7231c: ``make views`` on it is the run for the views, the pin map and the
 timing comparison, and the other measurements come from the steps of ``make
 signoff`` on the same layout.
 
@@ -149,18 +149,18 @@ flat timing of ``make views`` gives these means.
 ===========  =====  ===========  ===========
 Clock        Mode   Slow (ps)    Fast (ps)
 ===========  =====  ===========  ===========
-eng_clk      full   265.3        173.7
-eng_clk      half   263.6        172.1
-fab_clk      both   174.8        120.6
-scan_clk     shift  265.7        179.3
+eng_clk      full   276.4        180.6
+eng_clk      half   274.8        179.0
+fab_clk      both   201.2        136.5
+scan_clk     shift  276.0        185.4
 ===========  =====  ===========  ===========
 
 ``make measure-clock`` in ``make signoff`` gives an eng_clk insertion delay
-of 321.9 ps in full and 319.7 ps in half, with 76.0 and 75.0 ps of skew, at
+of 329.5 ps in full and 327.6 ps in half, with 76.3 and 75.4 ps of skew, at
 the slow corner with the late derate and the driving cell of the constraints
 on the pin. In both modes the latest sink is the register
-``u_meta_store.g_copy[1].fwd_word[3]$_DFF_P_``, in the release's metadata
-copy, and the earliest ``u_scoreboard.g_tag[166].remaining_q[5]$_DFFE_PP_``,
+``u_stream_lists.g_stream[8].u_sec_meta.g_slice[0].q_reg[18]$_DFF_P_`` and the
+earliest ``u_stream_lists.err_bit[173]$_DFFE_PP_``, both in the stream lists,
 so neither figure is read at an SRAM clock pin.
 
 Port budgets
@@ -247,55 +247,55 @@ Port                 Arc     Slow                           Fast
 -------------------  ------  ---------------------------  ---------------------------
 \                    \       Model    Flat     Diff       Model    Flat     Diff
 ===================  ======  =======  =======  =========  =======  =======  =========
-``cpl_valid``        setup   85.0     85.0     +0.0       17.0     17.1     -0.1
-``cpl_valid``        hold    173.2    173.7    -0.5       121.2    121.6    -0.4
-``cpl_sop``          setup   -66.9    -66.9    +0.0       -73.6    -73.5    -0.1
-``cpl_sop``          hold    155.6    156.1    -0.5       123.2    123.6    -0.4
-``cpl_hdr[72]``      setup   -85.1    -85.0    -0.1       -76.0    -75.9    -0.1
-``cpl_hdr[72]``      hold    164.6    165.1    -0.5       125.7    126.1    -0.4
-``cpl_data[0]``      setup   -77.0    -77.0    +0.0       -74.6    -74.6    +0.0
-``cpl_data[0]``      hold    162.5    163.0    -0.5       127.2    127.6    -0.4
-``cpl_data[511]``    setup   -114.2   -114.2   +0.0       -88.3    -88.2    -0.1
-``cpl_data[511]``    hold    198.2    198.8    -0.6       142.9    143.4    -0.5
-``req_valid``        setup   134.8    134.7    +0.1       43.9     44.0     -0.1
-``req_valid``        hold    205.3    205.9    -0.6       135.1    135.6    -0.5
-``req_stream[3]``    setup   157.1    157.0    +0.1       55.1     55.1     +0.0
-``req_stream[3]``    hold    165.6    166.2    -0.6       125.5    125.9    -0.4
-``req_len[8]``       setup   -75.6    -75.6    +0.0       -77.0    -77.0    +0.0
-``req_len[8]``       hold    162.2    162.8    -0.6       131.6    132.0    -0.4
-``req_ready``        late    675.7    675.5    +0.2       390.3    390.4    -0.1
-``req_ready``        early   494.6    494.7    -0.1       294.4    294.5    -0.1
-``req_tag[0]``       late    540.7    541.2    -0.5       304.8    305.0    -0.2
-``req_tag[0]``       early   444.6    444.9    -0.3       259.9    260.1    -0.2
-``req_tag[7]``       late    558.9    559.5    -0.6       312.9    313.1    -0.2
-``req_tag[7]``       early   459.5    459.6    -0.1       267.0    267.1    -0.1
-``rel_ready``        setup   19.8     19.9     -0.1       -5.7     -5.6     -0.1
-``rel_ready``        hold    190.8    191.2    -0.4       133.1    133.4    -0.3
-``rel_valid``        late    479.8    480.3    -0.5       279.1    279.1    +0.0
-``rel_valid``        early   398.0    398.0    +0.0       239.7    239.5    +0.2
-``rel_sop``          late    462.5    462.9    -0.4       269.9    270.1    -0.2
-``rel_sop``          early   387.0    387.2    -0.2       231.8    231.7    +0.1
-``rel_tag[7]``       late    414.2    414.5    -0.3       244.5    244.5    +0.0
-``rel_tag[7]``       early   352.5    352.6    -0.1       210.4    210.4    +0.0
-``rel_data[0]``      late    453.7    454.0    -0.3       267.1    267.0    +0.1
-``rel_data[0]``      early   382.8    382.9    -0.1       228.8    228.8    +0.0
-``rel_data[511]``    late    431.2    431.5    -0.3       252.9    252.9    +0.0
-``rel_data[511]``    early   366.7    366.9    -0.2       218.2    218.2    +0.0
-``ahb_hresetn``      setup   282.8    282.8    +0.0       135.3    135.3    +0.0
-``ahb_hresetn``      hold    2.1      2.7      -0.6       20.9     21.1     -0.2
-``ahb_hsel``         setup   281.0    280.8    +0.2       114.1    113.9    +0.2
-``ahb_hsel``         hold    -137.3   -136.5   -0.8       -41.9    -41.6    -0.3
-``ahb_haddr[2]``     setup   206.2    206.4    -0.2       63.1     63.1     +0.0
-``ahb_haddr[2]``     hold    -97.2    -96.8    -0.4       -5.0     -4.8     -0.2
-``ahb_hwdata[0]``    setup   201.5    201.6    -0.1       91.6     91.5     +0.1
-``ahb_hwdata[0]``    hold    -24.5    -23.9    -0.6       15.9     16.2     -0.3
-``ahb_hrdata[0]``    late    924.1    924.3    -0.2       502.3    502.5    -0.2
-``ahb_hrdata[0]``    early   524.9    525.6    -0.7       300.1    300.3    -0.2
-``ahb_hrdata[24]``   late    787.6    787.4    +0.2       446.9    446.8    +0.1
-``ahb_hrdata[24]``   early   557.9    558.1    -0.2       302.1    302.4    -0.3
+``cpl_valid``        setup   80.8     80.9     -0.1       5.5      5.5      +0.0
+``cpl_valid``        hold    182.3    183.4    -1.1       136.2    136.8    -0.6
+``cpl_sop``          setup   -109.1   -109.0   -0.1       -94.1    -94.1    +0.0
+``cpl_sop``          hold    187.9    189.1    -1.2       142.4    143.0    -0.6
+``cpl_hdr[72]``      setup   -86.8    -86.7    -0.1       -84.9    -84.8    -0.1
+``cpl_hdr[72]``      hold    171.6    172.6    -1.0       136.4    136.9    -0.5
+``cpl_data[0]``      setup   -120.6   -120.5   -0.1       -99.7    -99.6    -0.1
+``cpl_data[0]``      hold    201.2    202.3    -1.1       148.0    148.5    -0.5
+``cpl_data[511]``    setup   -118.0   -117.9   -0.1       -93.9    -93.8    -0.1
+``cpl_data[511]``    hold    203.9    205.1    -1.2       146.0    146.5    -0.5
+``req_valid``        setup   159.9    159.9    +0.0       58.2     58.2     +0.0
+``req_valid``        hold    175.4    176.5    -1.1       130.6    131.2    -0.6
+``req_stream[3]``    setup   100.9    100.8    +0.1       38.2     38.3     -0.1
+``req_stream[3]``    hold    181.8    182.9    -1.1       136.0    136.6    -0.6
+``req_len[8]``       setup   -85.4    -85.4    +0.0       -87.9    -87.8    -0.1
+``req_len[8]``       hold    182.8    183.9    -1.1       140.8    141.4    -0.6
+``req_ready``        late    686.1    686.5    -0.4       383.7    384.1    -0.4
+``req_ready``        early   506.6    506.5    +0.1       299.0    299.1    -0.1
+``req_tag[0]``       late    563.5    564.5    -1.0       317.2    317.6    -0.4
+``req_tag[0]``       early   466.2    466.2    +0.0       271.4    271.4    +0.0
+``req_tag[7]``       late    557.4    558.4    -1.0       315.6    315.9    -0.3
+``req_tag[7]``       early   463.6    463.7    -0.1       270.3    270.3    +0.0
+``rel_ready``        setup   51.3     51.4     -0.1       -1.2     -1.1     -0.1
+``rel_ready``        hold    192.6    193.6    -1.0       135.0    135.5    -0.5
+``rel_valid``        late    490.2    491.3    -1.1       287.4    287.9    -0.5
+``rel_valid``        early   408.0    408.1    -0.1       246.3    246.3    +0.0
+``rel_sop``          late    475.6    476.7    -1.1       277.3    277.8    -0.5
+``rel_sop``          early   398.3    398.4    -0.1       238.3    238.3    +0.0
+``rel_tag[7]``       late    462.0    462.9    -0.9       273.9    274.2    -0.3
+``rel_tag[7]``       early   393.7    393.6    +0.1       237.3    237.3    +0.0
+``rel_data[0]``      late    472.2    473.3    -1.1       278.5    278.6    -0.1
+``rel_data[0]``      early   398.4    398.3    +0.1       239.4    239.3    +0.1
+``rel_data[511]``    late    457.0    457.8    -0.8       273.4    273.6    -0.2
+``rel_data[511]``    early   389.7    389.9    -0.2       236.4    236.4    +0.0
+``ahb_hresetn``      setup   265.3    265.4    -0.1       117.8    117.8    +0.0
+``ahb_hresetn``      hold    47.0     47.6     -0.6       49.6     49.9     -0.3
+``ahb_hsel``         setup   272.5    272.4    +0.1       113.9    113.8    +0.1
+``ahb_hsel``         hold    -110.8   -110.2   -0.6       -27.6    -27.3    -0.3
+``ahb_haddr[2]``     setup   160.2    160.2    +0.0       53.9     53.9     +0.0
+``ahb_haddr[2]``     hold    -59.0    -58.4    -0.6       7.0      7.3      -0.3
+``ahb_hwdata[0]``    setup   194.8    194.6    +0.2       81.1     81.1     +0.0
+``ahb_hwdata[0]``    hold    17.3     17.9     -0.6       38.5     38.7     -0.2
+``ahb_hrdata[0]``    late    912.6    912.7    -0.1       493.3    493.4    -0.1
+``ahb_hrdata[0]``    early   508.2    508.7    -0.5       290.9    291.0    -0.1
+``ahb_hrdata[24]``   late    819.2    818.9    +0.3       463.3    463.3    +0.0
+``ahb_hrdata[24]``   early   617.3    617.6    -0.3       353.3    353.4    -0.1
 ===================  ======  =======  =======  =========  =======  =======  =========
 
-Every figure of the six comparisons lies within 0.8 ps of the flat layout.
+Every figure of the six comparisons lies within 1.2 ps of the flat layout.
 The models are written with the timer's joint-input timing off. With it on,
 the layout tool's timer adds the switching of a multi-input cell's other
 inputs to an input's delay, so the models of release 1.2 asked up to 11.3 ps
@@ -315,31 +315,31 @@ Port                 Arc     Slow                           Fast
 -------------------  ------  ---------------------------  ---------------------------
 \                    \       Model    Flat     Diff       Model    Flat     Diff
 ===================  ======  =======  =======  =========  =======  =======  =========
-``scan_en``          setup   1733.2   1734.0   -0.8       808.1    807.6    +0.5
-``scan_en``          hold    84.2     84.4     -0.2       94.1     94.1     +0.0
-``scan_in[0]``       setup   -49.4    -48.9    -0.5       -68.4    -68.2    -0.2
-``scan_in[0]``       hold    145.1    145.2    -0.1       127.1    127.1    +0.0
-``scan_in[7]``       setup   -88.2    -87.9    -0.3       -77.7    -77.5    -0.2
-``scan_in[7]``       hold    187.9    188.1    -0.2       135.1    135.2    -0.1
-``scan_out[0]``      late    579.3    579.7    -0.4       344.5    344.4    +0.1
-``scan_out[0]``      early   490.3    490.1    +0.2       298.0    298.0    +0.0
-``scan_out[7]``      late    495.7    495.8    -0.1       302.3    302.1    +0.2
-``scan_out[7]``      early   423.0    422.8    +0.2       259.4    259.4    +0.0
-``cpl_valid``        setup   82.2     82.8     -0.6       10.5     10.8     -0.3
-``cpl_valid``        hold    175.3    175.4    -0.1       128.3    128.4    -0.1
-``req_valid``        setup   132.0    132.5    -0.5       37.4     37.7     -0.3
-``req_valid``        hold    207.5    207.6    -0.1       142.2    142.3    -0.1
-``rel_valid``        late    481.8    482.0    -0.2       286.0    285.8    +0.2
-``rel_valid``        early   400.5    400.2    +0.3       246.1    245.8    +0.3
-``ahb_hsel``         setup   265.5    265.6    -0.1       100.3    100.2    +0.1
-``ahb_hsel``         hold    -118.8   -118.4   -0.4       -25.6    -25.4    -0.2
-``ahb_hrdata[0]``    late    942.5    942.4    +0.1       519.0    518.7    +0.3
-``ahb_hrdata[0]``    early   540.4    540.8    -0.4       313.9    313.9    +0.0
+``scan_en``          setup   1977.5   1978.5   -1.0       926.4    926.4    +0.0
+``scan_en``          hold    93.2     93.4     -0.2       103.4    103.6    -0.2
+``scan_in[0]``       setup   -22.1    -21.6    -0.5       -61.3    -61.0    -0.3
+``scan_in[0]``       hold    126.4    126.4    +0.0       119.1    119.2    -0.1
+``scan_in[7]``       setup   -20.2    -20.0    -0.2       -63.0    -62.7    -0.3
+``scan_in[7]``       hold    135.3    135.7    -0.4       121.1    121.2    -0.1
+``scan_out[0]``      late    538.2    538.7    -0.5       331.8    331.4    +0.4
+``scan_out[0]``      early   461.9    461.3    +0.6       288.1    287.7    +0.4
+``scan_out[7]``      late    490.9    491.0    -0.1       305.0    304.7    +0.3
+``scan_out[7]``      early   421.7    421.7    +0.0       263.5    263.2    +0.3
+``cpl_valid``        setup   79.1     79.8     -0.7       -0.3     0.1      -0.4
+``cpl_valid``        hold    183.6    183.9    -0.3       142.3    142.4    -0.1
+``req_valid``        setup   158.1    158.8    -0.7       52.4     52.8     -0.4
+``req_valid``        hold    176.7    177.0    -0.3       136.8    136.9    -0.1
+``rel_valid``        late    491.5    491.8    -0.3       293.6    293.5    +0.1
+``rel_valid``        early   409.8    409.2    +0.6       252.1    251.7    +0.4
+``ahb_hsel``         setup   256.8    257.2    -0.4       100.1    100.2    -0.1
+``ahb_hsel``         hold    -92.3    -92.1    -0.2       -11.2    -11.1    -0.1
+``ahb_hrdata[0]``    late    931.1    930.9    +0.2       510.0    509.5    +0.5
+``ahb_hrdata[0]``    early   523.9    523.9    +0.0       304.8    304.6    +0.2
 ===================  ======  =======  =======  =========  =======  =======  =========
 
 Half mode compares the same 46 figures as full against ``lnk4_clk``. Its
-largest difference is 0.8 ps at the slow corner (``ahb_hsel`` hold) and
-0.5 ps at the fast corner (``cpl_valid`` hold).
+largest difference is 1.2 ps at the slow corner and 0.7 ps at the fast
+corner, both on ``cpl_valid`` hold.
 
 The first comparison, on the layout of commit 5050216, took the models
 without the derate on the instance. In full at the slow corner 39 of 46
@@ -510,10 +510,10 @@ shift                not measured                        not measured
 The grid was sized for 3 mW per data bank and 1 mW per metadata SRAM, 50 mW
 in all, beside the standard cells of the workload. The block takes the whole
 static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) for itself, and the
-sign-off run with ``--record`` of release 1.3 measured a static drop of
-2.02% on VDD and 0.84% on VSS (14.1 and 5.88 mV), with ideal supplies at the
-19 ``VDD`` and 20 ``VSS`` pin shapes on M9. The worst ``VDD`` point lies at
-the east end of the south row, next to bank 7 (209.7, 87.2 um). A chip that
+sign-off run with ``--record`` of release 1.4 measured a static drop of
+0.90% on VDD and 0.83% on VSS (6.27 and 5.81 mV), with ideal supplies at the
+19 ``VDD`` and 20 ``VSS`` pin shapes on M9. The worst point of both rails lies
+at the supply pins of the west metadata macro (21.3, 173.2 um). A chip that
 feeds the block through a grid
 of its own must share that limit out between the levels. Half mode runs the
 engine at half the clock rate, and neither its power nor that of shift was
@@ -550,4 +550,4 @@ Known limits
 * There is no transistor-level netlist for LVS, because the kit has no LVS
   deck, and no metal fill, because the platform has no fill rules.
 * Power was measured in full mode only, and the macros only by their views.
-* The views are of the layout of release 1.3, built at commit d507909.
+* The views are of the layout of release 1.4, built at commit 5e7231c.

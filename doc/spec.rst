@@ -637,30 +637,43 @@ below the same root gate or scan multiplexer that drives registers alone, and
 its buffer is removed. A leaf that feeds leaf gates is passed over, since it
 is clocked a gate and a buffer ahead of the registers.
 
+The tree builder balances the branches by arrival time and puts each leaf gate
+where a leaf buffer would stand, so a gated register lies one leaf gate and
+one buffer below the level at which an ungated register has its leaf buffer,
+and takes the edge up to about 13 ps later. Most of the spread of late
+arrivals lies between leaves inside each region of the core, not between
+branches or regions.
+
+The skew is the spread of late arrivals plus the gap between the late and the
+early arrival of the earliest sink. That gap is 45 to 51 ps at this insertion
+delay. The 5% derate on each side gives a tenth of the sink's path, and the
+Liberty input capacitance ranges give about 20 ps more, because the early
+arrival takes the low end of every pin's range and each stage then drives a
+lighter load with a sharper edge. The clock tree stage reads the spread of
+late arrivals over every eng_clk sink on the placement's wires and fails
+above 30 ps, which is what the 80 ps limit allows. A spread within about
+22 ps would be needed for 72 ps of skew.
+
 After detailed routing the leaves that the tree builder left far ahead of the
-rest are held back. The routed wires are extracted and the slow corner alone is
-timed, so that each register's early arrival is that corner's. A leaf whose
-earliest register takes the edge more than 75 ps before the latest late
-arrival gets one more buffer (``BUFx4_ASAP7_75t_SL``) ahead of its leaf driver,
-placed beside it, and the nets that changed are routed again. Such a buffer
-delays its leaf by 20 to 26 ps late. A leaf that would then pass the latest
-arrival keeps its place, and a buffer that makes its leaf the latest is taken
-out again. Up to four rounds run, because a parent that drives a buffer in
-place of a leaf driver carries less load, and its other leaves take the edge
-earlier. Most of the delayed leaves lie in the bank rows and at the west end
-of the band. A delayed leaf
-takes the edge later at its registers, so a scan path into it from a register
-of a neighbouring slice can miss hold at the fast corner. The ends under the
-flow's hold margin of 10 ps at the fast corner are therefore repaired on the
-extracted wires after the balance, with both corners loaded.
+rest are held back, as a guard. The routed wires are extracted and the slow
+corner alone is timed, so that each register's early arrival is that
+corner's. A leaf whose earliest register takes the edge more than 75 ps
+before the latest late arrival gets one more buffer (``BUFx4_ASAP7_75t_SL``)
+ahead of its leaf driver, placed beside it, and the nets that changed are
+routed again. Such a buffer delays its leaf by 20 to 26 ps late. A leaf that
+would then pass the latest arrival keeps its place, and a buffer that makes
+its leaf the latest is taken out again. Up to four rounds run. A delayed leaf
+takes the edge later at its registers, so a scan path into it from a
+register of a neighbouring slice can miss hold at the fast corner. The ends
+under the flow's hold margin of 10 ps at the fast corner are therefore
+repaired on the extracted wires after the balance, with both corners loaded.
 
 The insertion delay counts from the edge at the link clock pin to the latest
-sink, as the timed clock path gives it. On the routed layout of release 1.3 it
-is 321.9 ps in full and 319.7 ps in half, with 76.0 and 75.0 ps of skew, so the
-skew has 4.0 ps of margin (``make measure-clock``, run record Global routing
-overflow of release 1.3). The late arrivals alone spread over 31.9 ps, and the
-rest of the skew is the 5% derate on the path that every sink shares. Without
-the balance the same layout had 87.0 ps of skew in full.
+sink, as the timed clock path gives it. On the routed layout of release 1.4 it
+is 329.5 ps in full and 327.6 ps in half, with 76.3 and 75.4 ps of skew from
+the tree as built, and the guard after routing keeps no buffer (``make
+measure-clock``, run record Engine clock tree of release 1.4). The late
+arrivals spread over 27.5 ps.
 
 Root-gate enables
 -----------------
@@ -1211,13 +1224,23 @@ pitch join them. The M5 straps also cross every macro and drop onto its M4
 supply stripes. The stripes of a bank lie across its full width on a pitch of
 0.768 um, so every M5 strap over a bank connects to it.
 
+The core straps stop at the macro grid's halo around each macro. Above and
+below the macros that halo is 0.2 um less than the distance to the nearest
+cell row (0.85 um, since the band's first row above the south banks begins
+1.05 um from them), so that every strap reaches past the first rail of the row
+with room for its via. With the rows' own halo of 1 um the straps stopped one
+rail short there, and the bottom VDD rail of that row was fed only along the
+rail from the channels.
+
 Static IR drop stays within 2.5% on each rail at the workload's power, which is
 15.75 mV at 0.63 V. The block is flat, so the whole limit is its own. It is
 budgeted as 4 mV in the M8 and M9 mesh and its vias, 6 mV in the M5 to M7
 straps and 5.75 mV in the rails and macro stripes. The macros are taken at
 3 mW per data bank and 1 mW per metadata macro, 50 mW in all, which is 79 mA
 at 0.63 V, 38 mA of it in each bank row. The standard-cell power comes from
-the workload run's activity.
+the workload run's activity. The sign-off run of release 1.4 measures 0.90% on VDD and
+0.83% on VSS at the typical corner, both worst at the supply pins of the west
+metadata macro.
 
 Test
 ====

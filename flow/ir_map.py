@@ -9,7 +9,11 @@ import zlib
 
 def read_pins(path):
     pins = []
-    with open(path, newline="") as handle:
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        sys.exit(f"ir_map: {error}")
+    with handle:
         reader = csv.DictReader(handle)
         for column in ("X location", "Y location", "Voltage"):
             if column not in (reader.fieldnames or []):

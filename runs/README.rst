@@ -54,6 +54,13 @@ routed cell area (macros apart) for the routed rows.
    record run d507909 (release 1.3 layout), 192, routed (sign-off with --record), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
    release 1.3 f7ebe10 (clean checkout), 192, routed (sign-off with the release bars), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
    release 1.3 f7ebe10 (second clean checkout), 192, routed (sign-off with the release bars), +77.8, 0, +332.3, "+7.0 (FF)", 0, 0, "15,637 (97,950)"
+   "release 1.3 rebuilt, tree before the balance", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 0, 0, n/a
+   "tree trial 1, own top level, best version", 192, global route, n/a, n/a, n/a, not run, n/a, n/a, n/a
+   "tree trial 2, whole tree with 41 region drivers", 192, global route, n/a, n/a, n/a, not run, 1 track, n/a, n/a
+   "tree trial 3, always-on stage and metadata copy drivers", 192, global route, n/a, n/a, n/a, not run, 0, n/a, n/a
+   "tree trial 4, leaf balance at the clock tree stage", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 0, 0, n/a
+   "mended grid, M3 at a quarter in global routing", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 1 track, 0, n/a
+   record run 5e7231c (release 1.4 layout), 192, routed (sign-off with --record), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -110,6 +117,14 @@ Records
   trials with leaf gates.
 - release_1_3.rst: the record run and both ``make release`` runs of release
   1.3, and its figures against release 1.2.
+- clock_tree_1_4.rst: the engine tree of release 1.3 read region by region,
+  the part of the skew beyond the spread of late arrivals, the worst output
+  setup of releases 1.2 and 1.3, the four tree designs that balance by
+  arrival and the kept tree with its check at the clock tree stage.
+- ir_drop_1_4.rst: the static drop on VDD traced to a cell rail with no via
+  to its straps, and the grid's fix.
+- release_1_4.rst: the record run and the ``make release`` run of release
+  1.4, and its figures against release 1.3.
 - release_1_2.rst: the record run and ``make release`` of release 1.2, its
   figures against release 1.1, the mutants that survive the held bench and
   the timing models' miss on ``rel_ready``.

@@ -38,16 +38,16 @@ cre,bench_throughput_pct,99.8
 cre,bench_timeout_after_idle_cycles,199
 cre,bench_timeout_sweep_ended,4
 cre,bench_unaligned128_pct,99.8
-cre,cell_area_um2,15636.5
+cre,cell_area_um2,15708.5
 cre,core_area_um2,72561.4
 cre,die_area_um2,74974.2
 cre,excepted_endpoints,1686
 cre,exceptions,21
-cre,hold_slack_ns,0.006982
+cre,hold_slack_ns,0.00941
 cre,max_delays_ns,3
 cre,period_ns,1
-cre,power_mw,156.754
-cre,setup_slack_ns,0.06234
+cre,power_mw,157.417
+cre,setup_slack_ns,0.062589
 cre,synth_cells,77674
 cre,timed_endpoints,174452
-cre,wire_length_um,1.4436e+06
+cre,wire_length_um,1.43698e+06

@@ -12,6 +12,9 @@ Picture               Target and script                     Input
                                                             (``build/cre/results`` by default)
 ``cre_placed.png``    ``make doc/images/cre_placed.png``,   the global placement,
                       ``flow/picture.tcl``                  ``build/cre/results/3_3_place_gp.def``
+``ir_drop_1_3.png``   ``make ir-map``, ``flow/ir_map.py``   ``ir/VDD.voltage.csv`` and
+``ir_drop_1_4.png``                                         ``ir/VSS.voltage.csv`` of a sign-off
+                                                            run (``IR_DIR``)
 ====================  ====================================  ==================================
 
 Routed picture
@@ -45,6 +48,18 @@ legend. It also fails on a unit prefix, pin or macro that the legend does not
 cover.
 
 The present ``cre_routed.png`` was made by ``make doc/images/cre_routed.png``
-from the routed layout of commit 67deb1f, which is byte for byte the layout of
-release 1.0 (103,692 cells). The script printed 135 cells of no unit, 705
-clock tree buffers, 33 clocking cells, 18 macros and 1,290 pins.
+from the routed layout of the record run of release 1.4. The script printed
+145 cells of no unit, 1,633 clock tree buffers, 33 clocking cells, 18 macros
+and 1,290 pins.
+
+Drop maps
+---------
+
+Each drop map shows the static drop of VDD on the left and of VSS on the
+right, north up, as the worst drop of the supply pins in each 1 um square,
+from dark blue at no drop through green and yellow to red at 2.5% of the
+supply. Squares without a pin, such as the macros' inner area, stay dark. The
+script exits with an error on a missing file, a missing column, an unreadable
+line or a file with no pins. ``ir_drop_1_3.png`` was drawn from a sign-off run
+(``--only power,ir``) on release 1.3's layout rebuilt at commit f7ebe10, and
+``ir_drop_1_4.png`` from the record run of release 1.4.

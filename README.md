@@ -15,7 +15,7 @@ plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![routed layout](doc/images/cre_routed.png)
 
-The routed layout of release 1.3 (216.4 x 346.4 um): the sixteen numbered
+The routed layout of release 1.4 (216.4 x 346.4 um): the sixteen numbered
 data banks in mirrored pairs along the north and south edges, each with its
 write buffers and write data drivers in a band of the core next to it, and
 the two metadata copies at the ends of the centre band, with the standard
@@ -29,37 +29,30 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 
 ## Status
 
-Release 1.3 makes the hand-off views exact and brings the layout back to
-detailed routing with no global routing overflow, with the RTL of release 1.2
-unchanged. The timing models now agree with the flat layout within 0.8 ps on
-every compared figure in all six comparisons, without any allowance: the
-layout tool's model writer dropped the full adder's arcs from an output pin,
-so synthesis and the layout leave out `FAx1`, and the models are written
-with the timer's joint-input timing off (runs/timing_models_1_3.rst). Each
-bank's write buffers and write data drivers, and the read data of the west
-end pairs, are placed in a region over their own bank, and global routing
-ends with no overflow. The tree builder then left 87.0 ps of skew, so the
-engine clock is balanced on the routed layout and hold repaired after it
-(runs/route_overflow_1_3.rst). The two survivors of the release 1.2 mutant
-draw that the ports can show have runs of their own (runs/mutants_1_3.rst),
-and runs/power_release_1_2.rst reads the power that release 1.2 left unread.
-The RTL is frozen at commit fcf02ea.
+Release 1.4 reads the engine clock tree region by region and mends the power
+grid, with the RTL of release 1.2 and the netlist of release 1.3 unchanged.
+The static drop on VDD had risen to 2.02% because the bottom VDD rail of the
+centre band's first row above the south banks had no via to any M5 strap; the
+grid script now takes the macro grid's halo from the nearest rail, and VDD is
+at 0.90%, beside VSS at 0.83% (runs/ir_drop_1_4.rst). Four tree designs that
+balance the engine clock by arrival time where it is built were tried, and
+none improved on the tree builder's own tree, whose spread lies between
+leaves inside every region. That tree is kept, and the clock tree stage now
+fails when its late arrivals spread over more than 30 ps. On the layout of
+this release it has 76.3 ps of skew as built, so the balance after routing
+keeps no buffer and the hold repair after it adds none (87 and 316 in release
+1.3). The 72 ps aim is missed (runs/clock_tree_1_4.rst). The RTL is frozen at
+commit fcf02ea.
 
-**Release 1.3 is commit f7ebe10, and the design is signed off there.**
-`make release` from a clean checkout of that commit, with an empty build
-folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 54 of
-54), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
-`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, `make
-views`, passing every check and all six model comparisons, and
-`tb/run_1us_256.sh`, passing. Its `make model` failed because the machine
-lacked the Debian package `rumur`. With the package installed, a second
-`make release` from a new clean checkout of the same commit passed every
-step, the models included, in 62 minutes (runs/release_1_3.rst).
-Its netlists, DEF and SPEF are byte for byte those of the record run,
-`make signoff` at commit d507909, and its GDS differs only in header dates.
-The previous release is 1.2, commit 53344a8. The RTL freeze is commit
-fcf02ea.
+**Release 1.4 is the commit that adds this text.** `make signoff` at commit
+5e7231c (the record run, the layout of this release) gave **SIGNOFF PASS**
+with `--record` (28 checks, goals 2 of 2) and then passed every project check
+(`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
+`check-clk-mux`, `measure`), 8 steps passed and none failed, and `make views`
+on the same layout passed every check and all six model comparisons
+(runs/release_1_4.rst). `make release` from a clean checkout of this commit is
+recorded in runs/release_1_4.rst. The previous release is 1.3, commit
+f7ebe10. The RTL freeze is commit fcf02ea.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -68,47 +61,46 @@ corners, every target of the table below, both results of the requirements
 and the timing models' agreement with the flat layout. Nothing is open. The
 cell count is far above the requirements' figure of about 50,000, for the
 reason given below the table, and the known weaknesses below stand. New in
-this release among them: the skew rests on the clock balance after routing
-and has 4.0 ps of margin, the static IR drop on VDD rose to 2.02%, the full
-adder is left out of the netlist, and joint-input switching is counted by
-neither the models nor the sign-off timing.
+this release among them: the 72 ps aim for the tree is missed, the low phase
+of eng_clk at the registers shortened by 1.1 ps at the slow corner, and
+global routing's tightest area is at 100%.
 
-`make ci` on a clean clone of commit f7ebe10 passed all eight steps in
-11 min 58 s, with no other run on the machine.
+`make ci` on a clean clone of this commit is recorded in
+runs/release_1_4.rst.
 
-Figures come from `make signoff` at commit d507909 (the sign-off command's
+Figures come from `make signoff` at commit 5e7231c (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
 another run.
 
-### Release 1.3 against release 1.2
+### Release 1.4 against release 1.3
 
-| Figure | Release 1.2 (c4bddba) | Release 1.3 (d507909) |
+| Figure | Release 1.3 (d507909) | Release 1.4 (5e7231c) |
 |---|---|---|
-| Synthesized cells (standard cells) | 77,303 | 77,674 |
-| Registers | 23,483 | 23,483 |
-| Hold multiplexers (`make count-hold-mux`) | 5,685 | 5,648 |
-| Synthesized cell area (standard cells) | 12,130 um2 | 12,166 um2 |
-| Routed cells, cell area | 92,360, 15,247 um2 | 97,950, 15,637 um2 |
-| Die area, utilization | 74,878 um2 (216.32 x 346.14 um), 53.5% | 74,974 um2 (216.43 x 346.41 um), 53.9% |
-| Global routing overflow | 1 track on one M6 edge | 0 (tightest area 97%) |
-| Workload power, standard cells (`make measure`) | 49.045 mW | 50.525 mW |
-| Workload power, sign-off (typical, macros in) | 154.67 mW | 156.75 mW |
-| Idle power, ratio | 1.493 mW, 3.0% | 1.533 mW, 3.0% |
-| eng_clk insertion, full / half | 303.8 / 302.2 ps | 321.9 / 319.7 ps |
-| eng_clk skew, full / half | 72.3 / 71.3 ps | 76.0 / 75.0 ps |
-| eng_clk low phase at the register pins, full, SS / FF | 476.3 / 485.0 ps | 471.6 / 484.4 ps |
-| Setup, full / half / shift, SS | +89.0 / +334.4 / +64.4 ps | +77.8 / +332.3 / +62.3 ps |
-| Setup, full / half / shift, FF | +236.4 / +404.6 / +134.6 ps | +237.2 / +403.5 / +133.5 ps |
-| Hold, full / half / shift, SS | +27.0 / +27.0 / +27.0 ps | +28.5 / +28.5 / +28.5 ps |
-| Hold, full / half / shift, FF | +8.3 / +8.3 / +8.3 ps | +7.0 / +7.0 / +7.0 ps |
-| SLVT share | 4.8% | 3.7% |
-| Static IR drop, VDD / VSS | 0.89% / 0.83% | 2.02% / 0.84% |
-| Timing models against the flat layout, largest difference | 11.3 ps (3 allowances), `rel_ready` failing | 0.8 ps, no allowance |
-| Mutants caught, all / control | 29 of 30 / 18 of 20 | 30 of 30 / 19 of 20 (the same draw) |
-| `make ci` | 18 min 3 s | 11 min 58 s |
+| Synthesized cells, registers | 77,674, 23,483 | 77,674, 23,483 (the same netlist) |
+| Routed cells, cell area | 97,950, 15,637 um2 | 99,045, 15,709 um2 |
+| Die area, utilization | 74,974 um2 (216.43 x 346.41 um), 53.9% | 74,974 um2, 54.0% |
+| Global routing overflow | 0 (tightest area 97%) | 0 (tightest area 100%) |
+| eng_clk skew of the tree as built, full | 87.1 ps | 76.3 ps |
+| Buffers of the balance after routing, hold buffers after it | 87, 316 | 0, 0 |
+| eng_clk skew, full / half | 76.0 / 75.0 ps | 76.3 / 75.4 ps |
+| eng_clk insertion, full / half | 321.9 / 319.7 ps | 329.5 / 327.6 ps |
+| eng_clk low phase at the register pins, full, SS / FF | 471.6 / 484.4 ps | 470.5 / 486.3 ps |
+| Setup, full / half / shift, SS | +77.8 / +332.3 / +62.3 ps | +62.8 / +332.6 / +62.6 ps |
+| Setup, full / half / shift, FF | +237.2 / +403.5 / +133.5 ps | +226.4 / +403.8 / +133.8 ps |
+| Hold, full / half / shift, SS | +28.5 / +28.5 / +28.5 ps | +31.1 / +31.1 / +31.1 ps |
+| Hold, full / half / shift, FF | +7.0 / +7.0 / +7.0 ps | +9.8 / +9.8 / +9.4 ps |
+| Workload power, standard cells (`make measure`) | 50.525 mW | 51.275 mW |
+| Workload power, sign-off (typical, macros in) | 156.75 mW | 157.42 mW |
+| Idle power, ratio | 1.533 mW, 3.0% | 1.766 mW, 3.4% |
+| SLVT share | 3.7% | 4.6% |
+| Static IR drop, VDD / VSS | 2.02% / 0.84% | 0.90% / 0.83% |
+| Timing models against the flat layout, largest difference | 0.8 ps | 1.2 ps |
+| Mutants caught, all / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 (the same draw) |
+| `make ci` | 11 min 58 s | in runs/release_1_4.rst |
 
-runs/release_1_3.rst gives the reasons for each figure that moved by more
-than 5 ps or a point.
+runs/release_1_4.rst gives the reasons for each figure that moved by more
+than 5 ps or a point, and the drop maps before and after are
+doc/images/ir_drop_1_3.png and doc/images/ir_drop_1_4.png.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -119,38 +111,38 @@ than 5 ps or a point.
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/mutants_1_3.rst) |
 | Coverage of lines and branches | 90% | 100% (773 lines, 332 branches) | sign-off `coverage` |
-| Setup, full, SS / TT / FF | >= 0 | +77.8 / +193.9 / +237.2 ps | sign-off `slack` |
-| Setup, half, SS / TT / FF | >= 0 | +332.3 / +375.9 / +403.5 ps | sign-off `slack` |
-| Setup, shift, SS / TT / FF | >= 0 | +62.3 / +105.9 / +133.5 ps | sign-off `slack` |
-| Hold, full, SS / TT / FF | >= 0 | +28.5 / +17.6 / +7.0 ps | sign-off `slack` |
-| Hold, half, SS / TT / FF | >= 0 | +28.5 / +17.6 / +7.0 ps | sign-off `slack` |
-| Hold, shift, SS / TT / FF | >= 0 | +28.5 / +17.6 / +7.0 ps | sign-off `slack` |
-| Output setup / hold, worst of all modes | >= 0 | +176.8 / +39.6 ps | sign-off `slack` |
-| Pulse width, worst of all modes | >= 0 | +420.1 ps (full, SS) | sign-off `slack` |
+| Setup, full, SS / TT / FF | >= 0 | +62.8 / +170.2 / +226.4 ps | sign-off `slack` |
+| Setup, half, SS / TT / FF | >= 0 | +332.6 / +376.5 / +403.8 ps | sign-off `slack` |
+| Setup, shift, SS / TT / FF | >= 0 | +62.6 / +106.5 / +133.8 ps | sign-off `slack` |
+| Hold, full, SS / TT / FF | >= 0 | +31.1 / +18.3 / +9.8 ps | sign-off `slack` |
+| Hold, half, SS / TT / FF | >= 0 | +31.1 / +18.3 / +9.8 ps | sign-off `slack` |
+| Hold, shift, SS / TT / FF | >= 0 | +31.1 / +18.3 / +9.4 ps | sign-off `slack` |
+| Output setup / hold, worst of all modes | >= 0 | +186.9 / +40.8 ps | sign-off `slack` |
+| Pulse width, worst of all modes | >= 0 | +419.0 ps (full, SS) | sign-off `slack` |
 | Netlist equal to synthesis and to the RTL | proved | 6 of 6 (scan held off) | sign-off `equiv`, `rtl` |
 | Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 413 crossings | sign-off `crossings` |
 | Timing exceptions | each with a reason | 21, each with a reason and a path; 1,686 endpoints excepted | sign-off `exceptions` |
-| Timing models against the flat layout | within 2 ps | within 0.8 ps on every compared figure, six sessions | `make views` (doc/integration.rst) |
-| Static IR drop, VDD / VSS | <= 2.5% | 2.02% / 0.84% (14.1 / 5.88 mV) | sign-off `ir` |
+| Timing models against the flat layout | within 2 ps | within 1.2 ps on every compared figure, six sessions | `make views` (doc/integration.rst) |
+| Static IR drop, VDD / VSS | <= 2.5% | 0.90% / 0.83% (6.27 / 5.81 mV) | sign-off `ir` (runs/ir_drop_1_4.rst) |
 | DRC | no marker beyond a stock block's classes | 0 judged markers (258 rules, 154 of 770 windows) | sign-off `drc` |
 | Router violations | 0 | 0 (0 opens, 0 shorts of 100,766 nets, none above M7) | sign-off `routing` |
-| Global routing overflow | 0 | 0 (tightest area 97% of what detailed routing can fill) | `make gds`, global route log (runs/route_overflow_1_3.rst) |
-| Clock pin slew at typical | <= 60 ps | 41.7 ps | sign-off `clocks` |
-| eng_clk insertion delay, full / half | <= 350 ps | 321.9 / 319.7 ps | `make measure` |
-| eng_clk skew, full / half | <= 80 ps | 76.0 / 75.0 ps, with the clock balance after routing | `make measure` (runs/route_overflow_1_3.rst) |
-| Idle standard-cell power | <= 15% of full load | 3.0% (1.533 of 50.525 mW) | `make measure` (doc/results.rst) |
-| SLVT share | <= 35% of cells | 3.7% of 97,950 cells | `make measure` |
-| Utilization, 1.6:1 outline | 53% | 53.9% of a 216.43 x 346.41 um die (1.601:1) | `make measure` |
+| Global routing overflow | 0 | 0 (tightest area 100% of what detailed routing can fill) | `make gds`, global route log (runs/ir_drop_1_4.rst) |
+| Clock pin slew at typical | <= 60 ps | 43.2 ps | sign-off `clocks` |
+| eng_clk insertion delay, full / half | <= 350 ps | 329.5 / 327.6 ps | `make measure` |
+| eng_clk skew, full / half | <= 80 ps | 76.3 / 75.4 ps, from the tree as built (the balance after routing keeps no buffer) | `make measure` (runs/clock_tree_1_4.rst) |
+| Idle standard-cell power | <= 15% of full load | 3.4% (1.766 of 51.275 mW) | `make measure` (doc/results.rst) |
+| SLVT share | <= 35% of cells | 4.6% of 99,045 cells | `make measure` |
+| Utilization, 1.6:1 outline | 53% | 54.0% of a 216.43 x 346.41 um die (1.601:1) | `make measure` |
 | Die area (outline goal) | <= 78,200 um2 | 74,974 um2 | sign-off `goals` |
 | Scan | eight chains within 5% | 8 chains of 2,934 to 2,935 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
 | Reset, four states | no control output unknown | none unknown in 400 eng_clk and 175 fab_clk cycles | `make reset-sim` |
 | Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,338 requests, 8,066 of 8,066 release beats, error counters 0 | `make switch-sim` on the final netlist |
 | eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
-| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +363.8 / +417.0 ps, hold +71.2 / +33.2 ps (lnk5, SS / FF); lnk4 +831.0 / +885.9 and +72.4 / +33.6 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
+| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +362.9 / +416.4 ps, hold +71.9 / +33.7 ps (lnk5, SS / FF); lnk4 +830.4 / +885.3 and +73.0 / +34.0 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
 | Macro enabled cycles, writes and reads | as the specification's count per macro | equal to the reference model's counts, or within its stated bounds, for all 18 macros in every run | sign-off `bench` (runs/bench_power_checks.rst) |
 | Root gates closed when idle | within 6 edges of the last port event | 383 idle periods on the final netlist, longest close 6 edges (sb, lst, meta) | `make gate-sim`, `make gate-sim-rtl` in CI (runs/root_gates.rst) |
 | Timeout after idle periods of 150, 173 and 209 cycles | equal | 199 cycles after hand-out in all three | sign-off `bench`, `test=idle` |
-| Cells | about 50,000 | 77,674 synthesized at NUM_TAGS 192, 97,950 routed | sign-off `size`, `make measure` |
+| Cells | about 50,000 | 77,674 synthesized at NUM_TAGS 192, 99,045 routed | sign-off `size`, `make measure` |
 | Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
 | Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with two assumptions left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
 | Bank array end queue of three entries: an arriving end finds a free entry, at most two ends held | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
@@ -159,9 +151,9 @@ than 5 ps or a point.
 The worst path of each mode is in runs/worst_paths.rst. The timer's eng_clk
 phases after the tree, which the zero-delay simulation cannot show, are in
 doc/results.rst: in half every phase is at least 966 ps, and in full the low
-phase at the register clock pins is 471.6 ps at the slow corner, because the
-falling edge reaches them 28.4 ps later than the rising one; the library's
-pulse-width check, which the sign-off run judges, has 420.1 ps of slack.
+phase at the register clock pins is 470.5 ps at the slow corner, because the
+falling edge reaches them 29.5 ps later than the rising one; the library's
+pulse-width check, which the sign-off run judges, has 419.0 ps of slack.
 
 The cell count is far above the plan's estimate of 50,000 at every accepted
 tag count (96,059 at 256), so NUM_TAGS is set to 192, the accepted value
@@ -177,30 +169,33 @@ half, 50 times with reads outstanding, and loses or duplicates nothing: 4,338
 requests accepted and 4,338 reads released, 6,901 completions in 8,914 beats,
 8,066 of 8,066 release beats, error counters 0, and the shortest eng_clk
 pulse at the multiplexer is 0.501 ns. The idle standard-cell power, with the
-link up and nothing outstanding, is 3.0% of the workload's in full (1.533 of
-50.525 mW, the clock tree included), against 15%. doc/results.rst gives the
+link up and nothing outstanding, is 3.4% of the workload's in full (1.766 of
+51.275 mW, the clock tree included), against 15%. doc/results.rst gives the
 definitions, activity windows, the power of each clock branch and what each
 figure leaves out.
 
 ## Known weaknesses
 
-- The eng_clk skew has 4.0 ps of margin in full (76.0 ps) and rests on a
-  balance step after detailed routing. The tree builder left 87.0 ps on the
-  layout of release 1.3, and 87 buffers ahead of the earliest leaves bring it
-  to 76.0 ps (runs/route_overflow_1_3.rst). The late arrivals spread over
-  31.9 ps, and the rest is the 5% derate on the path that every sink shares,
-  since the measurement takes no credit for the common path. A delayed leaf
-  takes the edge later at its registers, so a hold repair up to the flow's
-  margin of 10 ps follows the balance and adds 316 hold buffers. Hold at the
-  fast corner has 7.0 ps in the sign-off run (8.3 ps in release 1.2).
-- Global routing ends with no overflow, but its tightest area, in the
-  release's selection logic, is at 97% of what detailed routing can fill, and
-  the placement that reaches it pads the ingress's bank write registers and
-  aims at 85% of the tracks. A change of the placement can bring back an edge
-  or two of overflow (runs/route_overflow_1_3.rst).
+- The eng_clk skew of the tree as built is 76.3 ps in full, 3.7 ps inside the
+  80 ps limit and above the 72 ps aim. Four designs that balance the tree by
+  arrival time where it is built were tried and none improved on the tree
+  builder's own tree, whose late arrivals spread between leaves inside every
+  region; the rest of the skew, 45 to 51 ps, is the 5% derate and the Liberty
+  input capacitance ranges over the earliest sink's whole path
+  (runs/clock_tree_1_4.rst). The tree builder's result moves with the
+  placement: the same script gave 87.1 ps on the placement of release 1.3.
+  The clock tree stage fails above 30 ps of spread, and the balance after
+  routing stays as a guard.
+- Global routing ends with no overflow, but its tightest area, an M3 edge west
+  of the north channels, is at 100% of what detailed routing can fill, with
+  M3 at a fifth of its tracks in hand instead of a quarter
+  (runs/ir_drop_1_4.rst). The placement that reaches it pads the ingress's
+  bank write registers and aims at 85% of the tracks, and a change of the
+  placement can bring back an edge or two of overflow.
 - In full, read strictly against half a lnk5_clk period, the timer's low phase
-  at the register clock pins (471.6 ps slow, 484.4 ps fast) is 28.4 ps short
-  of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
+  at the register clock pins (470.5 ps slow, 486.3 ps fast) is 29.5 ps short
+  of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree,
+  and at the slow corner it is 1.1 ps shorter than in release 1.3.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
 - One mutant of the draw on the release 1.2 RTL survives the bench: the
@@ -258,10 +253,6 @@ figure leaves out.
 - The power grid adds M7 straps between the M5/M6 and M8/M9 layers of the
   plan, because M6 and M8 run the same way in ASAP7. The IR drop is computed
   with ideal supplies at the 19 `VDD` and 20 `VSS` pin shapes on M9.
-- The static IR drop on VDD rose to 2.02% against the limit of 2.5% (0.89% in
-  release 1.2). Its worst point lies next to bank 7 at the east end of the
-  south row, beside the region of that bank's write side, and the drop was
-  not traced further (runs/release_1_3.rst).
 - The tag port takes a request whose stream changed while `req_valid` stayed
   1 on the quota of the stream seen before; the interface forbids such a change.
 - A stream whose list holds only error reads releases one per two cycles.
