@@ -8,6 +8,19 @@ which must lose no completion and produce no eng_clk pulse shorter than half
 a lnk5_clk period (0.5 ns). The second is the measured ratio of the idle to
 the full-load standard-cell power in full, which must be at most 15%.
 
+On the layout of release 1.4, built at commit 5e7231c, the same checks of
+``make signoff`` give both results again. The rate-switch simulation makes 52
+switches, 50 with reads outstanding, loses nothing and shows no eng_clk pulse
+under 0.501 ns. The idle standard-cell power is 3.4% of the workload's (1.766
+of 51.275 mW, the clock tree 1.169 and 11.142 mW of it). The timer's low phase
+at the register clock pins in full is 470.5 ps at the slow corner and 486.3 ps
+at the fast corner, in half at least 965.2 ps, with 419.65 ps of pulse-width
+slack in full at the slow corner (``make measure-pulse``). The gating checks
+of the multiplexer's enables keep at least 33.73 ps (lnk5 hold, fast corner).
+The tables and figures below are those of release 1.3 and were not taken
+again in detail; the tree of release 1.4 is two to three stages deeper, so its
+clock branches draw somewhat more (run record Release 1.4).
+
 Every figure below was taken on the layout of release 1.3 (``6_final.def``,
 ``.odb``, ``.v``, ``.spef`` and ``.sdc``), built at commit d507909, with the
 testbench and the measurement scripts of that commit, by the project's checks
