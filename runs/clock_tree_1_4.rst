@@ -92,10 +92,11 @@ at 321.9 ps::
    clkbuf_leaf_14__025894_/A (BUFx12f_ASAP7_75t_SL)  305.5
    u_meta_store.g_copy[1].fwd_word[3]$_DFF_P_/CLK    321.9
 
-The table also shows where the rest of the spread lies. Every region's own late
-arrivals span 6 to 32 ps, and the regions' latest arrivals lie within 16 ps of
-one another apart from the east metadata copy, so most of the 40.7 ps lies
-inside the regions, between leaves, and not between regions or branches. The
+The table also shows where the rest of the spread lies. The late arrivals of
+every region of more than 100 sinks span 13 to 32 ps, and the regions' latest
+arrivals lie within 21 ps of one another apart from the east metadata copy, so
+most of the 40.7 ps lies inside the regions, between leaves, and not between
+regions or branches. The
 always-on branch, which has no root gate, is not early: the tree builder
 balances the branches by arrival and its sinks lie inside the others' spread.
 
