@@ -61,6 +61,7 @@ routed cell area (macros apart) for the routed rows.
    "tree trial 4, leaf balance at the clock tree stage", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 0, 0, n/a
    "mended grid, M3 at a quarter in global routing", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 1 track, 0, n/a
    record run 5e7231c (release 1.4 layout), 192, routed (sign-off with --record), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
+   release 1.4 9380727 (clean checkout), 192, routed (sign-off with the release bars), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8

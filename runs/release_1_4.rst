@@ -174,7 +174,42 @@ The figures that moved by more than 5 ps or one point:
 Release run
 -----------
 
-RESULT_RELEASE
+``make release THREADS=8`` ran in a clean clone of commit 9380727, with
+``build/`` a link to an empty folder, in 102 minutes, beside the CI run below. It built the layout from the
+RTL to GDS: the synthesized netlist, the final DEF, the final netlist and the
+SPEF are byte for byte those of the record run. The sign-off command ran with
+the release bars::
+
+   PASS  bench        18 of 18 items passed, 604 s
+   PASS  slack        54 of 54 items passed, 1126 s
+   PASS  ir           2 of 2 items passed, 1824 s
+   PASS  routing      5 of 5 items passed, 2092 s
+   PASS  drc          3 of 3 items passed, 2801 s
+   PASS  clocks       21 of 21 items passed, 3463 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       54 of 54 items passed, 0 s
+   SIGNOFF PASS cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project checks then passed (``8 passed, 0 failed``) with the figures of
+the record run, ``make views`` passed every check and all six comparisons (the
+bad model failing on ``rel_ready`` alone), and the 1 us run and the protocol
+models passed::
+
+   8 passed, 0 failed
+   views: every file written and every check passed after 404 s
+   PASS: throughput 100.0% at 1 us of read latency with NUM_TAGS 256
+   PASS cre_msg: 95164 states, 2165052 rules fired in 7s. (7 s wall, 2 threads)
+   PASS cre_pipe: 7101102 states, 28791989 rules fired in 98s. (98 s wall, 2 threads)
+   release: 4 passed, 0 failed
+
+The machine lacked the Debian package ``rumur`` at the start of the session,
+and it was installed (``apt-get install rumur``, version 2025.02.02) before
+the release run.
+
+``make ci`` (``.ci/run``) on a clean clone of commit 9380727 passed all eight
+steps in 1,138 s (18 min 58 s), with an empty ``HOME``. It ran beside the
+release run's own checks, views and 1 us run, so the machine was shared; on a
+quiet machine release 1.3's took 11 min 58 s.
 
 Not run or open
 ---------------

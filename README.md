@@ -44,15 +44,17 @@ keeps no buffer and the hold repair after it adds none (87 and 316 in release
 1.3). The 72 ps aim is missed (runs/clock_tree_1_4.rst). The RTL is frozen at
 commit fcf02ea.
 
-**Release 1.4 is the commit that adds this text.** `make signoff` at commit
-5e7231c (the record run, the layout of this release) gave **SIGNOFF PASS**
-with `--record` (28 checks, goals 2 of 2) and then passed every project check
-(`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
-`check-clk-mux`, `measure`), 8 steps passed and none failed, and `make views`
-on the same layout passed every check and all six model comparisons
-(runs/release_1_4.rst). `make release` from a clean checkout of this commit is
-recorded in runs/release_1_4.rst. The previous release is 1.3, commit
-f7ebe10. The RTL freeze is commit fcf02ea.
+**Release 1.4 is commit 9380727, and the design is signed off there.**
+`make release` from a clean checkout of that commit, with an empty build
+folder, built the layout to GDS and ran the sign-off command with the release
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 54 of
+54), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
+`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, `make
+views`, passing every check and all six model comparisons,
+`tb/run_1us_256.sh` and `make model`, passing (release: 4 passed, 0 failed;
+runs/release_1_4.rst). Its netlists, DEF and SPEF are byte for byte those of
+the record run, `make signoff` at commit 5e7231c. The previous release is
+1.3, commit f7ebe10. The RTL freeze is commit fcf02ea.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -65,8 +67,8 @@ this release among them: the 72 ps aim for the tree is missed, the low phase
 of eng_clk at the registers shortened by 1.1 ps at the slow corner, and
 global routing's tightest area is at 100%.
 
-`make ci` on a clean clone of this commit is recorded in
-runs/release_1_4.rst.
+`make ci` on a clean clone of commit 9380727 passed all eight steps in
+18 min 58 s, beside the release run's later steps on the same machine.
 
 Figures come from `make signoff` at commit 5e7231c (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
@@ -96,7 +98,7 @@ another run.
 | Static IR drop, VDD / VSS | 2.02% / 0.84% | 0.90% / 0.83% |
 | Timing models against the flat layout, largest difference | 0.8 ps | 1.2 ps |
 | Mutants caught, all / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 (the same draw) |
-| `make ci` | 11 min 58 s | in runs/release_1_4.rst |
+| `make ci` | 11 min 58 s (quiet machine) | 18 min 58 s (beside the release run) |
 
 runs/release_1_4.rst gives the reasons for each figure that moved by more
 than 5 ps or a point, and the drop maps before and after are
