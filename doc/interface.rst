@@ -419,8 +419,9 @@ first byte. The engine uses the fields below and checks no other field.
 Field              ``cpl_hdr`` bits  Use
 =================  ================  =======================================
 Length             ``[9:0]``         Payload DWs, 0 meaning 1024
-Completion Status  ``[47:45]``       000 SC, 001 UR, 100 CA, others
-                                     malformed
+Completion Status  ``[47:45]``       000 SC, 001 UR, 100 CA; the
+                                     reserved 011, 101, 110 and 111 as
+                                     UR; 010 malformed
 Byte Count         ``[43:32]``       Bytes left in the read, this
                                      completion included
 Tag                ``[79:72]``       Tag of the read
@@ -447,8 +448,10 @@ of the window.
 A completion acts on its tag once, at its closing beat, which is the beat with
 ``cpl_eop`` or beat number ceil(L / 16), whichever comes first. A beat with
 ``cpl_sop`` starts a new completion even while another one is open, and the
-open one is then dropped. It is not counted and its tag keeps its state, so
-its read ends later, through a timeout or a malformed completion. A beat
+open one is then dropped. It is not counted and its tag keeps its state, so a
+completion sent again after it is taken as usual (the read's first completion
+if no completion of the read has reached its closing beat), and without one
+the read ends later, through a timeout or a malformed completion. A beat
 without ``cpl_sop`` outside an open completion, such as a beat after the
 closing beat of a completion that ended early, is dropped and not counted, and
 no tag changes.
@@ -485,7 +488,8 @@ M3     The completion is the last (E >= R) and E differs from R rounded up to
 M4     The completion is not the last (E < R) and E is not a multiple of 64.
 M5     ``cpl_eop`` does not come on beat number ceil(Length / 16), counting
        the first beat as 1.
-M6     Completion Status is none of 000, 001 and 100.
+M6     Completion Status is 010 (Configuration Request Retry Status, which
+       a read never receives).
 =====  ========================================================================
 
 A malformed completion is dropped, its tag ends and is released as an error
@@ -496,8 +500,10 @@ closing beat may already be written into the slot, which is never released.
 Error status and unexpected completions
 ---------------------------------------
 
-A completion with status UR (001) or CA (100) for an open tag ends the tag
-without the checks M1 to M5. The tag is released as an error beat in its
+A completion with error status for an open tag ends the tag without the checks
+M1 to M5. Error status is UR (001), CA (100) or a reserved value (011, 101,
+110, 111), which the PCI Express Base Specification, section Completion
+Handling Rules, has the receiver treat as UR. The tag is released as an error beat in its
 stream's order and returns to the pool after that beat. CNT_ERRSTATUS counts
 it, and its beats up to ``cpl_eop`` carry nothing that the engine uses.
 
@@ -506,8 +512,8 @@ or one at or above ``NUM_TAGS``, is dropped and counted in CNT_UNEXPECTED. No
 tag changes.
 
 A completion gives at most one count, at its closing beat. A completion for a
-tag that is not open is unexpected whatever its fields. For an open tag, UR
-and CA give error status, a status other than SC, UR and CA is malformed (M6),
+tag that is not open is unexpected whatever its fields. For an open tag, UR,
+CA and the reserved values give error status, status 010 is malformed (M6),
 and an SC completion is malformed if any of M1 to M5 holds.
 
 Timeout
@@ -737,8 +743,11 @@ first round without applying it and applies the second, and it keeps
 ``req_ready`` at 0 until the tag port follows that configuration, within the
 time that the cre Specification, section Configuration handshake, gives. The
 first request that it takes follows the registers' current values, including
-any write made during the reset. A completion in the first cycle after the
-reset is unexpected, because every tag is free.
+any write made during the reset. The engine leaves reset when the
+synchronized reset falls, at most S + 1 eng_clk cycles after ``eng_rst_n``
+rises. A completion beat before then is ignored or counted as unexpected
+(free), and from then on a completion is unexpected until its tag is handed
+out, because every tag is free.
 
 Fabric reset
 ------------

@@ -29,8 +29,8 @@ kit's models OR each write into the old word.
 ======================  =================  ===================================
 Module                  Clock branch       Function
 ======================  =================  ===================================
-``cre_tag_alloc``       ``clk_lst``        Tag allocator. Free pool, tag
-                                           limit, stream enables and quotas,
+``cre_tag_alloc``       ``clk_lst``,       Tag allocator. Free pool, tag
+                        ``clk_aon``        limit, stream enables and quotas,
                                            hand-out and return of tags.
 ``cre_meta_store``      ``clk_meta``       Metadata store. Two
                                            ``cre_meta_ram`` copies (ingress
@@ -115,8 +115,9 @@ next block   2     scoreboard      The 64-byte block of the window at which the
                                    next completion must start
 age          2     scoreboard      Timeout ticks since the hand-out or the last
                                    completion of the tag
-started      1     ingress         A first beat of the tag has passed stage 0
-                                   since the hand-out
+started      1     ingress         A completion of the tag has reached its
+                                   last beat (``cpl_eop``) in stage 1 since
+                                   the hand-out
 free         1     tag allocator   The tag is in the pool
 complete     1     stream lists    The slot holds the whole read, or the read
                                    has ended with an error
@@ -176,8 +177,10 @@ remaining and its Lower Address must equal the low seven bits of the place. A
 completion can span several 64-byte blocks, and its Length gives their extent.
 It is the last completion of its read if its last DW reaches the read's end,
 and otherwise it must end on a 64-byte boundary of the window. A completion
-with Unsupported Request or Completer Abort status skips the Byte Count, Lower
-Address and Length checks. The complete rules, with the classes of malformed
+with error status skips the Byte Count, Lower Address and Length checks. Error
+status is Unsupported Request, Completer Abort or a reserved value, which is
+taken as Unsupported Request (PCI Express Base Specification, Completion
+Handling Rules). The complete rules, with the classes of malformed
 completion, are in the cre Interface Specification, section Completion format.
 
 A completion updates its tag once, at its closing beat. That is the beat with
@@ -186,8 +189,10 @@ whichever comes first. If the two differ, a completion with Successful
 Completion status is malformed and the writes of its closing beat are dropped,
 and any beats that follow up to ``cpl_eop`` are drained without effect. A beat with ``cpl_sop`` that comes
 while a completion is still open starts a new completion. The open one is
-dropped without updating its tag and without a count, so its read ends later,
-through a timeout or a malformed completion.
+dropped without a count and changes no state of its tag. The started bit is
+set only by a beat with ``cpl_eop``, so a first completion that is cut and then
+sent again reads the ingress copy again and is taken as the read's first
+completion.
 
 The payload is rotated so that each window granule lands in one lane, merged
 with the partial granule held from the previous beat of the same completion,
@@ -263,8 +268,9 @@ is issued.
 Errors and timeout
 ------------------
 
-A completion with Unsupported Request or Completer Abort status ends its tag,
-which is released in order as an error beat and then returns to the pool. A
+A completion with error status (Unsupported Request, Completer Abort or a
+reserved value) ends its tag, which is released in order as an error beat and
+then returns to the pool. A
 malformed completion for an open tag ends the tag the same way and retires it,
 because later completions of the same read may still arrive. A completion for
 a tag that is not open is dropped. Each case is counted once, at the closing
@@ -695,8 +701,11 @@ and with nothing outstanding and no port activity every wake is 0.
 The tag allocator and the stream lists share ``clk_lst``, whose wake includes
 ``req_valid``. A request is therefore taken only if ``req_valid`` was also 1 at
 the previous edge, which makes sure that the gated clock runs at the edge that
-takes the request. The first request after a cycle with ``req_valid`` at 0
-waits one cycle, and a requester that holds ``req_valid`` at 1 can still have a
+takes the request. The two registered terms of ``req_ready`` that follow the
+request and the configuration (the stream term and the tag limit term) are
+clocked by the always-on branch, because the first edge with ``req_valid`` at 1
+is the one at which ``clk_lst`` is still stopped. The first request after a
+cycle with ``req_valid`` at 0 waits one cycle, and a requester that holds ``req_valid`` at 1 can still have a
 request taken in every cycle while every stream has room.
 
 Leaf clock gates
@@ -1313,8 +1322,8 @@ Data bank b            every granule g of a completion     every granule g of a 
                        that reaches the banks, with        that is not an error beat, with
                        (g + t[3:0]) mod 16 = b             (g + t[3:0]) mod 16 = b
 Ingress copy           one per accepted request            one per start of packet whose tag
-                                                           has had no start of packet since
-                                                           its hand-out
+                                                           has had no end of packet since its
+                                                           hand-out
 Release copy           one per accepted request            one per tag that moves up to third
                                                            place in its stream list
 =====================  ==================================  ==================================
@@ -1444,7 +1453,7 @@ Counterexamples as testbench cases).
 * A bank is busy to the arbiter when its write buffer is full or will be
   filled by the write now in stage 4 (section Bank array).
 * A tag that ends through a malformed completion is retired, and a completion
-  with a reserved status is malformed (section Errors and timeout).
+  with status 010 is malformed (section Errors and timeout).
 * An engine reset comes only with the transaction layer's reset (section
   Engine reset).
 * A read whose completion the link drops ends through the timeout.
@@ -1526,8 +1535,10 @@ Testbench runs
      - data and bytes remaining through the one-cycle loop, the completion to
        release latency
    * - errors
-     - each malformed class, both error statuses, completions for free,
-       ended and retired tags, a completion cut by the next one's first beat,
+     - each malformed class, every error status (the four reserved values
+       on a read's first and last completion among them), completions for
+       free, ended and retired tags, a completion cut by the next one's first
+       beat, first completions cut and then sent again whole,
        beats outside a completion, a dropped completion that leads to a
        timeout, counters driven to saturation, late first completions of
        timed-out tags that read the ingress copy in every cycle while exactly
@@ -1540,7 +1551,8 @@ Testbench runs
        round of the configuration handshake and during a rate switch, then an
        access in the first cycle after each reset
      - the outcomes of the cre Interface Specification, section Resets, tag
-       reuse right after an engine reset
+       reuse right after an engine reset, the first request after an engine
+       reset and its configuration taken in the cycle after it is offered
    * - regs
      - every register, read-back, writes under traffic, the tag limit below
        the outstanding count, streams disabled with requests pending, counter
@@ -1551,8 +1563,9 @@ Testbench runs
        then three reads whose completions are dropped, each after an engine
        reset and an idle period of 150, 173 or 209 cycles at a tick interval
        of 40
-     - no beat lost. Its activity gives the idle power. The three reads time
-       out the same number of cycles after their hand-out.
+     - no beat lost, and the first request after each idle period taken in
+       the cycle after it is offered. Its activity gives the idle power. The
+       three reads time out the same number of cycles after their hand-out.
    * - rateswitch
      - 50 switches from full to half and back with reads outstanding, through
        the pause handshake

@@ -248,6 +248,7 @@ module cre #(
   cre_tag_alloc #(
     .NUM_TAGS (NUM_TAGS)
   ) u_tag_alloc (
+    .clk_aon          (clk_aon),
     .clk              (clk_lst),
     .rst              (rst),
     .scan_en          (scan_en),

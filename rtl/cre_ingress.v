@@ -71,6 +71,25 @@ module cre_ingress #(
   wire [NUM_TAGS-1:0] started;
   wire started_node [0:510];
 
+  // a tag counts as started only once a completion of it reaches its last
+  // beat, so that one cut by the next cpl_sop leaves the tag as it was
+  reg open_q;
+  reg [7:0] open_tag;
+  wire close_beat = cpl_q_valid & cpl_q_eop & (cpl_q_sop | open_q);
+  wire [7:0] close_tag = cpl_q_sop ? cpl_q_tag : open_tag;
+
+  always @(posedge clk) begin
+    if (rst)
+      open_q <= 1'b0;
+    else if (cpl_q_valid & (cpl_q_sop | cpl_q_eop))
+      open_q <= ~cpl_q_eop;
+  end
+
+  always @(posedge clk) begin
+    if (cpl_q_valid & cpl_q_sop)
+      open_tag <= cpl_q_tag;
+  end
+
   genvar t;
   generate
     for (t = 0; t < NUM_TAGS; t = t + 1) begin : g_tag
@@ -82,7 +101,7 @@ module cre_ingress #(
           started_q <= 1'b1;
         else if (alloc_valid & (alloc_tag == TAG))
           started_q <= 1'b0;
-        else if (cpl_q_valid & cpl_q_sop & (cpl_q_tag == TAG))
+        else if (close_beat & (close_tag == TAG))
           started_q <= 1'b1;
       end
 

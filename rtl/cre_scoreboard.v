@@ -180,7 +180,8 @@ module cre_scoreboard #(
     s1_eop <= cpl_q_eop;
     s1_tag <= cpl_q_tag;
     s1_success <= cpl_q_status == 3'b000;
-    s1_error_status <= (cpl_q_status == 3'b001) | (cpl_q_status == 3'b100);
+    // reserved status values are taken as Unsupported Request; 010 is not reserved
+    s1_error_status <= (cpl_q_status != 3'b000) & (cpl_q_status != 3'b010);
     s1_lower_addr <= cpl_q_lower_addr;
     s1_count_high_zero <= cpl_q_byte_count[11:9] == 3'd0;
     s1_count <= cpl_q_byte_count[8:0];

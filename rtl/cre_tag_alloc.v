@@ -1,6 +1,7 @@
 module cre_tag_alloc #(
   parameter NUM_TAGS = 256
 ) (
+  input clk_aon,
   input clk,
   input rst,
   input scan_en,
@@ -162,7 +163,9 @@ module cre_tag_alloc #(
   wire sel_room_one = room_one[req_stream];
   wire sel_room_two = room_two[req_stream];
 
-  always @(posedge clk) begin
+  // the port terms run on the always-on clock, because the unit's own gate
+  // opens only at the edge after req_valid rises and would miss that edge
+  always @(posedge clk_aon) begin
     if (rst)
       stream_ready <= 1'b0;
     else if (take)
@@ -202,7 +205,6 @@ module cre_tag_alloc #(
     if (rst) begin
       stat_outstanding <= 9'd0;
       stat_retired <= 9'd0;
-      limit_ok <= 1'b0;
     end else begin
       if (take)
         stat_outstanding <= outstanding_base + 9'd1;
@@ -210,11 +212,16 @@ module cre_tag_alloc #(
         stat_outstanding <= outstanding_base;
       if (free_valid & free_retire)
         stat_retired <= stat_retired + 9'd1;
-      if (take)
-        limit_ok <= cfg_valid & (outstanding_base + 9'd1 < cfg_tag_limit);
-      else
-        limit_ok <= cfg_valid & (outstanding_base < cfg_tag_limit);
     end
+  end
+
+  always @(posedge clk_aon) begin
+    if (rst)
+      limit_ok <= 1'b0;
+    else if (take)
+      limit_ok <= cfg_valid & (outstanding_base + 9'd1 < cfg_tag_limit);
+    else
+      limit_ok <= cfg_valid & (outstanding_base < cfg_tag_limit);
   end
 
   // stream quotas
