@@ -1,4 +1,4 @@
-# netlist simulations with poppy: scan shift, four-state reset, rate switch, root gates
+# netlist simulations with poppy: scan shift, four-state reset, rate switch, root gates, and the clock mux alone
 #
 # Each target prints one PASS or FAIL line and fails on anything that keeps a run
 # from its summary line. The netlist is taken from NETLIST only when it is given on
@@ -29,18 +29,19 @@ GATE_RUNS ?= $(shell python3 -c 'import json; print(" ".join(a.split()[0][len("+
 GATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_PLUSARGS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: scan-sim reset-sim switch-sim gate-sim gate-sim-rtl
+.PHONY: scan-sim reset-sim switch-sim gate-sim gate-sim-rtl mux-sim
 
-# $(1) name, $(2) run folder, $(3) commands that prepare the run, $(4) simulator arguments, $(5) extra log line required
+# $(1) name, $(2) run folder, $(3) commands that prepare the run, $(4) simulator arguments, $(5) extra log line required,
+# $(6) design sources in place of the netlist and the macro models
 define sim_recipe
 	@rm -rf $(2) && mkdir -p $(2)
 	@start=$$(date +%s); log=$(2)/sim.log; \
-	finish() { echo "$$1 ($(SIM_NETLIST), $$(( $$(date +%s) - start )) s, log $$log)"; }; \
+	finish() { echo "$$1 ($(or $(6),$(SIM_NETLIST)), $$(( $$(date +%s) - start )) s, log $$log)"; }; \
 	fail() { finish "FAIL $(1): $$1"; exit 1; }; \
-	test -s "$(SIM_NETLIST)" || fail "netlist $(SIM_NETLIST) is missing"; \
+	for source in $(or $(6),$(SIM_NETLIST)); do test -s "$$source" || fail "$$source is missing"; done; \
 	tclsh tb/gate/cell_models.tcl $(2)/cells > $(2)/prepare.log 2>&1 || fail "cell models: $$(tail -1 $(2)/prepare.log)"; \
 	$(3) \
-	timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(SIM_MACROS) $(SIM_NETLIST) $(4) > $$log 2>&1; status=$$?; \
+	timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(or $(6),$(SIM_MACROS) $(SIM_NETLIST)) $(4) > $$log 2>&1; status=$$?; \
 	summary=$$(grep -E '^(PASS|FAIL) $(1):' $$log | tail -1); \
 	if [ $$status -eq 124 ]; then fail "time-out after $(SIM_TIMEOUT) s"; fi; \
 	if [ -z "$$summary" ]; then \
@@ -70,6 +71,15 @@ switch-sim:
 	$(call sim_recipe,switch-sim,$(SIM_BUILD)/switch,,\
 	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv --top cre_tb --top cre_clock_monitor \
 	  +test=rateswitch +seed=$(SWITCH_SEED) +period_ns=$(SWITCH_PERIOD_NS),BENCH PASS)
+
+# the clock mux alone: rate_sel changed and reversed at many phases of the link clocks, from a random start of
+# its flops
+MUX_SEED ?= 1
+MUX_SOURCES := rtl/cre_clk_mux.v
+
+mux-sim:
+	$(call sim_recipe,mux-sim,$(SIM_BUILD)/mux,,\
+	  tb/gate/cre_clk_mux_tb.sv --top cre_clk_mux_tb -initreg random:$(MUX_SEED) +seed=$(MUX_SEED),,$(MUX_SOURCES))
 
 # $(1) name, $(2) run folder, $(3) design named in the summary, $(4) design sources, $(5) extra simulator arguments
 define gate_recipe
