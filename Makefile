@@ -11,7 +11,7 @@ test:
 	signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
-CI_STEPS := test proof-tag-alloc proof-stream-lists gate-sim-rtl place check-floorplan equiv early
+CI_STEPS := test proof-tag-alloc proof-stream-lists mux-sim gate-sim-rtl place check-floorplan equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
