@@ -135,8 +135,8 @@ Pin              Source              Period      Modes        Drives
 The three functional clocks are asynchronous to one another. eng_clk has no
 pin. The glitch-free multiplexer makes it from the selected link clock at the
 centre of the core. Both link clocks must run at power-up and through a rate
-switch, because the multiplexer passes each clock's enable to the other
-through synchronizers clocked by both. The selected one must run through an
+switch, because the multiplexer's two halves pass a grant and its
+acknowledge to each other through synchronizers clocked by both. The selected one must run through an
 engine reset, since every register is reset synchronously. In shift the
 constraints keep the link clocks at their own periods, and there they reach
 only the multiplexer's registers. ``fab_clk`` must run for the engine to take requests, because the engine
@@ -393,22 +393,28 @@ that step, and the synchronizers have S = 2 stages.
    ``rel_ready`` at 1 throughout, this is 4 to 5 cycles after ``pause_req``
    rises with no beat in flight and 9 to 10 cycles at most with beats in
    flight. Each cycle with ``rel_ready`` at 0 adds one.
-#. The controller changes ``rate_sel`` while ``pause_ack`` is 1.
-#. The multiplexer moves eng_clk to the other link clock within
-   T_sw = (S + 2) x (T_old + T_new) = 12 ns. The old clock stops on its
-   falling edge before the new one starts, and no pulse is shorter than half a
-   ``lnk5_clk`` period (cre Specification, section Rate switch).
-#. The controller lowers ``pause_req`` no earlier than T_sw after it changed
-   ``rate_sel``, and once its own side runs on the new clock.
+#. The controller changes ``rate_sel`` while ``pause_ack`` is 1. It may
+   change it back, or several times, with no minimum time between changes.
+#. The multiplexer moves eng_clk to the link clock that the last value
+   selects within T_sw = 17 ns of the last change, and within 8.5 ns to half
+   rate or 10.5 ns to full rate after a single change. A change back within a
+   switch lets the switch complete and then reverses it. The old clock stops
+   on its falling edge before the new one starts, and no pulse is shorter than
+   half a ``lnk5_clk`` period (cre Specification, section Rate switch).
+#. The controller lowers ``pause_req`` no earlier than T_sw after it last
+   changed ``rate_sel``, and once its own side runs on the new clock.
 #. ``pause_ack`` falls 3 to 4 cycles of the new clock later, and the ports
    run again.
 
 ``cpl_valid`` must be 0 while ``pause_ack`` is 1. If ``pause_req`` falls
 before ``pause_ack`` rises, ``rate_sel`` must not change. The bench's
 ``rateswitch`` run made 50 switches with reads outstanding and saw
-``pause_ack`` fall within 4 cycles, and on the netlist ``make switch-sim``
-saw no eng_clk pulse under 0.501 ns with zero-delay cells (both in the record
-run of release 1.3, ``make signoff`` at commit d507909).
+``pause_ack`` fall within 4 cycles (record run of release 1.3, ``make
+signoff`` at commit d507909). On the synthesized netlist of the handshake
+multiplexer, which is not yet laid out, ``make switch-sim`` saw 52 switches
+and no eng_clk pulse under 0.501 ns with zero-delay cells, and ``make
+mux-sim`` changed ``rate_sel`` back within a switch at every phase of the link
+clocks (cre Specification, section Rate switch).
 
 Resets
 ======
@@ -416,10 +422,10 @@ Resets
 ================  ===================  ==========================================  ============================
 Reset             Minimum length       Timing                                      Effect
 ================  ===================  ==========================================  ============================
-``eng_rst_n``     32 ns, or 44 ns      asynchronous, synchronized on the engine's  every engine register, tags,
-                  where it may         always-on branch, takes effect at most 3    outstanding reads, counters
-                  overlap a rate       cycles after it falls                       and the engine's copy of the
-                  switch or power-up                                               configuration
+``eng_rst_n``     32 ns, or 49 ns      asynchronous, synchronized on the engine's  every engine register, tags,
+                  after a change of    always-on branch, takes effect at most 3    outstanding reads, counters
+                  ``rate_sel`` within  cycles after it falls                       and the engine's copy of the
+                  it or power-up                                                   configuration
 ``ahb_hresetn``   3 ``fab_clk``        synchronous, deasserted on a ``fab_clk``    the AHB-Lite side's
                   cycles, 7.5 ns       edge and timed as an AHB-Lite input         registers, to their reset
                                                                                    values
@@ -427,7 +433,9 @@ Reset             Minimum length       Timing                                   
 
 ``eng_rst_n`` is asserted only together with the transaction layer's own
 reset, which discards every outstanding read. The 32 ns are 16 cycles of the
-2.0 ns eng_clk, and the 12 ns of T_sw are added where eng_clk may pause. While
+2.0 ns eng_clk, and the 17 ns of T_sw are added after the last change of
+``rate_sel`` made during the reset, and after the clocks start at power-up,
+because eng_clk may pause then. While
 the engine is in reset ``req_ready``, ``rel_valid`` and ``pause_ack`` are 0
 and completion beats are ignored. After it, ``req_ready`` rises within 61 ns
 in full and 82 ns in half of the synchronized reset's fall, since the engine
@@ -435,12 +443,13 @@ first takes a whole configuration from the fabric side. The derivations are
 in the cre Specification, section Resets.
 
 At power-up both link clocks and ``fab_clk`` must run and ``rate_sel`` must
-stay steady while ``eng_rst_n`` is held low for at least 44 ns, since the
+stay steady while ``eng_rst_n`` is held low for at least 49 ns, since the
 multiplexer's own registers take no reset and settle within T_sw.
 ``ahb_hresetn`` is released on a ``fab_clk`` edge, and an AHB-Lite access in
-the first cycle after it is taken. ``make reset-sim`` passed on the netlist
-with resets of exactly 44.0 ns and 3 ``fab_clk`` edges from an unknown state
-(``make signoff`` at commit d507909).
+the first cycle after it is taken. ``make reset-sim`` passed on the
+synthesized netlist of the handshake multiplexer with resets of exactly
+49.0 ns and 3 ``fab_clk`` edges from an unknown state, in which only the
+multiplexer's handshake flops start at random values.
 
 Scan
 ====

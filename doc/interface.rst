@@ -686,12 +686,14 @@ the tag and release ports by a handshake.
    release pipeline empty, and stays 1 while the synchronized ``pause_req`` is
    1.
 #. The controller changes ``rate_sel``. It changes it only while
-   ``pause_ack`` is 1 or while ``eng_rst_n`` is 0.
-#. The clock multiplexer moves eng_clk to the new link clock within the time
-   T_sw that the cre Specification, section Rate switch, gives. No eng_clk
-   pulse is shorter than half a ``lnk5_clk`` period.
+   ``pause_ack`` is 1 or while ``eng_rst_n`` is 0, and may change it again at
+   any time then, with no minimum time between two changes.
+#. The clock multiplexer moves eng_clk to the link clock that the last value
+   of ``rate_sel`` selects within the time T_sw that the cre Specification,
+   section Rate switch, gives, counted from the last change. No eng_clk pulse
+   is shorter than half a ``lnk5_clk`` period, whatever ``rate_sel`` does.
 #. The controller lowers ``pause_req`` once its own side runs on the new clock
-   and at least T_sw after it changed ``rate_sel``.
+   and at least T_sw after it last changed ``rate_sel``.
 #. ``pause_ack`` falls in the cycle after the synchronized ``pause_req`` falls,
    and the tag and release ports run again.
 

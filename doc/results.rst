@@ -88,7 +88,7 @@ eng_clk pulses             24,744           shortest high 0.501 ns, shortest low
 
 The run passes (``BENCH PASS`` and ``PASS switch-sim``). It took 122 s on
 four threads. The shortest pulse is a whole phase of lnk5_clk at 1.002 ns, and the
-longest low phase is within the 12 ns of T_sw. With zero-delay cells a pulse
+longest low phase is within T_sw. With zero-delay cells a pulse
 at the multiplexer output lasts from one link clock edge or enable change to
 the next, so 0.501 ns is the width that the switching logic allows. Cell
 delays, and any difference between the rising and the falling delay, are not

@@ -990,28 +990,86 @@ repair added SLVT cells (run record Release 1.2).
 Rate switch
 -----------
 
-The multiplexer switches only on a change of ``rate_sel``, which it
-synchronizes in each link clock domain through S_m stages. The old clock's
-enable falls on the old clock's falling edge, and the new clock's enable rises
-on the new clock's falling edge only after the old one is seen low. Every high
-phase of eng_clk is therefore a whole high phase of one link clock, every low
-phase lasts at least a whole low phase, and no pulse is shorter than half a
-lnk5_clk period. From the change of ``rate_sel``
-to the first edge of the new clock at most
+The multiplexer is a four-phase handshake between its two halves, in which the
+lnk5_clk half decides and the lnk4_clk half follows. Only the lnk5 half
+synchronizes ``rate_sel``, through S_m stages. For half rate it lowers its own
+enable and raises a grant on the same falling edge of lnk5_clk. The grant
+reaches the lnk4 half through S_m stages, and the lnk4 enable follows it on the
+falling edge of lnk4_clk. The lnk4 enable is also the acknowledge, and returns
+to the lnk5 half through S_m stages. For full rate the lnk5 half takes the
+grant back once it sees the acknowledge high, and raises its own enable once
+it sees the acknowledge low with no grant out. The flops are as follows,
+with rate5 and ack the outputs of the two synchronizers of the lnk5 half.
 
-   T_sw = (S_m + 2) x (T_old + T_new)
+================================  ========  =====  ==================================
+Flop                              Clock     Edge   Next value
+================================  ========  =====  ==================================
+``u_rate5_a``, ``u_rate5_b``      lnk5_clk  rise   ``rate_sel``, two stages (rate5)
+``u_en4_a``, ``u_en4_b``          lnk5_clk  rise   lnk4 enable, two stages (ack)
+``u_grant``                       lnk5_clk  fall   majority of grant, rate5 and not ack
+``u_en5``                         lnk5_clk  fall   not rate5, not grant and not ack
+``u_grant_a``, ``u_grant_b``      lnk4_clk  rise   grant, two stages
+``u_en4``                         lnk4_clk  fall   grant after ``u_grant_b``
+================================  ========  =====  ==================================
 
-elapses, which is 4 x 3.0 = 12 ns at S_m = 2. The infrastructure RTL fixes
-S_m. The controller keeps ``pause_req`` high for at least T_sw after it
-changes ``rate_sel``, as the cre Interface Specification, section Pause and
-rate switch, requires.
+The two enables are never high together, whatever ``rate_sel`` does:
 
-The multiplexer's own registers are not scan flops and take no engine reset,
-so eng_clk keeps running through an engine reset, which needs clock edges
-because every register is reset synchronously. From any state, with
-``rate_sel`` steady, the multiplexer settles to one enabled clock within T_sw,
-which also bounds its start at power-up.
+* The grant and the lnk5 enable are never high together, because both change
+  on the same edge, the grant's next value is high only with rate5 or the
+  grant high, and the lnk5 enable's next value only with both low.
+* A grant, once raised, stays high until the acknowledge is seen high, so the
+  lnk4 half takes every grant. The lnk4 enable then rises once and falls once
+  for each grant, after the grant has fallen.
+* A grant is raised only while the acknowledge is seen low, so an acknowledge
+  seen high afterwards belongs to that grant, and seen low after the grant has
+  fallen it shows that the lnk4 enable has fallen. It stays low until the next
+  grant, which the lnk5 half raises only as its own enable falls.
 
+A change of ``rate_sel`` back within a switch therefore never cuts the
+handshake short. It completes, and the multiplexer then follows the last
+value. Each enable changes only while its own clock is low, so every high
+phase of eng_clk is a whole high phase of one link clock, every low phase
+lasts at least a whole low phase, and no pulse is shorter than half a lnk5_clk
+period.
+
+T_5 and T_4 are the periods of lnk5_clk and lnk4_clk. A level reaches the
+last stage of a synchronizer within S_m periods of the receiving clock and the
+falling-edge flop that acts on it half a period later.
+A grant can still be raised (S_m - 0.5) x T_5 after the last change of
+``rate_sel``, on the value before it. It must then be acknowledged, taken back
+and seen low again, two crossings each way, before the lnk5 enable rises, and
+the first rising edge of lnk5_clk follows half a period later. From the last
+change of ``rate_sel`` to the first edge of the selected clock at most
+
+   T_sw = S_m x T_5 + (2 x S_m + 1) x (T_4 + T_5)
+
+elapses, which is 2 + 15 = 17 ns at S_m = 2. A single change takes at most
+(S_m + 0.5) x (T_5 + T_4) + T_4 / 2 = 8.5 ns to half rate and
+(S_m + 0.5) x (2 x T_5 + T_4) + T_5 / 2 = 10.5 ns to full rate. The
+infrastructure RTL fixes S_m. The controller keeps ``pause_req`` high for at
+least T_sw after the last change of ``rate_sel``, as the cre Interface
+Specification, section Pause and rate switch, requires.
+
+The multiplexer's own registers are not scan flops and take no reset. A reset
+of the handshake could take a grant back before the lnk4 half had acted on
+it, because ``rate_sel`` may change while ``eng_rst_n`` is low, so eng_clk
+keeps running through an engine reset, which needs clock edges because every
+register is reset synchronously. From any state of its nine flops, with
+``rate_sel`` steady, the multiplexer settles to the selected clock within
+T_sw, which also bounds its start at power-up. Both enables can be high
+together only during that start, while ``eng_rst_n`` is held low. The
+handshake keeps an unknown start unknown in a four-state simulation, so the
+project's four-state simulations give its flops a random start.
+
+``make mux-sim`` runs the multiplexer alone with lnk5_clk at 1.0 ns and lnk4_clk
+at 2.0 ns. At 16 phases of lnk4_clk and from either rate it makes a single
+change and changes that are reversed 1.0 to 6.0 ns later in steps of 125 ps,
+then random bursts of two to five changes, and it loads every state of the
+nine flops at four phases and either rate. With seed 1 it saw both enables
+high together only within a start and no clk_out phase under 0.5 ns in 2,856
+scenarios, a longest switch of 14.85 ns after a reversal (8.70 ns after a single
+change) and starts that settled within 14.75 ns, with both enables high at
+most 6.25 ns after the start.
 
 Resets
 ======
@@ -1102,8 +1160,9 @@ slowest eng_clk, which covers both needs. The rule is
 
    eng_rst_n low for at least 16 x 2.0 ns = 32 ns,
 
-and for at least 32 + 12 = 44 ns where the pulse may overlap a rate switch or
-the multiplexer's start at power-up, whose eng_clk gap T_sw adds.
+and for at least 32 + 17 = 49 ns after the last change of ``rate_sel`` that it
+overlaps and after the link clocks start at power-up, because eng_clk can
+pause for up to T_sw then.
 
 Fabric reset
 ------------
@@ -1597,6 +1656,8 @@ own scripts cover what it does not measure:
 * The eng_clk insertion delay and skew in full and half, the utilization of
   the outline and the SLVT share, on the routed layout.
 * The idle power ratio, from the idle and workload runs.
+* The clock multiplexer alone, with changes of ``rate_sel`` reversed within a
+  switch and every start state of its flops (section Rate switch).
 * The shortest eng_clk phase, from a netlist simulation of the switches
   between full and half, since the phases are not seen at the ports.
 * The eng_clk high and low phases after the multiplexers and the tree, at the

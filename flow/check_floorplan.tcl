@@ -262,7 +262,7 @@ proc chain_tree {net} {
 # synchronizer stage by name: first, later or none; a first stage takes its data from outside its synchronizer
 proc chain_sync_stage {inst} {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_clk_mux\.u_(rate|en)[45]_([ab])$} $name -> kind stage]} {
+  if {[regexp {^u_clk_mux\.u_(rate5|en4|grant)_([ab])$} $name -> source stage]} {
     return [expr {$stage eq "a" ? "first" : "later"}]
   }
   if {![regexp {^(.+)\.stage_q\[[0-9]+\]} $name -> prefix]} {

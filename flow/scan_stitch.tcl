@@ -43,7 +43,7 @@ proc scan_tree {net} {
 # synchronizer stages go by name; a first stage takes its data from outside its synchronizer
 proc scan_sync_stage {inst} {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_clk_mux\.u_(rate|en)[45]_([ab])$} $name -> kind stage]} {
+  if {[regexp {^u_clk_mux\.u_(rate5|en4|grant)_([ab])$} $name -> source stage]} {
     return [expr {$stage eq "a" ? "first" : "later"}]
   }
   if {![regexp {^(.+)\.stage_q\[[0-9]+\]} $name -> prefix]} {

@@ -9,14 +9,15 @@ module cre_clk_mux (
   wire rate5;
   wire en4_in5_a_n;
   wire en4_in5;
+  wire en4_in5_n;
+  wire grant_n;
+  wire grant;
+  wire grant_d;
   wire en5_d_n;
   wire en5;
 
-  wire rate4_a_n;
-  wire rate4;
-  wire en5_in4_a_n;
-  wire en5_in4;
-  wire en4_d_n;
+  wire grant_in4_a;
+  wire grant_in4_n;
   wire en4;
 
   // lnk5 side: rate_sel and the lnk4 enable, two stages each
@@ -25,20 +26,25 @@ module cre_clk_mux (
   DFFHQNx1_ASAP7_75t_R u_en4_a   (.CLK(lnk5_clk), .D(en4),         .QN(en4_in5_a_n));
   DFFHQNx1_ASAP7_75t_R u_en4_b   (.CLK(lnk5_clk), .D(en4_in5_a_n), .QN(en4_in5));
 
-  assign en5_d_n = rate5 | en4_in5;
+  INVx1_ASAP7_75t_R u_en4_in5_inv (.A(en4_in5), .Y(en4_in5_n));
+  INVx1_ASAP7_75t_R u_grant_inv   (.A(grant_n), .Y(grant));
 
-  // enable changes on the falling edge, while lnk5_clk is low
+  // grant to the lnk4 side: raised for half rate once the lnk4 enable is seen low, and taken back for full rate
+  // only once the lnk4 enable is seen high. A grant is never withdrawn before the lnk4 side has acted on it,
+  // because a short grant could still reach the lnk4 enable after the lnk5 enable had risen again.
+  MAJx2_ASAP7_75t_R u_grant_maj (.A(grant), .B(rate5), .C(en4_in5_n), .Y(grant_d));
+  DFFLQNx1_ASAP7_75t_R u_grant (.CLK(lnk5_clk), .D(grant_d), .QN(grant_n));
+
+  // lnk5 enable: no grant out and the lnk4 enable seen low; it changes on the falling edge, while lnk5_clk is low
+  OR3x1_ASAP7_75t_R u_en5_or (.A(rate5), .B(grant), .C(en4_in5), .Y(en5_d_n));
   DFFLQNx1_ASAP7_75t_R u_en5 (.CLK(lnk5_clk), .D(en5_d_n), .QN(en5));
 
-  // lnk4 side: rate_sel and the lnk5 enable, two stages each
-  DFFHQNx1_ASAP7_75t_R u_rate4_a (.CLK(lnk4_clk), .D(rate_sel),    .QN(rate4_a_n));
-  DFFHQNx1_ASAP7_75t_R u_rate4_b (.CLK(lnk4_clk), .D(rate4_a_n),   .QN(rate4));
-  DFFHQNx1_ASAP7_75t_R u_en5_a   (.CLK(lnk4_clk), .D(en5),         .QN(en5_in4_a_n));
-  DFFHQNx1_ASAP7_75t_R u_en5_b   (.CLK(lnk4_clk), .D(en5_in4_a_n), .QN(en5_in4));
+  // lnk4 side: the grant, two stages
+  DFFHQNx1_ASAP7_75t_R u_grant_a (.CLK(lnk4_clk), .D(grant_n),     .QN(grant_in4_a));
+  DFFHQNx1_ASAP7_75t_R u_grant_b (.CLK(lnk4_clk), .D(grant_in4_a), .QN(grant_in4_n));
 
-  assign en4_d_n = ~rate4 | en5_in4;
-
-  DFFLQNx1_ASAP7_75t_R u_en4 (.CLK(lnk4_clk), .D(en4_d_n), .QN(en4));
+  // lnk4 enable follows the grant; it also acknowledges it to the lnk5 side
+  DFFLQNx1_ASAP7_75t_R u_en4 (.CLK(lnk4_clk), .D(grant_in4_n), .QN(en4));
 
   // output and-or: each pulse is a whole high phase of its link clock
   AO22x2_ASAP7_75t_R u_mux (

@@ -81,7 +81,7 @@ reason = "flops become scan flops after the floorplan and the eight chains are s
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
-reason = "link rate select from the link controller, sampled by two stages in each link clock domain of the clock mux"
+reason = "link rate select from the link controller, sampled by two stages in the lnk5_clk domain of the clock mux"
 
 [[crossing]]
 scheme = "reset"
@@ -95,8 +95,8 @@ reason = "rate switch request from the link controller, synchronized on the alwa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk_mux.u_en5", "u_clk_mux.u_en4"]
-reason = "each link clock's enable of the glitch-free mux is synchronized into the other link clock before its own enable may rise"
+from = ["u_clk_mux.u_grant", "u_clk_mux.u_en4"]
+reason = "handshake of the glitch-free mux: the lnk5 side's grant is synchronized into lnk4_clk, and the lnk4 enable, which acknowledges it, into lnk5_clk"
 
 [[crossing]]
 scheme = "synchroniser"

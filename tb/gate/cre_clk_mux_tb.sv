@@ -5,7 +5,7 @@ module cre_clk_mux_tb;
   // half the lnk5_clk period
   localparam real MIN_PHASE_NS = 0.5;
   // switch time of the cre Specification, section Rate switch
-  localparam real T_SW_NS = 12.0;
+  localparam real T_SW_NS = 17.0;
   // every scenario ends this long after its last change of rate_sel
   localparam real SETTLE_NS = 60.0;
   localparam real PERIOD5_NS = 1.0;
@@ -138,7 +138,8 @@ module cre_clk_mux_tb;
   int switched = 0;
   real max_switch_ns = 0.0;
   string max_switch_scenario = "none";
-  real max_reversal_ns = 0.0;
+  real max_several_ns = 0.0;
+  real max_single_ns = 0.0;
 
   task automatic set_rate(bit value);
     rate_sel = value;
@@ -169,7 +170,7 @@ module cre_clk_mux_tb;
   endtask
 
   // checks the end of a scenario: the selected clock runs alone, and its first edge came within T_sw
-  task automatic finish_scenario(string name, bit reversal);
+  task automatic finish_scenario(string name, bit several);
     real switch_ns;
     scenario = name;
     #(SETTLE_NS);
@@ -187,11 +188,69 @@ module cre_clk_mux_tb;
       max_switch_ns = switch_ns;
       max_switch_scenario = name;
     end
-    if (reversal && switch_ns > max_reversal_ns)
-      max_reversal_ns = switch_ns;
+    if (several && switch_ns > max_several_ns)
+      max_several_ns = switch_ns;
+    if (!several && switch_ns > max_single_ns)
+      max_single_ns = switch_ns;
     if (switch_ns > T_SW_NS)
       error($sformatf("first edge of %s %0.3f ns after the last change, over T_sw",
                       selected ? "lnk4_clk" : "lnk5_clk", switch_ns));
+  endtask
+
+  // loads a start state into every flop of the multiplexer through its D pin, then lets it run
+  int starts = 0;
+  real max_start_ns = 0.0;
+  real max_start_both_ns = 0.0;
+  realtime started_at = 0;
+  bit starting = 0;
+
+  always @(en5 or en4) begin
+    if (starting && en5 === 1'b1 && en4 === 1'b1 && $realtime - started_at > max_start_both_ns)
+      max_start_both_ns = $realtime - started_at;
+  end
+
+  task automatic power_up(bit [8:0] state, string name);
+    real settle_ns;
+    scenario = name;
+    force dut.u_rate5_a.D = state[0];
+    force dut.u_rate5_b.D = state[1];
+    force dut.u_en4_a.D = state[2];
+    force dut.u_en4_b.D = state[3];
+    force dut.u_grant.D = state[4];
+    force dut.u_en5.D = state[5];
+    force dut.u_grant_a.D = state[6];
+    force dut.u_grant_b.D = state[7];
+    force dut.u_en4.D = state[8];
+    @(posedge lnk4_clk);
+    @(negedge lnk4_clk);
+    #(0.05);
+    release dut.u_rate5_a.D;
+    release dut.u_rate5_b.D;
+    release dut.u_en4_a.D;
+    release dut.u_en4_b.D;
+    release dut.u_grant.D;
+    release dut.u_en5.D;
+    release dut.u_grant_a.D;
+    release dut.u_grant_b.D;
+    release dut.u_en4.D;
+    started_at = $realtime;
+    selected_on_at = -1.0;
+    note_selection();
+    if (selected_on_at >= 0.0)
+      first_edge_at = -1.0;
+    starting = 1;
+    #(SETTLE_NS);
+    starting = 0;
+    starts++;
+    if ((selected ? en4 : en5) !== 1'b1 || (selected ? en5 : en4) !== 1'b0 || selected_on_at < 0.0 || first_edge_at < 0.0) begin
+      error($sformatf("not on %s %0.1f ns after the start (enables %b %b)", selected ? "lnk4_clk" : "lnk5_clk", SETTLE_NS, en5, en4));
+      return;
+    end
+    settle_ns = first_edge_at - started_at;
+    if (settle_ns > max_start_ns)
+      max_start_ns = settle_ns;
+    if (settle_ns > T_SW_NS)
+      error($sformatf("first edge of the selected clock alone %0.3f ns after the start, over T_sw", settle_ns));
   endtask
 
   real offset_ns;
@@ -249,19 +308,35 @@ module cre_clk_mux_tb;
         if (c < changes - 1)
           #(0.3 + 0.001 * $urandom_range(5700));
       end
-      finish_scenario($sformatf("burst %0d of %0d changes", b, changes), changes % 2 == 0);
+      finish_scenario($sformatf("burst %0d of %0d changes", b, changes), 1);
+    end
+
+    // power-up: every state of the multiplexer's nine flops, at four lnk4_clk phases and either rate
+    armed = 0;
+    for (int p = 0; p < 4; p++) begin
+      offset_ns = PERIOD5_NS * p / 4 + 0.2;
+      start_at(1'b0);
+      move_lnk4(offset_ns);
+      for (int r = 0; r < 2; r++) begin
+        for (int code = 0; code < 512; code++) begin
+          start_at(r[0]);
+          power_up(9'(code), $sformatf("phase %0.3f ns, rate_sel %0d, start state %09b", offset_ns, r, code));
+        end
+      end
     end
 
     armed = 0;
-    $display("FIGURE mux-sim scenarios %0d, switched %0d, longest switch %0.3f ns (%s), longest after a reversal %0.3f ns",
-             scenarios, switched, max_switch_ns, max_switch_scenario, max_reversal_ns);
+    $display("FIGURE mux-sim scenarios %0d, switched %0d, longest switch %0.3f ns (%s), longest after a single change %0.3f ns, after several changes %0.3f ns",
+             scenarios, switched, max_switch_ns, max_switch_scenario, max_single_ns, max_several_ns);
     $display("FIGURE mux-sim clk_out shortest high %0.3f ns at %0.3f ns, shortest low %0.3f ns at %0.3f ns, longest low %0.3f ns",
              min_high, min_high_at, min_low, min_low_at, max_low);
+    $display("FIGURE mux-sim starts %0d, both enables high until %0.3f ns after the start, selected clock alone from %0.3f ns",
+             starts, max_start_both_ns, max_start_ns);
     if (both_seen)
       $display("FIGURE mux-sim both enables high %0d times, first at %0.3f ns", both_count, both_first_at);
-    if (errors == 0 && scenarios > 0 && switched > 0)
-      $display("PASS mux-sim: %0d scenarios, never both enables, shortest clk_out phase %0.3f ns high and %0.3f ns low (limit %0.3f ns), longest switch %0.3f ns (T_sw %0.1f ns)",
-               scenarios, min_high, min_low, MIN_PHASE_NS, max_switch_ns, T_SW_NS);
+    if (errors == 0 && scenarios > 0 && switched > 0 && starts > 0)
+      $display("PASS mux-sim: %0d scenarios, never both enables, shortest clk_out phase %0.3f ns high and %0.3f ns low (limit %0.3f ns), longest switch %0.3f ns, %0d starts settled within %0.3f ns (T_sw %0.1f ns)",
+               scenarios, min_high, min_low, MIN_PHASE_NS, max_switch_ns, starts, max_start_ns, T_SW_NS);
     else
       $display("FAIL mux-sim: %0d errors in %0d scenarios, both enables high %0d times, %0d short clk_out phases, shortest %0.3f ns high and %0.3f ns low (limit %0.3f ns), longest switch %0.3f ns (T_sw %0.1f ns)",
                errors, scenarios, both_count, short_phases, min_high, min_low, MIN_PHASE_NS, max_switch_ns, T_SW_NS);

@@ -95,11 +95,23 @@ module cre_clock_monitor;
         to_full++;
         note_phase();
       end
-    end else if (!$isunknown({en5, en4}) && (en5 ^ en4)) begin
-      armed = 1;
+    end else begin
+      try_arm();
     end
     enables_q = {en5, en4};
   end
+
+  // both enables may be high during the mux's start, which the power-up reset covers
+  function automatic void try_arm();
+    if (cre_tb.eng_rst_n === 1'b1 && !$isunknown({en5, en4}) && (en5 ^ en4))
+      armed = 1;
+  endfunction
+
+  always @(posedge cre_tb.eng_rst_n)
+    if (!armed) begin
+      try_arm();
+      enables_q = {en5, en4};
+    end
 
   final begin
     bit pass;

@@ -2,9 +2,9 @@
 
 module cre_reset_tb;
 
-  // minimum lengths: 44 ns for the engine reset, which overlaps the clock mux start at power-up,
+  // minimum lengths: 49 ns for the engine reset, which overlaps the clock mux start at power-up,
   // and three fab_clk edges for the fabric reset
-  real eng_reset_ns = 44.0;
+  real eng_reset_ns = 49.0;
   int fab_reset_edges = 3;
   int check_cycles = 400;
   localparam int A_ID = 'h000;
