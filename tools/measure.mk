@@ -112,6 +112,15 @@ define MEASURE_KIT_CELLS
 module AO22x2_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
+module INVx1_ASAP7_75t_R (output Y, input A);
+  assign Y = ~A;
+endmodule
+module MAJx2_ASAP7_75t_R (output Y, input A, input B, input C);
+  assign Y = (A & B) | (A & C) | (B & C);
+endmodule
+module OR3x1_ASAP7_75t_R (output Y, input A, input B, input C);
+  assign Y = A | B | C;
+endmodule
 module DFFHQNx1_ASAP7_75t_R (output QN, input D, input CLK);
   reg state;
   always @(posedge CLK) state <= D;
@@ -155,13 +164,13 @@ $(ACTIVITY):
 
 # activity of one bench run over its measured window: the whole run first, which must pass and gives the
 # window, then the same run recorded from the window's start and stopped at its end (poppy exits 1 there)
-$(ACTIVITY)/%.saif: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/measure.mk | $(ACTIVITY)
+$(ACTIVITY)/%.saif: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tb/gate/cre_clk_mux_start.sv tools/measure.mk | $(ACTIVITY)
 	$(file >$(ACTIVITY)/kit_cells.v,$(MEASURE_KIT_CELLS))
 	$(file >$(ACTIVITY)/window.sv,$(MEASURE_WINDOW_PROBE))
 	@rm -f $@
 	@args=$$(python3 -c 'import json; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=$*"))'); \
-	sources="$(ACTIVITY)/kit_cells.v $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY)/window.sv"; \
-	$(POPPY) sim --threads $(MEASURE_THREADS) --top cre_tb --top measure_window --timescale 1ns/1ps $$sources \
+	sources="$(ACTIVITY)/kit_cells.v $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY)/window.sv tb/gate/cre_clk_mux_start.sv"; \
+	$(POPPY) sim --threads $(MEASURE_THREADS) --top cre_tb --top measure_window --top cre_clk_mux_start --timescale 1ns/1ps $$sources \
 	  $$args +period_ns=1 > $(ACTIVITY)/$*.log 2>&1; \
 	if [ "$$(grep -vE '^(- |$$)' $(ACTIVITY)/$*.log | tail -1)" != "BENCH PASS" ]; then \
 	  tail -5 $(ACTIVITY)/$*.log; echo "FAIL activity: the $* run did not pass"; exit 1; fi; \
@@ -170,7 +179,7 @@ $(ACTIVITY)/%.saif: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/measure.mk
 	end=$$(awk -v k=$$to '$$1 == "FIGURE" && $$2 == k {printf "%d", $$3 * 1000}' $(ACTIVITY)/$*.log); \
 	if [ -z "$$start" ] || [ -z "$$end" ] || [ "$$end" -le "$$start" ]; then \
 	  echo "FAIL activity: no window in the $* run (start '$$start' ps, end '$$end' ps)"; exit 1; fi; \
-	$(POPPY) sim --threads $(MEASURE_THREADS) --top cre_tb --top measure_window --timescale 1ns/1ps $$sources \
+	$(POPPY) sim --threads $(MEASURE_THREADS) --top cre_tb --top measure_window --top cre_clk_mux_start --timescale 1ns/1ps $$sources \
 	  $$args +period_ns=1 +vcd_arrays --activity $@.part --activity-scope cre_tb.dut --activity-from $$start \
 	  -timeout $$end > $(ACTIVITY)/$*_window.log 2>&1; \
 	if ! grep -q "^(DURATION $$((end - start)))" $@.part; then \

@@ -60,16 +60,19 @@ scan-sim:
 	    fail "chain file: $$(grep -m 1 'scan chains:' $(SIM_BUILD)/scan/prepare.log)";,\
 	  -I $(SIM_BUILD)/scan tb/gate/cre_scan_tb.sv --top cre_scan_tb,)
 
+# the clock mux's handshake flops take a random start in the netlist runs, since its handshake keeps an unknown
+MUX_START := tb/gate/cre_clk_mux_start.sv --top cre_clk_mux_start -D CRE_NETLIST
+
 # four-state reset from x at the minimum reset lengths
 reset-sim:
 	$(call sim_recipe,reset-sim,$(SIM_BUILD)/reset,,\
-	  tb/gate/cre_reset_tb.sv --top cre_reset_tb $(if $(RESET_ENG_NS),+eng_reset_ns=$(RESET_ENG_NS)) \
+	  tb/gate/cre_reset_tb.sv $(MUX_START) -D CRE_DUT=cre_reset_tb.dut --top cre_reset_tb $(if $(RESET_ENG_NS),+eng_reset_ns=$(RESET_ENG_NS)) \
 	  $(if $(RESET_FAB_EDGES),+fab_reset_edges=$(RESET_FAB_EDGES)),)
 
 # the bench's rate-switch run on the netlist, with the eng_clk pulse monitor
 switch-sim:
 	$(call sim_recipe,switch-sim,$(SIM_BUILD)/switch,,\
-	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv --top cre_tb --top cre_clock_monitor \
+	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv $(MUX_START) --top cre_tb --top cre_clock_monitor \
 	  +test=rateswitch +seed=$(SWITCH_SEED) +period_ns=$(SWITCH_PERIOD_NS),BENCH PASS)
 
 # the clock mux alone: rate_sel changed and reversed at many phases of the link clocks, from a random start of
@@ -96,7 +99,7 @@ define gate_recipe
 	  test -n "$$args" || fail "run $$run is not in design.json"; \
 	  log=$(2)/$$run.log; run_start=$$(date +%s); \
 	  timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(SIM_MACROS) $(4) $(SIM_BENCH) tb/gate/cre_gate_monitor.sv $(5) \
-	    --top cre_tb --top cre_gate_monitor $$args > $$log 2>&1; status=$$?; \
+	    tb/gate/cre_clk_mux_start.sv --top cre_clk_mux_start --top cre_tb --top cre_gate_monitor $$args > $$log 2>&1; status=$$?; \
 	  summary=$$(grep -E '^(PASS|FAIL) gate-sim:' $$log | tail -1); \
 	  if [ $$status -eq 124 ]; then result="FAIL: time-out after $(SIM_TIMEOUT) s"; \
 	  elif [ -z "$$summary" ]; then result="FAIL: no summary line, simulator exit $$status: $$(grep -m 3 -E 'error|ERROR|fatal' $$log | tr '\n' ' ')"; \
