@@ -11,7 +11,7 @@ test:
 	signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
-CI_STEPS := test proof-tag-alloc proof-stream-lists mux-sim gate-sim-rtl place check-floorplan equiv early
+CI_STEPS := test proof-tag-alloc proof-stream-lists proof-clk-mux mux-sim gate-sim-rtl place check-floorplan equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -114,6 +114,13 @@ proof-bank-queue:
 proof-stream-lists:
 	@mkdir -p $(BUILD)/formal
 	cd formal/stream_lists && sby -f -j 4 --prefix $(abspath $(BUILD))/formal/stream_lists stream_lists.sby
+
+# the clock mux never enables both link clocks once its start is over, for any order of clock edges and changes
+# of rate_sel, and switches both ways
+.PHONY: proof-clk-mux
+proof-clk-mux:
+	@mkdir -p $(BUILD)/formal
+	cd formal/clk_mux && sby -f -j 2 --prefix $(abspath $(BUILD))/formal/clk_mux clk_mux.sby
 
 include tools/tools.mk
 include tools/measure.mk

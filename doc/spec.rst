@@ -1027,7 +1027,14 @@ The two enables are never high together, whatever ``rate_sel`` does:
 
 A change of ``rate_sel`` back within a switch therefore never cuts the
 handshake short. It completes, and the multiplexer then follows the last
-value. Each enable changes only while its own clock is low, so every high
+value. ``make proof-clk-mux`` proves the exclusion on the multiplexer's RTL,
+with behavioural models of its cells, for every order of the edges of the two
+clocks and the changes of ``rate_sel``, whatever their periods. The flops start
+anywhere and ``rate_sel`` is held until each half has taken three rising
+edges twice in turn, as at power-up, and is free after that. The proof also
+reaches a switch to lnk4_clk and back after that start, and it fails on the
+multiplexer of release 1.4, in which each half synchronized ``rate_sel``
+itself. Each enable changes only while its own clock is low, so every high
 phase of eng_clk is a whole high phase of one link clock, every low phase
 lasts at least a whole low phase, and no pulse is shorter than half a lnk5_clk
 period.
@@ -1657,7 +1664,8 @@ own scripts cover what it does not measure:
   the outline and the SLVT share, on the routed layout.
 * The idle power ratio, from the idle and workload runs.
 * The clock multiplexer alone, with changes of ``rate_sel`` reversed within a
-  switch and every start state of its flops (section Rate switch).
+  switch and every start state of its flops, in simulation, and a proof that
+  its two enables are never high together (section Rate switch).
 * The shortest eng_clk phase, from a netlist simulation of the switches
   between full and half, since the phases are not seen at the ports.
 * The eng_clk high and low phases after the multiplexers and the tree, at the
