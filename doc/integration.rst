@@ -136,8 +136,9 @@ The three functional clocks are asynchronous to one another. eng_clk has no
 pin. The glitch-free multiplexer makes it from the selected link clock at the
 centre of the core. Both link clocks must run at power-up and through a rate
 switch, because the multiplexer's two halves pass a grant and its
-acknowledge to each other through synchronizers clocked by both. The selected one must run through an
-engine reset, since every register is reset synchronously. In shift the
+acknowledge to each other through synchronizers clocked by both. The selected
+one must run through an engine reset, since every register is reset
+synchronously. In shift the
 constraints keep the link clocks at their own periods, and there they reach
 only the multiplexer's registers. ``fab_clk`` must run for the engine to take requests, because the engine
 holds ``req_ready`` at 0 until the fabric side has sent it a configuration.
@@ -423,9 +424,10 @@ Resets
 Reset             Minimum length       Timing                                      Effect
 ================  ===================  ==========================================  ============================
 ``eng_rst_n``     32 ns, or 49 ns      asynchronous, synchronized on the engine's  every engine register, tags,
-                  after a change of    always-on branch, takes effect at most 3    outstanding reads, counters
-                  ``rate_sel`` within  cycles after it falls                       and the engine's copy of the
-                  it or power-up                                                   configuration
+                  after the last       always-on branch, takes effect at most 3    outstanding reads, counters
+                  change of            cycles after it falls                       and the engine's copy of the
+                  ``rate_sel`` in it                                               configuration
+                  and at power-up
 ``ahb_hresetn``   3 ``fab_clk``        synchronous, deasserted on a ``fab_clk``    the AHB-Lite side's
                   cycles, 7.5 ns       edge and timed as an AHB-Lite input         registers, to their reset
                                                                                    values

@@ -687,7 +687,9 @@ the tag and release ports by a handshake.
    1.
 #. The controller changes ``rate_sel``. It changes it only while
    ``pause_ack`` is 1 or while ``eng_rst_n`` is 0, and may change it again at
-   any time then, with no minimum time between two changes.
+   any time then, with no minimum time between two changes. At power-up it
+   holds ``rate_sel`` steady while ``eng_rst_n`` is held low (cre Integration
+   Notes, section Resets).
 #. The clock multiplexer moves eng_clk to the link clock that the last value
    of ``rate_sel`` selects within the time T_sw that the cre Specification,
    section Rate switch, gives, counted from the last change. No eng_clk pulse

@@ -1064,7 +1064,11 @@ keeps running through an engine reset, which needs clock edges because every
 register is reset synchronously. From any state of its nine flops, with
 ``rate_sel`` steady, the multiplexer settles to the selected clock within
 T_sw, which also bounds its start at power-up. Both enables can be high
-together only during that start, while ``eng_rst_n`` is held low. The
+together only during that start, while ``eng_rst_n`` is held low. The start
+needs ``rate_sel`` steady. A start with stale bits in both synchronizers can
+otherwise let a grant be taken back on a stale acknowledge, and changes of
+``rate_sel`` at the wrong moments can repeat that, so the cre Integration
+Notes, section Resets, hold ``rate_sel`` steady at power-up. The
 handshake keeps an unknown start unknown in a four-state simulation, so the
 project's four-state simulations give its flops a random start.
 
