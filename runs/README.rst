@@ -62,6 +62,7 @@ routed cell area (macros apart) for the routed rows.
    "mended grid, M3 at a quarter in global routing", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 1 track, 0, n/a
    record run 5e7231c (release 1.4 layout), 192, routed (sign-off with --record), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
    release 1.4 9380727 (clean checkout), 192, routed (sign-off with the release bars), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
+   handshake clock multiplexer ac52586, 192, global place, +30.0, 0, +570.2, not run, n/a, n/a, "34,873 (77,765)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
 parasitics read by the layout tool. In the last placed run fab_clk had +474.8
@@ -150,3 +151,6 @@ Records
 - mutants_1_3.rst: the runs snapshot and secondplace, written for two
   survivors of the release 1.2 draw, and the third survivor, which no port
   shows and the root-gate monitor catches.
+- clk_mux_handshake.rst: the multiplexer's enables both high when
+  ``rate_sel`` changed back within a switch, the handshake that replaces it,
+  its proof and the longer switch time.
