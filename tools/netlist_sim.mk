@@ -1,4 +1,4 @@
-# netlist simulations with poppy: scan shift, four-state reset, rate switch, root gates
+# netlist simulations with poppy: scan shift, four-state reset, rate switch, root gates, and the clock mux alone
 #
 # Each target prints one PASS or FAIL line and fails on anything that keeps a run
 # from its summary line. The netlist is taken from NETLIST only when it is given on
@@ -29,18 +29,19 @@ GATE_RUNS ?= $(shell python3 -c 'import json; print(" ".join(a.split()[0][len("+
 GATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_PLUSARGS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: scan-sim reset-sim switch-sim gate-sim gate-sim-rtl
+.PHONY: scan-sim reset-sim switch-sim gate-sim gate-sim-rtl mux-sim
 
-# $(1) name, $(2) run folder, $(3) commands that prepare the run, $(4) simulator arguments, $(5) extra log line required
+# $(1) name, $(2) run folder, $(3) commands that prepare the run, $(4) simulator arguments, $(5) extra log line required,
+# $(6) design sources in place of the netlist and the macro models
 define sim_recipe
 	@rm -rf $(2) && mkdir -p $(2)
 	@start=$$(date +%s); log=$(2)/sim.log; \
-	finish() { echo "$$1 ($(SIM_NETLIST), $$(( $$(date +%s) - start )) s, log $$log)"; }; \
+	finish() { echo "$$1 ($(or $(6),$(SIM_NETLIST)), $$(( $$(date +%s) - start )) s, log $$log)"; }; \
 	fail() { finish "FAIL $(1): $$1"; exit 1; }; \
-	test -s "$(SIM_NETLIST)" || fail "netlist $(SIM_NETLIST) is missing"; \
+	for source in $(or $(6),$(SIM_NETLIST)); do test -s "$$source" || fail "$$source is missing"; done; \
 	tclsh tb/gate/cell_models.tcl $(2)/cells > $(2)/prepare.log 2>&1 || fail "cell models: $$(tail -1 $(2)/prepare.log)"; \
 	$(3) \
-	timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(SIM_MACROS) $(SIM_NETLIST) $(4) > $$log 2>&1; status=$$?; \
+	timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(or $(6),$(SIM_MACROS) $(SIM_NETLIST)) $(4) > $$log 2>&1; status=$$?; \
 	summary=$$(grep -E '^(PASS|FAIL) $(1):' $$log | tail -1); \
 	if [ $$status -eq 124 ]; then fail "time-out after $(SIM_TIMEOUT) s"; fi; \
 	if [ -z "$$summary" ]; then \
@@ -59,17 +60,29 @@ scan-sim:
 	    fail "chain file: $$(grep -m 1 'scan chains:' $(SIM_BUILD)/scan/prepare.log)";,\
 	  -I $(SIM_BUILD)/scan tb/gate/cre_scan_tb.sv --top cre_scan_tb,)
 
+# the clock mux's handshake flops take a random start in the netlist runs, since its handshake keeps an unknown
+MUX_START := tb/gate/cre_clk_mux_start.sv --top cre_clk_mux_start -D CRE_NETLIST
+
 # four-state reset from x at the minimum reset lengths
 reset-sim:
 	$(call sim_recipe,reset-sim,$(SIM_BUILD)/reset,,\
-	  tb/gate/cre_reset_tb.sv --top cre_reset_tb $(if $(RESET_ENG_NS),+eng_reset_ns=$(RESET_ENG_NS)) \
+	  tb/gate/cre_reset_tb.sv $(MUX_START) -D CRE_DUT=cre_reset_tb.dut --top cre_reset_tb $(if $(RESET_ENG_NS),+eng_reset_ns=$(RESET_ENG_NS)) \
 	  $(if $(RESET_FAB_EDGES),+fab_reset_edges=$(RESET_FAB_EDGES)),)
 
 # the bench's rate-switch run on the netlist, with the eng_clk pulse monitor
 switch-sim:
 	$(call sim_recipe,switch-sim,$(SIM_BUILD)/switch,,\
-	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv --top cre_tb --top cre_clock_monitor \
+	  $(SIM_BENCH) tb/gate/cre_clock_monitor.sv $(MUX_START) --top cre_tb --top cre_clock_monitor \
 	  +test=rateswitch +seed=$(SWITCH_SEED) +period_ns=$(SWITCH_PERIOD_NS),BENCH PASS)
+
+# the clock mux alone: rate_sel changed and reversed at many phases of the link clocks, from a random start of
+# its flops
+MUX_SEED ?= 1
+MUX_SOURCES := rtl/cre_clk_mux.v
+
+mux-sim:
+	$(call sim_recipe,mux-sim,$(SIM_BUILD)/mux,,\
+	  tb/gate/cre_clk_mux_tb.sv --top cre_clk_mux_tb -initreg random:$(MUX_SEED) +seed=$(MUX_SEED),,$(MUX_SOURCES))
 
 # $(1) name, $(2) run folder, $(3) design named in the summary, $(4) design sources, $(5) extra simulator arguments
 define gate_recipe
@@ -86,7 +99,7 @@ define gate_recipe
 	  test -n "$$args" || fail "run $$run is not in design.json"; \
 	  log=$(2)/$$run.log; run_start=$$(date +%s); \
 	  timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(2)/cells/cells.f $(SIM_MACROS) $(4) $(SIM_BENCH) tb/gate/cre_gate_monitor.sv $(5) \
-	    --top cre_tb --top cre_gate_monitor $$args > $$log 2>&1; status=$$?; \
+	    tb/gate/cre_clk_mux_start.sv --top cre_clk_mux_start --top cre_tb --top cre_gate_monitor $$args > $$log 2>&1; status=$$?; \
 	  summary=$$(grep -E '^(PASS|FAIL) gate-sim:' $$log | tail -1); \
 	  if [ $$status -eq 124 ]; then result="FAIL: time-out after $(SIM_TIMEOUT) s"; \
 	  elif [ -z "$$summary" ]; then result="FAIL: no summary line, simulator exit $$status: $$(grep -m 3 -E 'error|ERROR|fatal' $$log | tr '\n' ' ')"; \
