@@ -65,6 +65,28 @@ reset-sim:
 	  tb/gate/cre_reset_tb.sv --top cre_reset_tb $(if $(RESET_ENG_NS),+eng_reset_ns=$(RESET_ENG_NS)) \
 	  $(if $(RESET_FAB_EDGES),+fab_reset_edges=$(RESET_FAB_EDGES)),)
 
+# configuration handshake of cre_regs under fabric resets, on the RTL; the leaf gates need the cell models
+REGS_SIM_DIR := $(SIM_BUILD)/regs
+REGS_SIM_RTL := rtl/cre_sync.v rtl/cre_leaf_gate.v rtl/cre_gated_reg.v rtl/cre_regs.v
+
+.PHONY: regs-sim
+
+regs-sim:
+	@rm -rf $(REGS_SIM_DIR) && mkdir -p $(REGS_SIM_DIR)
+	@start=$$(date +%s); log=$(REGS_SIM_DIR)/sim.log; \
+	finish() { echo "$$1 (RTL, $$(( $$(date +%s) - start )) s, log $$log)"; }; \
+	fail() { finish "FAIL regs-sim: $$1"; exit 1; }; \
+	for source in $(REGS_SIM_RTL) tb/cre_regs_tb.sv; do test -s "$$source" || fail "$$source is missing"; done; \
+	tclsh tb/gate/cell_models.tcl $(REGS_SIM_DIR)/cells > $(REGS_SIM_DIR)/prepare.log 2>&1 || fail "cell models: $$(tail -1 $(REGS_SIM_DIR)/prepare.log)"; \
+	timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(REGS_SIM_DIR)/cells/cells.f $(REGS_SIM_RTL) tb/cre_regs_tb.sv --top cre_regs_tb > $$log 2>&1; status=$$?; \
+	summary=$$(grep -E '^(PASS|FAIL) regs-sim:' $$log | tail -1); \
+	if [ $$status -eq 124 ]; then fail "time-out after $(SIM_TIMEOUT) s"; fi; \
+	if [ -z "$$summary" ]; then \
+	  fail "no summary line, simulator exit $$status: $$(grep -m 3 -E 'error|ERROR|fatal' $$log | tr '\n' ' ')"; fi; \
+	if [ $$status -ne 0 ]; then fail "simulator exit $$status after: $$summary"; fi; \
+	finish "$$summary"; \
+	case "$$summary" in PASS*) exit 0;; *) exit 1;; esac
+
 # the bench's rate-switch run on the netlist, with the eng_clk pulse monitor
 switch-sim:
 	$(call sim_recipe,switch-sim,$(SIM_BUILD)/switch,,\
