@@ -27,6 +27,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the configuration handshake under fabric resets, on the RTL
+CI_STEPS += regs-sim
+
 # sign-off: the layout from a clean checkout to gds, the sign-off command on it, then the project's own checks;
 # every step runs, and the summary counts them
 OWN_CHECKS := proof-bank-queue scan-sim reset-sim switch-sim gate-sim check-clk-mux measure
