@@ -133,7 +133,8 @@ module cre_regs #(
   reg       send_pend_q;
   reg [3:0] clear_pend_q;
 
-  assign launch = ~req_q & ~ack_sync;
+  // no round starts during a fabric reset, since the engine can still take the round that the reset cut
+  assign launch = ~req_q & ~ack_sync & ~fab_rst;
   assign done = req_q & ack_sync;
 
   cre_sync #(
@@ -157,7 +158,7 @@ module cre_regs #(
     end
   end
 
-  // held data: no reset, so that a fab reset never changes it under a capture
+  // held data: no reset, and no load during a fabric reset, so that the reset never changes it under a capture
   wire         hold_apply_q;
   wire [3:0]   hold_clear_q;
   wire [8:0]   hold_tag_limit_q;
