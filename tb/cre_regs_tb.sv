@@ -94,9 +94,8 @@ module cre_regs_tb;
     end
   end
 
-  // ahb-lite writes, inputs driven at the falling edge of fab_clk
+  // ahb-lite write, address phase from now to the next falling edge of fab_clk
   task automatic ahb_write(int address, logic [31:0] data);
-    @(negedge clk_fab);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b1;
@@ -158,7 +157,6 @@ module cre_regs_tb;
   // one case: a configuration write, then a fabric reset whose first edge is `start` cycles after the edge that
   // starts the round carrying the write
   task automatic run_case(real period, int phase_step, int start, int edges);
-    logic [184:0] old_cfg;
     logic [184:0] new_cfg;
     int errors_before;
     real phase;
@@ -173,6 +171,7 @@ module cre_regs_tb;
       repeat (4) @(posedge clk_eng);
     end
     limit = 1 + (cases % 150);
+    @(negedge clk_fab);
     ahb_write(A_COUNTER + 4 * (cases % 4), 32'd0);
     ahb_write(A_STREAM + 4 * (cases % 16), {15'd0, 9'(cases % 200), 7'd0, 1'(cases % 2)});
     ahb_write(A_TAG_LIMIT, 32'(limit));
@@ -183,7 +182,6 @@ module cre_regs_tb;
       #0.2;
     end while (!(dut.launch && dut.send_pend_q));
     eng_stretch = $realtime - 0.2 + FAB_PERIOD + phase - (eng_rise + period);
-    old_cfg = engine_cfg;
     new_cfg = {dut.stream_quota_q, dut.stream_en_q, dut.timeout_q, dut.tag_limit_q};
 
     @(negedge clk_fab);
@@ -196,12 +194,15 @@ module cre_regs_tb;
       rounds_cut++;
     ahb_hresetn = 1'b0;
     repeat (edges) @(negedge clk_fab);
+
+    // a write in the first cycle after the reset, so that the first round after it carries new data
     ahb_hresetn = 1'b1;
+    ahb_write(A_TAG_LIMIT, 32'(limit + 200));
     repeat (60) @(negedge clk_fab);
 
-    if (engine_cfg !== old_cfg && engine_cfg !== new_cfg)
-      report("engine configuration neither the old nor the new one",
-             $sformatf(" (TAG_LIMIT %0d, old %0d, new %0d)", cfg_tag_limit, old_cfg[8:0], new_cfg[8:0]));
+    if (engine_cfg !== {dut.stream_quota_q, dut.stream_en_q, dut.timeout_q, dut.tag_limit_q})
+      report("engine configuration differs from the registers after the reset and a write",
+             $sformatf(" (TAG_LIMIT %0d, register %0d)", cfg_tag_limit, dut.tag_limit_q));
     if (errors != errors_before)
       failed_cases++;
     cases++;
