@@ -132,9 +132,11 @@ module cre_regs #(
   reg       ack_q;
   reg       send_pend_q;
   reg [3:0] clear_pend_q;
+  reg [1:0] after_reset_q;
 
-  // no round starts during a fabric reset, since the engine can still take the round that the reset cut
-  assign launch = ~req_q & ~ack_sync & ~fab_rst;
+  // no round starts during a fabric reset or in the two cycles after it: the engine can still take the round
+  // that the reset cut, and its acknowledge of that round can still be in the synchronizer when the reset ends
+  assign launch = ~req_q & ~ack_sync & ~fab_rst & ~(|after_reset_q);
   assign done = req_q & ack_sync;
 
   cre_sync #(
@@ -145,6 +147,10 @@ module cre_regs #(
     .d   (ack_q),
     .q   (ack_sync)
   );
+
+  always @(posedge clk_fab) begin
+    after_reset_q <= {after_reset_q[0], fab_rst};
+  end
 
   always @(posedge clk_fab) begin
     if (fab_rst) begin
