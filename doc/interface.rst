@@ -751,13 +751,16 @@ as usual, and a write there takes effect and is sent to the engine.
 
 The engine keeps running on the configuration it last took, and it keeps
 counting. The counter and STATUS copies read 0 until the next copy arrives and
-then return the engine's values, so a fabric reset does not clear the
-counters. A round in flight at the fabric reset is taken by the engine whole
-or not at all, never as a mix of old and new fields and never as the reset
-values. The next configuration write applies the whole register set, the
-reset values of registers not written since included. An engine that holds no
-configuration during or after a fabric reset takes the fabric side's current
-values from the next round that it applies.
+then return the engine's values, so a fabric reset does not clear the counters.
+A round in flight at the fabric reset is taken by the engine whole or not at
+all, never as a mix of old and new fields and never as the reset values.
+Whether the engine takes a counter clear whose data phase ends less than the
+time that the cre Specification, section Configuration handshake, gives for a
+write to be in force before the first fab_clk edge with ``ahb_hresetn`` at 0 is
+free. An earlier clear has been taken. The next configuration write applies the
+whole register set, the reset values of registers not written since included.
+An engine that holds no configuration during or after a fabric reset takes the
+fabric side's current values from the next round that it applies.
 
 Both resets together
 --------------------

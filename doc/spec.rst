@@ -1117,13 +1117,31 @@ fabric-side register except the held data.
 The reset also ends a round in flight by lowering the request, and the engine
 can still take that round while the old request remains in its synchronizer,
 for up to (S + 1) cycles of the slowest eng_clk, 6 ns. The held data must not
-change in that time, so the fabric side must start no round during it. The
-reset covers that time, and the rule is
+change in that time. The fabric side starts no round at an edge with
+``ahb_hresetn`` at 0, and the reset covers that time, so the rule is
 
    ahb_hresetn low for at least 3 fab_clk cycles, 7.5 ns.
 
-The fabric side's synchronizers need no reset either, since those three cycles
-flush them. A round cut by either reset is therefore taken whole or not at all.
+The engine's acknowledge of the cut round falls at most (S + 2) cycles of the
+slowest eng_clk after the reset's first edge, 8 ns. The fabric side's
+synchronizers take no reset, and three cycles do not flush that acknowledge
+from the acknowledge synchronizer. A round started right after the reset could
+be ended early by it, and the next round would then reload the held data while
+the engine could still take the early one. The fabric side therefore starts no
+round in the two fab_clk cycles after the reset either (``after_reset_q``). At
+the minimum length the first round can start 5 x T_fab = 12.5 ns after the
+reset's first edge. An old acknowledge is sampled at the last fab_clk edge
+before 8 ns at the latest and reaches the start condition S edges later, by
+12.5 ns, where it holds the first round back instead of ending it. A round
+cut by either reset is therefore taken whole or not at all.
+
+``make regs-sim`` checks this on the RTL of ``cre_regs`` in full and half, over
+16 eng_clk phases, with fabric resets of 3, 4, 6 and 10 edges whose first
+edge falls in each of 17 fab_clk cycles from the start of a round and a
+configuration write in the first cycle after each reset. It fails when the
+held data change while the engine's synchronized request is 1 or at an edge
+with ``ahb_hresetn`` at 0, or when the counter snapshot changes while the
+fabric side's synchronized acknowledge is 1.
 
 Floorplan
 =========
