@@ -13,6 +13,8 @@ module cre_regs_tb;
   localparam int MAX_REPORTS = 4;
 
   int reset_edges [] = '{3, 4, 6, 10};
+  // eng_clk stops for up to T_sw of a rate switch, here from the reset's first edge
+  real eng_gaps [] = '{0.0, 12.0};
   real eng_periods [] = '{1.0, 2.0};
 
   logic clk_fab = 1'b0;
@@ -156,14 +158,15 @@ module cre_regs_tb;
 
   // one case: a configuration write, then a fabric reset whose first edge is `start` cycles after the edge that
   // starts the round carrying the write
-  task automatic run_case(real period, int phase_step, int start, int edges);
+  task automatic run_case(real period, int phase_step, int start, int edges, real gap);
     logic [184:0] new_cfg;
     int errors_before;
     real phase;
     int limit;
 
     phase = period * (phase_step + 0.5) / PHASES;
-    $sformat(case_name, "eng_clk %0.1f ns, phase %0.4f ns, reset from F%0d over %0d edges", period, phase, start, edges);
+    $sformat(case_name, "eng_clk %0.1f ns, phase %0.4f ns, gap %0.1f ns, reset from F%0d over %0d edges", period, phase, gap,
+             start, edges);
     errors_before = errors;
     if (eng_period != period) begin
       @(negedge clk_eng);
@@ -193,6 +196,7 @@ module cre_regs_tb;
     if (dut.req_q === 1'b1)
       rounds_cut++;
     ahb_hresetn = 1'b0;
+    eng_stretch = eng_stretch + gap;
     repeat (edges) @(negedge clk_fab);
 
     // a write in the first cycle after the reset, so that the first round after it carries new data
@@ -225,12 +229,13 @@ module cre_regs_tb;
 
     foreach (eng_periods[p])
       for (int step = 0; step < PHASES; step++)
-        foreach (reset_edges[e])
-          for (int start = 0; start < STARTS; start++)
-            run_case(eng_periods[p], step, start, reset_edges[e]);
+        foreach (eng_gaps[g])
+          foreach (reset_edges[e])
+            for (int start = 0; start < STARTS; start++)
+              run_case(eng_periods[p], step, start, reset_edges[e], eng_gaps[g]);
 
-    if (errors == 0 && cases == 2 * PHASES * STARTS * reset_edges.size())
-      $display("PASS regs-sim: %0d cases (eng_clk 1.0 and 2.0 ns, %0d phases, fabric resets of 3, 4, 6 and 10 edges from each of %0d fab_clk cycles of a round, %0d of them with the request high at the first reset edge), held data and snapshot steady while taken",
+    if (errors == 0 && cases == eng_periods.size() * PHASES * eng_gaps.size() * STARTS * reset_edges.size())
+      $display("PASS regs-sim: %0d cases (eng_clk 1.0 and 2.0 ns, %0d phases, no gap or a 12 ns gap from the reset, fabric resets of 3, 4, 6 and 10 edges from each of %0d fab_clk cycles of a round, %0d of them with the request high at the first reset edge), held data and snapshot steady while taken",
                cases, PHASES, STARTS, rounds_cut);
     else begin
       string counts = "";
