@@ -1122,22 +1122,27 @@ change in that time. The fabric side starts no round at an edge with
 
    ahb_hresetn low for at least 3 fab_clk cycles, 7.5 ns.
 
-The engine's acknowledge of the cut round falls at most (S + 2) cycles of the
-slowest eng_clk after the reset's first edge, 8 ns. The fabric side's
-synchronizers take no reset, and three cycles do not flush that acknowledge
-from the acknowledge synchronizer. A round started right after the reset could
-be ended early by it, and the next round would then reload the held data while
-the engine could still take the early one. The fabric side therefore starts no
-round in the two fab_clk cycles after the reset either (``after_reset_q``). At
-the minimum length the first round can start 5 x T_fab = 12.5 ns after the
-reset's first edge. An old acknowledge is sampled at the last fab_clk edge
-before 8 ns at the latest and reaches the start condition S edges later, by
-12.5 ns, where it holds the first round back instead of ending it. A round
-cut by either reset is therefore taken whole or not at all.
+Where the reset overlaps a rate switch, the eng_clk gap T_sw (12 ns) adds to
+that time, so the engine can take the cut round until 18 ns after the reset's
+first edge. Its acknowledge of that round falls one eng_clk cycle later, at
+most 8 + 12 = 20 ns after the first edge. The fabric side's synchronizers take
+no reset, and three cycles do not flush that acknowledge from the acknowledge
+synchronizer. A round started right after the reset could be ended early by it,
+and the next round would then reload the held data while the engine could still
+take the early one. The fabric side therefore starts no round in the seven
+fab_clk cycles after the reset either (``after_reset_q``). At the minimum
+length the first round can start 10 x T_fab = 25 ns after the reset's first
+edge, after the last capture of the cut round. An old acknowledge is sampled at
+20 ns at the latest and reaches the start condition S edges later, by 25 ns,
+where it holds the first round back instead of ending it. A round cut by either
+reset is therefore taken whole or not at all. A configuration write in the
+first cycle after the reset is in force within the bound of section
+Configuration handshake, since no round is in flight.
 
 ``make regs-sim`` checks this on the RTL of ``cre_regs`` in full and half, over
 16 eng_clk phases, with fabric resets of 3, 4, 6 and 10 edges whose first
-edge falls in each of 17 fab_clk cycles from the start of a round and a
+edge falls in each of 17 fab_clk cycles from the start of a round, each with
+eng_clk running and stopped for 12 ns from the reset's first edge, and a
 configuration write in the first cycle after each reset. It fails when the
 held data change while the engine's synchronized request is 1 or at an edge
 with ``ahb_hresetn`` at 0, or when the counter snapshot changes while the
