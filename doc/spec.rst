@@ -1140,13 +1140,18 @@ first cycle after the reset is in force within the bound of section
 Configuration handshake, since no round is in flight.
 
 ``make regs-sim`` checks this on the RTL of ``cre_regs`` in full and half, over
-16 eng_clk phases, with fabric resets of 3, 4, 6 and 10 edges whose first
-edge falls in each of 17 fab_clk cycles from the start of a round, each with
-eng_clk running and stopped for 12 ns from the reset's first edge, and a
-configuration write in the first cycle after each reset. It fails when the
-held data change while the engine's synchronized request is 1 or at an edge
-with ``ahb_hresetn`` at 0, or when the counter snapshot changes while the
-fabric side's synchronized acknowledge is 1.
+16 eng_clk phases, with fabric resets of 3, 4, 6 and 10 edges whose first edge
+falls in each of 17 fab_clk cycles from the start of a round, each with eng_clk
+running and stopped for 12 ns from the reset's first edge, with prompt
+synchronizers and with first stages that take every change of the request and
+the acknowledge just under one cycle of their own clock late, and with a
+configuration write in the first cycle after each reset. It fails when the held
+data change while the engine's synchronized request is 1 or at an edge with
+``ahb_hresetn`` at 0, when the counter snapshot changes while the fabric side's
+synchronized acknowledge is 1, or when the engine does not end on the
+registers' configuration. It does not reach an acknowledge that falls exactly
+at a fab_clk edge, so it would also pass with a hold-off of six cycles, and the
+seventh rests on the derivation above. With five it fails.
 
 Floorplan
 =========

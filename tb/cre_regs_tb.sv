@@ -109,6 +109,24 @@ module cre_regs_tb;
     ahb_hwdata = data;
   endtask
 
+  // a first synchronizer stage that resolves late takes a change up to one cycle of its own clock later,
+  // which the late cases give every change of the request and the acknowledge
+  real req_delay = 0.0;
+  real ack_delay = 0.0;
+  logic req_seen;
+  logic ack_seen;
+
+  always @(dut.req_q)
+    req_seen <= #(req_delay) dut.req_q;
+
+  always @(dut.ack_q)
+    ack_seen <= #(ack_delay) dut.ack_q;
+
+  initial begin
+    force dut.u_req_sync.d = req_seen;
+    force dut.u_ack_sync.d = ack_seen;
+  end
+
   // held data and the engine snapshot
   wire [189:0] hold = {dut.hold_stream_quota_q, dut.hold_stream_en_q, dut.hold_timeout_q, dut.hold_tag_limit_q,
                        dut.hold_clear_q, dut.hold_apply_q};
@@ -158,21 +176,23 @@ module cre_regs_tb;
 
   // one case: a configuration write, then a fabric reset whose first edge is `start` cycles after the edge that
   // starts the round carrying the write
-  task automatic run_case(real period, int phase_step, int start, int edges, real gap);
+  task automatic run_case(real period, int phase_step, int start, int edges, real gap, bit late);
     logic [184:0] new_cfg;
     int errors_before;
     real phase;
     int limit;
 
     phase = period * (phase_step + 0.5) / PHASES;
-    $sformat(case_name, "eng_clk %0.1f ns, phase %0.4f ns, gap %0.1f ns, reset from F%0d over %0d edges", period, phase, gap,
-             start, edges);
+    $sformat(case_name, "eng_clk %0.1f ns, phase %0.4f ns, gap %0.1f ns, %s sampling, reset from F%0d over %0d edges", period,
+             phase, gap, late ? "late" : "prompt", start, edges);
     errors_before = errors;
     if (eng_period != period) begin
       @(negedge clk_eng);
       eng_period = period;
       repeat (4) @(posedge clk_eng);
     end
+    req_delay = late ? period - 0.01 : 0.0;
+    ack_delay = late ? FAB_PERIOD - 0.01 : 0.0;
     limit = 1 + (cases % 150);
     @(negedge clk_fab);
     ahb_write(A_COUNTER + 4 * (cases % 4), 32'd0);
@@ -213,7 +233,7 @@ module cre_regs_tb;
   endtask
 
   initial begin
-    #2000000;
+    #4000000;
     $display("FAIL regs-sim: watchdog at %0.1f ns in %s", $realtime, case_name);
     $finish;
   end
@@ -230,15 +250,17 @@ module cre_regs_tb;
     foreach (eng_periods[p])
       for (int step = 0; step < PHASES; step++)
         foreach (eng_gaps[g])
-          foreach (reset_edges[e])
-            for (int start = 0; start < STARTS; start++)
-              run_case(eng_periods[p], step, start, reset_edges[e], eng_gaps[g]);
+          for (int late = 0; late < 2; late++)
+            foreach (reset_edges[e])
+              for (int start = 0; start < STARTS; start++)
+                run_case(eng_periods[p], step, start, reset_edges[e], eng_gaps[g], late);
 
-    if (errors == 0 && cases == eng_periods.size() * PHASES * eng_gaps.size() * STARTS * reset_edges.size())
-      $display("PASS regs-sim: %0d cases (eng_clk 1.0 and 2.0 ns, %0d phases, no gap or a 12 ns gap from the reset, fabric resets of 3, 4, 6 and 10 edges from each of %0d fab_clk cycles of a round, %0d of them with the request high at the first reset edge), held data and snapshot steady while taken",
+    if (errors == 0 && cases == eng_periods.size() * PHASES * eng_gaps.size() * 2 * STARTS * reset_edges.size())
+      $display("PASS regs-sim: %0d cases (eng_clk 1.0 and 2.0 ns, %0d phases, no gap or a 12 ns gap from the reset, prompt or late sampling, fabric resets of 3, 4, 6 and 10 edges from each of %0d fab_clk cycles of a round, %0d of them with the request high at the first reset edge), held data and snapshot steady while taken",
                cases, PHASES, STARTS, rounds_cut);
     else begin
-      string counts = "";
+      string counts;
+      counts = "";
       foreach (kind_errors[kind])
         counts = {counts, $sformatf(", %0d x %s", kind_errors[kind], kind)};
       $display("FAIL regs-sim: %0d of %0d cases failed%s", failed_cases, cases, counts);

@@ -286,7 +286,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make regs-sim` | the configuration handshake of `cre_regs` under fabric resets, on the RTL (about 5 s) |
+| `make regs-sim` | the configuration handshake of `cre_regs` under fabric resets, on the RTL (about 20 s) |
 
 `make signoff` builds the layout to GDS (`make gds`: clock tree, routing,
 the clock balance and hold repair on the routed layout, final report,
