@@ -1196,13 +1196,41 @@ fabric-side register except the held data.
 The reset also ends a round in flight by lowering the request, and the engine
 can still take that round while the old request remains in its synchronizer,
 for up to (S + 1) cycles of the slowest eng_clk, 6 ns. The held data must not
-change in that time, so the fabric side must start no round during it. The
-reset covers that time, and the rule is
+change in that time. The fabric side starts no round at an edge with
+``ahb_hresetn`` at 0, and the reset covers that time, so the rule is
 
    ahb_hresetn low for at least 3 fab_clk cycles, 7.5 ns.
 
-The fabric side's synchronizers need no reset either, since those three cycles
-flush them. A round cut by either reset is therefore taken whole or not at all.
+Where the reset overlaps a rate switch, the eng_clk gap T_sw (12 ns) adds to
+that time, so the engine can take the cut round until 18 ns after the reset's
+first edge. Its acknowledge of that round falls one eng_clk cycle later, at
+most 8 + 12 = 20 ns after the first edge. The fabric side's synchronizers take
+no reset, and three cycles do not flush that acknowledge from the acknowledge
+synchronizer. A round started right after the reset could be ended early by it,
+and the next round would then reload the held data while the engine could still
+take the early one. The fabric side therefore starts no round in the seven
+fab_clk cycles after the reset either (``after_reset_q``). At the minimum
+length the first round can start 10 x T_fab = 25 ns after the reset's first
+edge, after the last capture of the cut round. An old acknowledge is sampled at
+20 ns at the latest and reaches the start condition S edges later, by 25 ns,
+where it holds the first round back instead of ending it. A round cut by either
+reset is therefore taken whole or not at all. A configuration write in the
+first cycle after the reset is in force within the bound of section
+Configuration handshake, since no round is in flight.
+
+``make regs-sim`` checks this on the RTL of ``cre_regs`` in full and half, over
+16 eng_clk phases, with fabric resets of 3, 4, 6 and 10 edges whose first edge
+falls in each of 17 fab_clk cycles from the start of a round, each with eng_clk
+running and stopped for 12 ns from the reset's first edge, with prompt
+synchronizers and with first stages that take every change of the request and
+the acknowledge just under one cycle of their own clock late, and with a
+configuration write in the first cycle after each reset. It fails when the held
+data change while the engine's synchronized request is 1 or at an edge with
+``ahb_hresetn`` at 0, when the counter snapshot changes while the fabric side's
+synchronized acknowledge is 1, or when the engine does not end on the
+registers' configuration. It does not reach an acknowledge that falls exactly
+at a fab_clk edge, so it would also pass with a hold-off of six cycles, and the
+seventh rests on the derivation above. With five it fails.
 
 Floorplan
 =========

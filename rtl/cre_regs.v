@@ -132,8 +132,12 @@ module cre_regs #(
   reg       ack_q;
   reg       send_pend_q;
   reg [3:0] clear_pend_q;
+  reg [2:0] after_reset_q;
 
-  assign launch = ~req_q & ~ack_sync;
+  // no round starts during a fabric reset or in the seven cycles after it: the engine can take the round that
+  // the reset cut, and acknowledge it, until (S + 2) cycles of the slowest eng_clk and a rate switch's eng_clk
+  // gap after the reset's first edge, 20 ns, and that acknowledge must not end the next round
+  assign launch = ~req_q & ~ack_sync & ~fab_rst & (after_reset_q == 3'd0);
   assign done = req_q & ack_sync;
 
   cre_sync #(
@@ -147,17 +151,21 @@ module cre_regs #(
 
   always @(posedge clk_fab) begin
     if (fab_rst) begin
+      after_reset_q <= 3'd7;
       req_q <= 1'b0;
       send_pend_q <= 1'b0;
       clear_pend_q <= 4'd0;
     end else begin
+      if (after_reset_q != 3'd0) begin
+        after_reset_q <= after_reset_q - 3'd1;
+      end
       req_q <= launch | (req_q & ~done);
       send_pend_q <= (send_pend_q & ~launch) | wr_config;
       clear_pend_q <= (clear_pend_q & ~{4{launch}}) | wr_clear;
     end
   end
 
-  // held data: no reset, so that a fab reset never changes it under a capture
+  // held data: no reset, and no load during a fabric reset, so that the reset never changes it under a capture
   wire         hold_apply_q;
   wire [3:0]   hold_clear_q;
   wire [8:0]   hold_tag_limit_q;
