@@ -53,12 +53,15 @@ module cre_tag_alloc #(
 
   wire take = req_valid & req_ready;
 
-  // free pool, searched in 16 groups of 16
+  // free pool, searched by t[3:0] class: the next class after the last offer
+  // that holds a free tag, then the lowest free tag of that class, so that
+  // consecutive hand-outs land on different banks
   wire [255:0] pool;
-  wire [15:0] group_any;
-  wire [15:0] group_first;
-  wire [255:0] inner_first;
-  wire [127:0] group_tag;
+  wire [15:0] class_any;
+  wire [15:0] class_after;
+  wire [15:0] class_first;
+  wire [255:0] column_first;
+  wire [127:0] class_tag;
 
   // lowest set bit of 16, as a balanced 4 by 4 priority
   function [3:0] first4;
@@ -82,42 +85,45 @@ module cre_tag_alloc #(
     end
   endfunction
 
+  function [3:0] encode16;
+    input [15:0] one_hot;
+    integer b;
+    begin
+      encode16 = 4'd0;
+      for (b = 0; b < 16; b = b + 1)
+        encode16 = encode16 | ({4{one_hot[b]}} & b[3:0]);
+    end
+  endfunction
+
   genvar g;
+  genvar c;
   generate
-    for (g = 0; g < 16; g = g + 1) begin : g_group
-      localparam [3:0] GROUP = g;
-      wire [15:0] member = pool[16*g +: 16];
-      reg [3:0] index;
+    for (c = 0; c < 16; c = c + 1) begin : g_class
+      localparam [3:0] CLASS = c;
+      wire [15:0] column;
 
-      assign group_any[g] = |member;
-      assign inner_first[16*g +: 16] = first16(member);
-
-      always @(*) begin
-        index = 4'd0;
-        if (inner_first[16*g + 1] | inner_first[16*g + 3] | inner_first[16*g + 5] | inner_first[16*g + 7] | inner_first[16*g + 9] | inner_first[16*g + 11] | inner_first[16*g + 13] | inner_first[16*g + 15])
-          index[0] = 1'b1;
-        if (inner_first[16*g + 2] | inner_first[16*g + 3] | inner_first[16*g + 6] | inner_first[16*g + 7] | inner_first[16*g + 10] | inner_first[16*g + 11] | inner_first[16*g + 14] | inner_first[16*g + 15])
-          index[1] = 1'b1;
-        if (|inner_first[16*g + 4 +: 4] | |inner_first[16*g + 12 +: 4])
-          index[2] = 1'b1;
-        if (|inner_first[16*g + 8 +: 8])
-          index[3] = 1'b1;
+      for (g = 0; g < 16; g = g + 1) begin : g_member
+        assign column[g] = pool[16*g + c];
       end
 
-      assign group_tag[8*g +: 8] = {8{group_first[g]}} & {GROUP, index};
+      assign class_any[c] = |column;
+      assign class_after[c] = class_any[c] & (CLASS > offer_tag[3:0]);
+      assign column_first[16*c +: 16] = first16(column);
+      assign class_tag[8*c +: 8] = {8{class_first[c]}} & {encode16(column_first[16*c +: 16]), CLASS};
     end
   endgenerate
 
-  assign group_first = first16(group_any);
+  // round robin over the classes, from the one after the last offer
+  assign class_first = |class_after ? first16(class_after) : first16(class_any);
 
-  wire found = |group_any;
+  wire found = |class_any;
   reg [7:0] found_tag;
   integer k;
 
   always @(*) begin
     found_tag = 8'd0;
     for (k = 0; k < 16; k = k + 1)
-      found_tag = found_tag | group_tag[8*k +: 8];
+      found_tag = found_tag | class_tag[8*k +: 8];
   end
 
   wire claim = found & (take | ~offer_valid);
@@ -131,7 +137,7 @@ module cre_tag_alloc #(
         always @(posedge clk) begin
           if (rst)
             free_q <= 1'b1;
-          else if (claim & group_first[g / 16] & inner_first[g])
+          else if (claim & class_first[g % 16] & column_first[16 * (g % 16) + g / 16])
             free_q <= 1'b0;
           else if (free_valid & ~free_retire & (free_tag == TAG))
             free_q <= 1'b1;
@@ -171,8 +177,11 @@ module cre_tag_alloc #(
       stream_ready <= req_valid & sel_room_one;
   end
 
+  // the search after reset starts at class 0
   always @(posedge clk) begin
-    if (take | ~offer_valid)
+    if (rst)
+      offer_tag <= 8'd15;
+    else if (take | ~offer_valid)
       offer_tag <= found_tag;
   end
 
