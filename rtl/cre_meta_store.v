@@ -14,7 +14,7 @@ module cre_meta_store (
   input rel_rd_valid,
   input [7:0] rel_rd_tag,
 
-  output reg meta_full,
+  output meta_full,
   output [7:0] ing_rd_start,
   output [7:0] ing_rd_lenm1,
   output [3:0] ing_rd_stream,
@@ -136,12 +136,20 @@ module cre_meta_store (
   );
 
   // two requests can be in flight behind a registered full flag
+  reg queue_full;
+
   always @(posedge clk) begin
     if (rst)
-      meta_full <= 1'b0;
+      queue_full <= 1'b0;
     else
-      meta_full <= |nearly_full;
+      queue_full <= |nearly_full;
   end
+
+  // a read of 64 bytes or less holds the port for the next cycle. Such reads
+  // use each copy twice for one beat, and a burst of them taken faster would
+  // come back one latency later as a burst of ingress reads, which then stops
+  // the port and, at long latency, needs more tags than the pool holds
+  assign meta_full = queue_full | (alloc_valid & (alloc_len <= 9'd64));
 
   assign ing_rd_start = read_word[7:0];
   assign ing_rd_lenm1 = read_word[15:8];
