@@ -378,6 +378,8 @@ of the following hold:
 * each metadata write queue held at most two requests at the previous rising
   edge (the count is registered, so a request taken at that edge makes a
   third, and the cycle after can still take a fourth)
+* no request with ``req_len`` of 64 or less was accepted at the previous
+  rising edge
 * if a request was taken at the previous edge, every stream is enabled and
   below its QUOTA after it; otherwise the stream that ``req_stream`` named at
   the previous edge is enabled and below its QUOTA
@@ -395,8 +397,9 @@ while ``req_valid`` is 1 and the request has not been accepted. To change or
 withdraw a request, for example to serve another stream while one is blocked,
 it takes ``req_valid`` to 0 for at least one cycle. A new request may follow an
 accepted one in the next cycle, and it can be accepted in that cycle while
-every stream has room. Otherwise a request is accepted one cycle after it is
-first offered at the earliest. ``req_ready`` never depends on the port's inputs
+every stream has room and the accepted one was longer than 64 bytes.
+Otherwise a request is accepted one cycle after it is first offered at the
+earliest. ``req_ready`` never depends on the port's inputs
 in the same cycle, because the port budgets of 40% in and 40% out leave no time
 for a path through the block.
 

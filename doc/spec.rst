@@ -97,9 +97,12 @@ to its stream list (section Stream lists and release).
 A read always takes its macro first. A request's write therefore waits in the
 four-entry queue of each copy for a cycle without a read, and a read of a tag
 whose write is still queued is served from the newest queued entry of that
-tag. The full flag to the tag port is registered and is 1 while either queue
-holds three or more entries, which leaves the fourth entry for the request
-accepted in the cycle before the flag rises.
+tag. The full flag to the tag port is 1 while either queue holds three or more
+entries, from a register, which leaves the fourth entry for the request
+accepted in the cycle before the flag rises. It is also 1 in the cycle after
+a request of 64 bytes or less is accepted, from the registered request copy,
+so that such reads are handed out at most every other cycle (section Metadata
+port budget).
 
 Per-tag state
 -------------
@@ -446,7 +449,22 @@ each copy. A read of more than 64 bytes takes at least two beats out, and every
 such read, 128-byte reads among them, runs at full rate. A read of 64 bytes or
 less takes one beat and runs at one read per two cycles, 50% of the beat rate.
 This is a limit of the eighteen macros that the requirements fix. The
-four-entry write queues let short bursts of requests through at one per cycle.
+four-entry write queues let short bursts of longer requests through at one
+per cycle.
+
+The tag port takes a read of 64 bytes or less at most every other cycle,
+which is the rate that the copies sustain. Taken faster, such reads would go
+out in bursts: from a cold start the port would take one in every cycle until
+the first completions arrived one read latency L later, and the ingress copy
+would then serve those completions ahead of the queued writes and stop the
+port. That pattern repeats with a period of about 2L, holds up to about L
+reads in flight where an even rate needs L/2, and at L = 300 ties up every
+one of the 192 tags in part of each period, while the ingress copy idles.
+The release copy's reads, one for every read that moves up to third place,
+come in the same bursts and fill its write queue, which stops the port too.
+Spaced hand-outs keep both copies busy in every cycle, and the unaligned run
+measures 50 per 100 cycles at 20, 150 and 300 cycles of latency on one and on
+sixteen streams (commit 0a9e6cc).
 
 Bank load
 ---------
@@ -474,11 +492,18 @@ sees 19 accesses in 32 cycles, 0.59 per cycle. When consecutive reads carry
 tags that differ in t[3:0], a bank falls at most one access behind, which one
 write-buffer entry holds, and it catches up during the seven reads of every
 sixteen that do not touch it. Tags equal in t[3:0] in a row bring back the
-fixed case. The allocator hands out the lowest free tag. At full load the pool
-holds few tags and each is handed out soon after it returns, so tags go out in
-about the order in which they came back. That order follows the order of
-issue, so consecutive tags keep differing in t[3:0] in most cases. The
-unaligned run measures the rate that results.
+fixed case.
+
+The allocator therefore hands out tags by class, the class of a tag being
+t[3:0]. It takes the first class after the class of the last tag offered, in
+rotating order, that holds a free tag, and offers the lowest free tag of that
+class. After an engine reset the first tag offered is tag 0. While the pool
+holds a tag of every class, consecutive hand-outs step through all sixteen
+classes. A lowest-free rule would not, because once the pool runs low, tags
+go out in the order in which they came back, and a pair of equal classes in
+that order repeats with every round of the tags. The unaligned run measures
+the rate of one stream of such reads at 20, 150 and 300 cycles of read
+latency.
 
 Completion to release latency
 -----------------------------
@@ -1472,7 +1497,9 @@ follows.
        decided counts as unexpected. At the ports the outcome is free either
        way.
    * - The tag allocator hands out the lowest free tag.
-     - The same.
+     - The allocator hands out the lowest free tag of the next class of
+       t[3:0] in rotating order (section Bank load). The order of tags at the
+       port is free, and no rule that the models check depends on it.
    * - The release copy is read in the cycle after a tag is appended to its
        list, which at two tags means every tag, head or second.
      - A tag appended straight into a place that holds metadata takes it from
@@ -1517,10 +1544,15 @@ Testbench runs
        interleaved over two, four and eight reads
      - throughput at least 99%, head changes without a lost cycle
    * - unaligned
-     - 128-byte reads at offset 8 at 300 ns, then random lengths and offsets,
-       then reads of 64 bytes and less
-     - throughput at least 99% for the 128-byte reads, the short-read rate
-       measured and reported against 50%
+     - one stream of 128-byte reads at offset 8, then random lengths and
+       offsets, reads of 64 bytes and less, and 64-byte reads at 64-byte
+       offsets on one and on sixteen streams. The 128-byte and 64-byte reads
+       run at read latencies of 20, 150 and 300 cycles, each payload one
+       completion exactly the latency after its hand-out, measured over
+       3,000 cycles after the latency and 700 cycles of fill
+     - the 128-byte reads at least 99% of full rate, the 64-byte reads at least
+       50 per 100 cycles, counted as half the sum of the reads taken and the
+       reads completed in the window
    * - b2b
      - completions to one tag in consecutive cycles, at every alignment
      - data and bytes remaining through the one-cycle loop, the completion to
@@ -1531,7 +1563,7 @@ Testbench runs
        beats outside a completion, a dropped completion that leads to a
        timeout, counters driven to saturation, late first completions of
        timed-out tags that read the ingress copy in every cycle while exactly
-       four requests are taken in a row
+       four 128-byte requests are taken in a row
      - error beats in order, counters, retired count, other streams running
        on
    * - resets

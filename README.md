@@ -108,8 +108,8 @@ doc/images/ir_drop_1_3.png and doc/images/ir_drop_1_4.png.
 |---|---|---|---|
 | Release throughput, workload | >= 99% | 99.8% | sign-off `bench`, `test=workload` |
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | sign-off `bench`, `test=b2b` |
-| One stream, 128-byte reads at offset 8 | full rate | 99.8% | sign-off `bench`, `test=unaligned` |
-| 64-byte reads (metadata limit) | 50 per 100 cycles | 53.8 per 100 cycles | sign-off `bench`, `test=unaligned` |
+| One stream, 128-byte reads at offset 8, read latency 20 / 150 / 300 cycles | >= 99% | 100.0 / 100.0 / 100.0% | sign-off `bench`, `test=unaligned`, at commit 0a9e6cc (RTL after release 1.4, not yet laid out) |
+| 64-byte reads at 64-byte offsets (metadata limit), one and sixteen streams, read latency 20 / 150 / 300 cycles | 50 per 100 cycles | 50.0 / 50.0 / 50.0 on one stream and on sixteen | sign-off `bench`, `test=unaligned`, at commit 0a9e6cc (RTL after release 1.4, not yet laid out) |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/mutants_1_3.rst) |
 | Coverage of lines and branches | 90% | 100% (773 lines, 332 branches) | sign-off `coverage` |
