@@ -11,7 +11,7 @@ test:
 	signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/test
 
 # continuous integration: every step runs, the summary counts them
-CI_STEPS := test proof-tag-alloc proof-stream-lists proof-clk-mux mux-sim gate-sim-rtl place check-floorplan equiv early
+CI_STEPS := test proof-tag-alloc proof-stream-lists proof-clk-mux mux-sim regs-sim gate-sim-rtl place check-floorplan equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -26,9 +26,6 @@ ci:
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# the configuration handshake under fabric resets, on the RTL
-CI_STEPS += regs-sim
 
 # sign-off: the layout from a clean checkout to gds, the sign-off command on it, then the project's own checks;
 # every step runs, and the summary counts them

@@ -356,3 +356,100 @@ its check at the clock tree stage (run record Engine clock tree of release
        one rail above it. The grid script takes that halo from the nearest
        rail, and VDD falls to the drop of the rest of the core.
      - sign-off ``ir`` before and after; the drop map of both rails
+
+Release 1.5
+===========
+
+Release 1.5 mends seven defects at the ports and clock crossings. Four mends
+change the plan: the clock multiplexer's handshake, the tag allocator's
+hand-out order, the spacing of short reads at the tag port and the hold-off of
+configuration rounds after a fabric reset. The other three (the always-on port
+terms of ``req_ready``, the started bit set at a completion's closing beat and
+the reserved Completion Status) change how the plan's rules are met. The
+changed specification and interface were read against the requirements in one
+independent pass, which worked each change through cases of timing, resets,
+rate switches and errors. Rows R27 to R32 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 11 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - The hold-off after a fabric reset was derived with an eng_clk gap of
+       12 ns, while the handshake multiplexer's T_sw is 17 ns. With eng_clk
+       stopped 17 ns from the reset's first edge in half, the engine
+       acknowledges the cut round until 25 ns, the first new round may start
+       at 25 ns, the old acknowledge ends it early, and the round after it
+       reloads the held data while the engine's synchronized request is 1.
+     - serious
+     - The hold-off is nine fab_clk cycles, so the first round starts 30 ns
+       after the reset's first edge, and the derivation takes the gap as
+       T_sw. The configuration handshake run stops eng_clk for 17 ns; with a
+       hold-off of seven cycles it fails 30 of 8,704 cases.
+     - ``make regs-sim``
+   * - R28
+     - A completion with error status and a Length of one DW closes at its
+       first beat, but its ``cpl_eop`` can come later. Its tag returns to the
+       pool and is handed to a read at offset 8 before that beat, which then
+       set the new read's started bit, so the new read's first completion
+       took its place from the expected block and was malformed. A completion
+       for a free tag whose last beat comes after the tag is handed out does
+       the same.
+     - serious
+     - The ingress closes its open completion at the closing beat that the
+       scoreboard uses (``cpl_eop`` or the last beat by Length), and a
+       hand-out of the open completion's tag disarms its close.
+     - errors run, both cases
+   * - R29
+     - The bound for a counter clear to be taken, and for a write to be in
+       force, assumed eng_clk running at one rate. A rate switch in a round
+       stretches the round by its gap.
+     - minor
+     - The specification adds the gap of a rate switch and the length and
+       hold-off of a fabric reset to its bounds, and the interface's rule on
+       a clear before a fabric reset counts the gap.
+     - specification, section Configuration handshake
+   * - R30
+     - The bound for ``req_ready`` after an engine reset did not count a
+       fabric reset that cuts the round after it.
+     - minor
+     - The specification adds the fabric reset's length and hold-off to that
+       bound.
+     - specification, section Configuration handshake
+   * - R31
+     - A reserved status on a middle completion frees the tag while later
+       completions of the read could follow; a late one would be written as
+       the next read's data.
+     - minor
+     - A completion with error status is the read's last completion by the
+       PCI Express Base Specification's completion rules. The interface
+       states that the transaction layer passes no later completion of that
+       read.
+     - interface, section Error status and unexpected completions
+   * - R32
+     - The specification still said that a held ``req_valid`` can have a
+       request taken in every cycle, which the short-read spacing breaks for
+       reads of 64 bytes or less, and that the allocator offers a returned
+       tag within two cycles, which the class rotation does not promise.
+     - minor
+     - Both sentences are corrected: a tag is back in the pool within two
+       cycles and is offered when its class comes up.
+     - specification, sections Root-gate enables and Tag lifetime
+
+Tried and holding in the same pass: the multiplexer's exclusion for every
+order of edges and changes of ``rate_sel`` (20,000 random sequences in a
+timing model), its start from every state with ``rate_sel`` steady, T_sw of
+17 ns and the 49 ns reset rule; the allocator's class rotation at a cold
+start, with retired classes, a tag limit of 1 and a nearly empty pool; the
+short-read spacing against the interface's ``req_ready`` terms and the
+quota and limit terms; the always-on port terms cycle by cycle after idle,
+after an engine reset and in a pause; the started bit with back-to-back
+completions, cuts by another tag, stray beats and the macro enable counts; the
+reserved status mapping; and the fabric-reset hold-off without a rate switch.
+The output timing of ``req_ready``, which now passes a compare of the request
+copy's length, was left to the placed and routed timing.

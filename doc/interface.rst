@@ -375,9 +375,17 @@ of the following hold:
 * a free tag exists
 * the count of tags in use is below TAG_LIMIT (taken as ``NUM_TAGS`` when
   larger)
-* each metadata write queue held at most two requests at the previous rising
-  edge (the count is registered, so a request taken at that edge makes a
-  third, and the cycle after can still take a fourth)
+* each metadata write queue holds at most two requests in the cycle. A
+  request accepted in cycle c joins both queues at the end of cycle c+1, so it
+  counts from cycle c+2, and it leaves a queue, oldest first, at the end of
+  the first cycle after c+1 in which that copy is not read. The ingress copy
+  is read in cycle c+1 for a beat with ``cpl_sop`` on the pins in cycle c
+  whose tag has had no completion reach ``cpl_eop`` since its hand-out, and
+  its queue writes nothing in that cycle. The release copy is read when a tag
+  moves up to third place in its stream list (cre Specification, section
+  Stream lists and release), which the ports do not show exactly. A request
+  taken at the previous edge is not counted yet, so the queue can still take
+  a fourth
 * no request with ``req_len`` of 64 or less was accepted at the previous
   rising edge
 * if a request was taken at the previous edge, every stream is enabled and
@@ -506,9 +514,13 @@ Error status and unexpected completions
 A completion with error status for an open tag ends the tag without the checks
 M1 to M5. Error status is UR (001), CA (100) or a reserved value (011, 101,
 110, 111), which the PCI Express Base Specification, section Completion
-Handling Rules, has the receiver treat as UR. The tag is released as an error beat in its
-stream's order and returns to the pool after that beat. CNT_ERRSTATUS counts
-it, and its beats up to ``cpl_eop`` carry nothing that the engine uses.
+Handling Rules, has the receiver treat as UR. The tag is released as an error
+beat in its stream's order and returns to the pool after that beat.
+CNT_ERRSTATUS counts it, and its beats up to ``cpl_eop`` carry nothing that the
+engine uses. A completion with error status ends its read, as the PCI Express
+Base Specification's completion rules make it the read's last completion, so
+the transaction layer passes no later completion of that read. One that came
+would find the tag free or handed out again.
 
 A completion for a tag that is not open, that is a free, ended or retired tag
 or one at or above ``NUM_TAGS``, is dropped and counted in CNT_UNEXPECTED. No
@@ -634,7 +646,8 @@ writes to them are ignored.
    * - 0x018
      - CNT_ERRSTATUS
      - read, any write clears
-     - ``[15:0]`` completions with UR or CA status
+     - ``[15:0]`` completions with error status (UR, CA or a reserved
+       value)
      - 0
    * - 0x01C
      - CNT_TIMEOUT
@@ -763,7 +776,9 @@ While ``ahb_hresetn`` is 0, no address phase is taken, ``ahb_hreadyout`` is 1
 and ``ahb_hresp`` is 0, and a data phase that falls in the reset cycle is
 ended with its write data discarded. The registers return to their reset
 values. An address phase in the first cycle with ``ahb_hresetn`` at 1 is taken
-as usual, and a write there takes effect and is sent to the engine.
+as usual, and a write there takes effect and is sent to the engine by the
+first round after the reset, which starts after the hold-off that the cre
+Specification, section Fabric reset, gives.
 
 The engine keeps running on the configuration it last took, and it keeps
 counting. The counter and STATUS copies read 0 until the next copy arrives and
@@ -772,8 +787,9 @@ A round in flight at the fabric reset is taken by the engine whole or not at
 all, never as a mix of old and new fields and never as the reset values.
 Whether the engine takes a counter clear whose data phase ends less than the
 time that the cre Specification, section Configuration handshake, gives for a
-write to be in force before the first fab_clk edge with ``ahb_hresetn`` at 0 is
-free. An earlier clear has been taken. The next configuration write applies the
+write to be in force (with a rate switch in that time, that time and the
+switch's eng_clk gap) before the first fab_clk edge with ``ahb_hresetn`` at 0
+is free. An earlier clear has been taken. The next configuration write applies the
 whole register set, the reset values of registers not written since included.
 An engine that holds no configuration during or after a fabric reset takes the
 fabric side's current values from the next round that it applies.

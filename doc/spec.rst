@@ -415,10 +415,12 @@ The terms are the latency, the rest of the payload beats, the completion to
 release budget of the requirements, the rest of the release beats, and the
 return of the tag. The tag returns when its last bank read is issued, which is
 four cycles before its last beat reaches the port by the pipeline table below.
-The rule for the implementation is that a tag must be offered for hand-out
-again no later than the second cycle after its last release beat is
-presented, which leaves the allocator six cycles from the last bank read. The
-allocator offers a returned tag at most two cycles after that read.
+The rule for the implementation is that a tag must be back in the pool, free
+to be offered, no later than the second cycle after its last release beat is
+presented, which leaves the allocator six cycles from the last bank read. A
+returned tag is in the pool at most two cycles after that read, and it is
+offered when its t[3:0] class comes up in the allocator's rotation (section
+Bank load).
 
 At full rate the release sends one beat per cycle, so a read is issued every
 b_out cycles and U / b_out tags are in use. Full rate therefore needs
@@ -730,8 +732,9 @@ takes the request. The two registered terms of ``req_ready`` that follow the
 request and the configuration (the stream term and the tag limit term) are
 clocked by the always-on branch, because the first edge with ``req_valid`` at 1
 is the one at which ``clk_lst`` is still stopped. The first request after a
-cycle with ``req_valid`` at 0 waits one cycle, and a requester that holds ``req_valid`` at 1 can still have a
-request taken in every cycle while every stream has room.
+cycle with ``req_valid`` at 0 waits one cycle, and a requester that holds
+``req_valid`` at 1 can still have a request taken in every cycle while every
+stream has room and each request taken is longer than 64 bytes.
 
 Leaf clock gates
 ----------------
@@ -1165,6 +1168,11 @@ asynchronous sampling and the register that acts on it. At S = 2:
 * A counter or ``STATUS`` read returns a value that the engine held at most
   R + (S + 2) x T_fab before the read, 38 ns in full and 46 ns in half.
 
+These bounds hold while eng_clk runs at one rate. A rate switch during a round
+adds its eng_clk gap, at most T_sw (section Rate switch), and the rest of the
+round runs at the new rate. A fabric reset in the time of the third bound adds
+its own length and the hold-off after it (section Fabric reset).
+
 Engine reset
 ------------
 
@@ -1226,27 +1234,30 @@ change in that time. The fabric side starts no round at an edge with
 
    ahb_hresetn low for at least 3 fab_clk cycles, 7.5 ns.
 
-Where the reset overlaps a rate switch, the eng_clk gap T_sw (12 ns) adds to
-that time, so the engine can take the cut round until 18 ns after the reset's
-first edge. Its acknowledge of that round falls one eng_clk cycle later, at
-most 8 + 12 = 20 ns after the first edge. The fabric side's synchronizers take
+Where the reset overlaps a rate switch, eng_clk can stop for up to T_sw
+(17 ns, section Rate switch), which adds to that time, so the engine can take
+the cut round until 23 ns after the reset's first edge. Its acknowledge of that
+round falls one eng_clk cycle later, at most 8 + 17 = 25 ns after the first
+edge. The fabric side's synchronizers take
 no reset, and three cycles do not flush that acknowledge from the acknowledge
 synchronizer. A round started right after the reset could be ended early by it,
 and the next round would then reload the held data while the engine could still
-take the early one. The fabric side therefore starts no round in the seven
+take the early one. The fabric side therefore starts no round in the nine
 fab_clk cycles after the reset either (``after_reset_q``). At the minimum
-length the first round can start 10 x T_fab = 25 ns after the reset's first
+length the first round can start 12 x T_fab = 30 ns after the reset's first
 edge, after the last capture of the cut round. An old acknowledge is sampled at
-20 ns at the latest and reaches the start condition S edges later, by 25 ns,
+25 ns at the latest and reaches the start condition S edges later, by 30 ns,
 where it holds the first round back instead of ending it. A round cut by either
 reset is therefore taken whole or not at all. A configuration write in the
-first cycle after the reset is in force within the bound of section
-Configuration handshake, since no round is in flight.
+first cycle after the reset is in force within the second bound of section
+Configuration handshake, counted from the end of the hold-off instead of its
+data phase: R + (S + 3) x T_eng after the hold-off ends, at most 63 ns in full
+and 76 ns in half after the reset's first edge at the minimum length.
 
 ``make regs-sim`` checks this on the RTL of ``cre_regs`` in full and half, over
 16 eng_clk phases, with fabric resets of 3, 4, 6 and 10 edges whose first edge
 falls in each of 17 fab_clk cycles from the start of a round, each with eng_clk
-running and stopped for 12 ns from the reset's first edge, with prompt
+running and stopped for 17 ns from the reset's first edge, with prompt
 synchronizers and with first stages that take every change of the request and
 the acknowledge just under one cycle of their own clock late, and with a
 configuration write in the first cycle after each reset. It fails when the held
@@ -1254,8 +1265,8 @@ data change while the engine's synchronized request is 1 or at an edge with
 ``ahb_hresetn`` at 0, when the counter snapshot changes while the fabric side's
 synchronized acknowledge is 1, or when the engine does not end on the
 registers' configuration. It does not reach an acknowledge that falls exactly
-at a fab_clk edge, so it would also pass with a hold-off of six cycles, and the
-seventh rests on the derivation above. With five it fails.
+at a fab_clk edge, so it would also pass with a hold-off of eight cycles, and
+the ninth rests on the derivation above. With seven it fails.
 
 Floorplan
 =========

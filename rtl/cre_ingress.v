@@ -71,23 +71,40 @@ module cre_ingress #(
   wire [NUM_TAGS-1:0] started;
   wire started_node [0:510];
 
-  // a tag counts as started only once a completion of it reaches its last
-  // beat, so that one cut by the next cpl_sop leaves the tag as it was
+  // a tag counts as started only once a completion of it reaches its closing
+  // beat (cpl_eop, or the last beat by Length, as the scoreboard closes it), so
+  // that a completion cut by the next cpl_sop leaves the tag as it was. A
+  // hand-out of the open completion's tag disarms it: that completion belongs
+  // to no read, and its close must not mark the new one started
   reg open_q;
+  reg open_armed;
   reg [7:0] open_tag;
-  wire close_beat = cpl_q_valid & cpl_q_eop & (cpl_q_sop | open_q);
+  reg [5:0] open_beats;
+  wire [9:0] length_less = cpl_q_length - 10'd1;
+  wire first_last = cpl_q_sop & (length_less[9:4] == 6'd0);
+  wire more_last = ~cpl_q_sop & (open_beats == 6'd1);
+  wire closing = cpl_q_valid & (cpl_q_sop | open_q) & (cpl_q_eop | first_last | more_last);
+  wire close_beat = closing & (cpl_q_sop | open_armed);
   wire [7:0] close_tag = cpl_q_sop ? cpl_q_tag : open_tag;
 
   always @(posedge clk) begin
     if (rst)
       open_q <= 1'b0;
-    else if (cpl_q_valid & (cpl_q_sop | cpl_q_eop))
-      open_q <= ~cpl_q_eop;
+    else if (cpl_q_valid & (cpl_q_sop | open_q))
+      open_q <= ~closing;
   end
 
   always @(posedge clk) begin
-    if (cpl_q_valid & cpl_q_sop)
+    if (cpl_q_valid & cpl_q_sop) begin
       open_tag <= cpl_q_tag;
+      open_beats <= length_less[9:4];
+      open_armed <= ~(alloc_valid & (alloc_tag == cpl_q_tag));
+    end else begin
+      if (cpl_q_valid & open_q)
+        open_beats <= open_beats - 6'd1;
+      if (alloc_valid & (alloc_tag == open_tag))
+        open_armed <= 1'b0;
+    end
   end
 
   genvar t;

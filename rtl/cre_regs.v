@@ -132,12 +132,12 @@ module cre_regs #(
   reg       ack_q;
   reg       send_pend_q;
   reg [3:0] clear_pend_q;
-  reg [2:0] after_reset_q;
+  reg [3:0] after_reset_q;
 
-  // no round starts during a fabric reset or in the seven cycles after it: the engine can take the round that
+  // no round starts during a fabric reset or in the nine cycles after it: the engine can take the round that
   // the reset cut, and acknowledge it, until (S + 2) cycles of the slowest eng_clk and a rate switch's eng_clk
-  // gap after the reset's first edge, 20 ns, and that acknowledge must not end the next round
-  assign launch = ~req_q & ~ack_sync & ~fab_rst & (after_reset_q == 3'd0);
+  // gap after the reset's first edge, 25 ns, and that acknowledge must not end the next round
+  assign launch = ~req_q & ~ack_sync & ~fab_rst & (after_reset_q == 4'd0);
   assign done = req_q & ack_sync;
 
   cre_sync #(
@@ -151,13 +151,13 @@ module cre_regs #(
 
   always @(posedge clk_fab) begin
     if (fab_rst) begin
-      after_reset_q <= 3'd7;
+      after_reset_q <= 4'd9;
       req_q <= 1'b0;
       send_pend_q <= 1'b0;
       clear_pend_q <= 4'd0;
     end else begin
-      if (after_reset_q != 3'd0) begin
-        after_reset_q <= after_reset_q - 3'd1;
+      if (after_reset_q != 4'd0) begin
+        after_reset_q <= after_reset_q - 4'd1;
       end
       req_q <= launch | (req_q & ~done);
       send_pend_q <= (send_pend_q & ~launch) | wr_config;

@@ -14,7 +14,7 @@ module cre_regs_tb;
 
   int reset_edges [] = '{3, 4, 6, 10};
   // eng_clk stops for up to T_sw of a rate switch, here from the reset's first edge
-  real eng_gaps [] = '{0.0, 12.0};
+  real eng_gaps [] = '{0.0, 17.0};
   real eng_periods [] = '{1.0, 2.0};
 
   logic clk_fab = 1'b0;
@@ -256,7 +256,7 @@ module cre_regs_tb;
                 run_case(eng_periods[p], step, start, reset_edges[e], eng_gaps[g], late);
 
     if (errors == 0 && cases == eng_periods.size() * PHASES * eng_gaps.size() * 2 * STARTS * reset_edges.size())
-      $display("PASS regs-sim: %0d cases (eng_clk 1.0 and 2.0 ns, %0d phases, no gap or a 12 ns gap from the reset, prompt or late sampling, fabric resets of 3, 4, 6 and 10 edges from each of %0d fab_clk cycles of a round, %0d of them with the request high at the first reset edge), held data and snapshot steady while taken",
+      $display("PASS regs-sim: %0d cases (eng_clk 1.0 and 2.0 ns, %0d phases, no gap or a 17 ns gap from the reset, prompt or late sampling, fabric resets of 3, 4, 6 and 10 edges from each of %0d fab_clk cycles of a round, %0d of them with the request high at the first reset edge), held data and snapshot steady while taken",
                cases, PHASES, STARTS, rounds_cut);
     else begin
       string counts;
