@@ -448,7 +448,10 @@ At power-up both link clocks and ``fab_clk`` must run and ``rate_sel`` must
 stay steady while ``eng_rst_n`` is held low for at least 49 ns, since the
 multiplexer's own registers take no reset and settle within T_sw.
 ``ahb_hresetn`` is released on a ``fab_clk`` edge, and an AHB-Lite access in
-the first cycle after it is taken. ``make reset-sim`` passed on the
+the first cycle after it is taken. The fabric side starts no configuration
+round during the reset or in the nine ``fab_clk`` cycles after it, so a write
+in that first cycle is in force at the tag port within 63 ns in full and 76 ns
+in half of the reset's first edge at the minimum length. ``make reset-sim`` passed on the
 synthesized netlist of the handshake multiplexer with resets of exactly
 49.0 ns and 3 ``fab_clk`` edges from an unknown state, in which only the
 multiplexer's handshake flops start at random values.

@@ -1784,6 +1784,18 @@ release framing bits got a reset (the four-state reset simulation found them
 unknown). A later RTL change needs a reason from a report, a review or a
 failing test.
 
+Release 1.2 changed the RTL for leaf clock gating (section Leaf clock gates).
+Release 1.5 changes it for seven defects seen at the ports and clock
+crossings, each with a test of the testbench or of the project's simulations
+that fails on the RTL of release 1.4: the port terms of ``req_ready`` on the
+always-on branch (idle and resets runs), the started bit set at a
+completion's closing beat (errors run), the tag allocator's class rotation and
+the spacing of short reads (unaligned run), the reserved Completion Status
+(errors run), the hold-off of configuration rounds after a fabric reset
+(``make regs-sim``) and the clock multiplexer's handshake (``make mux-sim``,
+``make proof-clk-mux``). Review rows R27 and R28 changed the hold-off's length
+and the ingress's close of an open completion.
+
 Sign-off and release
 --------------------
 

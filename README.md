@@ -281,12 +281,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | `make test` | `signoff run signoff/cre.toml --only lock,design,bench,mutants,coverage` |
 | `make proof-tag-alloc` | proves on the tag allocator that no tag at or above NUM_TAGS is offered or passed on (SBY, k-induction, about 6 s) |
 | `make proof-stream-lists` | proves that the stream lists index their per-tag arrays only below NUM_TAGS, with the scoreboard's and bank array's end tags (SBY, about 11 s) |
+| `make proof-clk-mux` | proves that the clock multiplexer never enables both link clocks, for any order of edges and changes of `rate_sel` (SBY, about 6 s) |
+| `make mux-sim` | the clock multiplexer alone with the kit's cell models: `rate_sel` changed and reversed 1 to 6 ns later at many link clock phases, and 4,096 random starts |
+| `make regs-sim` | the configuration handshake of `cre_regs` under fabric resets, on the RTL (about 20 s) |
 | `make gate-sim-rtl` | every run of the bench on the RTL with the root-gate monitor (about 20 s) |
 | `make place` | synthesis, floorplan, scan flop swap, macros, pins, grid, global placement and scan stitching, with placed timing per mode; fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make regs-sim` | the configuration handshake of `cre_regs` under fabric resets, on the RTL (about 20 s) |
 
 `make signoff` builds the layout to GDS (`make gds`: clock tree, routing,
 the clock balance and hold repair on the routed layout, final report,
@@ -315,7 +317,7 @@ compares the models' port timing with the flat layout
 | `rtl/` | the RTL, one module per file, top `cre` |
 | `tb/` | the self-checking testbench, the netlist benches (`tb/gate/`) and the project's SRAM models |
 | `model/` | the reference model and the Murphi models |
-| `formal/` | the formal proofs of the tag bounds and of the end queue's depth |
+| `formal/` | the formal proofs of the tag bounds, the end queue's depth and the clock multiplexer's exclusion |
 | `constraints/` | SDC for the modes full, half and shift, the layout's own set and the clock multiplexer's switch set |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock, check and measurement scripts |
 | `tools/` | the make includes, the synthesis script and notes that name the tools |
