@@ -14,8 +14,8 @@ every engine is an ordinary slave.
 The ports and their timing are specified in the cre Interface Specification,
 and the outline, pins and power grid in the cre Specification, section
 Floorplan. Every figure names the run that gave it. Unless a sentence says
-otherwise, a figure comes from the layout of release 1.4 built at commit
-5e7231c: ``make views`` on it is the run for the views, the pin map and the
+otherwise, a figure comes from the layout of release 1.5 built at commit
+984adef: ``make views`` on it is the run for the views, the pin map and the
 timing comparison, and the other measurements come from the steps of ``make
 signoff`` on the same layout.
 
@@ -150,19 +150,19 @@ flat timing of ``make views`` gives these means.
 ===========  =====  ===========  ===========
 Clock        Mode   Slow (ps)    Fast (ps)
 ===========  =====  ===========  ===========
-eng_clk      full   276.4        180.6
-eng_clk      half   274.8        179.0
-fab_clk      both   201.2        136.5
-scan_clk     shift  276.0        185.4
+eng_clk      full   269.7        176.1
+eng_clk      half   265.6        172.2
+fab_clk      both   194.0        131.6
+scan_clk     shift  269.5        180.9
 ===========  =====  ===========  ===========
 
 ``make measure-clock`` in ``make signoff`` gives an eng_clk insertion delay
-of 329.5 ps in full and 327.6 ps in half, with 76.3 and 75.4 ps of skew, at
+of 323.4 ps in full and 318.7 ps in half, with 77.5 and 75.8 ps of skew, at
 the slow corner with the late derate and the driving cell of the constraints
-on the pin. In both modes the latest sink is the register
-``u_stream_lists.g_stream[8].u_sec_meta.g_slice[0].q_reg[18]$_DFF_P_`` and the
-earliest ``u_stream_lists.err_bit[173]$_DFFE_PP_``, both in the stream lists,
-so neither figure is read at an SRAM clock pin.
+on the pin. In full the latest sink is the root-gate enable register
+``en_meta_q$_SDFF_PP1_`` and the earliest the bank read data register
+``u_bank_array.br_data[394]$_DFF_P_``, so neither figure is read at an SRAM
+clock pin.
 
 Port budgets
 ============
@@ -224,7 +224,7 @@ Comparison with the flat layout
 -------------------------------
 
 The figures of this section are those of ``make views`` on the layout built
-at commit d507909. ``make views`` times each model in an instance of its own, with the clocks at
+at commit 984adef. ``make views`` times each model in an instance of its own, with the clocks at
 their pins, the ports without external delay, 5 fF on each output and the
 derate above, and compares it port by port with the flat layout at the same
 corner and mode. The flat side reads ``cre.v`` with its corner's SPEF and the
@@ -248,55 +248,55 @@ Port                 Arc     Slow                           Fast
 -------------------  ------  ---------------------------  ---------------------------
 \                    \       Model    Flat     Diff       Model    Flat     Diff
 ===================  ======  =======  =======  =========  =======  =======  =========
-``cpl_valid``        setup   80.8     80.9     -0.1       5.5      5.5      +0.0
-``cpl_valid``        hold    182.3    183.4    -1.1       136.2    136.8    -0.6
-``cpl_sop``          setup   -109.1   -109.0   -0.1       -94.1    -94.1    +0.0
-``cpl_sop``          hold    187.9    189.1    -1.2       142.4    143.0    -0.6
-``cpl_hdr[72]``      setup   -86.8    -86.7    -0.1       -84.9    -84.8    -0.1
-``cpl_hdr[72]``      hold    171.6    172.6    -1.0       136.4    136.9    -0.5
-``cpl_data[0]``      setup   -120.6   -120.5   -0.1       -99.7    -99.6    -0.1
-``cpl_data[0]``      hold    201.2    202.3    -1.1       148.0    148.5    -0.5
-``cpl_data[511]``    setup   -118.0   -117.9   -0.1       -93.9    -93.8    -0.1
-``cpl_data[511]``    hold    203.9    205.1    -1.2       146.0    146.5    -0.5
-``req_valid``        setup   159.9    159.9    +0.0       58.2     58.2     +0.0
-``req_valid``        hold    175.4    176.5    -1.1       130.6    131.2    -0.6
-``req_stream[3]``    setup   100.9    100.8    +0.1       38.2     38.3     -0.1
-``req_stream[3]``    hold    181.8    182.9    -1.1       136.0    136.6    -0.6
-``req_len[8]``       setup   -85.4    -85.4    +0.0       -87.9    -87.8    -0.1
-``req_len[8]``       hold    182.8    183.9    -1.1       140.8    141.4    -0.6
-``req_ready``        late    686.1    686.5    -0.4       383.7    384.1    -0.4
-``req_ready``        early   506.6    506.5    +0.1       299.0    299.1    -0.1
-``req_tag[0]``       late    563.5    564.5    -1.0       317.2    317.6    -0.4
-``req_tag[0]``       early   466.2    466.2    +0.0       271.4    271.4    +0.0
-``req_tag[7]``       late    557.4    558.4    -1.0       315.6    315.9    -0.3
-``req_tag[7]``       early   463.6    463.7    -0.1       270.3    270.3    +0.0
-``rel_ready``        setup   51.3     51.4     -0.1       -1.2     -1.1     -0.1
-``rel_ready``        hold    192.6    193.6    -1.0       135.0    135.5    -0.5
-``rel_valid``        late    490.2    491.3    -1.1       287.4    287.9    -0.5
-``rel_valid``        early   408.0    408.1    -0.1       246.3    246.3    +0.0
-``rel_sop``          late    475.6    476.7    -1.1       277.3    277.8    -0.5
-``rel_sop``          early   398.3    398.4    -0.1       238.3    238.3    +0.0
-``rel_tag[7]``       late    462.0    462.9    -0.9       273.9    274.2    -0.3
-``rel_tag[7]``       early   393.7    393.6    +0.1       237.3    237.3    +0.0
-``rel_data[0]``      late    472.2    473.3    -1.1       278.5    278.6    -0.1
-``rel_data[0]``      early   398.4    398.3    +0.1       239.4    239.3    +0.1
-``rel_data[511]``    late    457.0    457.8    -0.8       273.4    273.6    -0.2
-``rel_data[511]``    early   389.7    389.9    -0.2       236.4    236.4    +0.0
-``ahb_hresetn``      setup   265.3    265.4    -0.1       117.8    117.8    +0.0
-``ahb_hresetn``      hold    47.0     47.6     -0.6       49.6     49.9     -0.3
-``ahb_hsel``         setup   272.5    272.4    +0.1       113.9    113.8    +0.1
-``ahb_hsel``         hold    -110.8   -110.2   -0.6       -27.6    -27.3    -0.3
-``ahb_haddr[2]``     setup   160.2    160.2    +0.0       53.9     53.9     +0.0
-``ahb_haddr[2]``     hold    -59.0    -58.4    -0.6       7.0      7.3      -0.3
-``ahb_hwdata[0]``    setup   194.8    194.6    +0.2       81.1     81.1     +0.0
-``ahb_hwdata[0]``    hold    17.3     17.9     -0.6       38.5     38.7     -0.2
-``ahb_hrdata[0]``    late    912.6    912.7    -0.1       493.3    493.4    -0.1
-``ahb_hrdata[0]``    early   508.2    508.7    -0.5       290.9    291.0    -0.1
-``ahb_hrdata[24]``   late    819.2    818.9    +0.3       463.3    463.3    +0.0
-``ahb_hrdata[24]``   early   617.3    617.6    -0.3       353.3    353.4    -0.1
+``cpl_valid``        setup   105.0    104.9    +0.1       14.5     14.5     +0.0
+``cpl_valid``        hold    174.0    174.8    -0.8       127.7    128.2    -0.5
+``cpl_sop``          setup   -101.8   -101.7   -0.1       -89.2    -89.2    +0.0
+``cpl_sop``          hold    188.0    188.7    -0.7       140.7    141.1    -0.4
+``cpl_hdr[72]``      setup   -91.0    -91.0    +0.0       -86.4    -86.4    +0.0
+``cpl_hdr[72]``      hold    181.2    181.8    -0.6       136.8    137.2    -0.4
+``cpl_data[0]``      setup   -84.7    -84.6    -0.1       -83.2    -83.1    -0.1
+``cpl_data[0]``      hold    176.1    176.8    -0.7       133.7    134.1    -0.4
+``cpl_data[511]``    setup   -105.3   -105.3   +0.0       -89.6    -89.5    -0.1
+``cpl_data[511]``    hold    192.6    193.3    -0.7       144.9    145.3    -0.4
+``req_valid``        setup   112.3    112.5    -0.2       32.0     32.1     -0.1
+``req_valid``        hold    203.1    203.7    -0.6       143.0    143.3    -0.3
+``req_stream[3]``    setup   120.1    120.1    +0.0       44.0     44.0     +0.0
+``req_stream[3]``    hold    211.3    212.0    -0.7       142.6    143.0    -0.4
+``req_len[8]``       setup   -108.1   -108.0   -0.1       -89.5    -89.4    -0.1
+``req_len[8]``       hold    193.6    194.2    -0.6       144.2    144.6    -0.4
+``req_ready``        late    675.9    675.4    +0.5       390.2    390.4    -0.2
+``req_ready``        early   452.5    452.5    +0.0       267.4    267.5    -0.1
+``req_tag[0]``       late    583.3    583.7    -0.4       326.1    326.1    +0.0
+``req_tag[0]``       early   488.2    488.3    -0.1       278.1    278.0    +0.1
+``req_tag[7]``       late    562.3    562.8    -0.5       313.0    313.1    -0.1
+``req_tag[7]``       early   462.2    462.2    +0.0       266.7    266.7    +0.0
+``rel_ready``        setup   77.0     77.1     -0.1       10.6     10.7     -0.1
+``rel_ready``        hold    174.1    174.6    -0.5       127.1    127.3    -0.2
+``rel_valid``        late    512.1    512.4    -0.3       295.7    295.7    +0.0
+``rel_valid``        early   422.5    422.6    -0.1       251.1    251.0    +0.1
+``rel_sop``          late    481.7    482.3    -0.6       283.4    283.6    -0.2
+``rel_sop``          early   401.1    401.6    -0.5       242.1    242.2    -0.1
+``rel_tag[7]``       late    434.7    434.7    +0.0       261.1    261.0    +0.1
+``rel_tag[7]``       early   371.3    371.4    -0.1       225.0    224.9    +0.1
+``rel_data[0]``      late    450.6    451.1    -0.5       266.6    266.6    +0.0
+``rel_data[0]``      early   378.8    378.8    +0.0       228.3    228.1    +0.2
+``rel_data[511]``    late    459.4    459.9    -0.5       272.2    272.3    -0.1
+``rel_data[511]``    early   389.0    389.1    -0.1       234.9    234.8    +0.1
+``ahb_hresetn``      setup   322.1    322.2    -0.1       142.8    142.8    +0.0
+``ahb_hresetn``      hold    13.6     14.2     -0.6       32.3     32.6     -0.3
+``ahb_hsel``         setup   276.2    275.8    +0.4       112.1    112.0    +0.1
+``ahb_hsel``         hold    -85.2    -84.6    -0.6       -6.1     -5.9     -0.2
+``ahb_haddr[2]``     setup   171.2    171.4    -0.2       50.6     50.5     +0.1
+``ahb_haddr[2]``     hold    -59.0    -58.5    -0.5       11.6     11.8     -0.2
+``ahb_hwdata[0]``    setup   166.4    166.7    -0.3       61.9     61.8     +0.1
+``ahb_hwdata[0]``    hold    7.2      7.8      -0.6       38.9     39.2     -0.3
+``ahb_hrdata[0]``    late    838.9    838.9    +0.0       493.7    493.7    +0.0
+``ahb_hrdata[0]``    early   473.7    474.0    -0.3       298.3    298.5    -0.2
+``ahb_hrdata[24]``   late    788.0    787.5    +0.5       447.5    447.2    +0.3
+``ahb_hrdata[24]``   early   572.7    573.0    -0.3       328.2    328.1    +0.1
 ===================  ======  =======  =======  =========  =======  =======  =========
 
-Every figure of the six comparisons lies within 1.2 ps of the flat layout.
+Every figure of the six comparisons lies within 1.0 ps of the flat layout.
 The models are written with the timer's joint-input timing off. With it on,
 the layout tool's timer adds the switching of a multi-input cell's other
 inputs to an input's delay, so the models of release 1.2 asked up to 11.3 ps
@@ -316,30 +316,30 @@ Port                 Arc     Slow                           Fast
 -------------------  ------  ---------------------------  ---------------------------
 \                    \       Model    Flat     Diff       Model    Flat     Diff
 ===================  ======  =======  =======  =========  =======  =======  =========
-``scan_en``          setup   1977.5   1978.5   -1.0       926.4    926.4    +0.0
-``scan_en``          hold    93.2     93.4     -0.2       103.4    103.6    -0.2
-``scan_in[0]``       setup   -22.1    -21.6    -0.5       -61.3    -61.0    -0.3
-``scan_in[0]``       hold    126.4    126.4    +0.0       119.1    119.2    -0.1
-``scan_in[7]``       setup   -20.2    -20.0    -0.2       -63.0    -62.7    -0.3
-``scan_in[7]``       hold    135.3    135.7    -0.4       121.1    121.2    -0.1
-``scan_out[0]``      late    538.2    538.7    -0.5       331.8    331.4    +0.4
-``scan_out[0]``      early   461.9    461.3    +0.6       288.1    287.7    +0.4
-``scan_out[7]``      late    490.9    491.0    -0.1       305.0    304.7    +0.3
-``scan_out[7]``      early   421.7    421.7    +0.0       263.5    263.2    +0.3
-``cpl_valid``        setup   79.1     79.8     -0.7       -0.3     0.1      -0.4
-``cpl_valid``        hold    183.6    183.9    -0.3       142.3    142.4    -0.1
-``req_valid``        setup   158.1    158.8    -0.7       52.4     52.8     -0.4
-``req_valid``        hold    176.7    177.0    -0.3       136.8    136.9    -0.1
-``rel_valid``        late    491.5    491.8    -0.3       293.6    293.5    +0.1
-``rel_valid``        early   409.8    409.2    +0.6       252.1    251.7    +0.4
-``ahb_hsel``         setup   256.8    257.2    -0.4       100.1    100.2    -0.1
-``ahb_hsel``         hold    -92.3    -92.1    -0.2       -11.2    -11.1    -0.1
-``ahb_hrdata[0]``    late    931.1    930.9    +0.2       510.0    509.5    +0.5
-``ahb_hrdata[0]``    early   523.9    523.9    +0.0       304.8    304.6    +0.2
+``scan_en``          setup   1861.7   1862.7   -1.0       908.0    908.6    -0.6
+``scan_en``          hold    148.5    148.7    -0.2       110.1    110.1    +0.0
+``scan_in[0]``       setup   -72.9    -72.6    -0.3       -76.0    -75.8    -0.2
+``scan_in[0]``       hold    180.9    180.9    +0.0       132.2    132.2    +0.0
+``scan_in[7]``       setup   -89.2    -88.8    -0.4       -83.4    -83.2    -0.2
+``scan_in[7]``       hold    190.2    190.3    -0.1       140.6    140.6    +0.0
+``scan_out[0]``      late    522.7    523.2    -0.5       320.3    320.2    +0.1
+``scan_out[0]``      early   444.4    444.1    +0.3       275.0    274.9    +0.1
+``scan_out[7]``      late    495.8    496.1    -0.3       307.6    307.3    +0.3
+``scan_out[7]``      early   422.6    422.4    +0.2       263.6    263.6    +0.0
+``cpl_valid``        setup   103.0    103.5    -0.5       8.8      9.0      -0.2
+``cpl_valid``        hold    175.1    175.4    -0.3       133.6    133.8    -0.2
+``req_valid``        setup   110.4    111.1    -0.7       26.3     26.6     -0.3
+``req_valid``        hold    204.2    204.3    -0.1       148.9    149.0    -0.1
+``rel_valid``        late    513.0    513.0    +0.0       301.5    301.3    +0.2
+``rel_valid``        early   424.3    424.0    +0.3       256.7    256.5    +0.2
+``ahb_hsel``         setup   260.5    260.5    +0.0       99.2     99.2     +0.0
+``ahb_hsel``         hold    -66.8    -66.6    -0.2       9.2      9.3      -0.1
+``ahb_hrdata[0]``    late    857.4    857.0    +0.4       509.1    508.9    +0.2
+``ahb_hrdata[0]``    early   489.4    489.3    +0.1       311.3    311.3    +0.0
 ===================  ======  =======  =======  =========  =======  =======  =========
 
 Half mode compares the same 46 figures as full against ``lnk4_clk``. Its
-largest difference is 1.2 ps at the slow corner and 0.7 ps at the fast
+largest difference is 0.9 ps at the slow corner and 0.5 ps at the fast
 corner, both on ``cpl_valid`` hold.
 
 The first comparison, on the layout of commit 5050216, took the models
@@ -410,12 +410,11 @@ that step, and the synchronizers have S = 2 stages.
 ``cpl_valid`` must be 0 while ``pause_ack`` is 1. If ``pause_req`` falls
 before ``pause_ack`` rises, ``rate_sel`` must not change. The bench's
 ``rateswitch`` run made 50 switches with reads outstanding and saw
-``pause_ack`` fall within 4 cycles (record run of release 1.3, ``make
-signoff`` at commit d507909). On the synthesized netlist of the handshake
-multiplexer, which is not yet laid out, ``make switch-sim`` saw 52 switches
-and no eng_clk pulse under 0.501 ns with zero-delay cells, and ``make
-mux-sim`` changed ``rate_sel`` back within a switch at every phase of the link
-clocks (cre Specification, section Rate switch).
+``pause_ack`` fall within 4 cycles, and on the final netlist ``make
+switch-sim`` saw 52 switches and no eng_clk pulse under 0.501 ns with
+zero-delay cells (``make signoff`` at commit 984adef). ``make mux-sim``
+changed ``rate_sel`` back within a switch at every phase of the link clocks
+(cre Specification, section Rate switch).
 
 Resets
 ======
@@ -480,17 +479,17 @@ The SRAMs are outside the chains and hold no defined contents after a scan
 test.
 
 The views' ``cre_scan_chains.txt`` gives eight chains that run from
-``scan_in[i]`` to ``scan_out[i]`` and hold all 23,516 scan flops, 2,939 flops
-in chains 0, 2, 4 and 6 and 2,940 in chains 1, 3, 5 and 7. A load takes 2,940
+``scan_in[i]`` to ``scan_out[i]`` and hold all 23,493 scan flops, 2,936 flops
+in chains 0, 2 and 5 and 2,937 in chains 1, 3, 4, 6 and 7. A load takes 2,937
 shift cycles, 29.4 us at 10 ns. Every scan flop passes its inverted output to
-the next element, so a chain of 2,939 flops inverts the pattern and a chain of
-2,940 does not. Chains 3 and 4 each pass into the fab_clk tree and back, with
+the next element, so a chain of 2,937 flops inverts the pattern and a chain of
+2,936 does not. Chains 3 and 4 each pass into the fab_clk tree and back, with
 a lockup latch (``DLLx1``) at each crossing, ``scan_lockup_3_0``,
 ``scan_lockup_3_1``, ``scan_lockup_4_0`` and ``scan_lockup_4_1``. A latch
 passes its input unchanged and adds no shift cycle. ``cre_scan_chains.txt``
 gives every element of every chain in shift order. ``make scan-sim`` shifted
 a pattern through all eight chains of the netlist with the lengths and
-polarities of that file (``make signoff`` at commit d507909).
+polarities of that file (``make signoff`` at commit 984adef).
 
 Power
 =====
@@ -524,8 +523,8 @@ shift                not measured                        not measured
 The grid was sized for 3 mW per data bank and 1 mW per metadata SRAM, 50 mW
 in all, beside the standard cells of the workload. The block takes the whole
 static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) for itself, and the
-sign-off run with ``--record`` of release 1.4 measured a static drop of
-0.90% on VDD and 0.83% on VSS (6.27 and 5.81 mV), with ideal supplies at the
+sign-off run with ``--record`` of release 1.5 measured a static drop of
+0.89% on VDD and 0.82% on VSS (6.22 and 5.75 mV), with ideal supplies at the
 19 ``VDD`` and 20 ``VSS`` pin shapes on M9. The worst point of both rails lies
 at the supply pins of the west metadata macro (21.3, 173.2 um). A chip that
 feeds the block through a grid
@@ -564,4 +563,4 @@ Known limits
 * There is no transistor-level netlist for LVS, because the kit has no LVS
   deck, and no metal fill, because the platform has no fill rules.
 * Power was measured in full mode only, and the macros only by their views.
-* The views are of the layout of release 1.4, built at commit 5e7231c.
+* The views are of the layout of release 1.5, built at commit 984adef.

@@ -8,18 +8,20 @@ which must lose no completion and produce no eng_clk pulse shorter than half
 a lnk5_clk period (0.5 ns). The second is the measured ratio of the idle to
 the full-load standard-cell power in full, which must be at most 15%.
 
-On the layout of release 1.4, built at commit 5e7231c, the same checks of
+On the layout of release 1.5, built at commit 984adef, the same checks of
 ``make signoff`` give both results again. The rate-switch simulation makes 52
-switches, 50 with reads outstanding, loses nothing and shows no eng_clk pulse
-under 0.501 ns. The idle standard-cell power is 3.4% of the workload's (1.766
-of 51.275 mW, the clock tree 1.169 and 11.142 mW of it). The timer's low phase
-at the register clock pins in full is 470.5 ps at the slow corner and 486.3 ps
-at the fast corner, in half at least 965.2 ps, with 419.65 ps of pulse-width
+switches, 50 with reads outstanding, loses nothing (4,817 requests, 8,998 of
+8,998 release beats, error counters 0) and shows no eng_clk pulse under
+0.501 ns. The idle standard-cell power is 2.8% of the workload's (1.406 of
+49.975 mW, the clock tree 0.947 and 9.995 mW of it). The timer's low phase at
+the register clock pins in full is 471.3 ps at the slow corner and 484.4 ps at
+the fast corner, in half at least 966.9 ps, with 420.40 ps of pulse-width
 slack in full at the slow corner (``make measure-pulse``). The gating checks
-of the multiplexer's enables keep at least 33.73 ps (lnk5 hold, fast corner).
-The tables and figures below are those of release 1.3 and were not taken
-again in detail; the tree of release 1.4 is two to three stages deeper, so its
-clock branches draw somewhat more (run record Release 1.4).
+of the multiplexer's enables keep at least 30.58 ps (lnk5 hold, fast corner).
+The handshake multiplexer of this release was also run alone with
+``rate_sel`` changed back within a switch at every phase (``make mux-sim``):
+2,856 scenarios, never both enables, no phase under 0.500 ns. The tables and
+figures below are those of release 1.3 and were not taken again in detail.
 
 Every figure below was taken on the layout of release 1.3 (``6_final.def``,
 ``.odb``, ``.v``, ``.spef`` and ``.sdc``), built at commit d507909, with the
@@ -34,11 +36,15 @@ Rate switch
 ===========
 
 The glitch-free multiplexer ``u_clk_mux`` changes eng_clk between lnk5_clk
-and lnk4_clk only on a change of the synchronized ``rate_sel``, while the
-engine is paused (cre Specification, section Rate switch). The old clock's
-enable falls on its falling edge and the new one rises on the new clock's
-falling edge after the old one is seen low, so each high phase of eng_clk is
-a whole high phase of one link clock. The result is shown in three parts. The
+and lnk4_clk through a four-phase handshake, while the engine is paused (cre
+Specification, section Rate switch). The lnk5 side synchronizes ``rate_sel``,
+lowers its own enable and raises a grant; the lnk4 enable follows the
+synchronized grant and serves as the acknowledge, and the lnk5 side takes the
+grant back, and raises its own enable again, only after it has seen the
+acknowledge. Each enable changes on its own clock's falling edge and rises
+only after the other is seen low, so each high phase of eng_clk is a whole
+high phase of one link clock, also where ``rate_sel`` changes back within a
+switch (``make mux-sim``, ``make proof-clk-mux``). The result is shown in three parts. The
 simulation runs the routed netlist through the switches with zero-delay cells,
 so it shows the multiplexer's logic and the traffic. The timer gives the
 phases of eng_clk after the multiplexer and the tree, and it times each

@@ -682,13 +682,15 @@ early arrival of the earliest sink. That gap is 45 to 51 ps at this insertion
 delay. The 5% derate on each side gives a tenth of the sink's path, and the
 Liberty input capacitance ranges give about 20 ps more, because the early
 arrival takes the low end of every pin's range and each stage then drives a
-lighter load with a sharper edge. The clock tree stage reads the spread of
-late arrivals over every eng_clk sink on the placement's wires and fails
-above 30 ps, which is what the 80 ps limit allows. A spread within about
-22 ps would be needed for 72 ps of skew.
+lighter load with a sharper edge. A spread within 30 ps leaves the 80 ps limit
+to the tree as built, and about 22 ps would be needed for 72 ps of skew. The
+clock tree stage reads the spread of late arrivals over every eng_clk sink on
+the placement's wires and fails above 45 ps, the spread above which the
+balance after routing would have more to recover than it has been seen to
+(87.1 ps to 76.0 ps on release 1.3's tree).
 
 After detailed routing the leaves that the tree builder left far ahead of the
-rest are held back, as a guard. The routed wires are extracted and the slow
+rest are held back. The routed wires are extracted and the slow
 corner alone is timed, so that each register's early arrival is that
 corner's. A leaf whose earliest register takes the edge more than 75 ps
 before the latest late arrival gets one more buffer (``BUFx4_ASAP7_75t_SL``)
@@ -702,11 +704,12 @@ under the flow's hold margin of 10 ps at the fast corner are therefore
 repaired on the extracted wires after the balance, with both corners loaded.
 
 The insertion delay counts from the edge at the link clock pin to the latest
-sink, as the timed clock path gives it. On the routed layout of release 1.4 it
-is 329.5 ps in full and 327.6 ps in half, with 76.3 and 75.4 ps of skew from
-the tree as built, and the guard after routing keeps no buffer (``make
-measure-clock``, run record Engine clock tree of release 1.4). The late
-arrivals spread over 27.5 ps.
+sink, as the timed clock path gives it. On the routed layout of release 1.5 it
+is 323.4 ps in full and 318.7 ps in half, with 77.5 and 75.8 ps of skew after
+the balance after routing, which keeps 37 buffers; before it the balance reads
+85.5 ps (``make measure-clock``, run record Engine clock tree of release 1.5).
+The late arrivals spread over 37.8 ps at the clock tree stage and over
+29.6 ps on the final layout.
 
 Root-gate enables
 -----------------

@@ -62,6 +62,9 @@ routed cell area (macros apart) for the routed rows.
    "mended grid, M3 at a quarter in global routing", 192, "routed (own measure only)", n/a, n/a, n/a, n/a, 1 track, 0, n/a
    record run 5e7231c (release 1.4 layout), 192, routed (sign-off with --record), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
    release 1.4 9380727 (clean checkout), 192, routed (sign-off with the release bars), +62.8, 0, +332.6, "+9.8 (FF)", 0, 0, "15,709 (99,045)"
+   tree builder's tree on the first 1.5 RTL ce90111, 192, clock tree (spread 54.9 ps at the stage), n/a, n/a, n/a, n/a, n/a, n/a, n/a
+   stage check 45 ps on the merged RTL 265362e, 192, "routed (sign-off, slack only)", met, 0, met, met, 0, 0, n/a
+   record run 984adef (release 1.5 layout), 192, routed (sign-off with --record), +24.8, 0, +304.5, "+7.1 (FF)", 0, 0, "15,651 (97,834)"
    handshake clock multiplexer ac52586, 192, global place, +30.0, 0, +570.2, not run, n/a, n/a, "34,873 (77,765)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted
@@ -154,3 +157,8 @@ Records
 - clk_mux_handshake.rst: the multiplexer's enables both high when
   ``rate_sel`` changed back within a switch, the handshake that replaces it,
   its proof and the longer switch time.
+- clock_tree_1_5.rst: the tree builder's tree on the placements of release
+  1.5's RTL, the trials at the clock tree stage, and the tree kept with the
+  balance after routing and a stage check at 45 ps.
+- release_1_5.rst: the record run and the release of release 1.5, with the
+  figures before and after.

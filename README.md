@@ -15,7 +15,7 @@ plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![routed layout](doc/images/cre_routed.png)
 
-The routed layout of release 1.4 (216.4 x 346.4 um): the sixteen numbered
+The routed layout of release 1.5 (216.5 x 346.7 um): the sixteen numbered
 data banks in mirrored pairs along the north and south edges, each with its
 write buffers and write data drivers in a band of the core next to it, and
 the two metadata copies at the ends of the centre band, with the standard
@@ -29,32 +29,46 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 
 ## Status
 
-Release 1.4 reads the engine clock tree region by region and mends the power
-grid, with the RTL of release 1.2 and the netlist of release 1.3 unchanged.
-The static drop on VDD had risen to 2.02% because the bottom VDD rail of the
-centre band's first row above the south banks had no via to any M5 strap; the
-grid script now takes the macro grid's halo from the nearest rail, and VDD is
-at 0.90%, beside VSS at 0.83% (runs/ir_drop_1_4.rst). Four tree designs that
-balance the engine clock by arrival time where it is built were tried, and
-none improved on the tree builder's own tree, whose spread lies between
-leaves inside every region. That tree is kept, and the clock tree stage now
-fails when its late arrivals spread over more than 30 ps. On the layout of
-this release it has 76.3 ps of skew as built, so the balance after routing
-keeps no buffer and the hold repair after it adds none (87 and 316 in release
-1.3). The 72 ps aim is missed (runs/clock_tree_1_4.rst). The RTL is frozen at
-commit fcf02ea.
+Release 1.5 mends seven defects of release 1.4's RTL at the ports and clock
+crossings, each with a test that fails on the RTL of release 1.4 and passes
+now, and lays the design out again:
 
-**Release 1.4 is commit 9380727, and the design is signed off there.**
-`make release` from a clean checkout of that commit, with an empty build
-folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 54 of
-54), then every project check (`proof-bank-queue`, `scan-sim`, `reset-sim`,
-`switch-sim`, `gate-sim`, `check-clk-mux`, `measure`), all passing, `make
-views`, passing every check and all six model comparisons,
-`tb/run_1us_256.sh` and `make model`, passing (release: 4 passed, 0 failed;
-runs/release_1_4.rst). Its netlists, DEF and SPEF are byte for byte those of
-the record run, `make signoff` at commit 5e7231c. The previous release is
-1.3, commit f7ebe10. The RTL freeze is commit fcf02ea.
+- the first request after the engine has gone idle, or after an engine reset
+  and its configuration, is taken in the cycle after it is offered, because
+  the stream and tag limit terms of `req_ready` run on the always-on branch
+  (idle and resets runs);
+- a first completion cut by a new `cpl_sop` and sent again whole fills its
+  read, because the ingress marks a tag started only at a completion's closing
+  beat (errors run);
+- one stream of 128-byte reads at offset 8 runs at full rate at every read
+  latency up to the bound, because the tag allocator hands out the lowest free
+  tag of the next t[3:0] class in rotation (unaligned run);
+- 64-byte reads hold 50 per 100 cycles on one and on sixteen streams up to
+  300 cycles of latency, because a read of 64 bytes or less is followed by no
+  request in the next cycle (unaligned run);
+- a reserved Completion Status is taken as Unsupported Request (errors run);
+- no configuration round starts during a fabric reset or in the nine `fab_clk`
+  cycles after it (`make regs-sim`);
+- the clock multiplexer is a four-phase handshake, so a change of `rate_sel`
+  back within a switch can no longer enable both link clocks (`make mux-sim`,
+  `make proof-clk-mux`); T_sw is 17 ns.
+
+The changed plan was reviewed (doc/design_review.rst, rows R27 to R32), and
+two of its rows changed the RTL again before the layout. On every placement of
+the new RTL the tree builder's own eng_clk tree spreads 38 to 55 ps in its late
+arrivals, against 27.7 ps on release 1.4's, so the 80 ps skew limit now rests
+on the clock balance after routing, as in release 1.3, and the clock tree
+stage fails above 45 ps instead of 30 ps (runs/clock_tree_1_5.rst).
+
+**Release 1.5 is the commit that adds this text.** `make signoff` at commit
+984adef (the record run, the layout of this release) gave **SIGNOFF PASS**
+with `--record` (28 checks, goals 2 of 2) and then passed every project check
+(`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
+`check-clk-mux`, `measure`), 8 steps passed and none failed, and `make views`
+on the same layout passed every check and all six model comparisons
+(runs/release_1_5.rst). `make release` from a clean
+checkout of this commit is recorded in runs/release_1_5.rst. The previous
+release is 1.4, commit 9380727.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -63,88 +77,91 @@ corners, every target of the table below, both results of the requirements
 and the timing models' agreement with the flat layout. Nothing is open. The
 cell count is far above the requirements' figure of about 50,000, for the
 reason given below the table, and the known weaknesses below stand. New in
-this release among them: the 72 ps aim for the tree is missed, the low phase
-of eng_clk at the registers shortened by 1.1 ps at the slow corner, and
-global routing's tightest area is at 100%.
+this release among them: the skew rests on the balance after routing, the
+clock multiplexer needs `rate_sel` steady at power-up, and setup in full at
+the slow corner has fallen to +24.8 ps.
 
-`make ci` on a clean clone of commit 9380727 passed all eight steps in
-18 min 58 s, beside the release run's later steps on the same machine.
+`make ci` on a clean clone of this commit is recorded in
+runs/release_1_5.rst.
 
-Figures come from `make signoff` at commit 5e7231c (the sign-off command's
+Figures come from `make signoff` at commit 984adef (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
 another run.
 
-### Release 1.4 against release 1.3
+### Release 1.5 against release 1.4
 
-| Figure | Release 1.3 (d507909) | Release 1.4 (5e7231c) |
+| Figure | Release 1.4 (5e7231c) | Release 1.5 (984adef) |
 |---|---|---|
-| Synthesized cells, registers | 77,674, 23,483 | 77,674, 23,483 (the same netlist) |
-| Routed cells, cell area | 97,950, 15,637 um2 | 99,045, 15,709 um2 |
-| Die area, utilization | 74,974 um2 (216.43 x 346.41 um), 53.9% | 74,974 um2, 54.0% |
-| Global routing overflow | 0 (tightest area 97%) | 0 (tightest area 100%) |
-| eng_clk skew of the tree as built, full | 87.1 ps | 76.3 ps |
-| Buffers of the balance after routing, hold buffers after it | 87, 316 | 0, 0 |
-| eng_clk skew, full / half | 76.0 / 75.0 ps | 76.3 / 75.4 ps |
-| eng_clk insertion, full / half | 321.9 / 319.7 ps | 329.5 / 327.6 ps |
-| eng_clk low phase at the register pins, full, SS / FF | 471.6 / 484.4 ps | 470.5 / 486.3 ps |
-| Setup, full / half / shift, SS | +77.8 / +332.3 / +62.3 ps | +62.8 / +332.6 / +62.6 ps |
-| Setup, full / half / shift, FF | +237.2 / +403.5 / +133.5 ps | +226.4 / +403.8 / +133.8 ps |
-| Hold, full / half / shift, SS | +28.5 / +28.5 / +28.5 ps | +31.1 / +31.1 / +31.1 ps |
-| Hold, full / half / shift, FF | +7.0 / +7.0 / +7.0 ps | +9.8 / +9.8 / +9.4 ps |
-| Workload power, standard cells (`make measure`) | 50.525 mW | 51.275 mW |
-| Workload power, sign-off (typical, macros in) | 156.75 mW | 157.42 mW |
-| Idle power, ratio | 1.533 mW, 3.0% | 1.766 mW, 3.4% |
-| SLVT share | 3.7% | 4.6% |
-| Static IR drop, VDD / VSS | 2.02% / 0.84% | 0.90% / 0.83% |
-| Timing models against the flat layout, largest difference | 0.8 ps | 1.2 ps |
-| Mutants caught, all / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 (the same draw) |
-| `make ci` | 11 min 58 s (quiet machine) | 18 min 58 s (beside the release run) |
+| Synthesized cells, registers | 77,674, 23,483 | 77,952, 23,502 |
+| Routed cells, cell area | 99,045, 15,709 um2 | 97,834, 15,651 um2 |
+| Die area, utilization | 74,974 um2 (216.43 x 346.41 um), 54.0% | 75,070 um2 (216.54 x 346.68 um), 53.9% |
+| Global routing overflow | 0 (tightest area 100%) | 0 (tightest area 98%) |
+| Spread of late arrivals at the clock tree stage | 27.7 ps | 37.8 ps |
+| eng_clk skew before the balance after routing, full (the balance's reading) | 75.1 ps | 85.5 ps |
+| Buffers of the balance after routing, hold buffers after it | 0, 0 | 37, 229 |
+| eng_clk skew, full / half | 76.3 / 75.4 ps | 77.5 / 75.8 ps |
+| eng_clk insertion, full / half | 329.5 / 327.6 ps | 323.4 / 318.7 ps |
+| eng_clk low phase at the register pins, full, SS / FF | 470.5 / 486.3 ps | 471.3 / 484.4 ps |
+| Setup, full / half / shift, SS | +62.8 / +332.6 / +62.6 ps | +24.8 / +304.5 / +34.5 ps |
+| Setup, full / half / shift, FF | +226.4 / +403.8 / +133.8 ps | +222.0 / +387.8 / +117.8 ps |
+| Hold, full / half / shift, SS | +31.1 / +31.1 / +31.1 ps | +28.6 / +28.6 / +23.1 ps |
+| Hold, full / half / shift, FF | +9.8 / +9.8 / +9.4 ps | +7.1 / +7.1 / +7.1 ps |
+| Output setup / hold, worst of all modes | +186.9 / +40.8 ps | +190.3 / +43.7 ps |
+| Workload power, standard cells (`make measure`) | 51.275 mW | 49.975 mW |
+| Workload power, sign-off (typical, macros in) | 157.42 mW | 156.32 mW |
+| Idle power, ratio | 1.766 mW, 3.4% | 1.406 mW, 2.8% |
+| SLVT share | 4.6% | 2.6% |
+| Static IR drop, VDD / VSS | 0.90% / 0.83% | 0.89% / 0.82% |
+| Timing models against the flat layout, largest difference | 1.2 ps | 1.0 ps |
+| Mutants caught, all / control | 30 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (the draw on the release 1.5 RTL) |
+| T_sw of the clock multiplexer | 12 ns | 17 ns |
 
-runs/release_1_4.rst gives the reasons for each figure that moved by more
-than 5 ps or a point, and the drop maps before and after are
-doc/images/ir_drop_1_3.png and doc/images/ir_drop_1_4.png.
+runs/release_1_5.rst gives the reasons for each figure that moved by more
+than 5 ps or a point.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Release throughput, workload | >= 99% | 99.8% | sign-off `bench`, `test=workload` |
 | Last completion beat to first released beat | <= 13 cycles | 11 cycles | sign-off `bench`, `test=b2b` |
-| One stream, 128-byte reads at offset 8, read latency 20 / 150 / 300 cycles | >= 99% | 100.0 / 100.0 / 100.0% | sign-off `bench`, `test=unaligned`, at commit 0a9e6cc (RTL after release 1.4, not yet laid out) |
-| 64-byte reads at 64-byte offsets (metadata limit), one and sixteen streams, read latency 20 / 150 / 300 cycles | 50 per 100 cycles | 50.0 / 50.0 / 50.0 on one stream and on sixteen | sign-off `bench`, `test=unaligned`, at commit 0a9e6cc (RTL after release 1.4, not yet laid out) |
+| One stream, 128-byte reads at offset 8, read latency 20 / 150 / 300 cycles | >= 99% | 100.0 / 100.0 / 100.0% | sign-off `bench`, `test=unaligned` |
+| 64-byte reads at 64-byte offsets (metadata limit), one and sixteen streams, read latency 20 / 150 / 300 cycles | 50 per 100 cycles | 50.0 / 50.0 / 50.0 on one stream and on sixteen | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.2 RTL | sign-off `mutants` (runs/mutants_1_3.rst) |
-| Coverage of lines and branches | 90% | 100% (773 lines, 332 branches) | sign-off `coverage` |
-| Setup, full, SS / TT / FF | >= 0 | +62.8 / +170.2 / +226.4 ps | sign-off `slack` |
-| Setup, half, SS / TT / FF | >= 0 | +332.6 / +376.5 / +403.8 ps | sign-off `slack` |
-| Setup, shift, SS / TT / FF | >= 0 | +62.6 / +106.5 / +133.8 ps | sign-off `slack` |
-| Hold, full, SS / TT / FF | >= 0 | +31.1 / +18.3 / +9.8 ps | sign-off `slack` |
-| Hold, half, SS / TT / FF | >= 0 | +31.1 / +18.3 / +9.8 ps | sign-off `slack` |
-| Hold, shift, SS / TT / FF | >= 0 | +31.1 / +18.3 / +9.4 ps | sign-off `slack` |
-| Output setup / hold, worst of all modes | >= 0 | +186.9 / +40.8 ps | sign-off `slack` |
-| Pulse width, worst of all modes | >= 0 | +419.0 ps (full, SS) | sign-off `slack` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control, of the draw on the release 1.5 RTL; both survivors fail a project simulation | sign-off `mutants` (Known weaknesses) |
+| Coverage of lines and branches | 90% | 100% (793 lines, 341 branches) | sign-off `coverage` |
+| Setup, full, SS / TT / FF | >= 0 | +24.8 / +165.2 / +222.0 ps | sign-off `slack` |
+| Setup, half, SS / TT / FF | >= 0 | +304.5 / +355.2 / +387.8 ps | sign-off `slack` |
+| Setup, shift, SS / TT / FF | >= 0 | +34.5 / +85.2 / +117.8 ps | sign-off `slack` |
+| Hold, full, SS / TT / FF | >= 0 | +28.6 / +17.5 / +7.1 ps | sign-off `slack` |
+| Hold, half, SS / TT / FF | >= 0 | +28.6 / +17.5 / +7.1 ps | sign-off `slack` |
+| Hold, shift, SS / TT / FF | >= 0 | +23.1 / +16.0 / +7.1 ps | sign-off `slack` |
+| Output setup / hold, worst of all modes | >= 0 | +190.3 / +43.7 ps | sign-off `slack` |
+| Pulse width, worst of all modes | >= 0 | +419.7 ps (full, SS) | sign-off `slack` |
 | Netlist equal to synthesis and to the RTL | proved | 6 of 6 (scan held off) | sign-off `equiv`, `rtl` |
-| Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 413 crossings | sign-off `crossings` |
-| Timing exceptions | each with a reason | 21, each with a reason and a path; 1,686 endpoints excepted | sign-off `exceptions` |
-| Timing models against the flat layout | within 2 ps | within 1.2 ps on every compared figure, six sessions | `make views` (doc/integration.rst) |
-| Static IR drop, VDD / VSS | <= 2.5% | 0.90% / 0.83% (6.27 / 5.81 mV) | sign-off `ir` (runs/ir_drop_1_4.rst) |
+| Clock-domain crossings | every one listed | 0 unlisted in each mode; 6 listed entries cover 412 crossings | sign-off `crossings` |
+| Timing exceptions | each with a reason | 21, each with a reason and a path; 1,680 endpoints excepted | sign-off `exceptions` |
+| Timing models against the flat layout | within 2 ps | within 1.0 ps on every compared figure, six sessions | `make views` (doc/integration.rst) |
+| Static IR drop, VDD / VSS | <= 2.5% | 0.89% / 0.82% (6.22 / 5.75 mV) | sign-off `ir` |
 | DRC | no marker beyond a stock block's classes | 0 judged markers (258 rules, 154 of 770 windows) | sign-off `drc` |
-| Router violations | 0 | 0 (0 opens, 0 shorts of 100,766 nets, none above M7) | sign-off `routing` |
-| Global routing overflow | 0 | 0 (tightest area 100% of what detailed routing can fill) | `make gds`, global route log (runs/ir_drop_1_4.rst) |
-| Clock pin slew at typical | <= 60 ps | 43.2 ps | sign-off `clocks` |
-| eng_clk insertion delay, full / half | <= 350 ps | 329.5 / 327.6 ps | `make measure` |
-| eng_clk skew, full / half | <= 80 ps | 76.3 / 75.4 ps, from the tree as built (the balance after routing keeps no buffer) | `make measure` (runs/clock_tree_1_4.rst) |
-| Idle standard-cell power | <= 15% of full load | 3.4% (1.766 of 51.275 mW) | `make measure` (doc/results.rst) |
-| SLVT share | <= 35% of cells | 4.6% of 99,045 cells | `make measure` |
-| Utilization, 1.6:1 outline | 53% | 54.0% of a 216.43 x 346.41 um die (1.601:1) | `make measure` |
-| Die area (outline goal) | <= 78,200 um2 | 74,974 um2 | sign-off `goals` |
-| Scan | eight chains within 5% | 8 chains of 2,934 to 2,935 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
-| Reset, four states | no control output unknown | none unknown in 400 eng_clk and 175 fab_clk cycles | `make reset-sim` |
-| Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,338 requests, 8,066 of 8,066 release beats, error counters 0 | `make switch-sim` on the final netlist |
-| eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells) | `make switch-sim` |
-| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +362.9 / +416.4 ps, hold +71.9 / +33.7 ps (lnk5, SS / FF); lnk4 +830.4 / +885.3 and +73.0 / +34.0 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
+| Router violations | 0 | 0 (0 opens, 0 shorts of 100,650 nets, none above M7) | sign-off `routing` |
+| Global routing overflow | 0 | 0 (tightest area 98% of what detailed routing can fill) | `make gds`, global route log |
+| Clock pin slew at typical | <= 60 ps | 43.5 ps | sign-off `clocks` |
+| eng_clk insertion delay, full / half | <= 350 ps | 323.4 / 318.7 ps | `make measure` |
+| eng_clk skew, full / half | <= 80 ps | 77.5 / 75.8 ps, after the balance after routing (37 buffers; 85.5 ps before it in its own reading) | `make measure` (runs/clock_tree_1_5.rst) |
+| Idle standard-cell power | <= 15% of full load | 2.8% (1.406 of 49.975 mW) | `make measure` (doc/results.rst) |
+| SLVT share | <= 35% of cells | 2.6% of 97,834 cells | `make measure` |
+| Utilization, 1.6:1 outline | 53% | 53.9% of a 216.54 x 346.68 um die (1.601:1) | `make measure` |
+| Die area (outline goal) | <= 78,200 um2 | 75,070 um2 | sign-off `goals` |
+| Scan | eight chains within 5% | 8 chains of 2,936 to 2,937 flops, 4 lockup latches; every chain shifts | `make check-floorplan`, `make scan-sim` |
+| Reset, four states | no control output unknown | none unknown in 400 eng_clk and 177 fab_clk cycles | `make reset-sim` |
+| Rate switches with reads outstanding | 50, nothing lost | 52 switches (50 outstanding): 4,817 requests, 8,998 of 8,998 release beats, error counters 0 | `make switch-sim` on the final netlist |
+| eng_clk pulse across switches | >= 0.5 ns | 0.501 ns high and low (zero-delay cells); 0.500 ns with `rate_sel` changed back within a switch at every phase | `make switch-sim`, `make mux-sim` |
+| Multiplexer enables change only while their own link clock is low | slack >= 0 | setup +370.4 / +419.9 ps, hold +65.7 / +30.6 ps (lnk5, SS / FF); lnk4 +834.1 / +887.9 and +70.4 / +32.5 ps | `make check-clk-mux` on the final layout (runs/clk_mux_timing.rst) |
+| Clock multiplexer with `rate_sel` changed back within a switch | never both enables, no phase under 0.5 ns | 2,856 scenarios: never both enables, shortest phase 0.500 ns, longest switch 14.85 ns (T_sw 17 ns); exclusion proved for every order of edges | `make mux-sim`, `make proof-clk-mux` in CI |
+| Configuration round under fabric resets | held data steady while the engine can take them | 8,704 cases in full and half, resets of 3 to 10 edges from each cycle of a round, eng_clk running or stopped 17 ns | `make regs-sim` in CI |
 | Macro enabled cycles, writes and reads | as the specification's count per macro | equal to the reference model's counts, or within its stated bounds, for all 18 macros in every run | sign-off `bench` (runs/bench_power_checks.rst) |
-| Root gates closed when idle | within 6 edges of the last port event | 383 idle periods on the final netlist, longest close 6 edges (sb, lst, meta) | `make gate-sim`, `make gate-sim-rtl` in CI (runs/root_gates.rst) |
-| Timeout after idle periods of 150, 173 and 209 cycles | equal | 199 cycles after hand-out in all three | sign-off `bench`, `test=idle` |
-| Cells | about 50,000 | 77,674 synthesized at NUM_TAGS 192, 99,045 routed | sign-off `size`, `make measure` |
+| Root gates closed when idle | within 6 edges of the last port event | 401 idle periods on the final netlist, longest close 4 edges (lst, bank, rel) | `make gate-sim`, `make gate-sim-rtl` in CI (runs/root_gates.rst) |
+| Timeout after idle periods of 150, 173 and 209 cycles | equal | 200 cycles after hand-out in all three | sign-off `bench`, `test=idle` |
+| Cells | about 50,000 | 77,952 synthesized at NUM_TAGS 192, 97,834 routed | sign-off `size`, `make measure` |
 | Tag allocator never offers a tag >= NUM_TAGS | proved | proved at 192 and 256 tags | `make proof-tag-alloc` (runs/tag_alloc_proof.rst) |
 | Stream lists index their per-tag arrays below NUM_TAGS | proved | proved at 192 and 256 tags, with two assumptions left unproved | `make proof-stream-lists` (runs/stream_lists_proof.rst) |
 | Bank array end queue of three entries: an arriving end finds a free entry, at most two ends held | proved | proved, with the release's rule on bank reads proved | `make proof-bank-queue` (runs/bank_queue_proof.rst) |
@@ -167,45 +184,47 @@ requirements' figure of about 50,000.
 ## Results
 
 The rate-switch run on the routed netlist switches 52 times between full and
-half, 50 times with reads outstanding, and loses or duplicates nothing: 4,338
-requests accepted and 4,338 reads released, 6,901 completions in 8,914 beats,
-8,066 of 8,066 release beats, error counters 0, and the shortest eng_clk
-pulse at the multiplexer is 0.501 ns. The idle standard-cell power, with the
-link up and nothing outstanding, is 3.4% of the workload's in full (1.766 of
-51.275 mW, the clock tree included), against 15%. doc/results.rst gives the
-definitions, activity windows, the power of each clock branch and what each
-figure leaves out.
+half, 50 times with reads outstanding, and loses or duplicates nothing: 4,817
+requests accepted and 4,817 reads released, 7,682 completions in 9,953 beats,
+8,998 of 8,998 release beats, error counters 0, and the shortest eng_clk
+pulse at the multiplexer is 0.501 ns. The multiplexer alone, with `rate_sel`
+changed back within a switch at every phase, never enables both clocks and
+gives no phase under 0.500 ns (`make mux-sim`). The idle standard-cell power,
+with the link up and nothing outstanding, is 2.8% of the workload's in full
+(1.406 of 49.975 mW, the clock tree included), against 15%. doc/results.rst
+gives the definitions, activity windows, the power of each clock branch and
+what each figure leaves out.
 
 ## Known weaknesses
 
-- The eng_clk skew of the tree as built is 76.3 ps in full, 3.7 ps inside the
-  80 ps limit and above the 72 ps aim. Four designs that balance the tree by
-  arrival time where it is built were tried and none improved on the tree
-  builder's own tree, whose late arrivals spread between leaves inside every
-  region; the rest of the skew, 45 to 51 ps, is the 5% derate and the Liberty
-  input capacitance ranges over the earliest sink's whole path
-  (runs/clock_tree_1_4.rst). The tree builder's result moves with the
-  placement: the same script gave 87.1 ps on the placement of release 1.3.
-  The clock tree stage fails above 30 ps of spread, and the balance after
-  routing stays as a guard.
-- Global routing ends with no overflow, but its tightest area, an M3 edge west
-  of the north channels, is at 100% of what detailed routing can fill, with
-  M3 at a fifth of its tracks in hand instead of a quarter
-  (runs/ir_drop_1_4.rst). The placement that reaches it pads the ingress's
-  bank write registers and aims at 85% of the tracks, and a change of the
-  placement can bring back an edge or two of overflow.
+- The eng_clk skew meets the 80 ps limit only through the clock balance after
+  routing, as in release 1.3: on the placement of this release the tree
+  builder's own tree spreads 37.8 ps in its late arrivals at the clock tree
+  stage and reads 85.5 ps of skew after routing, and the balance delays 37
+  early leaves by a buffer each, to 77.5 ps in full and 75.8 ps in half, 2.5 ps
+  inside the limit; the hold repair after it adds 229 buffers, and setup in
+  full at the slow corner fell to +24.8 ps on a path from a bank's write
+  buffer valid to the release plan. The tree builder's result moves with the
+  placement (27.7 ps of spread on release 1.4's, 38 to 55 ps on every
+  placement of this release's RTL), balancing at the stage was tried again
+  and kept no better, and the stage check now fails above 45 ps instead of
+  30 ps (runs/clock_tree_1_5.rst). The 72 ps aim is missed.
+- Global routing ends with no overflow, and its tightest area is at 98% of
+  what detailed routing can fill, with M3 at a fifth of its tracks in hand
+  instead of a quarter (runs/ir_drop_1_4.rst); a change of the placement can
+  bring back an edge or two of overflow.
 - In full, read strictly against half a lnk5_clk period, the timer's low phase
-  at the register clock pins (470.5 ps slow, 486.3 ps fast) is 29.5 ps short
-  of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree,
-  and at the slow corner it is 1.1 ps shorter than in release 1.3.
+  at the register clock pins (471.3 ps slow, 484.4 ps fast) is 28.7 ps short
+  of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
-- One mutant of the draw on the release 1.2 RTL survives the bench: the
+- Two mutants of the draw on the release 1.5 RTL survive the bench. The
   release's wake inverted in the stream lists' root-gate wake keeps that gate
   open in idle, which no port shows; `make gate-sim-rtl` on that mutant fails
-  every run (tests/cases/cre_wake_lst_release_inverted.sed). The two other
-  survivors of release 1.2 are caught by the new runs `snapshot` and
-  `secondplace` (runs/mutants_1_3.rst).
+  every run (tests/cases/cre_wake_lst_release_inverted.sed). Bit 1 of the
+  fabric-reset hold-off count stuck at 0 in the launch term shortens the
+  hold-off, which the bench cannot reach; `make regs-sim` on that mutant fails
+  30 of 8,704 cases (tests/cases/regs_after_reset_bit1_stuck.sed).
 - In a pause before a rate switch with reads outstanding no root gate closes,
   because the scoreboard's live tags and the stream lists' heads hold their
   wakes. Only an idle engine has its gates closed.
@@ -229,8 +248,25 @@ figure leaves out.
   by the project.
 - The enables of the clock multiplexer are timed by data checks at the AO22,
   because the timer infers no clock gating check on an AND-OR whose two
-  halves carry a clock each (runs/clk_mux_timing.rst). The synchronizers of
-  the switch are covered by the zero-delay switch simulation only.
+  halves carry a clock each (runs/clk_mux_timing.rst). The handshake's
+  synchronizers are covered by the zero-delay simulations and the proof only.
+- The clock multiplexer's handshake has no reset, so `rate_sel` must stay
+  steady at power-up while `eng_rst_n` is low for 49 ns; a first form of the
+  proof with `rate_sel` free from an arbitrary start failed, and the proof
+  and the specification rest on that rule. The four-state simulations give
+  the multiplexer's seven handshake flops a random start
+  (tb/gate/cre_clk_mux_start.sv), so they no longer show it settling from an
+  unknown state; `make mux-sim` shows it settling from 4,096 starts. The
+  bench's rate-switch run never changes `rate_sel` back within a switch; only
+  `make mux-sim` and `make proof-clk-mux` cover that case.
+- `make regs-sim` runs the configuration handshake on zero-delay RTL, so it
+  cannot show the 190 held bits arriving at different times; it checks that
+  the held data stay steady while the engine can take them. The ninth cycle
+  of the hold-off after a fabric reset rests on the derivation in the
+  specification, since the simulation passes with eight.
+- The 64-byte rate checks count half of the reads taken and the reads
+  completed in the window, so a loss on the release side would not lower
+  that figure; the reference model still checks every released beat.
 - The root gates are watched by the project's own monitor beside the bench,
   since the sign-off bench sees only the ports. The sign-off bench sees the
   bank and metadata gates through the macros' clock pins and the scoreboard's
@@ -257,6 +293,9 @@ figure leaves out.
   with ideal supplies at the 19 `VDD` and 20 `VSS` pin shapes on M9.
 - The tag port takes a request whose stream changed while `req_valid` stayed
   1 on the quota of the stream seen before; the interface forbids such a change.
+- A read of 64 bytes or less is followed by no request in the next cycle, so
+  bursts of short reads no longer pass at one per cycle; this holds them at
+  50 per 100 cycles at every latency that the tags cover.
 - A stream whose list holds only error reads releases one per two cycles.
 - The ASAP7 kit has no antenna rules and no LVS deck; the sign-off command
   traces the GDS's metal to the cells' pins instead, and the SRAMs are black
