@@ -380,7 +380,8 @@ of the following hold:
   counts from cycle c+2, and it leaves a queue, oldest first, at the end of
   the first cycle after c+1 in which that copy is not read. The ingress copy
   is read in cycle c+1 for a beat with ``cpl_sop`` on the pins in cycle c
-  whose tag has had no completion reach ``cpl_eop`` since its hand-out, and
+  whose tag has had no completion reach its closing beat (section Payload
+  and beats) since its hand-out, and
   its queue writes nothing in that cycle. The release copy is read when a tag
   moves up to third place in its stream list (cre Specification, section
   Stream lists and release), which the ports do not show exactly. A request

@@ -119,8 +119,8 @@ next block   2     scoreboard      The 64-byte block of the window at which the
 age          2     scoreboard      Timeout ticks since the hand-out or the last
                                    completion of the tag
 started      1     ingress         A completion of the tag has reached its
-                                   last beat (``cpl_eop``) in stage 1 since
-                                   the hand-out
+                                   closing beat in stage 1 since the
+                                   hand-out
 free         1     tag allocator   The tag is in the pool
 complete     1     stream lists    The slot holds the whole read, or the read
                                    has ended with an error
@@ -193,8 +193,8 @@ Completion status is malformed and the writes of its closing beat are dropped,
 and any beats that follow up to ``cpl_eop`` are drained without effect. A beat with ``cpl_sop`` that comes
 while a completion is still open starts a new completion. The open one is
 dropped without a count and changes no state of its tag. The started bit is
-set only by a beat with ``cpl_eop``, so a first completion that is cut and then
-sent again reads the ingress copy again and is taken as the read's first
+set only at a closing beat, so a first completion that is cut and then sent
+again reads the ingress copy again and is taken as the read's first
 completion.
 
 The payload is rotated so that each window granule lands in one lane, merged
@@ -1459,8 +1459,8 @@ Data bank b            every granule g of a completion     every granule g of a 
                        that reaches the banks, with        that is not an error beat, with
                        (g + t[3:0]) mod 16 = b             (g + t[3:0]) mod 16 = b
 Ingress copy           one per accepted request            one per start of packet whose tag
-                                                           has had no end of packet since its
-                                                           hand-out
+                                                           has had no completion reach its
+                                                           closing beat since its hand-out
 Release copy           one per accepted request            one per tag that moves up to third
                                                            place in its stream list
 =====================  ==================================  ==================================
