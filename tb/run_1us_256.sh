@@ -44,6 +44,15 @@ module DFFLQNx1_ASAP7_75t_R (output QN, input D, input CLK);
   always @(negedge CLK) state <= D;
   assign QN = ~state;
 endmodule
+module INVx1_ASAP7_75t_R (output Y, input A);
+  assign Y = ~A;
+endmodule
+module MAJx2_ASAP7_75t_R (output Y, input A, input B, input C);
+  assign Y = (A & B) | (A & C) | (B & C);
+endmodule
+module OR3x1_ASAP7_75t_R (output Y, input A, input B, input C);
+  assign Y = A | B | C;
+endmodule
 module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg state;
   always_latch if (!CLK) state = ENA | SE;
