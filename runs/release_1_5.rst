@@ -178,3 +178,58 @@ and compared the models' port timing with the flat layout::
 
 The largest difference is 1.0 ps (``scan_en`` setup in shift at the slow
 corner), against 1.2 ps in release 1.4.
+
+First release run
+-----------------
+
+``make release THREADS=8`` ran in a clean clone of commit c414e78, with
+``build/`` a link to an empty folder, beside ``make ci`` on another clean
+clone. The sign-off command ran with the release bars::
+
+   PASS  bench        18 of 18 items passed, 204 s
+   PASS  slack        54 of 54 items passed, 1033 s
+   PASS  ir           2 of 2 items passed, 2137 s
+   PASS  drc          3 of 3 items passed, 3263 s
+   PASS  mutants      2 of 2 items passed, 3405 s
+           note: survivor 18 (all): rtl/cre_ingress.v:104: u_ingress.open_beats[2] inverted in 'open_beats - 6'd1', ...
+           note: survivor 108 (control): rtl/cre.v:121: u_release.wake inverted in ...
+   PASS  clocks       21 of 21 items passed, 3763 s
+   PASS  record       63 of 63 items passed, 0 s
+   SIGNOFF PASS cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project checks passed (``8 passed, 0 failed``) with the figures of the
+record run, ``make views`` passed every check and all six comparisons, and
+both protocol models passed. ``make ci`` beside it passed all 11 steps in
+1,324 s. The 1 us step failed::
+
+   %Error-MODMISSING: rtl/cre_clk_mux.v:35:3: Cannot find file containing module: 'MAJx2_ASAP7_75t_R'
+   FAIL: the bench did not build
+   release: 3 passed, 1 failed
+
+Two causes, and the changes that followed:
+
+* ``tb/run_1us_256.sh`` gives the bench its own models of the kit cells that
+  the RTL instantiates, and the clock multiplexer's handshake brought three
+  more (``INVx1``, ``MAJx2``, ``OR3x1``). Commit f116dfc adds them from their
+  Liberty functions, and the script then passed on its own
+  (``PASS: throughput 100.0% at 1 us of read latency with NUM_TAGS 256``).
+* From the same RTL, the sign-off command on this machine drew a set of
+  mutants that differs from the record run's and leaves out the hold-off bit
+  of ``cre_regs``. Its survivor 18 inverts a bit of the ingress's count of the open
+  completion's beats, so that a three-beat completion whose ``cpl_eop`` never
+  comes is not closed by Length; when the next ``cpl_sop`` cuts it, its tag
+  is left not started, and a later completion for the retired tag reads the
+  ingress copy once more. Commit 5dff59f adds that case to the errors run, and
+  the mutant then fails it::
+
+     ERROR errors ... up to an engine reset: ingress metadata copy enabled in 4696 cycles with 2347 writes and 2349 reads, expected 2343 to 2347 writes and 2346 to 2348 reads
+
+  ``make test`` at commit c52de49 then caught 30 of 30 mutants and 19 of 20
+  in control, with the wake survivor of the record run left.
+* The same case showed that the specification and the interface tied the
+  started bit and the ingress copy's reads to ``cpl_eop``, while the RTL and
+  the reference model tie them to the closing beat, which is ``cpl_eop`` or
+  the last beat by Length. Commit c52de49 corrects the three sentences.
+
+The layout is unchanged by these commits, so the release is made again from
+a clean checkout of the commit that declares it.

@@ -66,9 +66,15 @@ with `--record` (28 checks, goals 2 of 2) and then passed every project check
 (`proof-bank-queue`, `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`,
 `check-clk-mux`, `measure`), 8 steps passed and none failed, and `make views`
 on the same layout passed every check and all six model comparisons
-(runs/release_1_5.rst). `make release` from a clean
-checkout of this commit is recorded in runs/release_1_5.rst. The previous
-release is 1.4, commit 9380727.
+(runs/release_1_5.rst). A first `make release` from a clean checkout of
+commit c414e78 gave SIGNOFF PASS with the release bars and passed the project
+checks, the views and the protocol models, but its 1 us run did not build,
+because the script lacked the kit cells of the new clock multiplexer, and its
+mutant draw left a survivor. Commit f116dfc mends the script, commit 5dff59f
+adds the errors run's case that catches the survivor, and commit c52de49
+corrects the started bit's sentences in the specification and the interface.
+`make release` from a clean checkout of this commit is recorded in
+runs/release_1_5.rst. The previous release is 1.4, commit 9380727.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -113,7 +119,7 @@ another run.
 | SLVT share | 4.6% | 2.6% |
 | Static IR drop, VDD / VSS | 0.90% / 0.83% | 0.89% / 0.82% |
 | Timing models against the flat layout, largest difference | 1.2 ps | 1.0 ps |
-| Mutants caught, all / control | 30 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (the draw on the release 1.5 RTL) |
+| Mutants caught, all / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 (`make test` at commit c52de49, the draw on the release 1.5 RTL) |
 | T_sw of the clock multiplexer | 12 ns | 17 ns |
 
 runs/release_1_5.rst gives the reasons for each figure that moved by more
@@ -126,7 +132,7 @@ than 5 ps or a point.
 | One stream, 128-byte reads at offset 8, read latency 20 / 150 / 300 cycles | >= 99% | 100.0 / 100.0 / 100.0% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads at 64-byte offsets (metadata limit), one and sixteen streams, read latency 20 / 150 / 300 cycles | 50 per 100 cycles | 50.0 / 50.0 / 50.0 on one stream and on sixteen | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control, of the draw on the release 1.5 RTL; both survivors fail a project simulation | sign-off `mutants` (Known weaknesses) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.5 RTL; the survivor fails a project simulation | sign-off `mutants`, `make test` at commit c52de49 (Known weaknesses) |
 | Coverage of lines and branches | 90% | 100% (793 lines, 341 branches) | sign-off `coverage` |
 | Setup, full, SS / TT / FF | >= 0 | +24.8 / +165.2 / +222.0 ps | sign-off `slack` |
 | Setup, half, SS / TT / FF | >= 0 | +304.5 / +355.2 / +387.8 ps | sign-off `slack` |
@@ -218,13 +224,18 @@ what each figure leaves out.
   of 0.5 ns, from the rise and fall delays of the trunk, multiplexers and tree.
   The requirement's bound is judged on the switch simulation, whose cells have
   no delay, so no run shows a switch with real cell delays.
-- Two mutants of the draw on the release 1.5 RTL survive the bench. The
+- One mutant of the draw on the release 1.5 RTL survives the bench: the
   release's wake inverted in the stream lists' root-gate wake keeps that gate
   open in idle, which no port shows; `make gate-sim-rtl` on that mutant fails
-  every run (tests/cases/cre_wake_lst_release_inverted.sed). Bit 1 of the
-  fabric-reset hold-off count stuck at 0 in the launch term shortens the
-  hold-off, which the bench cannot reach; `make regs-sim` on that mutant fails
-  30 of 8,704 cases (tests/cases/regs_after_reset_bit1_stuck.sed).
+  every run (tests/cases/cre_wake_lst_release_inverted.sed). The sign-off
+  command has drawn two sets of mutants from this RTL. The other set also left
+  bit 1 of the fabric-reset hold-off count stuck at 0 in the launch term,
+  which shortens the hold-off and which the bench cannot reach; `make
+  regs-sim` on that mutant fails 30 of 8,704 cases
+  (tests/cases/regs_after_reset_bit1_stuck.sed). The second set's survivor, a
+  bit of the ingress's beat count inverted so that a completion whose
+  `cpl_eop` never comes is not closed by Length, is caught by the errors run
+  since commit 5dff59f.
 - In a pause before a rate switch with reads outstanding no root gate closes,
   because the scoreboard's live tags and the stream lists' heads hold their
   wakes. Only an idle engine has its gates closed.
