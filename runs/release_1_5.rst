@@ -233,3 +233,44 @@ Two causes, and the changes that followed:
 
 The layout is unchanged by these commits, so the release is made again from
 a clean checkout of the commit that declares it.
+
+Release run
+-----------
+
+``make release THREADS=8`` ran in a clean clone of commit 55b81a8, with
+``build/`` a link to an empty folder, in about 140 minutes, beside ``make ci``
+on another clean clone. It built the layout from the RTL to GDS: the
+synthesized netlist, the final DEF, the final netlist and the SPEF are byte
+for byte those of the first release run. The sign-off command ran with the
+release bars::
+
+   PASS  bench        18 of 18 items passed, 269 s
+   PASS  slack        54 of 54 items passed, 1376 s
+   PASS  ir           2 of 2 items passed, 2317 s
+   PASS  drc          3 of 3 items passed, 3591 s
+   PASS  mutants      2 of 2 items passed, 3720 s
+           note: survivor 108 (control): rtl/cre.v:121: u_release.wake inverted in ...
+   PASS  clocks       21 of 21 items passed, 3989 s
+   PASS  record       63 of 63 items passed, 0 s
+   SIGNOFF PASS cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The project checks then passed (``8 passed, 0 failed``) with the figures of
+the record run (skew 77.5 and 75.8 ps, idle ratio 2.8%, SLVT 2.6%), ``make
+views`` passed every check and all six comparisons, the largest difference
+1.0 ps and the bad model failing on ``rel_ready`` alone, and the 1 us run and
+the protocol models passed::
+
+   8 passed, 0 failed
+   views: every file written and every check passed after 423 s
+   PASS: throughput 100.0% at 1 us of read latency with NUM_TAGS 256
+   PASS cre_msg: 95164 states, 2165052 rules fired in 8s. (8 s wall, 2 threads)
+   PASS cre_pipe: 7101102 states, 28791989 rules fired in 103s. (103 s wall, 2 threads)
+   release: 4 passed, 0 failed
+
+``make ci`` (``.ci/run``) on a clean clone of commit 55b81a8 passed all 11
+steps in 1,478 s (24 min 38 s), with an empty ``HOME``, beside the release
+run's layout and sign-off on the same machine, so above the 20 minutes aimed
+at.
