@@ -1700,8 +1700,12 @@ Testbench runs
    * - regs
      - every register, read-back, writes under traffic, the tag limit below
        the outstanding count, streams disabled with requests pending, counter
-       clear at saturation
-     - reset values, register effects and their timing
+       clear at saturation, two requests back to back behind the take that
+       fills a stream's quota, of that stream and of another, with every
+       stream enabled
+     - reset values, register effects and their timing, no stream above its
+       quota, and the port closed in the cycle after the take that fills a
+       quota
    * - idle
      - long idle periods, then bursts whose first beat follows an idle cycle,
        then three reads whose completions are dropped, each after an engine

@@ -164,3 +164,6 @@ Records
   balance after routing and a stage check at 45 ps.
 - release_1_5.rst: the record run and the release of release 1.5, with the
   figures before and after.
+- release_1_6.rst: the regs run's case of requests back to back at a
+  stream's quota, the allocator mutant that it catches, and the release of
+  release 1.6.

@@ -29,9 +29,18 @@ link clocks west, tag port north, release east, AHB-Lite and scan south
 
 ## Status
 
-Release 1.5 mends seven defects of release 1.4's RTL at the ports and clock
+Release 1.6 adds a case to the testbench's regs run and changes nothing else,
+so the RTL, the scripts and the layout are those of release 1.5. With every
+stream enabled, the case offers two requests back to back behind the take
+that fills a stream's quota. A second request of that stream must not be
+taken, and another stream's must be taken one cycle after it is first
+offered. The case catches a mutant of the tag allocator's room term that
+passed every run before (tests/cases/tag_alloc_room_two_plus0.sed,
+runs/release_1_6.rst).
+
+Release 1.5 mended seven defects of release 1.4's RTL at the ports and clock
 crossings, each with a test that fails on the RTL of release 1.4 and passes
-now, and lays the design out again:
+now, and laid the design out again:
 
 - the first request after the engine has gone idle, or after an engine reset
   and its configuration, is taken in the cycle after it is offered, because
@@ -60,25 +69,19 @@ arrivals, against 27.7 ps on release 1.4's, so the 80 ps skew limit now rests
 on the clock balance after routing, as in release 1.3, and the clock tree
 stage fails above 45 ps instead of 30 ps (runs/clock_tree_1_5.rst).
 
-**Release 1.5 is commit 55b81a8, and the design is signed off there.**
-`make release` from a clean checkout of that commit, with an empty build
-folder, built the layout to GDS and ran the sign-off command with the release
-bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 63 of 63,
+**Release 1.6 is the commit that adds this text.** `make release` from a
+clean checkout of this commit, with an empty build folder, is recorded in
+runs/release_1_6.rst. The previous release is 1.5, commit 55b81a8, where the
+design is signed off: `make release` from a clean checkout of that commit
+built the layout to GDS and ran the sign-off command with the release bars,
+which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 63 of 63,
 mutants 30 of 30 and 19 of 20), then every project check (`proof-bank-queue`,
 `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`, `check-clk-mux`,
 `measure`), all passing, `make views`, passing every check and all six model
 comparisons, `tb/run_1us_256.sh` and `make model`, passing (release: 4 passed,
-0 failed; runs/release_1_5.rst). Its netlists, DEF and SPEF are byte for byte
-those of a first release run at commit c414e78 on the same machine, and its
-figures are those of the record run, `make signoff` at commit 984adef (SIGNOFF
-PASS with `--record`, 28 checks, and every project check), as the record check
-compared them. That first release run gave SIGNOFF
-PASS, but its 1 us run did not build, because the script lacked the kit cells
-of the new clock multiplexer, and its mutant draw left a survivor. Commit
-f116dfc mends the script, commit 5dff59f adds the errors run's case that
-catches the survivor, and commit c52de49 corrects the started bit's sentences
-in the specification and the interface. The previous release is 1.4, commit
-9380727.
+0 failed; runs/release_1_5.rst). Its figures are those of the record run,
+`make signoff` at commit 984adef (SIGNOFF PASS with `--record`, 28 checks,
+and every project check), as the record check compared them.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -87,13 +90,12 @@ corners, every target of the table below, both results of the requirements
 and the timing models' agreement with the flat layout. Nothing is open. The
 cell count is far above the requirements' figure of about 50,000, for the
 reason given below the table, and the known weaknesses below stand. New in
-this release among them: the skew rests on the balance after routing, the
+release 1.5 among them: the skew rests on the balance after routing, the
 clock multiplexer needs `rate_sel` steady at power-up, and setup in full at
 the slow corner has fallen to +24.8 ps.
 
-`make ci` on a clean clone of commit 55b81a8 passed all 11 steps in
-24 min 38 s, beside the release run's layout and sign-off on the same
-machine.
+`make ci` on a clean clone of this commit is recorded in
+runs/release_1_6.rst.
 
 Figures come from `make signoff` at commit 984adef (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
