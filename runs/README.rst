@@ -67,6 +67,7 @@ routed cell area (macros apart) for the routed rows.
    record run 984adef (release 1.5 layout), 192, routed (sign-off with --record), +24.8, 0, +304.5, "+7.1 (FF)", 0, 0, "15,651 (97,834)"
    release 1.5 first run c414e78 (clean checkout; 1 us step failed), 192, routed (sign-off with the release bars), +24.8, 0, +304.5, "+7.1 (FF)", 0, 0, "15,651 (97,834)"
    release 1.5 55b81a8 (clean checkout), 192, routed (sign-off with the release bars), +24.8, 0, +304.5, "+7.1 (FF)", 0, 0, "15,651 (97,834)"
+   release 1.6 2d9da46 (clean checkout; release 1.5 layout), 192, routed (sign-off with the release bars), +24.8, 0, +304.5, "+7.1 (FF)", 0, 0, "15,651 (97,834)"
    handshake clock multiplexer ac52586, 192, global place, +30.0, 0, +570.2, not run, n/a, n/a, "34,873 (77,765)"
 
 WNS and TNS are in ps, for eng_clk; "own" marks the layout's own extracted

@@ -69,19 +69,19 @@ arrivals, against 27.7 ps on release 1.4's, so the 80 ps skew limit now rests
 on the clock balance after routing, as in release 1.3, and the clock tree
 stage fails above 45 ps instead of 30 ps (runs/clock_tree_1_5.rst).
 
-**Release 1.6 is the commit that adds this text.** `make release` from a
-clean checkout of this commit, with an empty build folder, is recorded in
-runs/release_1_6.rst. The previous release is 1.5, commit 55b81a8, where the
-design is signed off: `make release` from a clean checkout of that commit
-built the layout to GDS and ran the sign-off command with the release bars,
-which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 63 of 63,
+**Release 1.6 is commit 2d9da46, and the design is signed off there.**
+`make release` from a clean checkout of that commit, with an empty build
+folder, built the layout to GDS and ran the sign-off command with the release
+bars, which gave **SIGNOFF PASS** (29 checks, goals 2 of 2, record 63 of 63,
 mutants 30 of 30 and 19 of 20), then every project check (`proof-bank-queue`,
 `scan-sim`, `reset-sim`, `switch-sim`, `gate-sim`, `check-clk-mux`,
 `measure`), all passing, `make views`, passing every check and all six model
 comparisons, `tb/run_1us_256.sh` and `make model`, passing (release: 4 passed,
-0 failed; runs/release_1_5.rst). Its figures are those of the record run,
-`make signoff` at commit 984adef (SIGNOFF PASS with `--record`, 28 checks,
-and every project check), as the record check compared them.
+0 failed; runs/release_1_6.rst). The previous release is 1.5, commit 55b81a8,
+signed off by the same steps (runs/release_1_5.rst). The figures of both are
+those of the record run, `make signoff` at commit 984adef (SIGNOFF PASS with
+`--record`, 28 checks, and every project check), as the record check compared
+them.
 
 The pending list [signoff/pending](signoff/pending) is empty.
 
@@ -94,8 +94,8 @@ release 1.5 among them: the skew rests on the balance after routing, the
 clock multiplexer needs `rate_sel` steady at power-up, and setup in full at
 the slow corner has fallen to +24.8 ps.
 
-`make ci` on a clean clone of this commit is recorded in
-runs/release_1_6.rst.
+`make ci` on a clean clone of commit 2d9da46 passed all 11 steps in
+17 min 28 s, beside the release run on the same machine.
 
 Figures come from `make signoff` at commit 984adef (the sign-off command's
 checks with `--record`, and the project's checks) unless the row names
@@ -126,7 +126,7 @@ another run.
 | SLVT share | 4.6% | 2.6% |
 | Static IR drop, VDD / VSS | 0.90% / 0.83% | 0.89% / 0.82% |
 | Timing models against the flat layout, largest difference | 1.2 ps | 1.0 ps |
-| Mutants caught, all / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 (the release run at 55b81a8, the draw on the release 1.5 RTL) |
+| Mutants caught, all / control | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 (the release runs at 55b81a8 and 2d9da46, the draw on the release 1.5 RTL) |
 | T_sw of the clock multiplexer | 12 ns | 17 ns |
 
 runs/release_1_5.rst gives the reasons for each figure that moved by more
@@ -139,7 +139,7 @@ than 5 ps or a point.
 | One stream, 128-byte reads at offset 8, read latency 20 / 150 / 300 cycles | >= 99% | 100.0 / 100.0 / 100.0% | sign-off `bench`, `test=unaligned` |
 | 64-byte reads at 64-byte offsets (metadata limit), one and sixteen streams, read latency 20 / 150 / 300 cycles | 50 per 100 cycles | 50.0 / 50.0 / 50.0 on one stream and on sixteen | sign-off `bench`, `test=unaligned` |
 | Full rate at 1 us read latency | 256 tags | 100.0% at 256 tags (75.3% at 192, as derived) | `tb/run_1us_256.sh` in the release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.5 RTL; the survivor fails a project simulation | sign-off `mutants` in the release run at 55b81a8 (Known weaknesses) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, of the draw on the release 1.5 RTL; the survivor fails a project simulation | sign-off `mutants` in the release run at 2d9da46 (Known weaknesses) |
 | Coverage of lines and branches | 90% | 100% (793 lines, 341 branches) | sign-off `coverage` |
 | Setup, full, SS / TT / FF | >= 0 | +24.8 / +165.2 / +222.0 ps | sign-off `slack` |
 | Setup, half, SS / TT / FF | >= 0 | +304.5 / +355.2 / +387.8 ps | sign-off `slack` |
