@@ -34,8 +34,8 @@ so the RTL, the scripts and the layout are those of release 1.5. With every
 stream enabled, the case offers two requests back to back behind the take
 that fills a stream's quota. A second request of that stream must not be
 taken, and another stream's must be taken one cycle after it is first
-offered. The case catches a mutant of the tag allocator's room term that
-passed every run before (tests/cases/tag_alloc_room_two_plus0.sed,
+offered. The case catches a mutant of the tag allocator's room term that no
+other run reaches (tests/cases/tag_alloc_room_two_plus0.sed,
 runs/release_1_6.rst).
 
 Release 1.5 mended seven defects of release 1.4's RTL at the ports and clock
